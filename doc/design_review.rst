@@ -1,0 +1,322 @@
+=========================
+Luzhou-L1PF design review
+=========================
+
+The plan was reviewed against the requirements before design work started. The
+review worked concrete cases through the plan by hand, recomputed its budgets,
+and kept only faults that it could show with a failing case. No flow or
+simulation was run for it. DR-1 to DR-11 changed the plan. DR-12 onwards were
+found later, while the specification was written, by working cases through the
+pipeline rules in the same way. The specification carries the fixes of DR-12,
+DR-13, DR-15 and DR-22 and the outcome that DR-21 requires. DR-14 and DR-20
+are proposals that it does not carry yet.
+
+Every entry stays open until the named test or run exists and passes.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 20 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - DR-1
+     - high
+     - A 256 B stride at aggressive level 0 and c = 3. The trigger at A sends
+       A + 4s to L2 and the filter records it. The next trigger's L1
+       candidate for A + 4s is then dropped as a duplicate, so the line only
+       reaches L2, its demand misses L1 without crediting anything, nothing is
+       confirmed and the engine ends blocked.
+     - The filter entry records L1 or L2. An L1 candidate that finds an L2
+       entry is issued and upgrades it without a second issued count. Demand
+       misses credit L2 entries.
+     - Directed strided loop at the default thresholds. Every A_k + 3s appears
+       on ``pf_l1``, and the PC reaches aggressive level 4 within five epochs.
+     - open
+   * - DR-2
+     - high
+     - With one generator per engine, two strided PCs in bank 0 and bank 1
+       trigger in one cycle and one trigger is lost. A PC at level 4 that
+       loads every three cycles reloads the generator before offsets 4 to 8
+       are emitted, so ``pf_l2`` stays idle.
+     - One generator per engine and bank, and the stream engine one per
+       channel. An established entry emits only its far-end lines. A newly
+       identified entry emits its window at one L1 and one L2 candidate a
+       cycle. A trigger at a busy generator is dropped and counted.
+     - Both cases in the testbench, with the level held fixed. Every new line
+       of both PCs appears exactly once on the right channel.
+     - open
+   * - DR-3
+     - high
+     - With "the channel that won last loses", one PC on both channels every
+       cycle trains on a0, a3, a4, a7, so the deltas alternate 3s and s and the
+       stride confidence never builds. With PCs X and Y alternating channels,
+       X always wins and Y never trains.
+     - ``ld0`` is the older load. Two loads of one PC form one training event
+       with a second stride check (``ld1 - ld0`` against ``ld0 - last``). For
+       two PCs, the PC that did not win the bank's last conflict wins.
+     - One PC at two loads a cycle with strides of +256 B and -192 B, in both
+       channel orders, gets stride requests. X and Y alternating split the
+       conflict drops evenly.
+     - open
+   * - DR-4
+     - high
+     - A spatial pattern with lines 2, 9, 33 and 50 cannot be produced by
+       ``base + m * step`` with m up to 15.
+     - The spatial generator walks the pattern's remaining bit mask outward
+       from the trigger line, up to the degree.
+     - Region revisit with that pattern requests exactly lines 2, 9, 33 and
+       50 of the new region. The run needs at least four lines in the window,
+       so it uses degree 4 or an aggressive state (the default degree sends
+       only three lines while unidentified).
+     - open
+   * - DR-5
+     - high
+     - With a 4-bit epoch number alone, a PC blocked in epoch 3 that returns
+       in epoch 19 (800 cycles at 100-load epochs) sees 19 mod 16 = 3, is not
+       evaluated, and stays blocked for 24 epochs.
+     - A 2-bit saturating age per allocation entry in flops, advanced at every
+       eighth epoch boundary and cleared at write-back. An age of 2 or more
+       ends every blocked count.
+     - Block a PC and keep it away for 7, 8, 16, 17 and 24 epochs, at the
+       default and the shortest epoch. It trains on its first load back
+       whenever eight epochs have passed.
+     - open
+   * - DR-6
+     - high
+     - 48 PCs, 24 in each bank, at two loads a cycle leave no idle training
+       slot. The 8-entry increment buffer then drains only by index merge,
+       drops almost every count, and no PC is ever promoted.
+     - Credits for the slot's own PC merge into its write-back. At six
+       buffered entries the next slot gives its accuracy access to the oldest
+       entry, still trains, and its evaluation waits for the PC's next slot.
+     - That workload at 2.0 loads a cycle. The counters equal the reference
+       model and ``BUFFER_DROPS`` stays 0.
+     - open
+   * - DR-7
+     - high
+     - Final revision with c = 4, level 4 and distance 7. m = 9 + 7 = 16 wraps
+       to 0 in 4 bits, so the trigger's own line is requested.
+     - The base clamps the degree so that m fits in 4 bits. The final
+       revision widens m to 5 bits (up to 22), and the base keeps 100 ps of
+       setup slack in S4 at placement for the wider multiply.
+     - Final-revision bench at c = 4 and c = 10, level 4, distance 0 to 7 in
+       each engine, against the model. The base placement timing report shows
+       the S4 slack.
+     - open
+   * - DR-8
+     - medium
+     - The core acknowledges a read, and a core reset clears the read data
+       before the bus side samples the acknowledge, which returns 0 with OKAY.
+       A fabric reset in mid-write lets the core capture a cleared address and
+       data.
+     - The transfer's address, write data and read data registers have no
+       reset. Only the request, acknowledge and synchronizers are reset. The
+       interface specification states the outcome of a cut transfer.
+     - Each reset asserted 0 to 3 cycles after the request and after the
+       acknowledge. The stated outcome holds and no other register changes.
+     - open
+   * - DR-9
+     - medium
+     - At an epoch of 1,024 loads, 8-bit counters saturate at 255 and 255 for
+       a 50% accurate stream, which is then promoted.
+     - When an issued count would pass 255, both counts of that engine and PC
+       are halved together.
+     - Model and bench at the longest epoch with a 50% accurate stream. The
+       engine is not promoted.
+     - open
+   * - DR-10
+     - medium
+     - The first floorplan's 20 um per column left 30 um for the west zone and
+       the generator zone, 130% full at the estimated cell area.
+     - Channel widths follow each zone's cells at no more than 60% local
+       density.
+     - The floorplan check in CI reports each zone's density after global
+       placement, at most 65%.
+     - open
+   * - DR-11
+     - medium
+     - Two credit lookups in one filter bank, about one cycle in four, lose one
+       credit, so an 85% accurate PC reads 74% and never passes PB. Two
+       accumulator replacements in one cycle can need one pattern bank's write
+       port twice.
+     - A 2-entry credit queue per filter bank, served before candidate
+       lookups, and a 2-entry write queue per pattern bank. Overflows are
+       counted.
+     - Directed cases that force each collision every cycle for 64 cycles.
+       Confirmed counts and pattern read-back match the model.
+     - open
+   * - DR-12
+     - medium
+     - The L1 queue is full and ``pf_l1_ready`` is low. The stream, stride and
+       spatial generators each write a candidate in one cycle, so the three
+       oldest entries are dropped, but the queue's overflow event is one bit
+       and ``QUEUE_DROPS_L1`` advances by 1. Credit drops (two credits into
+       full queues), pattern drops (two patterns into one full queue) and
+       buffer drops lose counts the same way.
+     - Every drop source reports a count, and the counter adds it. The largest
+       count a cycle is listed in *Performance counters* of the interface
+       specification. This widens module ports and needs the RTL to follow.
+     - L1 queue full with ready low and three writes in each cycle of a
+       directed run. ``QUEUE_DROPS_L1`` advances by exactly three a cycle. The
+       same for each other drop counter at its largest rate.
+     - open
+   * - DR-13
+     - medium
+     - A slot evaluates in S2 in the last cycle of epoch 7, blocks its stride
+       engine, and writes back in the first cycle of epoch 8, when the age
+       advances. If the clear wins, the entry holds epoch 7 with age 0. The
+       boundaries into 16 and 24 give age 1 and 2, so a load of the PC in
+       epoch 23 finds elapsed = (23 - 7) mod 16 = 0 with age 1. Nothing is
+       evaluated after 16 epochs away, and the engine stays blocked.
+     - The write-back leaves the age at 1 when an epoch boundary fell between
+       its S2 and the write-back, or in the write-back cycle (*Epochs and lazy
+       evaluation* in the specification).
+     - Directed case that puts the write-back on the boundary cycle and on the
+       cycle after it, with the PC back 16 epochs later. The PC trains on its
+       first load back.
+     - open
+   * - DR-14
+     - medium
+     - Three PCs X, Y and Z in one bank, with the load pairs (X, Y) and (Z, Y)
+       repeating. Cycle 1 has no last winner that matches, so X (``ld0``)
+       wins. In cycle 2 ``ld0`` is Z, not X, so Z wins, and in cycle 3 X wins
+       again. Y carries half the loads and never trains, and
+       ``CONFLICT_DROPS`` counts every one of them.
+     - Proposed: a load whose fold equals the last winner loses, and when
+       neither does, a toggle in each bank picks the channel and then flips.
+       The same sequence then trains X, Y, X, Z, Y, Z, and both DR-3 cases
+       still split evenly. Not yet adopted.
+     - The three-PC sequence for 64 cycles. Every PC trains at least once in
+       every six cycles.
+     - open
+   * - DR-15
+     - medium
+     - The plan's channel widths (west 50 um, accuracy, stride and pattern
+       12 um each, generators 32 um, 15 um for each of two filter channels,
+       east 8 um) add up to 156 um, and with 50.2 um of macros to 206 um, over
+       the 200 um outline. The plan's total of 189 um holds only with one
+       filter channel and a 10 um pattern channel.
+     - Every macro faces its pins west (R0 in the south row, MX in the north
+       row). The pins of the filter 0 and 1 column face the generator zone,
+       which holds the queue heads that drive its lookups, so one filter
+       channel remains. The channels add up to 140 um and the width to
+       190 um (*Floorplan* in the specification).
+     - The floorplan check in CI: macro orientation, keep-outs and each
+       zone's density after global placement.
+     - open
+   * - DR-16
+     - low
+     - The unit estimates add up to 51,300 cells, not the specification's
+       base estimate of 48,000, so the 200 x 100 um outline would be 53% full at the
+       estimates rather than 50%.
+     - None in the plan. The first synthesis fixes the outline at 50%, and
+       the channels are already sized from the unit estimates.
+     - First synthesis area and the utilization check after global
+       placement.
+     - open
+   * - DR-17
+     - low
+     - c = 3 and a promotion from level 0 to 1 between the triggers at A and
+       A + s. The trigger at A sends A + 4s to L2. The trigger at A + s sends
+       A + 4s to L1 and A + 6s to L2. A + 5s first goes out at the trigger at
+       A + 2s, to L1, without having been in L2.
+     - None. The line still gets its L1 request c lines ahead, and it happens
+       once for each promotion. The reference model follows the same rule.
+     - Covered by the DR-1 and DR-2 runs against the model.
+     - open
+   * - DR-18
+     - medium
+     - Final revision. Three 3-bit distances use 9 of the 16 spare accuracy
+       bits and leave 7. The raise rule needs each engine's share of in-flight
+       hits in an epoch, and at a 1,024-load epoch one engine can see over 200
+       in-flight hits, so counts at the 8-bit resolution of the confirmed
+       counters need 24 bits.
+     - None in the base. The final drop must choose its count (for example
+       one 7-bit count per PC, halved with the other counters) and goes
+       through this review before its RTL.
+     - Review of the final drop, then the DR-7 bench.
+     - open
+   * - DR-19
+     - low
+     - After a core reset, software reads ``STATUS`` to wait for clearing.
+       Every access during clearing ends with ERROR, so ``STATUS[0]`` never
+       reads 1.
+     - None. The ERROR itself tells software that the core is not ready, and
+       the integration notes tell boot software to retry. The bit costs one
+       flop and shows clearing in simulation.
+     - Reset tests: every access during clearing ends with ERROR, and
+       ``STATUS[0]`` reads 0 afterwards.
+     - open
+   * - DR-20
+     - low
+     - 8-byte loads at two a cycle through memory that misses. Both loads of a
+       cycle share a line, so one filter bank gets two credit lookups a cycle
+       for four cycles. Its credit queue overflows (about three
+       ``CREDIT_DROPS`` a line) and the queue heads that need that bank wait
+       up to five cycles. No useful credit is lost, because each line's first
+       lookup enters an empty queue.
+     - Proposed: merge the two credits of one cycle that share a line into
+       one lookup that carries both kinds. Not yet adopted.
+     - Directed 8-byte streaming loop. ``CREDIT_DROPS`` stays 0 and the
+       confirmed counts match the model.
+     - open
+
+   * - DR-21
+     - medium
+     - The core has answered a write (acknowledge high) when a short fabric
+       reset arrives. The slave's acknowledge synchronizer is held at 0 during
+       the reset, so in the first cycle after release the slave sees request
+       and acknowledge both low and starts the next transfer at once. Its
+       synchronizer then samples the old acknowledge, still high, and the
+       slave ends the new transfer OKAY with the previous read data, before the
+       core has performed it.
+     - The slave's acknowledge synchronizer comes out of reset high, so no
+       transfer starts until the slave has seen the acknowledge low. The core
+       drops the old acknowledge once it sees the request low, which it does
+       during the reset.
+     - Fabric reset of one to three cycles while the acknowledge is high,
+       followed by a read of another register in the first cycle after the
+       reset ends. The read returns that register's value.
+     - open
+
+   * - DR-22
+     - medium
+     - One stream of 8-byte loads, with "a load that matches no tracker
+       allocates one" read literally. The second to eighth loads of a line
+       sit on the tracker's last line, match nothing, and allocate more
+       trackers for the same page. Those match the following loads, so every
+       load triggers, eight triggers a line instead of one, and seven of them
+       take generator time, queue slots and filter lookups only to be dropped
+       as duplicates. With four such streams the duplicates outnumber the
+       trackers and the streams evict each other.
+     - Only a load in a page without a tracker allocates. A load on the
+       tracker's last line leaves it unchanged, and a load more than 4 lines
+       away restarts it (*Stream engine* in the specification).
+     - Directed 8-byte streams, one and four at a time. One stream trigger
+       for each new line of each stream, and the requests match the model.
+     - open
+
+Checked and found sound
+=======================
+
+The review also worked through these and found no fault:
+
+- the 7-cycle pipeline against the 8-cycle latency bound, in both revisions
+- the macro area of 3,371 um2 and the middle band left by the macro rows
+- the allocation entry (57 of 64 bits), and the three distances in the 16
+  spare accuracy bits (their in-flight count is DR-18)
+- the port budgets against the logic behind each port, and the pin pitch on
+  every edge
+- the stage timing estimates at the slow corner, with S2 the tightest
+  (*Sizes and margins* in the specification)
+- hold buffering at the macro pins and the size of the sign-off run
+
+The stage timing figures rest on the typical-only macro model and are
+estimates.

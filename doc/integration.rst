@@ -1,0 +1,145 @@
+==============================
+Luzhou-L1PF integration notes
+==============================
+
+Luzhou-L1PF is a hardened block, one instance in each core and 128 on the die.
+It is placed with its long side east-west, between the load-store unit on its
+west side and the L1 data miss queue and L2 request port on its east side. The
+parent receives the layout abstract, timing models, netlist, parasitics,
+constraints and GDS of each revision. The final revision keeps the outline and
+every pin of the base.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 14 42
+
+   * - Edge
+     - Ports
+     - Layers
+     - Position
+   * - west
+     - ``ld0_*`` and ``ld1_*`` (182 pins)
+     - M4, M6
+     - along the whole edge, interleaved bit by bit, so bit n of ``ld0`` lies
+       next to bit n of ``ld1``
+   * - east
+     - ``pf_l1_*`` and ``pf_l2_*`` (100 pins)
+     - M4, M6
+     - middle of the edge, within the band between the macro rows
+   * - north
+     - ``ahb_*`` (86 pins) and ``fabric_clk``
+     - M5, M7
+     - east end, above the bus slave
+   * - north
+     - ``core_clk``
+     - M5, M7
+     - middle of the edge
+   * - north
+     - ``core_rst_n``, ``fabric_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+       (19 pins)
+     - M5, M7
+     - between ``core_clk`` and the bus pins
+   * - south
+     - none
+     -
+     -
+
+The block has 389 pins besides the supplies. The west edge carries 182 pins,
+about one pin a micrometre on each of its two layers, and the 100 east pins sit
+0.6 um apart on each layer in the middle band, far above the track pitch.
+
+M8 and M9 carry only the power grid and signals use M1 to M7, so the parent
+must not route signals over the block above M7.
+
+The ``inflight_hit`` status bit that the final revision needs is already in the
+base pinout, so the pin list, order and positions of the two revisions are the
+same.
+
+Port budgets by mode
+====================
+
+The block is timed in two modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Mode
+     - Setting
+     - Port budgets
+   * - ``func``
+     - ``scan_en`` = 0
+     - as in *Ports* of the interface specification, against ``core_clk`` or
+       ``fabric_clk``, which are asynchronous to each other
+   * - ``shift``
+     - ``scan_en`` = 1, both clocks from the tester at the shift rate
+     - ``scan_in`` input and ``scan_out`` output 2.0 ns, minimum 0 ns. Every
+       other port keeps its functional delay against the shift clock.
+
+In both modes every input is driven by a ``BUFx2`` and every port carries a
+4 fF load. These stand for the neighbour's flop and a short wire, so the
+neighbour must launch the load observations and ``pf_lX_ready`` from a flop and
+capture the requests in a flop, within the budgets. Every block port starts or
+ends at a register inside the block, with no logic between the pin and the
+register beyond buffering.
+
+Clocks
+======
+
+``core_clk`` enters at the middle of the north edge and ``fabric_clk`` at its
+east end. Both are built into trees inside the block from those pins, and the
+timing models carry the insertion delay. The block assumes no phase relation
+between the two clocks. If the parent derives ``fabric_clk`` from the core
+clock, the block still treats it as asynchronous, and every crossing is
+synchronized inside.
+
+Power feed
+==========
+
+The M9 straps are the block's supply pins. We assume that the parent grid feeds
+them at bump points on M9 at a 50 um pitch for each rail, with the VDD and VSS
+points offset by half a pitch. Over the planned outline that is a grid of
+about four by two points for each rail. The block's IR run feeds the same M9
+pins. The block's share of the 3% static drop, and the
+part left to the parent, are derived in *Sizes and margins* of the
+specification.
+
+Reset sequencing
+================
+
+Both resets are asserted asynchronously and released synchronously inside the
+block, each through its own reset synchronizer. They can be asserted and
+released in either order, and each can be asserted alone at any time.
+
+- The clock of the domain must run while its reset is asserted, because every
+  flop but the synchronizers takes a synchronous reset. A reset held for two
+  cycles of its clock resets the whole domain.
+- The request channels go idle at the first ``core_clk`` edge after
+  ``core_rst_n`` falls.
+- After ``core_rst_n`` is released, the block clears its tables (*Table
+  clearing* in the specification) before it trains. Loads can be sent at any
+  time and are ignored until then.
+- During the core reset and the clearing every bus access ends with ERROR, so
+  boot software retries an access until it ends OKAY before it writes the
+  configuration.
+- ``fabric_rst_n`` is asserted with the reset of the bus master, so no
+  transfer is presented to the block while it is asserted.
+- A fabric reset alone leaves the core prefetching with its configuration. The
+  outcome of a transfer that either reset cuts is given in *Transfers cut by a
+  reset* of the interface specification.
+
+Scan
+====
+
+The block has eight chains, from ``scan_in[i]`` to ``scan_out[i]``, built as
+*Scan and clock gating* in the specification describes. ``scan_en`` selects the
+scan inputs of every scan flop and drives the test enable of every clock gate,
+and it must be held at 0 in functional mode. Shift runs at 100 MHz, with both
+clocks driven by the tester.
+
+Both resets must be held inactive during shift, because the reset synchronizer
+flops are not on the chains. After a scan test the parent asserts both resets
+before functional use.

@@ -1,0 +1,837 @@
+===========================
+Luzhou-L1PF specification
+===========================
+
+Luzhou-L1PF is the L1 data prefetch unit of one server core. It observes up to
+two loads a core cycle from the load-store unit, decides for each load PC which
+of three prefetch engines (stream, stride, spatial) may train on it, and sends
+prefetch requests to the L1 data miss queue and to the L2 request port. The
+selection follows the per-PC allocation table described in the notes on Alecto
+(HPCA 2025), in their section on the Allocation Table and its state machine,
+with the defaults given there. One instance sits in each core, with the
+load-store unit to the west and the miss queue and L2 port to the east.
+
+The block is one hardened level in ASAP7, closed at 900 MHz at the slow
+corner. It is closed twice, on the base RTL and on the final RTL drop, which
+adds lookahead distance control inside the same outline and pinout. The ports
+and registers are specified in the interface specification, and the
+integration notes cover pins, budgets, power feed, reset sequencing and scan.
+
+Function
+========
+
+Every cycle each valid observation is hashed by PC into one of two training
+banks. A training event reads the PC's allocation entry, accuracy counters,
+stride entry and spatial pattern, evaluates the PC's epochs if any have passed,
+and lets each engine that is enabled and not blocked for this PC train. An
+engine that triggers loads its address generator, which writes candidates into
+the L1 and L2 candidate queues. The head of each queue is looked up in the
+recent-prefetch filter, duplicates are dropped, and the winner is driven on its
+request channel.
+
+The filter also credits demand hits back to the PC and engine that requested
+the line. Issued and confirmed counts per PC and engine decide, once an epoch,
+whether an engine is promoted, left alone or blocked for that PC. Loads are
+never stalled. When a resource is oversubscribed, work is dropped and counted
+in a performance counter.
+
+Pipeline
+========
+
+A load at the west pins in cycle 0 produces its first request at the east pins
+in cycle 7, without contention. The latency bound of the specification is 8
+cycles, so one cycle is spare. The final revision keeps exactly these stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - S0
+     - Input registers at the west pins.
+   * - S1
+     - PC hash, bank steering and conflict resolution. ``ld1_vaddr - ld0_vaddr``
+       for a pair. Read addresses to the allocation, accuracy, stride and
+       pattern macros of each bank. Stream tracker and region compares against
+       both loads. Filter credit lookup addresses into the credit queues.
+   * - S2
+     - Macro data. Tag compare, lazy epoch evaluation, stride subtract, compare
+       and select with the back-to-back bypass, and the pair's second stride
+       check. Tracker and region hit select.
+   * - S3
+     - Engine enables from the per-engine state. Tracker, accumulator and table
+       write-back with merged credits. A trigger loads its generator.
+   * - S4
+     - Address generation, ``base + m * step`` for stream and stride, or the
+       next marked line for spatial. Candidates are written to the L1 and L2
+       queues.
+   * - S5
+     - Queue head to the filter read address.
+   * - S6
+     - Filter tag compare. A duplicate is dropped, and the winner goes to the
+       output register.
+   * - S7
+     - The output register drives the east pins.
+
+An empty candidate queue passes a candidate written in S4 to its head in S5,
+so the queue adds no cycle when it is empty.
+
+PC hash
+=======
+
+The 36-bit PC is folded to 24 bits, and the fold gives the bank, the 7-bit
+table index and the 16-bit tag::
+
+   fold[23:0] = pc[23:0] ^ {12'b0, pc[35:24]}
+   bank       = fold[0]
+   index      = fold[7:1]
+   tag        = fold[23:8]
+
+Two loads belong to one PC when their fold values are equal. Different PCs with
+equal folds are treated as one PC.
+
+Observations and conflicts
+==========================
+
+The rules below apply in S1 to the two observations of a cycle. ``ld0`` is the
+older load of the cycle.
+
+- Every valid observation counts toward the epoch, so 0, 1 or 2 loads are
+  counted a cycle.
+- An observation with the uncacheable or replay status bit neither trains nor
+  credits. Every other observation is trainable, stores included.
+- A trainable load goes to the bank given by its hash.
+- Two trainable loads in one bank with equal folds form one training event (a
+  pair), with ``addr0`` from ``ld0`` and ``addr1`` from ``ld1``.
+- Two trainable loads in one bank with different folds conflict. Each bank
+  keeps the fold of its last conflict winner (0 after reset). If ``ld0``'s
+  fold equals it, ``ld1`` wins, and otherwise ``ld0`` wins. The winner's fold
+  is stored. The loser's training event is dropped and counted
+  (``CONFLICT_DROPS``), but the loser still counts toward the epoch and still
+  has its credit lookup.
+- Two trainable loads in different banks give one event in each bank.
+- While the core domain is in reset or clearing its tables, observations are
+  ignored. They are not counted, do not train and do not credit.
+
+Allocation table
+================
+
+Each bank has one allocation macro of 128 entries, indexed by the PC index. An
+entry holds the tag, the epoch number of its last evaluation, and a state and
+dead counter for each engine.
+
+.. list-table:: Allocation entry
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:0]
+     - tag
+     - ``fold[23:8]`` of the PC
+   * - [19:16]
+     - epoch
+     - epoch number of the last evaluation
+   * - [23:20]
+     - stream state
+     - state encoding below
+   * - [31:24]
+     - stream dead
+     - dead counter
+   * - [35:32]
+     - stride state
+     -
+   * - [43:36]
+     - stride dead
+     -
+   * - [47:44]
+     - spatial state
+     -
+   * - [55:48]
+     - spatial dead
+     -
+   * - [56]
+     - valid
+     -
+   * - [63:57]
+     - zero
+     -
+
+.. list-table:: Engine state encoding
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Value
+     - State
+   * - 0
+     - unidentified, trains at degree c into L1
+   * - 1 to 5
+     - aggressive level 0 to 4, c lines into L1 and level + 1 lines into L2
+   * - 8 to 15
+     - blocked for 1 to 8 more epochs (value 7 + n for n epochs)
+   * - 6, 7
+     - not used
+
+A training slot whose tag misses, or whose entry is invalid, replaces the entry.
+The new entry has every state unidentified, dead counters 0, the current epoch
+number and valid set, and the PC's accuracy counters are cleared in the same
+write-back.
+
+An engine trains for a PC only when it is enabled in ``CTRL`` and its state is
+not blocked. The allocation result of a slot (enable and request level of each
+engine) is available in S3.
+
+Epochs and lazy evaluation
+==========================
+
+An epoch is a count of observed loads, set by the ``EPOCH`` register. The epoch
+counter adds the loads of each cycle. When the count plus the cycle's loads
+reaches the epoch length, the epoch ends, the 4-bit epoch number advances
+(modulo 16), and the count restarts at the excess (0 or 1). If an ``EPOCH``
+write leaves the count at or above the new length, the next observed load ends
+the epoch and the count restarts at 0.
+
+Epochs are evaluated lazily, in the next training slot of each PC, so that no
+sweep competes with training for the read ports. Every allocation entry has a
+2-bit age in flops (2 banks x 128 entries x 2 bits, 512 flops). The age
+advances, saturating at 3, at every epoch boundary where the new epoch number
+is a multiple of 8, and is cleared when the entry is written back.
+
+In S2 the slot computes the elapsed epochs:
+
+- ``many`` if the age is 2 or more, which means that more than eight epochs
+  have passed
+- otherwise ``(current epoch - entry epoch) mod 16``, which is then exact
+
+The slot evaluates when the elapsed count is not 0. For each engine, with
+issued count I and confirmed count C read in the same slot (merged increments
+included), the transitions are tried in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - New state
+   * - blocked with n left
+     - ``n - elapsed``, and unidentified when that is 0 or less or elapsed is
+       ``many``
+   * - I = 0
+     - unchanged
+   * - C x 256 >= PB x I
+     - unidentified to aggressive 0, aggressive m to min(m + 1, 4)
+   * - C x 256 < DB x I
+     - blocked for N epochs
+   * - otherwise
+     - unchanged
+
+PB, DB and N come from the ``THRESHOLD`` and ``DEAD`` registers. After the
+evaluation both counters of every engine are cleared, the entry takes the
+current epoch number, and both entries are written back in S3.
+
+An epoch boundary can fall between a slot's S2 and its write-back, or in the
+write-back cycle itself. In that case the write-back leaves the age at 1, not
+0, because the entry's stored epoch number is already one boundary old. A
+write-back with no boundary since its S2 clears the age.
+
+If the slot gave its accuracy read to the coalescing buffer (see `Accuracy
+counters`_), the evaluation waits for the PC's next slot and the epoch number
+is not updated. The engines still train on the allocation state.
+
+Accuracy counters
+=================
+
+Each bank has one accuracy macro, indexed like the allocation table.
+
+.. list-table:: Accuracy entry
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - stream issued
+   * - [15:8]
+     - stream confirmed
+   * - [23:16]
+     - stride issued
+   * - [31:24]
+     - stride confirmed
+   * - [39:32]
+     - spatial issued
+   * - [47:40]
+     - spatial confirmed
+   * - [63:48]
+     - spare, zero in the base revision
+
+An issued increment comes from the filter for each inserted candidate, and a
+confirmed increment for each credited entry (see `Recent-prefetch filter`_).
+When the increments of a write-back would take an issued count past 255, the
+issued and confirmed counts of that engine are both halved (shifted right by
+one) before the add, which keeps their ratio. A confirmed count saturates at
+255 and is not otherwise limited, so it can exceed the issued count after an
+evaluation has cleared the counters.
+
+Increments for the PC of the slot in S3 merge into that slot's write-back.
+Other increments go to an 8-entry coalescing buffer in the PC's bank. A
+buffered entry merges into a training slot of its index, or is written through
+a slot with no training event. When the buffer holds six entries, the next
+training slot gives its accuracy read and write to the oldest buffered entry.
+A full buffer drops its oldest entry and counts it (``BUFFER_DROPS``).
+
+Every increment is applied exactly once unless ``BUFFER_DROPS`` counts it. The
+cycle in which a buffered increment lands, relative to an evaluation of its PC,
+is not fixed, so a reference model must accept an increment in either the epoch
+in which it arose or the next evaluated one.
+
+Dead counter
+============
+
+At each training slot, for each engine in an aggressive state, the dead counter
+clears if that engine fired a trigger for this slot's PC in this slot.
+Otherwise it increments, saturating at 255, and when the new value is at least
+the dead threshold the state returns to unidentified and the counter clears. A
+threshold of 0 therefore acts as 1. An engine that is not aggressive keeps its
+dead counter at 0. In a slot that both evaluates epochs and updates a dead
+counter, the evaluation is applied first and the dead counter rule acts on the
+state it leaves.
+
+Degree and window
+=================
+
+The degree c is the ``DEGREE`` register. A trigger of an engine in state
+unidentified requests c lines into L1 and none into L2. At aggressive level m
+it requests c lines into L1 and m + 1 lines into L2. Offsets k = 1 to c go to
+L1, and k = c + 1 to c + m + 1 go to L2. At the largest degree and level
+c + m + 1 is 15, so k fits in 4 bits.
+
+A trigger on an established entry emits only the new lines at the far end of
+its window, offset c to L1 and offset c + m + 1 to L2. A newly identified entry
+(the trigger carries ``full_window``) emits its whole window, offsets 1 to c to
+L1 and c + 1 to c + m + 1 to L2, one L1 and one L2 candidate a cycle, nearest
+first.
+
+A promotion from level m to m + 1 moves the far L2 offset out by one. The line
+between the old and new far ends is then requested into L1 only, when it comes
+within offset c.
+
+Stream engine
+=============
+
+The stream engine has ``STREAM_TRACKERS`` trackers in flops, planned at 24 and
+accepted from 16 to 32. The count changes coverage, not the two-loads-a-cycle
+rate.
+
+.. list-table:: Stream tracker
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Meaning
+   * - valid
+     -
+   * - page
+     - VA[47:12]
+   * - last
+     - line offset in the page of the last matching load, [5:0]
+   * - descending
+     - direction
+   * - confidence
+     - 2 bits, saturating at 3
+   * - pc_bank, pc_index
+     - PC of the load that last updated the tracker
+
+A load matches the tracker of its page when its line offset is within 4 lines
+of ``last`` and not equal to it. The new direction is the sign of
+``offset - last``. If it equals the stored direction the confidence increments,
+and otherwise the direction is set and the confidence cleared. The tracker
+triggers when the updated confidence is 2 or more, and the trigger carries
+``full_window`` when the confidence has just become 2.
+
+Only a load in a page with no tracker allocates one (round-robin victim), with
+its offset, ascending direction and confidence 0. A load on the tracker's last
+line leaves it unchanged, and a load more than 4 lines away restarts it at its
+own offset with confidence 0. A page therefore never holds two trackers.
+
+Two loads of one cycle that meet on one tracker update it once, with the
+younger load. Two loads of one cycle that find no tracker in one page allocate
+one, with the younger load.
+
+A tracker is updated or allocated only by a load that trains and whose PC has
+the stream engine enabled in S3. The step is one line (64 B) in the tracker's
+direction, and generated lines stop at the page boundary.
+
+Stride engine
+=============
+
+Each bank has one stride macro, indexed by the PC index.
+
+.. list-table:: Stride entry
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:0]
+     - tag
+     - ``fold[23:8]``
+   * - [35:16]
+     - last
+     - VA[19:0] of the last training address
+   * - [55:36]
+     - stride
+     - signed, in bytes
+   * - [57:56]
+     - confidence
+     - saturating at 3
+   * - [58]
+     - valid
+     -
+   * - [63:59]
+     - zero
+     -
+
+For each training event the entry is updated with address ``a``, and for a pair
+first with ``addr0`` and then with ``addr1``:
+
+- A tag miss or an invalid entry gives a new entry with ``last = a``, stride 0
+  and confidence 0.
+- Otherwise ``delta = a[19:0] - last`` in 20 bits. If ``delta`` equals the
+  stride and the stride is not 0, the confidence increments. Otherwise the
+  stride becomes ``delta`` and the confidence clears. Then ``last = a``.
+- For a pair both ``addr0 - last`` and ``addr1 - addr0`` are checked in the
+  same cycle.
+
+The engine triggers when the updated confidence is 2 or more, and the trigger
+carries ``full_window`` when the confidence went from 1 to 2 in this event. The
+base is the youngest address of the event, and the line of offset k is
+``(base + k * stride) >> 6``.
+
+Back-to-back events of one index see the entry written back the cycle before,
+through a bypass from the S3 write-back into the S2 subtract, compare and
+select. The entry is written back only when the stride engine is enabled for
+the PC.
+
+Spatial engine
+==============
+
+The spatial engine has 16 region accumulators in flops and one pattern macro
+per bank. A region is a 4 KB page of 64 lines.
+
+.. list-table:: Region accumulator
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Meaning
+   * - valid
+     -
+   * - page
+     - VA[47:12]
+   * - bitmap
+     - 64 bits, bit i for line i of the region
+   * - pc_bank, pc_index
+     - PC of the access that allocated the accumulator
+
+The pattern entry is the 64-bit bitmap, bit i for line i of the region, indexed
+by the PC index in the PC's bank.
+
+A load whose page matches an accumulator sets the bit of its line. A load with
+no matching accumulator allocates one (round-robin victim). The victim's bitmap,
+if valid and not zero, is queued for the pattern macro of its ``pc_bank`` at its
+``pc_index``. Each pattern bank has a 2-entry write queue. A pattern that finds
+its queue full is dropped and counted (``PATTERN_DROPS``). A pattern read sees
+the patterns still in the queue or being written to its index.
+
+The allocating load reads the pattern at its own PC index, with the address in
+S1 and the data in S2. A pattern that is not zero once the trigger line's bit is
+cleared triggers the spatial generator. It emits the marked lines in order of
+distance from the trigger line, the lower line first at equal distance. The
+first c go to L1 and the next m + 1 to L2, or only the first c to L1 when the
+state is unidentified.
+
+Accumulators are updated and allocated only by loads that train and whose PC
+has the spatial engine enabled. Two loads of one cycle that hit one region both
+set their lines. Two loads that open one new region allocate one accumulator,
+with the younger load, and set both lines. When one load's allocation would
+evict the region that the other load hits, only the younger load takes effect.
+When the two loads of a pair each open a new region, the younger load's region
+triggers, and the older load's trigger is dropped and counted
+(``BUSY_DROPS``).
+
+Generators
+==========
+
+There are six generators: stride for bank 0 and 1, spatial for bank 0 and 1,
+and stream for channel 0 and 1. The stride and stream generators compute
+``base + m * step`` with m up to 15. The spatial generator walks the pattern's
+remaining bit mask outward from the trigger line, so it can produce any set of
+marked lines.
+
+A generator is busy while it emits a full window or a spatial list, and while
+it holds a candidate that lost its queue write port. A trigger that arrives at
+a busy generator is dropped and counted (``BUSY_DROPS``).
+
+Each candidate queue has three write ports, port 0 for the stream generators,
+port 1 for stride and port 2 for spatial. Two generators that share a port
+alternate round-robin, and the loser holds its candidate to the next cycle.
+
+Each candidate carries the line, the engine, the request level field and a
+``first`` bit, encoded as in *Prefetch requests* of the interface
+specification. ``first`` is set on the candidates a generator emits in the
+first cycle of a trigger.
+
+Candidate queues
+================
+
+The L1 and L2 candidate queues have 16 entries each and take up to three writes
+and one read a cycle. Writes of one cycle enter in port order, port 0 first. A
+queue that is full drops its oldest entries to make room, and every dropped
+candidate is counted (``QUEUE_DROPS_L1``, ``QUEUE_DROPS_L2``).
+
+The head is read in S5 and leaves the queue when its filter lookup is done and
+the output register can take it, or when it is dropped as a duplicate.
+
+Recent-prefetch filter
+======================
+
+The filter holds 512 lines in four direct-mapped banks of 128 entries, one
+macro per bank. It drops duplicates and credits demand hits back to the PC and
+engine that requested the line. The line address is ``line = vaddr[47:6]``.
+
+::
+
+   fbank  = line[1:0]
+   findex = line[8:2]
+   ftag   = line[41:9]
+
+.. list-table:: Filter entry
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [32:0]
+     - tag
+     - ``line[41:9]``
+   * - [33]
+     - valid
+     -
+   * - [34]
+     - level
+     - 0 requested into L1, 1 requested into L2 only
+   * - [36:35]
+     - engine
+     - encoded as in the request
+   * - [37]
+     - pc_bank
+     -
+   * - [44:38]
+     - pc_index
+     -
+   * - [63:45]
+     - zero
+     -
+
+Each filter bank takes one lookup (read port) and one write (write port) a
+cycle, and every lookup makes at most one write, so writes never wait.
+
+Candidate lookups in S5 and S6 have these outcomes:
+
+- An L2 candidate that finds any valid matching entry is dropped as a
+  duplicate.
+- An L1 candidate that finds a matching L1 entry is dropped as a duplicate.
+- An L1 candidate that finds a matching L2 entry is issued, and the entry is
+  upgraded to L1 without an issued increment.
+- Any other candidate is issued and inserted (valid, level, engine and PC),
+  overwriting the slot, with one issued increment to its PC and engine.
+
+Every observation that is neither uncacheable nor replay looks up its line
+for a credit when it carries ``pf_hit``, ``inflight_hit`` or demand miss, the
+loser of a conflict included. ``pf_hit`` or ``inflight_hit`` asks for an L1
+entry, and a demand miss asks for an L2 entry. A load with both kinds of bits
+makes one lookup that accepts an entry of either level. A matching valid entry
+of an accepted level is cleared, and one confirmed increment goes to its PC and
+engine.
+
+Credit lookups wait in a 2-entry queue per filter bank. A credit that finds its
+queue full is dropped and counted (``CREDIT_DROPS``). Lookups are served in
+this order in each bank: the credit queue, then the L1 queue head, then the L2
+queue head. A head that loses waits for the next cycle. An L1 head that
+cannot move, because its output register is held, does not claim the bank, so
+the L2 head can use it. Writes still pending in the filter are bypassed into
+later lookups.
+
+Memories
+========
+
+All twelve macros are the kit's two-port 128x64 register file
+``fakeregfile_128x64`` (one read port, one write port, bit write mask). Each sits
+behind ``l1pf_sram_128x64``. Read data appears in the cycle after the address
+and holds while the read enable is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 20 45
+
+   * - Table
+     - Macros
+     - Banked by
+     - Read and write
+   * - allocation
+     - 2
+     - PC hash
+     - read by the training slot, written in S3
+   * - accuracy counters
+     - 2
+     - PC hash
+     - read by the training slot or the buffer, written in S3
+   * - stride
+     - 2
+     - PC hash
+     - read by the training slot, written in S3
+   * - spatial pattern
+     - 2
+     - PC hash
+     - read by a new region's trigger, written from the write queue
+   * - filter
+     - 4
+     - line address
+     - lookups, inserts, upgrades and credit clears
+
+A read and a write of one address in one cycle return the old data from the
+macro. Every table bypasses its own pending writes, so the logic always sees
+the newest value.
+
+The macro has a typical view only, with a 218 ps read access. Its timing is an
+estimate, and we derate it by 10% (240 ps) in every stage budget.
+
+Table clearing
+==============
+
+After the core reset is released, ``l1pf_init`` writes zero to every address of
+all twelve macros in 128 cycles, one address a cycle in every macro at once.
+While it runs, ``STATUS`` shows clearing, observations are ignored and bus
+accesses end with ERROR. Training starts in the cycle after the last write.
+
+Clocks and resets
+=================
+
+``core_clk`` (1.111 ns) clocks everything but the bus slave, which runs on
+``fabric_clk`` (2.222 ns). The two clocks are asynchronous.
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and asserted asynchronously.
+Each passes through its own ``l1pf_reset_sync``, two flops with asynchronous
+assertion and synchronous release. Every other flop takes a synchronous reset
+from the synchronized reset, so every flop but the reset synchronizers can be
+a scan flop (the kit has no scan flop with asynchronous reset). Datapath flops
+that need no reset have none.
+
+A core reset alone does this:
+
+- Both request channels are idle from the first ``core_clk`` edge after
+  ``core_rst_n`` falls, and ``pf_l1_ready`` and ``pf_l2_ready`` are ignored.
+- Observations are ignored.
+- Configuration registers return to their defaults, counters to 0, and the
+  trackers, accumulators, queues, ages, epoch counter and conflict winners are
+  cleared.
+- On release the tables are cleared (see `Table clearing`_) before training
+  starts.
+- A bus access to the core domain during the reset or the clearing ends with
+  ERROR and never waits indefinitely. The bus slave itself is unaffected.
+
+A fabric reset alone resets the bus slave, its request flop and its
+synchronizers. The core keeps its configuration and keeps prefetching.
+
+Each register access crosses with a four-phase request and acknowledge
+handshake through ``l1pf_sync``, and the data is captured while the request is
+held. Either side starts only with both request and acknowledge low, so a reset
+of one side alone cannot start a spurious transfer. After its reset the core
+answers a request only once it has seen it low. The registers that hold a
+transfer's address, write data, read data and error flag have no reset, so a
+reset of one side cannot change data that the other side is still capturing.
+
+A read cut by either reset returns its value or ERROR, and a write in flight at
+a fabric reset may or may not take effect. The interface specification gives
+every case in *Transfers cut by a reset*.
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop except both flops of each reset synchronizer, which
+need an asynchronous reset, and the first stage of each clock-domain
+synchronizer. The chains are stitched by location after the first global
+placement and balanced to within one flop. A chain that crosses between the
+clock domains does so through a lockup latch. In shift mode both clocks come
+from the tester. The chain count and shift rate are in *Scan* of the
+integration notes.
+
+Clock gates are ``ICGx1`` cells behind ``l1pf_clock_gate``, with the test
+enable on ``scan_en``. There is one gate for each stream tracker, each region
+accumulator, each group of queue entries and each group of pipeline stage
+registers. The macros are gated by their own read and write enables.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle, long side east-west, at 50% utilization, fixed
+at base RTL freeze. The first synthesis fixes the outline and
+``STREAM_TRACKERS``, and their values are entered here when it has run.
+
+The macros stand in six columns, ordered from west to east by pipeline stage:
+allocation, accuracy, stride, pattern, filter banks 0 and 1, filter banks 2 and
+3. Each column has bank 0 (or filter bank 0 or 2) at the south edge and bank 1
+(or filter bank 1 or 3) at the north edge. The macro's signal pins lie on its
+long edge, which faces west in R0. South macros are placed R0 and north macros
+MX, so every pin edge faces west into a channel of its own and no two pin edges
+face one channel.
+
+The channels, west to east, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 15 15
+
+   * - Zone
+     - Holds
+     - Cells
+     - Width
+   * - west
+     - input stage, stream trackers, region accumulators, allocation side of the
+       training banks
+     - 21,500
+     - 51 um
+   * - accuracy channel
+     - accuracy side of the training banks
+     - 4,500
+     - 12 um
+   * - stride channel
+     - stride banks and their bypass
+     - 4,000
+     - 12 um
+   * - pattern channel
+     - pattern access and write queues, epoch counter, table clearing
+     - 1,800
+     - 10 um
+   * - generator zone
+     - generators, candidate queues, filter banks 0 and 1
+     - 13,100
+     - 32 um
+   * - filter channel
+     - filter banks 2 and 3, bus slave, registers, counters
+     - 6,100
+     - 15 um
+   * - east
+     - output registers and east pin buffers
+     - 300
+     - 8 um
+
+Pins by edge:
+
+- West: ``ld0_`` and ``ld1_`` interleaved bit by bit on M4 and M6, so each
+  steering multiplexer sees both inputs side by side.
+- East: both request channels at the middle of the edge, inside the middle
+  band.
+- North: AHB-Lite and ``fabric_clk`` at the east end, above the bus slave.
+  ``core_clk`` at the middle. Resets and scan between them.
+
+Signals route on M1 to M7. The grid uses the M1 and M2 rails, straps on M5 to
+M7 (M5 over the macros, whose supply stripes are on M4), and M8 and M9 for power
+only. The M9 straps are the block's supply pins.
+
+Sizes and margins
+=================
+
+Cell area. ASAP7 logic averages about 0.14 um2 a cell at a flop share near 20%
+(a ``DFFHQNx1`` is 0.29 um2, a two-input NAND 0.09 um2). The specification's
+base estimate of 48,000 cells is therefore about 6,700 um2. The unit estimates
+add up to 51,300 cells (7,200 um2), and we size the channels from those.
+
+Macro area. Twelve macros of 8.36 x 33.6 um give 12 x 8.36 x 33.6 um =
+3,371 um2.
+
+Outline. Cells and macros come to about 10,100 um2. At 50% the core is about
+20,200 um2, and a 2:1 rectangle of that area is about 200 x 100 um. At the unit
+estimates the same outline would be 53% full, which is why the first synthesis,
+not the estimate, fixes it. The final revision adds about 8% of logic (52,000
+cells), which puts it at about 53% in the base outline, inside the 54% that the
+specification expects.
+
+Middle band. Two macros of 33.6 um in a 100 um column leave 32.8 um, and with
+the macro halos about 30 um for the west-to-east flow and the east pins.
+
+Channels. Each zone's width is its cell area at no more than 60% local
+density over the full 100 um height, with at least 10 um for pin access at a
+macro edge. The widths round this up and add a little room in the accuracy,
+stride and generator zones, whose S2 and S4 paths have the least slack. The
+widths in the `Floorplan`_
+table add up to 140 um, and with 50.2 um of macros to 190 um, which leaves
+10 um of the 200 um width for halos and resizing after the first synthesis.
+
+.. list-table:: Zone densities at the unit estimates
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Zone
+     - Cell area
+     - Density
+   * - west
+     - 3,010 um2
+     - 59%
+   * - accuracy channel
+     - 630 um2
+     - 53%
+   * - stride channel
+     - 560 um2
+     - 47%
+   * - pattern channel
+     - 252 um2
+     - 25%
+   * - generator zone
+     - 1,834 um2
+     - 57%
+   * - filter channel
+     - 854 um2
+     - 57%
+
+Stage timing. The cycle is 1,111 ps, and 1,076 ps remain after the setup
+uncertainty. S2 is the tightest stage, with the derated macro access (240 ps),
+the tag compare, the threshold multiply of the evaluation and the stride
+bypass, and is estimated at 1,000 to 1,060 ps at the slow corner. These figures
+rest on the typical-only macro model and are estimates.
+
+S4 reserve. In the final revision m grows from 4 to 5 bits, which adds one
+partial-product row of the 20-bit stride to the ``base + m * step`` multiply
+and one carry-save level. We estimate that level at 40 to 60 ps at the slow
+corner with its wiring, so the base keeps at least 100 ps of setup slack in S4
+at placement. The distance itself is added to the offset in S3.
+
+Port stages. With the budgets of *Ports* in the interface specification, the
+load inputs leave 626 ps to the S0 registers. The request outputs leave 576 ps
+from the S7 register, and the ready inputs 576 ps to the queue pop and the
+filter read address. The AHB-Lite budgets leave 967 ps of the fabric cycle.
+Every port path ends or starts at a register.
+
+IR share. The specification allows 3% static drop on each rail for the whole
+path from the die bumps to the cells, and the parent's drop and ours add. We
+take 1.5% of the supply for the block, from its M9 pins to the cell rails, and
+leave 1.5% to the parent grid. The macros draw 12 x 1.5 mW = 18 mW, and the
+logic's power comes from the workload run. The feed assumption is in the
+integration notes.
+
+Final revision
+==============
+
+The final drop adds a 3-bit lookahead distance per PC and engine, held in the
+spare accuracy bits. The lazy epoch evaluation raises it when the epoch's share
+of in-flight hits exceeds a programmable threshold and lowers it when the
+confirmations fall below PB. S3 adds it to the candidate offset, and S4 uses
+``m = k + distance``, up to 22, so m widens to 5 bits in the same generator.
+The spatial walk starts the distance further out. Two registers are added at
+the reserved offsets of the register map. The outline, pins, macros and grid
+are those of the base, and the ``inflight_hit`` status bit it needs is already
+in the base pinout.
