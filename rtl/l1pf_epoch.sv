@@ -1,0 +1,41 @@
+// Epoch counter over observed loads.
+module l1pf_epoch
+  import l1pf_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  cfg_t       cfg,
+  input  logic [1:0] load_count,
+  output logic [3:0] epoch_number,
+  output logic       age_advance
+);
+
+  logic [10:0] count;
+  logic [11:0] total;
+  logic        boundary;
+  logic [3:0]  epoch_next;
+
+  assign total = {1'b0, count} + 12'(load_count);
+  assign boundary = total >= {1'b0, cfg.epoch_length};
+  assign epoch_next = epoch_number + 4'd1;
+
+  // Ages advance one cycle after the epoch number reaches a multiple of eight.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      epoch_number <= '0;
+      age_advance <= 1'b0;
+    end else begin
+      count <= boundary ? 11'(total - {1'b0, cfg.epoch_length}) : total[10:0];
+      if (boundary) begin
+        epoch_number <= epoch_next;
+      end
+      age_advance <= boundary & (epoch_next[2:0] == 3'd0);
+    end
+  end
+
+  logic unused_cfg;
+
+  assign unused_cfg = ^{cfg.engine_enable, cfg.degree, cfg.promote_threshold, cfg.block_threshold, cfg.dead_threshold, cfg.blocked_epochs};
+
+endmodule
