@@ -1,0 +1,3 @@
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas
