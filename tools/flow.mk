@@ -1,0 +1,118 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_RESULTS := build/flow/l1pf
+FLOW_WORK := build/flow/work
+FLOW_NETLIST := build/synth/l1pf.v
+FLOW_SDC := constraints/l1pf.sdc
+FLOW_THREADS ?= 8
+
+LAYPNR ?= $(shell command -v laypnr)
+OPENROAD ?= $(shell command -v openroad)
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+FLOW_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_LEF)/fakeregfile_128x64.lef
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) RESULTS_DIR=$(abspath $(FLOW_RESULTS)) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST))
+
+.PHONY: flow flow-floorplan flow-place flow-cts flow-route flow-finish flow-def flow-gds \
+  flow-picture flow-placed-def FORCE
+
+flow: flow-finish flow-def flow-gds
+
+# INPUT STAMPS
+# A stamp is rewritten only when the content of a stage's inputs changes, so a checkout
+# that only touches files redoes nothing. A missing input stops the stage.
+define flow_stamp
+$(FLOW_RESULTS)/$(1).inputs: FORCE
+	@mkdir -p $$(@D)
+	@{ $(LAYPNR) -version; sha256sum $(2); } > $$@.new || { rm -f $$@.new; echo "$(1): input missing"; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl \
+  flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk))
+$(eval $(call flow_stamp,place,flow/config.mk flow/scan_stitch.tcl))
+$(eval $(call flow_stamp,cts,flow/config.mk flow/cts.tcl flow/post_cts.tcl))
+$(eval $(call flow_stamp,route,flow/config.mk flow/route.tcl))
+
+# STAGES
+# Each stage leaves its database in build/flow/l1pf (2_floorplan, 3_place, 4_cts, 5_route,
+# 6_final). The synthesis step of the flow only copies the netlist and the constraints.
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/floorplan.inputs
+	rm -f $(FLOW_RESULTS)/[2-6]_*
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/place.inputs
+	rm -f $(FLOW_RESULTS)/[3-6]_*
+	$(ORFS) do-place
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/cts.inputs
+	rm -f $(FLOW_RESULTS)/[4-6]_*
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/route.inputs
+	rm -f $(FLOW_RESULTS)/[5-6]_*
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS) do-finish
+
+flow-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+flow-place: $(FLOW_RESULTS)/3_place.odb flow-placed-def
+flow-cts: $(FLOW_RESULTS)/4_cts.odb
+flow-route: $(FLOW_RESULTS)/5_route.odb
+flow-finish: $(FLOW_RESULTS)/6_final.odb
+
+# Restart from a stage and run on to FLOW_UNTIL: make flow-from-place FLOW_UNTIL=place.
+FLOW_UNTIL ?= finish
+flow-from-%:
+	rm -f $(FLOW_RESULTS)/$*.inputs
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-$(FLOW_UNTIL)
+
+# DEF AND GDS FOR SIGN-OFF
+# OpenROAD and sign-off cannot read the router's own database, so every stage that is
+# handed on is written as DEF as well.
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	mkdir -p $(FLOW_WORK)
+	echo "read_db $<" > $(FLOW_WORK)/write_def_$*.tcl
+	echo "write_def $@" >> $(FLOW_WORK)/write_def_$*.tcl
+	$(LAYPNR) -exit -no_init $(FLOW_WORK)/write_def_$*.tcl > $(FLOW_WORK)/write_def_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/write_def_$*.log; exit 1; }
+
+flow-placed-def: $(FLOW_RESULTS)/placed.def $(FLOW_RESULTS)/3_3_place_gp.def
+
+$(FLOW_RESULTS)/placed.def: $(FLOW_RESULTS)/3_place.def
+	cp $< $@
+
+flow-def: $(FLOW_RESULTS)/final.def
+
+$(FLOW_RESULTS)/final.def: $(FLOW_RESULTS)/6_final.def
+	cp $< $@
+
+flow-gds: $(FLOW_RESULTS)/final.gds
+
+$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+# PICTURE
+# Drawn by OpenROAD's viewer without a display, from the DEF of the stage given.
+FLOW_PICTURE_STAGE ?= placed
+flow-picture: $(FLOW_RESULTS)/$(FLOW_PICTURE_STAGE).png
+
+$(FLOW_RESULTS)/%.png: $(FLOW_RESULTS)/%.def
+	mkdir -p $(FLOW_WORK)
+	{ for lef in $(FLOW_LEFS); do echo "read_lef $$lef"; done; \
+	  echo "read_def $<"; \
+	  echo "save_image -resolution 0.15 $@"; } > $(FLOW_WORK)/picture_$*.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init $(FLOW_WORK)/picture_$*.tcl \
+	  > $(FLOW_WORK)/picture_$*.log 2>&1 || { tail -20 $(FLOW_WORK)/picture_$*.log; exit 1; }
+	test -s $@
