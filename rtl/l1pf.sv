@@ -2,7 +2,7 @@
 module l1pf
   import l1pf_pkg::*;
 #(
-  parameter int STREAM_TRACKERS = 24
+  parameter int STREAM_TRACKERS = 16
 ) (
   // CLOCKS AND RESETS
   input  logic                core_clk,

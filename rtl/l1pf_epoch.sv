@@ -13,10 +13,14 @@ module l1pf_epoch
   logic [10:0] count;
   logic [11:0] total;
   logic        boundary;
+  logic        overrun;
   logic [3:0]  epoch_next;
 
   assign total = {1'b0, count} + 12'(load_count);
-  assign boundary = total >= {1'b0, cfg.epoch_length};
+  assign boundary = (load_count != 2'd0) & (total >= {1'b0, cfg.epoch_length});
+
+  // A length written below the running count ends the epoch at the next load and restarts the count.
+  assign overrun = count >= cfg.epoch_length;
   assign epoch_next = epoch_number + 4'd1;
 
   // Ages advance one cycle after the epoch number reaches a multiple of eight.
@@ -26,7 +30,13 @@ module l1pf_epoch
       epoch_number <= '0;
       age_advance <= 1'b0;
     end else begin
-      count <= boundary ? 11'(total - {1'b0, cfg.epoch_length}) : total[10:0];
+      if (boundary & overrun) begin
+        count <= '0;
+      end else if (boundary) begin
+        count <= 11'(total - {1'b0, cfg.epoch_length});
+      end else begin
+        count <= total[10:0];
+      end
       if (boundary) begin
         epoch_number <= epoch_next;
       end
