@@ -91,7 +91,7 @@ set sketch_total [tcl::mathop::+ {*}$zone_sketch]
 set free_width [expr {$core_width - 6 * $macro_width}]
 
 # Macros keep the 0.432 um grid in x (placement sites and M5 tracks) and the 0.048 um M4
-# track grid in y, so that every pin sits on an M4 track in either orientation.
+# track grid in y.
 set x_grid 0.432
 set y_grid 0.048
 proc snap {value grid} {
@@ -110,8 +110,10 @@ for {set column 0} {$column < 6} {incr column} {
 # PLACEMENT
 # Bank 0 sits on the south edge of the core, bank 1 on the north edge, mirrored so that
 # both banks see the same pin order from the middle band.
+# The pins sit a whole number of M4 pitches above the macro's origin plus half a pitch, so a
+# mirrored macro needs its origin half a pitch off the grid to keep them on tracks.
 set south_y $core_ly
-set north_y [expr {floor(($core_uy - $macro_height) / $y_grid) * $y_grid}]
+set north_y [expr {floor(($core_uy - $macro_height - $y_grid / 2) / $y_grid) * $y_grid + $y_grid / 2}]
 for {set column 0} {$column < 6} {incr column} {
   foreach side {0 1} {
     set inst $column_of($column,$side)
