@@ -1,0 +1,45 @@
+# Setup and hold at one corner on a placed or routed database, with estimated or extracted parasitics.
+# Environment: L1PF_DB (odb), L1PF_CORNER (slow or fast), L1PF_SPEF (optional), L1PF_OUT (folder).
+set root [file normalize [file dirname [info script]]/..]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(L1PF_CORNER)] ? $::env(L1PF_CORNER) : "slow"}]
+set out $::env(L1PF_OUT)
+file mkdir $out
+
+# LIBRARIES
+set corner_tag [expr {$corner eq "slow" ? "SS" : "FF"}]
+foreach vt {L R SL} {
+  foreach pattern [list "*_AO_${vt}VT_${corner_tag}_nldm*.lib*" "*_INVBUF_${vt}VT_${corner_tag}_nldm*.lib*" \
+                       "*_OA_${vt}VT_${corner_tag}_nldm*.lib*" "*_SEQ_${vt}VT_${corner_tag}_nldm*.lib" \
+                       "*_SIMPLE_${vt}VT_${corner_tag}_nldm*.lib*"] {
+    foreach library [glob -nocomplain $platform/lib/NLDM/$pattern] {
+      if {![string match *FAKE* $library]} { read_liberty $library }
+    }
+  }
+}
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+
+# DESIGN
+read_db $::env(L1PF_DB)
+set ::env(SIGNOFF_MODE) func
+read_sdc $root/constraints/l1pf.sdc
+source $platform/setRC.tcl
+if {[info exists ::env(L1PF_SPEF)] && $::env(L1PF_SPEF) ne ""} {
+  read_spef $::env(L1PF_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# SUMMARY
+set summary [open $out/summary.txt w]
+puts $summary "corner $corner"
+puts $summary "setup_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]]"
+puts $summary "setup_tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd max]}]]"
+puts $summary "hold_wns_ps [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]]"
+puts $summary "hold_tns_ps [format %.1f [expr {1e12 * [sta::total_negative_slack_cmd min]}]]"
+close $summary
+
+# PATHS
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $out/setup_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $out/hold_ends.rpt
