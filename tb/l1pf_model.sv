@@ -1,0 +1,713 @@
+package l1pf_model_pkg;
+
+  // STATUS BITS AND ENCODINGS
+  localparam int StatusMiss = 0;
+  localparam int StatusPfHit = 1;
+  localparam int StatusInflightHit = 2;
+  localparam int StatusStore = 3;
+  localparam int StatusReplay = 4;
+  localparam int StatusUncacheable = 5;
+
+  localparam int EngineStream = 0;
+  localparam int EngineStride = 1;
+  localparam int EngineSpatial = 2;
+
+  localparam int StateUnidentified = 0;
+  localparam int StateAggressive = 1;
+  localparam int StateBlocked = 2;
+
+  typedef struct {
+    bit        valid;
+    bit [47:0] vaddr;
+    bit [35:0] pc;
+    bit [5:0]  status;
+  } load_t;
+
+  typedef struct {
+    bit [41:0] line;
+    int        channel;          // 1 or 2
+    int        engine;
+    int        level;            // request level field
+    bit        first;
+    bit        optional;         // generator timing leaves it open
+    int        pc_bank;
+    int        pc_index;
+  } cand_t;
+
+  typedef struct {
+    int    generator;
+    bit    has_l1;
+    bit    has_l2;
+    cand_t l1;
+    cand_t l2;
+    bit    last_of_many;
+  } step_t;
+
+  typedef struct {
+    int kind;
+    int level;
+    int remaining;
+  } engine_state_t;
+
+  typedef struct {
+    bit            valid;
+    bit [15:0]     tag;
+    int            epoch;
+    engine_state_t state [3];
+    int            dead [3];
+  } alloc_entry_t;
+
+  typedef struct {
+    bit        valid;
+    bit [15:0] tag;
+    bit [19:0] last;
+    bit [19:0] stride;
+    int        confidence;
+  } stride_entry_t;
+
+  typedef struct {
+    bit        valid;
+    bit [35:0] page;
+    int        last;
+    bit        descending;
+    int        confidence;
+    int        pc_bank;
+    int        pc_index;
+  } tracker_t;
+
+  typedef struct {
+    bit        valid;
+    bit [35:0] page;
+    bit [63:0] bitmap;
+    int        pc_bank;
+    int        pc_index;
+  } region_t;
+
+  typedef struct {
+    bit        valid;
+    bit [32:0] tag;
+    bit        l2_only;
+    int        engine;
+    int        pc_bank;
+    int        pc_index;
+  } filter_entry_t;
+
+  function automatic bit [23:0] pc_fold(bit [35:0] pc);
+    return pc[23:0] ^ {12'b0, pc[35:24]};
+  endfunction
+
+  // Builds a PC whose hash lands on the given bank, index and tag.
+  function automatic bit [35:0] make_pc(int bank, int index, int tag);
+    bit [23:0] fold;
+    fold = {tag[15:0], index[6:0], bank[0]};
+    return {12'h000, fold};
+  endfunction
+
+  class l1pf_reference;
+
+    // CONFIGURATION
+    int        degree;
+    int        pb;
+    int        db;
+    int        epoch_length;
+    int        dead_threshold;
+    int        blocked_epochs;
+    bit [2:0]  engine_enable;
+    int        trackers;
+
+    // EPOCH AND COUNTERS
+    int        epoch_loads;
+    int        epoch_number;
+    longint    loads;
+    longint    all_loads;
+    longint    conflict_drops;
+    longint    confirmed;
+    longint    duplicates;
+    longint    credits_sent;
+    longint    pattern_writes;
+    longint    epochs_total;
+    longint    busy_drops;
+    longint    busy_unsure;
+    longint    now;
+    step_t     pending [$];          // steps of all six generators, oldest first
+    longint    last_emit [6];
+    bit        last_multi [6];
+    int        port_turn [3];
+    bit        epoch_overrun;
+    bit [23:0] last_winner [2];
+
+    // TABLES
+    alloc_entry_t  alloc [2][128];
+    int            age [2][128];
+    int            issued_count [2][128][3];
+    int            confirmed_count [2][128][3];
+    stride_entry_t stride [2][128];
+    tracker_t      tracker [];
+    int            tracker_victim;
+    region_t       region [16];
+    int            region_victim;
+    bit [63:0]     pattern [2][128];
+    filter_entry_t filter [4][128];
+    cand_t         generated [$];
+    bit            stream_shadow [2];
+    bit            loose_window;     // every candidate ahead of the filter
+
+    function new(int stream_trackers = 24);
+      trackers = stream_trackers;
+      tracker = new[trackers];
+      reset();
+    endfunction
+
+    function void reset();
+      degree = 3;
+      pb = 192;
+      db = 13;
+      epoch_length = 256;
+      dead_threshold = 150;
+      blocked_epochs = 8;
+      engine_enable = 3'b111;
+      epoch_loads = 0;
+      epoch_number = 0;
+      epochs_total = 0;
+      busy_drops = 0;
+      busy_unsure = 0;
+      now = 0;
+      pending.delete();
+      for (int g = 0; g < 6; g++) begin
+        last_emit[g] = -10;
+        last_multi[g] = 0;
+      end
+      port_turn = '{0, 0, 0};
+      epoch_overrun = 0;
+      loads = 0;
+      all_loads = 0;
+      conflict_drops = 0;
+      confirmed = 0;
+      duplicates = 0;
+      credits_sent = 0;
+      pattern_writes = 0;
+      last_winner[0] = '0;
+      last_winner[1] = '0;
+      for (int b = 0; b < 2; b++) begin
+        for (int i = 0; i < 128; i++) begin
+          alloc[b][i] = '{default: 0};
+          age[b][i] = 0;
+          stride[b][i] = '{default: 0};
+          pattern[b][i] = '0;
+          for (int e = 0; e < 3; e++) begin
+            issued_count[b][i][e] = 0;
+            confirmed_count[b][i][e] = 0;
+          end
+        end
+      end
+      for (int t = 0; t < trackers; t++)
+        tracker[t] = '{default: 0};
+      tracker_victim = 0;
+      for (int r = 0; r < 16; r++)
+        region[r] = '{default: 0};
+      region_victim = 0;
+      for (int f = 0; f < 4; f++)
+        for (int i = 0; i < 128; i++)
+          filter[f][i] = '{default: 0};
+    endfunction
+
+    function void clear_counters();
+      loads = 0;
+      conflict_drops = 0;
+      confirmed = 0;
+      duplicates = 0;
+      credits_sent = 0;
+      busy_drops = 0;
+      busy_unsure = 0;
+    endfunction
+
+    // REGISTER WRITES WITH CLAMPS
+    function void write_degree(int value);
+      degree = value < 1 ? 1 : (value > 10 ? 10 : value);
+    endfunction
+
+    function void write_epoch(int value);
+      value = value & 11'h7FF;
+      epoch_length = value < 64 ? 64 : (value > 1024 ? 1024 : value);
+      epoch_overrun = epoch_loads >= epoch_length;
+    endfunction
+
+    function void write_dead(int threshold, int blocked);
+      dead_threshold = threshold;
+      blocked_epochs = blocked < 1 ? 1 : (blocked > 8 ? 8 : blocked);
+    endfunction
+
+    function int level_field(int bank, int index, int engine);
+      engine_state_t state = alloc[bank][index].state[engine];
+      return state.kind == StateAggressive ? 1 + state.level : 0;
+    endfunction
+
+    function int state_kind(bit [35:0] pc, int engine);
+      bit [23:0] fold = pc_fold(pc);
+      return alloc[fold[0]][fold[7:1]].state[engine].kind;
+    endfunction
+
+    function int state_level(bit [35:0] pc, int engine);
+      bit [23:0] fold = pc_fold(pc);
+      return alloc[fold[0]][fold[7:1]].state[engine].level;
+    endfunction
+
+    // ACCURACY COUNTERS
+    function void add_issued(int bank, int index, int engine);
+      if (issued_count[bank][index][engine] == 255) begin
+        issued_count[bank][index][engine] = issued_count[bank][index][engine] >> 1;
+        confirmed_count[bank][index][engine] = confirmed_count[bank][index][engine] >> 1;
+      end
+      issued_count[bank][index][engine]++;
+    endfunction
+
+    function void add_confirmed(int bank, int index, int engine);
+      if (confirmed_count[bank][index][engine] < 255)
+        confirmed_count[bank][index][engine]++;
+      confirmed++;
+    endfunction
+
+    // EPOCH COUNT
+    function void count_loads(int count);
+      loads += count;
+      all_loads += count;
+      epoch_loads += count;
+      if (epoch_overrun && count > 0) begin
+        epoch_overrun = 0;
+        epoch_loads = epoch_length;
+      end
+      if (epoch_loads >= epoch_length) begin
+        epoch_loads -= epoch_length;
+        epoch_number = (epoch_number + 1) % 16;
+        epochs_total++;
+        if (epoch_number % 8 == 0)
+          for (int b = 0; b < 2; b++)
+            for (int i = 0; i < 128; i++)
+              if (age[b][i] < 3)
+                age[b][i]++;
+      end
+    endfunction
+
+    // Loads left before the next epoch boundary.
+    function int loads_to_boundary();
+      return epoch_length - epoch_loads;
+    endfunction
+
+    // FILTER
+    function void credit(load_t load);
+      bit [41:0] line = load.vaddr[47:6];
+      bit to_l1 = load.status[StatusPfHit] | load.status[StatusInflightHit];
+      bit to_l2 = load.status[StatusMiss];
+      filter_entry_t entry;
+      if (!load.valid || load.status[StatusUncacheable] || load.status[StatusReplay])
+        return;
+      if (!to_l1 && !to_l2)
+        return;
+      credits_sent++;
+      entry = filter[line[1:0]][line[8:2]];
+      if (!entry.valid || entry.tag != line[41:9])
+        return;
+      if ((to_l1 && !entry.l2_only) || (to_l2 && entry.l2_only)) begin
+        filter[line[1:0]][line[8:2]].valid = 0;
+        add_confirmed(entry.pc_bank, entry.pc_index, entry.engine);
+      end
+    endfunction
+
+    // Returns 1 when the candidate is issued.
+    function bit filter_candidate(cand_t cand);
+      bit [41:0] line = cand.line;
+      filter_entry_t entry = filter[line[1:0]][line[8:2]];
+      bit hit = entry.valid && entry.tag == line[41:9];
+      if (cand.channel == 2 && hit) begin
+        duplicates++;
+        return 0;
+      end
+      if (cand.channel == 1 && hit && !entry.l2_only) begin
+        duplicates++;
+        return 0;
+      end
+      if (cand.channel == 1 && hit && entry.l2_only) begin
+        filter[line[1:0]][line[8:2]].l2_only = 0;
+        return 1;
+      end
+      filter[line[1:0]][line[8:2]] = '{valid: 1, tag: line[41:9], l2_only: cand.channel == 2,
+                                        engine: cand.engine, pc_bank: cand.pc_bank,
+                                        pc_index: cand.pc_index};
+      add_issued(cand.pc_bank, cand.pc_index, cand.engine);
+      return 1;
+    endfunction
+
+    // EPOCH EVALUATION
+    function void evaluate(int bank, int index);
+      int  elapsed;
+      bit  many;
+      many = age[bank][index] >= 2;
+      elapsed = (epoch_number - alloc[bank][index].epoch + 16) % 16;
+      if (!many && elapsed == 0)
+        return;
+      for (int e = 0; e < 3; e++) begin
+        engine_state_t state = alloc[bank][index].state[e];
+        int issued = issued_count[bank][index][e];
+        int hits = confirmed_count[bank][index][e];
+        if (state.kind == StateBlocked) begin
+          if (many || state.remaining - elapsed <= 0)
+            state = '{StateUnidentified, 0, 0};
+          else
+            state.remaining -= elapsed;
+        end else if (issued == 0) begin
+        end else if (hits * 256 >= pb * issued) begin
+          if (state.kind == StateUnidentified)
+            state = '{StateAggressive, 0, 0};
+          else if (state.level < 4)
+            state.level++;
+        end else if (hits * 256 < db * issued) begin
+          state = '{StateBlocked, 0, blocked_epochs};
+        end
+        if (state.kind != StateAggressive)
+          alloc[bank][index].dead[e] = 0;
+        alloc[bank][index].state[e] = state;
+        issued_count[bank][index][e] = 0;
+        confirmed_count[bank][index][e] = 0;
+      end
+      alloc[bank][index].epoch = epoch_number;
+    endfunction
+
+    // CANDIDATE WINDOWS
+    // GENERATORS
+    // Each step is what a generator writes in one cycle: one L1 and one L2 candidate at most.
+    function void window(int engine, int bank, int index, bit full, bit [41:0] lines [$],
+                         int generator, ref cand_t out [$]);
+      cand_t l1 [$];
+      cand_t l2 [$];
+      int level = level_field(bank, index, engine);
+      int extra = level;
+      int steps;
+      for (int k = 1; k <= degree + extra && k <= lines.size(); k++) begin
+        cand_t cand;
+        if (!full && k != degree && k != degree + extra)
+          continue;
+        cand.line = lines[k - 1];
+        cand.channel = k <= degree ? 1 : 2;
+        cand.engine = engine;
+        cand.level = level;
+        cand.pc_bank = bank;
+        cand.pc_index = index;
+        cand.optional = 0;
+        if (cand.channel == 1)
+          l1.push_back(cand);
+        else
+          l2.push_back(cand);
+      end
+      load_generator(generator, l1, l2);
+    endfunction
+
+    // A trigger at a generator with candidates left is dropped. One that arrives just as a
+    // window's last step leaves may go either way, so its lines are allowed, not required.
+    function void load_generator(int generator, cand_t l1 [$], cand_t l2 [$]);
+      int steps = l1.size() > l2.size() ? l1.size() : l2.size();
+      bit unsure;
+      if (steps == 0)
+        return;
+      if (steps_left(generator) > 0) begin
+        busy_drops++;
+        return;
+      end
+      unsure = (last_emit[generator] == now - 1 && last_multi[generator]) || loose_window;
+      if (unsure)
+        busy_unsure++;
+      for (int i = 0; i < steps; i++) begin
+        step_t step;
+        step.generator = generator;
+        step.has_l1 = i < l1.size();
+        step.has_l2 = i < l2.size();
+        if (step.has_l1) begin
+          step.l1 = l1[i];
+          step.l1.first = i == 0;
+          step.l1.optional = unsure;
+        end
+        if (step.has_l2) begin
+          step.l2 = l2[i];
+          step.l2.first = i == 0;
+          step.l2.optional = unsure;
+        end
+        step.last_of_many = steps > 1 && i == steps - 1;
+        pending.push_back(step);
+      end
+    endfunction
+
+    function int steps_left(int generator);
+      int count = 0;
+      foreach (pending[i])
+        if (pending[i].generator == generator)
+          count++;
+      return count;
+    endfunction
+
+    // Two generators share each queue write port and alternate on every grant.
+    function void emit(ref cand_t out [$]);
+      for (int port = 0; port < 3; port++) begin
+        int first_generator = port == 0 ? 4 : (port == 1 ? 0 : 2);
+        int winner = -1;
+        step_t step;
+        for (int j = 0; j < 2; j++) begin
+          int g = first_generator + ((port_turn[port] + j) % 2);
+          if (winner < 0 && steps_left(g) > 0)
+            winner = g;
+        end
+        if (winner < 0)
+          continue;
+        port_turn[port] = (winner - first_generator + 1) % 2;
+        foreach (pending[i])
+          if (pending[i].generator == winner) begin
+            step = pending[i];
+            pending.delete(i);
+            break;
+          end
+        last_emit[winner] = now;
+        last_multi[winner] = step.last_of_many;
+        if (step.has_l1) begin
+          generated.push_back(step.l1);
+          if (filter_candidate(step.l1))
+            out.push_back(step.l1);
+        end
+        if (step.has_l2) begin
+          generated.push_back(step.l2);
+          if (filter_candidate(step.l2))
+            out.push_back(step.l2);
+        end
+      end
+    endfunction
+
+    // STRIDE ENGINE
+    function bit train_stride(int bank, int index, bit [15:0] tag, bit [47:0] addresses [$],
+                              ref cand_t out [$]);
+      stride_entry_t entry = stride[bank][index];
+      int prior;
+      bit [47:0] base;
+      bit [47:0] step;
+      bit [41:0] lines [$];
+      int start = 0;
+      if (!entry.valid || entry.tag != tag) begin
+        entry = '{valid: 1, tag: tag, last: addresses[0][19:0], stride: 0, confidence: 0};
+        start = 1;
+      end
+      prior = entry.confidence;
+      for (int a = start; a < addresses.size(); a++) begin
+        bit [19:0] delta = addresses[a][19:0] - entry.last;
+        if (delta == entry.stride && entry.stride != 0) begin
+          if (entry.confidence < 3)
+            entry.confidence++;
+        end else begin
+          entry.stride = delta;
+          entry.confidence = 0;
+        end
+        entry.last = addresses[a][19:0];
+      end
+      stride[bank][index] = entry;
+      if (entry.confidence < 2)
+        return 0;
+      base = addresses[addresses.size() - 1];
+      step = {{28{entry.stride[19]}}, entry.stride};
+      for (int k = 1; k <= 16; k++)
+        lines.push_back(48'(base + 48'(k) * step) >> 6);
+      // A pair that takes the confidence from 0 to 2 may or may not count as newly
+      // identified, so its window is only allowed.
+      loose_window = prior == 0;
+      window(EngineStride, bank, index, prior < 2, lines, bank, out);
+      loose_window = 0;
+      return 1;
+    endfunction
+
+    // STREAM ENGINE
+    function bit train_stream(int bank, int index, int channel, bit [47:0] vaddr, ref cand_t out [$]);
+      bit [35:0] page = vaddr[47:12];
+      int offset = vaddr[11:6];
+      int found = -1;
+      int prior;
+      bit [41:0] lines [$];
+      for (int t = 0; t < trackers; t++)
+        if (tracker[t].valid && tracker[t].page == page)
+          found = t;
+      if (found < 0 || offset == tracker[found].last || offset - tracker[found].last > 4
+          || tracker[found].last - offset > 4) begin
+        if (found >= 0 && offset == tracker[found].last)
+          return 0;
+        if (found < 0) begin
+          found = tracker_victim;
+          tracker_victim = (tracker_victim + 1) % trackers;
+        end
+        tracker[found] = '{valid: 1, page: page, last: offset, descending: 0, confidence: 0,
+                           pc_bank: bank, pc_index: index};
+        return 0;
+      end
+      prior = tracker[found].confidence;
+      if ((offset < tracker[found].last) == tracker[found].descending) begin
+        if (tracker[found].confidence < 3)
+          tracker[found].confidence++;
+      end else begin
+        tracker[found].descending = offset < tracker[found].last;
+        tracker[found].confidence = 0;
+      end
+      tracker[found].last = offset;
+      if (tracker[found].confidence < 2)
+        return 0;
+      for (int k = 1; k <= 16; k++) begin
+        int next = tracker[found].descending ? offset - k : offset + k;
+        if (next < 0 || next > 63)
+          break;
+        lines.push_back({page, 6'(next)});
+      end
+      window(EngineStream, bank, index, prior < 2, lines, 4 + channel, out);
+      return 1;
+    endfunction
+
+    // SPATIAL ENGINE
+    function bit train_spatial(int bank, int index, bit [47:0] vaddr, bit may_trigger,
+                               ref cand_t out [$]);
+      bit [35:0] page = vaddr[47:12];
+      int offset = vaddr[11:6];
+      int victim;
+      bit [63:0] mask;
+      bit [41:0] lines [$];
+      for (int r = 0; r < 16; r++)
+        if (region[r].valid && region[r].page == page) begin
+          region[r].bitmap[offset] = 1;
+          return 0;
+        end
+      victim = region_victim;
+      region_victim = (region_victim + 1) % 16;
+      if (region[victim].valid && region[victim].bitmap != 0) begin
+        pattern[region[victim].pc_bank][region[victim].pc_index] = region[victim].bitmap;
+        pattern_writes++;
+      end
+      region[victim] = '{valid: 1, page: page, bitmap: 64'(1) << offset, pc_bank: bank,
+                         pc_index: index};
+      mask = pattern[bank][index];
+      mask[offset] = 0;
+      if (mask == 0)
+        return 0;
+      if (!may_trigger) begin
+        busy_drops++;
+        return 0;
+      end
+      for (int distance = 1; distance < 64; distance++) begin
+        if (offset - distance >= 0 && mask[offset - distance])
+          lines.push_back({page, 6'(offset - distance)});
+        if (offset + distance < 64 && mask[offset + distance])
+          lines.push_back({page, 6'(offset + distance)});
+      end
+      window(EngineSpatial, bank, index, 1, lines, 2 + bank, out);
+      return 1;
+    endfunction
+
+    // TRAINING SLOT
+    function void slot(int bank, bit [23:0] fold, load_t slot_loads [$], int channels [$],
+                       ref cand_t out [$]);
+      int index = fold[7:1];
+      bit [15:0] tag = fold[23:8];
+      bit fired [3];
+      bit [47:0] addresses [$];
+      cand_t found [$];
+      if (!alloc[bank][index].valid || alloc[bank][index].tag != tag) begin
+        alloc[bank][index] = '{valid: 1, tag: tag, epoch: epoch_number, default: 0};
+        for (int e = 0; e < 3; e++) begin
+          alloc[bank][index].state[e] = '{StateUnidentified, 0, 0};
+          alloc[bank][index].dead[e] = 0;
+          issued_count[bank][index][e] = 0;
+          confirmed_count[bank][index][e] = 0;
+        end
+      end else begin
+        evaluate(bank, index);
+      end
+      age[bank][index] = 0;
+
+      foreach (slot_loads[l])
+        addresses.push_back(slot_loads[l].vaddr);
+      fired = '{0, 0, 0};
+      if (engine_enable[EngineStride] && alloc[bank][index].state[EngineStride].kind != StateBlocked)
+        fired[EngineStride] = train_stride(bank, index, tag, addresses, found);
+      if (engine_enable[EngineStream] && alloc[bank][index].state[EngineStream].kind != StateBlocked)
+        foreach (slot_loads[l])
+          if (!stream_shadow[channels[l]])
+            fired[EngineStream] |= train_stream(bank, index, channels[l], slot_loads[l].vaddr, found);
+
+      // A pair in one page opens its region with the younger load. A pair that opens two
+      // regions lets only the younger one trigger.
+      if (engine_enable[EngineSpatial] && alloc[bank][index].state[EngineSpatial].kind != StateBlocked) begin
+        if (slot_loads.size() == 2 && slot_loads[0].vaddr[47:12] == slot_loads[1].vaddr[47:12]) begin
+          fired[EngineSpatial] |= train_spatial(bank, index, slot_loads[1].vaddr, 1, found);
+          fired[EngineSpatial] |= train_spatial(bank, index, slot_loads[0].vaddr, 1, found);
+        end else if (slot_loads.size() == 2) begin
+          void'(train_spatial(bank, index, slot_loads[0].vaddr, 0, found));
+          fired[EngineSpatial] |= train_spatial(bank, index, slot_loads[1].vaddr, 1, found);
+        end else begin
+          fired[EngineSpatial] |= train_spatial(bank, index, slot_loads[0].vaddr, 1, found);
+        end
+      end
+
+      for (int e = 0; e < 3; e++) begin
+        if (alloc[bank][index].state[e].kind != StateAggressive)
+          continue;
+        if (fired[e]) begin
+          alloc[bank][index].dead[e] = 0;
+        end else begin
+          if (alloc[bank][index].dead[e] < 255)
+            alloc[bank][index].dead[e]++;
+          if (alloc[bank][index].dead[e] >= dead_threshold) begin
+            alloc[bank][index].state[e] = '{StateUnidentified, 0, 0};
+            alloc[bank][index].dead[e] = 0;
+          end
+        end
+      end
+
+
+    endfunction
+
+    // ONE CORE CYCLE OF OBSERVATIONS
+    function void cycle(load_t load0, load_t load1, ref cand_t out [$]);
+      load_t both [2];
+      bit trainable [2];
+      bit [23:0] fold [2];
+      load_t slot_loads [$];
+      int channels [$];
+      now++;
+      stream_shadow[0] = load0.valid && load1.valid && load0.vaddr[47:12] == load1.vaddr[47:12];
+      stream_shadow[1] = 0;
+      both[0] = load0;
+      both[1] = load1;
+      count_loads(int'(load0.valid) + int'(load1.valid));
+      for (int c = 0; c < 2; c++) begin
+        trainable[c] = both[c].valid && !both[c].status[StatusUncacheable]
+                       && !both[c].status[StatusReplay];
+        fold[c] = pc_fold(both[c].pc);
+        credit(both[c]);
+      end
+
+      if (trainable[0] && trainable[1] && fold[0][0] == fold[1][0]) begin
+        int bank = fold[0][0];
+        if (fold[0] == fold[1]) begin
+          slot_loads = '{both[0], both[1]};
+          channels = '{0, 1};
+          slot(bank, fold[0], slot_loads, channels, out);
+        end else begin
+          int winner = fold[0] == last_winner[bank] ? 1 : 0;
+          last_winner[bank] = fold[winner];
+          conflict_drops++;
+          slot_loads = '{both[winner]};
+          channels = '{winner};
+          slot(bank, fold[winner], slot_loads, channels, out);
+        end
+      end else begin
+        for (int c = 0; c < 2; c++)
+          if (trainable[c]) begin
+            slot_loads = '{both[c]};
+            channels = '{c};
+            slot(fold[c][0], fold[c], slot_loads, channels, out);
+          end
+      end
+      emit(out);
+    endfunction
+
+  endclass
+
+endpackage

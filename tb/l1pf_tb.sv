@@ -1,0 +1,1521 @@
+`timescale 1ns/1ps
+
+module l1pf_tb;
+  import l1pf_model_pkg::*;
+
+  // OFFSETS
+  localparam bit [11:0] RegId = 12'h000;
+  localparam bit [11:0] RegCtrl = 12'h004;
+  localparam bit [11:0] RegDegree = 12'h008;
+  localparam bit [11:0] RegThreshold = 12'h00C;
+  localparam bit [11:0] RegEpoch = 12'h010;
+  localparam bit [11:0] RegDead = 12'h014;
+  localparam bit [11:0] RegStatus = 12'h020;
+  localparam bit [11:0] RegLoads = 12'h040;
+  localparam bit [11:0] RegConflictDrops = 12'h044;
+  localparam bit [11:0] RegBusyDrops = 12'h048;
+  localparam bit [11:0] RegQueueDropsL1 = 12'h04C;
+  localparam bit [11:0] RegQueueDropsL2 = 12'h050;
+  localparam bit [11:0] RegBufferDrops = 12'h054;
+  localparam bit [11:0] RegCreditDrops = 12'h058;
+  localparam bit [11:0] RegPatternDrops = 12'h05C;
+  localparam bit [11:0] RegDuplicates = 12'h060;
+  localparam bit [11:0] RegIssuedL1 = 12'h064;
+  localparam bit [11:0] RegIssuedL2 = 12'h068;
+  localparam bit [11:0] RegConfirmed = 12'h06C;
+  localparam bit [11:0] RegCounterClear = 12'h07C;
+
+  // Load kinds: raw status, a demand that reports prefetch hits, a demand that never does.
+  localparam int KindRaw = 0;
+  localparam int KindDemand = 1;
+  localparam int KindCold = 2;
+  localparam int KindHalf = 3;
+
+  localparam int BusOkay = 0;
+  localparam int BusError = 1;
+  localparam int BusHang = 2;
+  localparam int BusCut = 3;
+
+  typedef struct {
+    load_t load;
+    int    kind;
+  } bench_load_t;
+
+  typedef struct {
+    bench_load_t lane [2];
+  } bench_cycle_t;
+
+  // DUT PORTS
+  logic        core_clk;
+  logic        fabric_clk;
+  logic        core_rst_n;
+  logic        fabric_rst_n;
+  logic        ld0_valid;
+  logic [47:0] ld0_vaddr;
+  logic [35:0] ld0_pc;
+  logic [5:0]  ld0_status;
+  logic        ld1_valid;
+  logic [47:0] ld1_vaddr;
+  logic [35:0] ld1_pc;
+  logic [5:0]  ld1_status;
+  logic        pf_l1_valid;
+  logic [47:0] pf_l1_req;
+  logic        pf_l1_ready;
+  logic        pf_l2_valid;
+  logic [47:0] pf_l2_req;
+  logic        pf_l2_ready;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic        ahb_hready;
+  logic [31:0] ahb_hwdata;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic        scan_en;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  l1pf dut (.*);
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // CLOCKS
+  real period_ns = 1.111;
+  string test_name = "workload";
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    core_clk = 0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The fabric clock starts on a fractional offset so its edges never line up with the core's.
+  initial begin
+    fabric_clk = 0;
+    #0.377;
+    forever #1.111 fabric_clk = ~fabric_clk;
+  end
+
+  // RESULT
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30)
+      $display("CHECK FAILED at %0t ns: %s", $time, text);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d checks failed", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #3000000;
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // REFERENCE MODEL AND SCOREBOARD
+  l1pf_reference model = new(24);
+  bit          model_on = 0;
+  bit          strict = 0;
+  cand_t       expect_l1 [bit [41:0]];
+  cand_t       expect_l2 [bit [41:0]];
+  longint      seen_l1 [bit [41:0]];      // cycle of acceptance, until a demand uses it
+  longint      seen_l2 [bit [41:0]];
+  bit          ever_l1 [bit [41:0]];
+  bit          ever_l2 [bit [41:0]];
+  bit          touched [bit [41:0]];
+  bit          half_toggle = 0;
+  longint      cycle = 0;
+  longint      accepted_l1 = 0;
+  longint      accepted_l2 = 0;
+  longint      unexpected = 0;
+  int          level_seen_l1 [6];
+  int          level_seen_l2 [6];
+  int          engine_seen [4];
+  longint      first_level_epoch [6] = '{-1, -1, -1, -1, -1, -1};
+  longint      first_request_cycle = -1;
+  bench_cycle_t drive_queue [$];
+  bit [41:0]   l1_order [$];
+  longint      last_drive_cycle = 0;
+
+  function automatic void clear_expectations();
+    expect_l1.delete();
+    expect_l2.delete();
+  endfunction
+
+  function automatic void expect_candidate(cand_t cand);
+    if (cand.channel == 1) begin
+      if (expect_l1.exists(cand.line) && !expect_l1[cand.line].optional && !cand.optional)
+        fail($sformatf("model expects line %h twice on pf_l1", cand.line));
+      expect_l1[cand.line] = cand;
+    end else begin
+      if (expect_l2.exists(cand.line) && !expect_l2[cand.line].optional && !cand.optional)
+        fail($sformatf("model expects line %h twice on pf_l2", cand.line));
+      expect_l2[cand.line] = cand;
+    end
+  endfunction
+
+  // Every required line must have been seen once the pipeline has drained.
+  function automatic int missing_requests(bit report);
+    int count = 0;
+    foreach (expect_l1[line])
+      if (!expect_l1[line].optional) begin
+        count++;
+        if (report)
+          fail($sformatf("line %h engine %0d never appeared on pf_l1", line, expect_l1[line].engine));
+      end
+    foreach (expect_l2[line])
+      if (!expect_l2[line].optional) begin
+        count++;
+        if (report)
+          fail($sformatf("line %h engine %0d never appeared on pf_l2", line, expect_l2[line].engine));
+      end
+    return count;
+  endfunction
+
+  function automatic void check_request(int channel, bit [47:0] request);
+    bit [41:0] line = request[47:6];
+    int engine = request[5:4];
+    int level = request[3:1];
+    cand_t cand;
+    bit found;
+    engine_seen[engine]++;
+    if (engine == 3)
+      fail($sformatf("pf_l%0d request %h has engine code 3", channel, request));
+    if (level > 5)
+      fail($sformatf("pf_l%0d request %h has level %0d", channel, request, level));
+    else begin
+      if (first_level_epoch[level] < 0)
+        first_level_epoch[level] = model.epochs_total;
+    end
+    if (level <= 5 && channel == 1)
+      level_seen_l1[level]++;
+    else if (level <= 5)
+      level_seen_l2[level]++;
+    if (channel == 2 && level == 0)
+      fail($sformatf("pf_l2 request %h from an unidentified entry", request));
+    if (first_request_cycle < 0)
+      first_request_cycle = cycle;
+    if (!strict)
+      return;
+    found = channel == 1 ? expect_l1.exists(line) : expect_l2.exists(line);
+    if (!found) begin
+      unexpected++;
+      fail($sformatf("unexpected pf_l%0d request %h (line %h engine %0d level %0d)", channel,
+                     request, line, engine, level));
+      return;
+    end
+    cand = channel == 1 ? expect_l1[line] : expect_l2[line];
+    if (channel == 1)
+      expect_l1.delete(line);
+    else
+      expect_l2.delete(line);
+    if (cand.engine != engine || cand.level != level || cand.first != request[0])
+      fail($sformatf("pf_l%0d line %h: engine %0d level %0d first %0d, model %0d %0d %0d", channel,
+                     line, engine, level, request[0], cand.engine, cand.level, cand.first));
+  endfunction
+
+  // LOAD STATUS AS A CORE WOULD REPORT IT
+  function automatic bit [5:0] demand_status(bit [41:0] line, int kind);
+    bit [5:0] status = '0;
+    if (kind == KindCold) begin
+      if (!touched.exists(line) && !seen_l1.exists(line) && !seen_l2.exists(line))
+        status[StatusMiss] = 1;
+      touched[line] = 1;
+      seen_l1.delete(line);
+      seen_l2.delete(line);
+      return status;
+    end
+    if (seen_l1.exists(line)) begin
+      if (kind == KindHalf) begin
+        half_toggle = ~half_toggle;
+        if (half_toggle)
+          status[StatusPfHit] = 1;
+      end else if (cycle - seen_l1[line] < 12)
+        status[StatusInflightHit] = 1;
+      else
+        status[StatusPfHit] = 1;
+      seen_l1.delete(line);
+    end else if (seen_l2.exists(line)) begin
+      status[StatusMiss] = 1;
+      seen_l2.delete(line);
+    end else if (!touched.exists(line)) begin
+      status[StatusMiss] = 1;
+    end
+    touched[line] = 1;
+    return status;
+  endfunction
+
+  // CORE DOMAIN: DRIVE, MODEL, MONITOR
+  bit        core_quiet = 1;
+  int        reset_edges = 0;
+  bit        last_valid [2];
+  bit        last_ready [2];
+  bit [47:0] last_req [2];
+  bit        ready_random = 0;
+  int        ready_low_percent = 0;
+  bit        ready_force_low = 0;
+
+  always @(posedge core_clk) begin
+    bench_cycle_t next;
+    load_t lanes [2];
+    cand_t made [$];
+    bit valid_now [2];
+    bit ready_now [2];
+    bit [47:0] req_now [2];
+    cycle++;
+
+    // Reset is asserted between edges, so the first edge after it may still show old outputs.
+    if (!core_rst_n)
+      reset_edges++;
+    else
+      reset_edges = 0;
+
+    valid_now[0] = pf_l1_valid;
+    valid_now[1] = pf_l2_valid;
+    ready_now[0] = pf_l1_ready;
+    ready_now[1] = pf_l2_ready;
+    req_now[0] = pf_l1_req;
+    req_now[1] = pf_l2_req;
+    for (int c = 0; c < 2; c++) begin
+      if ((core_quiet && reset_edges != 1) || reset_edges > 1) begin
+        if (valid_now[c] !== 1'b0)
+          fail($sformatf("pf_l%0d_valid is %b during core reset or clearing", c + 1, valid_now[c]));
+      end else if ($isunknown(valid_now[c])) begin
+        fail($sformatf("pf_l%0d_valid is unknown", c + 1));
+      end else begin
+        if (last_valid[c] && !last_ready[c] && reset_edges == 0) begin
+          if (!valid_now[c])
+            fail($sformatf("pf_l%0d request %h withdrawn while ready was low", c + 1, last_req[c]));
+          else if (req_now[c] !== last_req[c])
+            fail($sformatf("pf_l%0d request changed from %h to %h while ready was low", c + 1,
+                           last_req[c], req_now[c]));
+        end
+        if (valid_now[c] && $isunknown(req_now[c]))
+          fail($sformatf("pf_l%0d_req unknown while valid", c + 1));
+        if (valid_now[c] && ready_now[c]) begin
+          check_request(c + 1, req_now[c]);
+          if (c == 0) begin
+            accepted_l1++;
+            l1_order.push_back(req_now[c][47:6]);
+            seen_l1[req_now[c][47:6]] = cycle;
+            ever_l1[req_now[c][47:6]] = 1;
+          end else begin
+            accepted_l2++;
+            seen_l2[req_now[c][47:6]] = cycle;
+            ever_l2[req_now[c][47:6]] = 1;
+          end
+        end
+      end
+      last_valid[c] = valid_now[c] === 1'b1;
+      last_ready[c] = ready_now[c];
+      last_req[c] = req_now[c];
+    end
+
+    // ready for the next cycle
+    if (ready_force_low) begin
+      pf_l1_ready <= 0;
+      pf_l2_ready <= 0;
+    end else if (ready_random) begin
+      pf_l1_ready <= $urandom_range(99) >= ready_low_percent;
+      pf_l2_ready <= $urandom_range(99) >= ready_low_percent;
+    end else begin
+      pf_l1_ready <= 1;
+      pf_l2_ready <= 1;
+    end
+
+    // loads for the next cycle
+    if (drive_queue.size() > 0) begin
+      next = drive_queue.pop_front();
+      if (next.lane[0].load.valid || next.lane[1].load.valid)
+        last_drive_cycle = cycle;
+      for (int c = 0; c < 2; c++) begin
+        lanes[c] = next.lane[c].load;
+        if (lanes[c].valid && next.lane[c].kind != KindRaw)
+          lanes[c].status = demand_status(lanes[c].vaddr[47:6], next.lane[c].kind);
+      end
+    end else begin
+      lanes[0] = '{default: 0};
+      lanes[1] = '{default: 0};
+    end
+    ld0_valid <= lanes[0].valid;
+    ld0_vaddr <= lanes[0].vaddr;
+    ld0_pc <= lanes[0].pc;
+    ld0_status <= lanes[0].status;
+    ld1_valid <= lanes[1].valid;
+    ld1_vaddr <= lanes[1].vaddr;
+    ld1_pc <= lanes[1].pc;
+    ld1_status <= lanes[1].status;
+    if (model_on) begin
+      made.delete();
+      model.cycle(lanes[0], lanes[1], made);
+      foreach (made[c])
+        if (strict)
+          expect_candidate(made[c]);
+    end
+  end
+
+  // LOAD HELPERS
+  function automatic bench_load_t make_load(bit [35:0] pc, bit [47:0] vaddr, int kind,
+                                            bit [5:0] status = '0);
+    bench_load_t load;
+    load.load.valid = 1;
+    load.load.pc = pc;
+    load.load.vaddr = vaddr;
+    load.load.status = status;
+    load.kind = kind;
+    return load;
+  endfunction
+
+  function automatic bench_load_t no_load();
+    bench_load_t load;
+    load.load = '{default: 0};
+    load.kind = KindRaw;
+    return load;
+  endfunction
+
+  // Uncacheable loads count toward the epoch and do nothing else.
+  function automatic bench_load_t noise_load();
+    bench_load_t load;
+    load = make_load(36'h0_00F0_0001, {24'h7777_00, 12'($urandom_range(4095)) & 12'hFF8, 12'h0},
+                     KindRaw, 6'b100000);
+    return load;
+  endfunction
+
+  longint pushed_total = 0;
+
+  function automatic void push(bench_load_t lane0, bench_load_t lane1);
+    bench_cycle_t entry;
+    pushed_total += int'(lane0.load.valid) + int'(lane1.load.valid);
+    entry.lane[0] = lane0;
+    entry.lane[1] = lane1;
+    drive_queue.push_back(entry);
+  endfunction
+
+  function automatic void push_idle(int count);
+    repeat (count)
+      push(no_load(), no_load());
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic drain(int extra = 40);
+    while (drive_queue.size() > 0)
+      @(posedge core_clk);
+    core_cycles(extra);
+  endtask
+
+  // Loads still to go before an epoch boundary, counting what is already queued.
+  function automatic int loads_ahead_to_boundary();
+    longint pending = pushed_total - model.all_loads;
+    return model.epoch_length - int'((model.epoch_loads + pending) % model.epoch_length);
+  endfunction
+
+  function automatic void push_noise(int count);
+    while (count >= 2) begin
+      push(noise_load(), noise_load());
+      count -= 2;
+    end
+    if (count == 1)
+      push(noise_load(), no_load());
+  endfunction
+
+  // A group carries the loads of interest in its first cycle and noise from its third, four
+  // loads in all, so an epoch boundary never falls within two cycles after a training slot.
+  function automatic void push_group(bench_load_t lane0, bench_load_t lane1, int cycles);
+    int noise = 4 - int'(lane0.load.valid) - int'(lane1.load.valid);
+    int used = 2;
+    push(lane0, lane1);
+    push_idle(1);
+    while (noise > 0) begin
+      if (noise >= 2)
+        push(noise_load(), noise_load());
+      else
+        push(noise_load(), no_load());
+      noise -= 2;
+      used++;
+    end
+    if (used < cycles)
+      push_idle(cycles - used);
+  endfunction
+
+  // AHB-LITE MASTER
+  task automatic bus_idle();
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 0;
+    ahb_haddr <= '0;
+    ahb_hsize <= 3'b010;
+  endtask
+
+  task automatic bus_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
+                              input bit [2:0] size, output bit [31:0] read_data,
+                              output int outcome, input int cut_at = -1,
+                              input bit cut_fabric = 1, input bit immediate = 0);
+    int waited = 0;
+    int phase_cycles = 0;
+    read_data = 'x;
+    outcome = BusHang;
+    if (!immediate)
+      @(posedge fabric_clk);
+    while (ahb_hreadyout !== 1'b1 && waited < 200) begin
+      waited++;
+      @(posedge fabric_clk);
+    end
+    if (waited >= 200) begin
+      fail($sformatf("bus never idle before access to %h", address));
+      return;
+    end
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= address;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    @(posedge fabric_clk);
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= data;
+    waited = 0;
+    forever begin
+      if (cut_at == phase_cycles) begin
+        if (cut_fabric)
+          fabric_rst_n <= 0;
+        else
+          #0.3 core_rst_n = 0;
+      end
+      @(posedge fabric_clk);
+      phase_cycles++;
+      if (!fabric_rst_n) begin
+        bus_idle();
+        outcome = BusCut;
+        return;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        if (ahb_hresp !== 1'b0) begin
+          fail($sformatf("ERROR response to %h without its first cycle", address));
+          outcome = BusError;
+        end else begin
+          outcome = BusOkay;
+          read_data = ahb_hrdata;
+        end
+        return;
+      end
+      if (ahb_hreadyout !== 1'b0) begin
+        fail($sformatf("hreadyout unknown during access to %h", address));
+        return;
+      end
+      if (ahb_hresp === 1'b1) begin
+        @(posedge fabric_clk);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+          fail($sformatf("ERROR response to %h is not two cycles", address));
+        outcome = BusError;
+        return;
+      end
+      waited++;
+      if (waited > 16) begin
+        fail($sformatf("bus access to %h took more than 16 wait states", address));
+        bus_idle();
+        return;
+      end
+    end
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data);
+    bit [31:0] unused;
+    int outcome;
+    bus_transfer(1, address, data, 3'b010, unused, outcome);
+    if (outcome != BusOkay)
+      fail($sformatf("write %h to %h ended with outcome %0d", data, address, outcome));
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    int outcome;
+    bus_transfer(0, address, 0, 3'b010, data, outcome);
+    if (outcome != BusOkay)
+      fail($sformatf("read of %h ended with outcome %0d", address, outcome));
+  endtask
+
+  task automatic reg_expect(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s (%h) reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic expect_error(bit write, bit [11:0] address, bit [2:0] size, string what);
+    bit [31:0] data;
+    int outcome;
+    bus_transfer(write, address, 32'h5A5A_0001, size, data, outcome);
+    if (outcome != BusError)
+      fail($sformatf("%s at %h gave outcome %0d, expected ERROR", what, address, outcome));
+  endtask
+
+  // CONFIGURATION, MIRRORED IN THE MODEL
+  task automatic set_ctrl(bit [2:0] enable);
+    reg_write(RegCtrl, enable);
+    model.engine_enable = enable;
+  endtask
+
+  task automatic set_degree(int value);
+    reg_write(RegDegree, value);
+    model.write_degree(value);
+  endtask
+
+  task automatic set_epoch(int value);
+    reg_write(RegEpoch, value);
+    model.write_epoch(value);
+  endtask
+
+  task automatic set_dead(int threshold, int blocked);
+    reg_write(RegDead, (blocked << 8) | threshold);
+    model.write_dead(threshold, blocked);
+  endtask
+
+  // RESETS
+  task automatic wait_core_ready();
+    bit [31:0] data;
+    int outcome;
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      bus_transfer(0, RegStatus, 0, 3'b010, data, outcome);
+      if (outcome == BusOkay) begin
+        if (data[0] !== 1'b0)
+          fail($sformatf("STATUS reads %h with clearing set", data));
+        core_quiet = 0;
+        return;
+      end
+      if (outcome != BusError)
+        return;
+    end
+    fail("core domain never became accessible after reset");
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 0;
+    fabric_rst_n = 0;
+    scan_en = 0;
+    scan_in = '0;
+    pf_l1_ready = 1;
+    pf_l2_ready = 1;
+    ahb_hwdata = '0;
+    bus_idle();
+    ld0_valid = 0;
+    ld1_valid = 0;
+    ld0_vaddr = '0;
+    ld1_vaddr = '0;
+    ld0_pc = '0;
+    ld1_pc = '0;
+    ld0_status = '0;
+    ld1_status = '0;
+    #20.3;
+    fabric_rst_n = 1;
+    #3.7;
+    core_rst_n = 1;
+    wait_core_ready();
+    model.reset();
+    pushed_total = 0;
+    model_on = 1;
+  endtask
+
+  task automatic set_threshold(int promote, int demote);
+    reg_write(RegThreshold, (demote << 8) | promote);
+    model.pb = promote;
+    model.db = demote;
+  endtask
+
+  task automatic read_counter(bit [11:0] address, output longint value);
+    bit [31:0] data;
+    reg_read(address, data);
+    value = data;
+  endtask
+
+  task automatic counter_expect(bit [11:0] address, longint expected, string what);
+    longint value;
+    read_counter(address, value);
+    if (value != expected)
+      fail($sformatf("%s counter reads %0d, model %0d", what, value, expected));
+  endtask
+
+  task automatic clear_counters();
+    reg_write(RegCounterClear, 1);
+    model.clear_counters();
+    accepted_l1 = 0;
+    accepted_l2 = 0;
+  endtask
+
+  // Checks the counters that the model fixes exactly after the pipeline has drained.
+  task automatic check_common_counters(string phase);
+    counter_expect(RegLoads, model.loads, {phase, " LOADS"});
+    counter_expect(RegConflictDrops, model.conflict_drops, {phase, " CONFLICT_DROPS"});
+    counter_expect(RegIssuedL1, accepted_l1, {phase, " ISSUED_L1"});
+    counter_expect(RegIssuedL2, accepted_l2, {phase, " ISSUED_L2"});
+  endtask
+
+  // Ends a strict phase: drain, then every required line must have appeared.
+  task automatic close_phase(string phase);
+    drain(60);
+    if (missing_requests(1) != 0)
+      fail({phase, ": required requests are missing"});
+    clear_expectations();
+  endtask
+
+  // ADDRESS HELPERS
+  function automatic bit [41:0] line_of(bit [47:0] vaddr);
+    return vaddr[47:6];
+  endfunction
+
+  function automatic int lines_in_range(bit [41:0] first, bit [41:0] last, bit level_two);
+    int count = 0;
+    if (level_two) begin
+      foreach (ever_l2[line])
+        if (line >= first && line <= last)
+          count++;
+    end else begin
+      foreach (ever_l1[line])
+        if (line >= first && line <= last)
+          count++;
+    end
+    return count;
+  endfunction
+
+  task automatic check_drop_counters(string phase);
+    longint value;
+    check_common_counters(phase);
+    counter_expect(RegConfirmed, model.confirmed, {phase, " CONFIRMED"});
+    counter_expect(RegDuplicates, model.duplicates, {phase, " DUPLICATES"});
+    counter_expect(RegCreditDrops, 0, {phase, " CREDIT_DROPS"});
+    counter_expect(RegQueueDropsL1, 0, {phase, " QUEUE_DROPS_L1"});
+    counter_expect(RegQueueDropsL2, 0, {phase, " QUEUE_DROPS_L2"});
+    read_counter(RegBusyDrops, value);
+    if (value < model.busy_drops || value > model.busy_drops + model.busy_unsure)
+      fail($sformatf("%s BUSY_DROPS reads %0d, model %0d to %0d", phase, value, model.busy_drops,
+                     model.busy_drops + model.busy_unsure));
+  endtask
+
+  // STRIDE: DR-1, DR-2, DR-7 AND THE AGGRESSIVE LEVELS
+  task automatic run_stride();
+    bit [35:0] pc_loop = make_pc(0, 10, 16'h0A11);
+    bit [47:0] base_loop = 48'h0000_1234_0000;
+    bit [35:0] pc_east = make_pc(0, 20, 16'h0B22);
+    bit [35:0] pc_west = make_pc(1, 20, 16'h0C33);
+    bit [47:0] base_east = 48'h0000_2000_0000;
+    bit [47:0] base_west = 48'h0000_3000_0000;
+    bit [35:0] pc_wide = make_pc(1, 30, 16'h0D44);
+    bit [47:0] base_wide = 48'h0000_4000_0000;
+    int missing = 0;
+
+    set_ctrl(3'b010);
+    clear_counters();
+
+    // strided loop at the default thresholds and epoch length
+    for (int k = 0; k < 760; k++)
+      push_group(make_load(pc_loop, base_loop + k * 256, KindDemand), no_load(), 4);
+    close_phase("strided loop");
+    for (int k = 4; k <= 762; k++)
+      if (!ever_l1.exists(line_of(base_loop + k * 256)))
+        missing++;
+    if (missing != 0)
+      fail($sformatf("strided loop: %0d lines A_k+3s never appeared on pf_l1", missing));
+    if (first_level_epoch[5] < 0 || first_level_epoch[5] > 5)
+      fail($sformatf("strided loop reached level 4 after %0d epochs", first_level_epoch[5]));
+    for (int level = 1; level <= 5; level++)
+      if (level_seen_l2[level] == 0)
+        fail($sformatf("no pf_l2 request at level field %0d", level));
+    check_drop_counters("strided loop");
+
+    // two strided PCs in two banks in one cycle, every third cycle
+    set_epoch(64);
+    clear_counters();
+    for (int k = 0; k < 600; k++)
+      push_group(make_load(pc_east, base_east + k * 384, KindDemand),
+                 make_load(pc_west, base_west - k * 320, KindDemand), k < 8 ? 8 : 3);
+    close_phase("two banks");
+    if (model.state_level(pc_east, EngineStride) != 4 || model.state_level(pc_west, EngineStride) != 4)
+      fail("two banks: model did not reach level 4, so the case is not exercised");
+    if (lines_in_range(line_of(base_east), line_of(base_east + 700 * 384), 1) == 0
+        || lines_in_range(line_of(base_west - 700 * 320), line_of(base_west), 1) == 0)
+      fail("two banks: one PC never sent pf_l2 requests");
+    check_drop_counters("two banks");
+
+    // degree 10 at level 4, then a fresh window at level 4 (m reaches 15)
+    set_degree(10);
+    clear_counters();
+    for (int k = 0; k < 140; k++)
+      push_group(make_load(pc_wide, base_wide + k * 256, KindDemand), no_load(), 12);
+    push_group(make_load(pc_wide, base_wide + 139 * 256 + 7 * 64, KindDemand), no_load(), 12);
+    for (int k = 140; k < 170; k++)
+      push_group(make_load(pc_wide, base_wide + k * 256, KindDemand), no_load(), 14);
+    close_phase("degree 10");
+    if (model.state_level(pc_wide, EngineStride) != 4)
+      fail("degree 10: model did not reach level 4");
+    if (!ever_l2.exists(line_of(base_wide + 169 * 256 + 15 * 256)))
+      fail("degree 10: the line at offset 15 never appeared on pf_l2");
+    check_drop_counters("degree 10");
+  endtask
+
+  // LATENCY
+  task automatic run_latency();
+    bit [35:0] pc [2];
+    bit [47:0] base [2];
+    int worst = 0;
+    pc[0] = make_pc(1, 33, 16'h0E0E);
+    pc[1] = make_pc(0, 34, 16'h0F0F);
+    base[0] = 48'h0000_5000_0000;
+    base[1] = 48'h0000_5100_0000;
+    set_ctrl(3'b010);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int k = 0; k < 8; k++)
+        if (lane == 0)
+          push_group(make_load(pc[lane], base[lane] + k * 512, KindCold), no_load(), 12);
+        else
+          push_group(no_load(), make_load(pc[lane], base[lane] + k * 512, KindCold), 12);
+      drain(40);
+      for (int trial = 8; trial < 12; trial++) begin
+        int latency;
+        first_request_cycle = -1;
+        if (lane == 0)
+          push(make_load(pc[lane], base[lane] + trial * 512, KindCold), no_load());
+        else
+          push(no_load(), make_load(pc[lane], base[lane] + trial * 512, KindCold));
+        drain(30);
+        if (first_request_cycle < 0) begin
+          fail($sformatf("latency: no request for lane %0d trial %0d", lane, trial));
+          continue;
+        end
+        latency = int'(first_request_cycle - 1 - last_drive_cycle);
+        $display("latency lane %0d trial %0d: %0d cycles", lane, trial, latency);
+        if (latency > worst)
+          worst = latency;
+        if (latency != 7)
+          fail($sformatf("latency %0d cycles, the specification gives 7", latency));
+      end
+    end
+    close_phase("latency");
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > 8)
+      fail("latency above 8 cycles");
+  endtask
+
+  // PAIRS AND CONFLICTS: DR-3
+  task automatic run_pair();
+    bit [35:0] pc_x = make_pc(1, 50, 16'h1111);
+    bit [35:0] pc_y = make_pc(1, 51, 16'h2222);
+    bit [47:0] base_x = 48'h0000_6000_0000;
+    bit [47:0] base_y = 48'h0000_6100_0000;
+    int count_x;
+    int count_y;
+
+    set_ctrl(3'b010);
+    set_threshold(192, 0);
+    for (int variant = 0; variant < 4; variant++) begin
+      bit [35:0] pc = make_pc(0, 40 + variant, 16'h3330 + variant);
+      bit [47:0] base = 48'h0000_7000_0000 + 48'(variant) * 48'h0100_0000;
+      int stride = variant % 2 == 0 ? 256 : -192;
+      longint prior = accepted_l1;
+      int k = 0;
+      clear_counters();
+      if (variant >= 2) begin
+        push(no_load(), make_load(pc, base, KindDemand));
+        k = 1;
+      end
+      for (int cycle_index = 0; cycle_index < 120; cycle_index++) begin
+        push(make_load(pc, base + k * stride, KindDemand),
+             make_load(pc, base + (k + 1) * stride, KindDemand));
+        k += 2;
+      end
+      close_phase($sformatf("pair %0d", variant));
+      if (accepted_l1 - prior < 40)
+        fail($sformatf("pair %0d (stride %0d, phase %0d): only %0d stride requests", variant,
+                       stride, variant / 2, accepted_l1 - prior));
+      check_drop_counters($sformatf("pair %0d", variant));
+    end
+
+    // X and Y alternate channels in one bank
+    clear_counters();
+    for (int j = 0; j < 300; j++) begin
+      bench_load_t load_x = make_load(pc_x, base_x + j * 256, KindDemand);
+      bench_load_t load_y = make_load(pc_y, base_y + j * 512, KindDemand);
+      if (j % 2 == 0)
+        push(load_x, load_y);
+      else
+        push(load_y, load_x);
+    end
+    close_phase("alternating");
+    count_x = lines_in_range(line_of(base_x), line_of(base_x + 400 * 256), 0);
+    count_y = lines_in_range(line_of(base_y), line_of(base_y + 400 * 512), 0);
+    $display("alternating: %0d requests for X, %0d for Y, %0d conflict drops", count_x, count_y,
+             model.conflict_drops);
+    if (count_x < 30 || count_y < 30)
+      fail("alternating: one PC is starved of training");
+    if (model.conflict_drops != 300)
+      fail("alternating: model conflict count is not one a cycle");
+    check_drop_counters("alternating");
+  endtask
+
+  // SPATIAL: DR-4 AND PATTERN WRITE COLLISIONS (DR-11)
+  task automatic run_spatial();
+    bit [35:0] pc_pattern = make_pc(0, 5, 16'h5555);
+    bit [35:0] pc_filler = make_pc(1, 6, 16'h6666);
+    bit [35:0] pc_pair = make_pc(0, 7, 16'h7777);
+    bit [47:0] first_region = 48'h0000_8000_0000;
+    bit [47:0] second_region = 48'h0000_8000_8000;
+    int offsets [5] = '{0, 2, 9, 33, 50};
+    bit [35:0] owner [16];
+    longint drops;
+    int present = 0;
+
+    set_ctrl(3'b100);
+    set_degree(4);
+    clear_counters();
+    foreach (offsets[i])
+      push_group(make_load(pc_pattern, first_region + offsets[i] * 64, KindCold), no_load(), 4);
+    for (int r = 0; r < 16; r++)
+      push_group(make_load(pc_filler, 48'h0000_8100_0000 + r * 4096 + 5 * 64, KindCold), no_load(), 4);
+    push_idle(10);
+    push_group(make_load(pc_pattern, second_region, KindCold), no_load(), 4);
+    close_phase("spatial pattern");
+    for (int line = 1; line < 64; line++) begin
+      bit wanted = line == 2 || line == 9 || line == 33 || line == 50;
+      if (ever_l1.exists(line_of(second_region + line * 64)) != wanted)
+        fail($sformatf("spatial pattern: line %0d of the new region %s", line,
+                       wanted ? "was not requested" : "was requested"));
+    end
+    check_drop_counters("spatial pattern");
+
+    // sixteen regions owned by bank 1 PCs, each with its own pattern
+    for (int r = 0; r < 16; r++) begin
+      owner[r] = make_pc(1, 60 + r, 16'h6000 + r);
+      push_group(make_load(owner[r], 48'h0000_8200_0000 + r * 4096, KindCold), no_load(), 4);
+      push_group(make_load(owner[r], 48'h0000_8200_0000 + r * 4096 + (3 + r) * 64, KindCold),
+                 no_load(), 4);
+      push_group(make_load(owner[r], 48'h0000_8200_0000 + r * 4096 + 40 * 64, KindCold),
+                 no_load(), 4);
+    end
+    drain(40);
+    clear_counters();
+
+    // Two new regions every cycle for 64 cycles replace two accumulators of one bank's PCs,
+    // so every cycle needs that pattern bank's write port twice.
+    strict = 0;
+    for (int j = 0; j < 64; j++)
+      push(make_load(pc_pair, 48'h0000_8300_0000 + (2 * j) * 4096, KindCold),
+           make_load(pc_pair, 48'h0000_8300_0000 + (2 * j + 1) * 4096, KindCold));
+    drain(40);
+    read_counter(RegPatternDrops, drops);
+    for (int r = 0; r < 16; r++)
+      push_group(make_load(owner[r], 48'h0000_8400_0000 + r * 4096, KindCold), no_load(), 6);
+    drain(60);
+    for (int r = 0; r < 16; r++) begin
+      bit [47:0] region = 48'h0000_8400_0000 + r * 4096;
+      int hits = int'(ever_l1.exists(line_of(region + (3 + r) * 64)))
+                 + int'(ever_l1.exists(line_of(region + 40 * 64)));
+      if (hits == 2)
+        present++;
+      else if (hits == 1)
+        fail($sformatf("pattern of owner %0d read back with one of its two lines", r));
+    end
+    $display("pattern collisions: %0d of 16 patterns read back, %0d pattern drops", present, drops);
+    if (present < 8)
+      fail("pattern collisions: fewer than one write a cycle reached the table");
+    if (present + drops < 16)
+      fail("pattern collisions: a lost pattern write was not counted");
+    if (drops > model.pattern_writes)
+      fail("pattern collisions: more drops than writes");
+  endtask
+
+  // BLOCKED ENGINES (DR-5) AND THE DEAD COUNTER
+  task automatic run_blocked();
+    int away_list [5] = '{7, 8, 16, 17, 24};
+    int lengths [2] = '{256, 64};
+    bit [35:0] pc_dead = make_pc(1, 99, 16'h9999);
+    bit [47:0] base_dead = 48'h0000_9F00_0000;
+    int case_index = 0;
+    int k_dead = 0;
+    int before_level0;
+
+    set_ctrl(3'b010);
+    foreach (lengths[l]) begin
+      set_epoch(lengths[l]);
+      foreach (away_list[a]) begin
+        bit [35:0] pc = make_pc(case_index % 2, 70 + case_index, 16'h7100 + case_index);
+        bit [47:0] base = 48'h0000_9000_0000 + 48'(case_index) * 48'h0010_0000;
+        bit [41:0] probe = line_of(base + 11 * 256);
+        case_index++;
+        for (int k = 0; k < 8; k++)
+          push_group(make_load(pc, base + k * 256, KindCold), no_load(), 4);
+        drain(20);
+        push_noise(loads_ahead_to_boundary() + 8);
+        push_group(make_load(pc, base + 8 * 256, KindCold), no_load(), 4);
+        drain(20);
+        if (model.state_kind(pc, EngineStride) != StateBlocked)
+          fail($sformatf("blocked case %0d: model did not block the PC", case_index));
+        push_noise(loads_ahead_to_boundary() + (away_list[a] - 1) * lengths[l] + lengths[l] / 2);
+        push_group(make_load(pc, base + 8 * 256, KindCold), no_load(), 4);
+        close_phase($sformatf("away %0d epochs at %0d loads", away_list[a], lengths[l]));
+        if (ever_l1.exists(probe) != (away_list[a] >= 8))
+          fail($sformatf("away %0d epochs at epoch length %0d: the first load back %s", away_list[a],
+                         lengths[l], away_list[a] >= 8 ? "did not train" : "trained while blocked"));
+      end
+    end
+
+    // promote, then loads with no stride until the dead counter returns the entry
+    set_epoch(256);
+    for (int k = 0; k < 140; k++)
+      push_group(make_load(pc_dead, base_dead + (k_dead++) * 256, KindDemand), no_load(), 4);
+    drain(20);
+    while (loads_ahead_to_boundary() != 96)
+      push_group(make_load(pc_dead, base_dead + (k_dead++) * 256, KindDemand), no_load(), 4);
+    drain(20);
+    if (model.state_kind(pc_dead, EngineStride) != StateAggressive)
+      fail("dead counter: model did not promote the PC");
+    for (int k = 0; k < 170; k++)
+      push_group(make_load(pc_dead, 48'h0000_9E00_0000 + 48'($urandom_range(1 << 20)) * 64,
+                           KindDemand), no_load(), 4);
+    drain(20);
+    if (model.state_kind(pc_dead, EngineStride) != StateUnidentified)
+      fail("dead counter: model did not return the PC to unidentified");
+    before_level0 = level_seen_l1[0];
+    for (int k = 0; k < 20; k++)
+      push_group(make_load(pc_dead, 48'h0000_9D00_0000 + k * 256, KindDemand), no_load(), 4);
+    close_phase("dead counter");
+    if (level_seen_l1[0] == before_level0)
+      fail("dead counter: no unidentified requests after the entry went idle");
+  endtask
+
+  // SCALE: DR-6 AND DR-9
+  task automatic run_scale();
+    bit [35:0] pcs [2][24];
+    bit [47:0] bases [2][24];
+    int next_k [2][24];
+    longint value;
+    bit [35:0] pc_half = make_pc(0, 90, 16'hAAAA);
+    bit [35:0] pc_full = make_pc(1, 91, 16'hBBBB);
+    int promoted = 0;
+
+    set_ctrl(3'b010);
+    clear_counters();
+    for (int b = 0; b < 2; b++)
+      for (int p = 0; p < 24; p++) begin
+        pcs[b][p] = make_pc(b, 80 + p, 16'hC000 + 32 * b + p);
+        bases[b][p] = 48'h0001_0000_0000 + 48'(b * 24 + p) * 48'h0010_0000;
+        next_k[b][p] = 0;
+      end
+    for (int j = 0; j < 3000; j++) begin
+      int p = j % 24;
+      int gap = loads_ahead_to_boundary();
+      if (gap <= 2) begin
+        push_idle(1);
+        push_noise(gap);
+        push_idle(1);
+      end
+      push(make_load(pcs[0][p], bases[0][p] + (next_k[0][p]++) * 256, KindDemand),
+           make_load(pcs[1][p], bases[1][p] + (next_k[1][p]++) * 320, KindDemand));
+    end
+    close_phase("48 PCs");
+    check_drop_counters("48 PCs");
+    counter_expect(RegBufferDrops, 0, "48 PCs BUFFER_DROPS");
+    for (int b = 0; b < 2; b++)
+      for (int p = 0; p < 24; p++)
+        if (model.state_kind(pcs[b][p], EngineStride) == StateAggressive)
+          promoted++;
+    $display("48 PCs: %0d promoted in the model", promoted);
+    if (promoted < 40)
+      fail("48 PCs: the model promoted too few PCs for the case to mean anything");
+
+    // a stream confirmed on every other line at the longest epoch is never promoted
+    set_ctrl(3'b001);
+    set_epoch(1024);
+    clear_counters();
+    for (int k = 0; k < 800; k++)
+      push_group(make_load(pc_half, 48'h0002_0000_0000 + k * 64, KindHalf), no_load(), 4);
+    close_phase("half-accurate stream");
+    if (model.state_kind(pc_half, EngineStream) != StateUnidentified)
+      fail("half-accurate stream: model left unidentified");
+    for (int level = 1; level < 6; level++)
+      if (level_seen_l1[level] != 0)
+        fail($sformatf("half-accurate stream promoted (level field %0d seen)", level));
+    check_drop_counters("half-accurate stream");
+
+    // the same stream confirmed on every line is promoted
+    for (int k = 0; k < 600; k++)
+      push_group(make_load(pc_full, 48'h0002_1000_0000 + k * 64, KindDemand), no_load(), 4);
+    close_phase("accurate stream");
+    if (model.state_kind(pc_full, EngineStream) != StateAggressive)
+      fail("accurate stream: model did not promote");
+    if (level_seen_l1[1] == 0)
+      fail("accurate stream: never promoted");
+  endtask
+
+  // FILTER CREDITS, DUPLICATES AND BACKPRESSURE (DR-11)
+  task automatic fill_filter(bit [35:0] pc, bit [47:0] base, output bit [41:0] lines [$]);
+    int start = l1_order.size();
+    for (int k = 0; k < 140; k++)
+      push_group(make_load(pc, base + k * 256, KindCold), no_load(), 4);
+    drain(40);
+    lines.delete();
+    for (int i = l1_order.size() - 128; i < l1_order.size(); i++)
+      if (i >= start)
+        lines.push_back(l1_order[i]);
+  endtask
+
+  task automatic run_credit();
+    bit [35:0] pc_lead = make_pc(0, 100, 16'hD001);
+    bit [35:0] pc_follow = make_pc(1, 100, 16'hD002);
+    bit [35:0] pc_fill = make_pc(0, 101, 16'hD003);
+    bit [35:0] pc_credit = make_pc(1, 102, 16'hD004);
+    bit [35:0] pc_back = make_pc(0, 103, 16'hD005);
+    bit [47:0] base_lead = 48'h0003_0000_0000;
+    bit [41:0] lines [$];
+    longint confirmed;
+    longint drops;
+    longint generated_l1;
+    longint generated_l2;
+    longint queue_l1;
+    longint queue_l2;
+
+    // a second PC one step behind: its candidates are duplicates or upgrades
+    set_ctrl(3'b010);
+    set_epoch(64);
+    clear_counters();
+    for (int k = 0; k < 300; k++)
+      push_group(make_load(pc_lead, base_lead + (k + 1) * 256, KindDemand),
+                 make_load(pc_follow, base_lead + k * 256, KindDemand), 4);
+    close_phase("duplicates");
+    if (model.duplicates == 0)
+      fail("duplicates: the model saw no duplicate, so the case is not exercised");
+    check_drop_counters("duplicates");
+
+    // two credits to one filter bank every cycle for 64 cycles
+    set_threshold(192, 0);
+    fill_filter(pc_fill, 48'h0003_1000_0000, lines);
+    if (lines.size() != 128)
+      fail($sformatf("credit setup: %0d lines in one filter bank", lines.size()));
+    set_ctrl(3'b000);
+    clear_counters();
+    for (int j = 0; j + 1 < lines.size(); j += 2)
+      push(make_load(pc_credit, {lines[j], 6'h08}, KindRaw, 6'b000010),
+           make_load(pc_credit, {lines[j + 1], 6'h10}, KindRaw, 6'b000010));
+    drain(60);
+    read_counter(RegConfirmed, confirmed);
+    read_counter(RegCreditDrops, drops);
+    $display("credit collisions: %0d confirmed, %0d dropped of %0d", confirmed, drops, model.confirmed);
+    if (confirmed + drops != model.confirmed || model.confirmed != 128)
+      fail("credit collisions: confirmed and dropped credits do not add up");
+    if (confirmed < 64)
+      fail("credit collisions: fewer than one credit a cycle was served");
+
+    // the same collisions every other cycle lose nothing
+    set_ctrl(3'b010);
+    fill_filter(pc_fill, 48'h0003_2000_0000, lines);
+    set_ctrl(3'b000);
+    clear_counters();
+    for (int j = 0; j + 1 < lines.size(); j += 2) begin
+      push(make_load(pc_credit, {lines[j], 6'h08}, KindRaw, 6'b000100),
+           make_load(pc_credit, {lines[j + 1], 6'h10}, KindRaw, 6'b000010));
+      push_idle(1);
+    end
+    drain(60);
+    counter_expect(RegConfirmed, model.confirmed, "paired credits CONFIRMED");
+    counter_expect(RegCreditDrops, 0, "paired credits CREDIT_DROPS");
+
+    // short random stalls on both channels lose and repeat nothing
+    set_ctrl(3'b010);
+    clear_counters();
+    ready_random = 1;
+    ready_low_percent = 30;
+    for (int k = 0; k < 400; k++)
+      push_group(make_load(pc_back, 48'h0003_3000_0000 + k * 256, KindDemand), no_load(), 5);
+    drain(80);
+    ready_random = 0;
+    close_phase("short stalls");
+    check_drop_counters("short stalls");
+    if (level_seen_l2[1] == 0)
+      fail("short stalls: pf_l2 was never exercised");
+
+    // a long stall overflows the queues, which drop their oldest candidates
+    clear_counters();
+    strict = 0;
+    model.generated.delete();
+    l1_order.delete();
+    ready_force_low = 1;
+    for (int k = 400; k < 450; k++)
+      push_group(make_load(pc_back, 48'h0003_3000_0000 + k * 256, KindDemand), no_load(), 5);
+    drain(20);
+    ready_force_low = 0;
+    drain(80);
+    generated_l1 = 0;
+    generated_l2 = 0;
+    foreach (model.generated[c])
+      if (model.generated[c].channel == 1)
+        generated_l1++;
+      else
+        generated_l2++;
+    read_counter(RegQueueDropsL1, queue_l1);
+    read_counter(RegQueueDropsL2, queue_l2);
+    counter_expect(RegIssuedL1, accepted_l1, "long stall ISSUED_L1");
+    counter_expect(RegIssuedL2, accepted_l2, "long stall ISSUED_L2");
+    $display("long stall: %0d and %0d candidates, %0d and %0d issued, %0d and %0d dropped",
+             generated_l1, generated_l2, accepted_l1, accepted_l2, queue_l1, queue_l2);
+    if (queue_l1 == 0 || queue_l2 == 0)
+      fail("long stall: the queues never overflowed");
+    if (accepted_l1 + queue_l1 != generated_l1 || accepted_l2 + queue_l2 != generated_l2)
+      fail("long stall: issued and dropped candidates do not add up");
+    for (int i = 0; i < l1_order.size(); i++) begin
+      int position = -1;
+      foreach (model.generated[c])
+        if (model.generated[c].channel == 1 && model.generated[c].line == l1_order[i])
+          position = c;
+      if (position < 0)
+        fail($sformatf("long stall: line %h was never a candidate", l1_order[i]));
+    end
+    if (l1_order.size() > 0 && model.generated.size() > 0) begin
+      bit [41:0] newest = 0;
+      foreach (model.generated[c])
+        if (model.generated[c].channel == 1)
+          newest = model.generated[c].line;
+      if (l1_order[l1_order.size() - 1] != newest)
+        fail("long stall: the newest candidate was dropped instead of the oldest");
+    end
+  endtask
+
+  // RESETS
+  task automatic check_registers(bit [31:0] ctrl, bit [31:0] degree, bit [31:0] threshold,
+                                 bit [31:0] epoch, bit [31:0] dead, string when);
+    reg_expect(RegCtrl, ctrl, {when, " CTRL"});
+    reg_expect(RegDegree, degree, {when, " DEGREE"});
+    reg_expect(RegThreshold, threshold, {when, " THRESHOLD"});
+    reg_expect(RegEpoch, epoch, {when, " EPOCH"});
+    reg_expect(RegDead, dead, {when, " DEAD"});
+  endtask
+
+  task automatic core_reset_pulse();
+    #0.41 core_rst_n = 0;
+    core_quiet = 1;
+    core_cycles(8);
+    @(posedge fabric_clk);
+    #0.2 core_rst_n = 1;
+  endtask
+
+  task automatic run_reset();
+    bit [35:0] pc = make_pc(0, 110, 16'h7070);
+    bit [47:0] base = 48'h0004_0000_0000;
+    bit [31:0] data;
+    int outcome;
+    int wait_cycles = 0;
+    longint during_reset;
+
+    // core reset alone, with a request stalled at the pins
+    set_ctrl(3'b010);
+    set_degree(5);
+    for (int k = 0; k < 200; k++)
+      push_group(make_load(pc, base + k * 256, KindDemand), no_load(), 4);
+    core_cycles(300);
+    ready_force_low = 1;
+    core_cycles(6);
+    if (!pf_l1_valid)
+      fail("core reset: no request was waiting when reset came");
+    model_on = 0;
+    strict = 0;
+    #0.41 core_rst_n = 0;
+    core_quiet = 1;
+    core_cycles(3);
+    expect_error(0, RegDegree, 3'b010, "read during core reset");
+    expect_error(1, RegDegree, 3'b010, "write during core reset");
+    ready_force_low = 0;
+    drain(10);
+    @(posedge fabric_clk);
+    #0.2 core_rst_n = 1;
+    bus_transfer(0, RegDegree, 0, 3'b010, data, outcome, -1, 1, 1);
+    if (outcome != BusError)
+      fail($sformatf("first access after core reset gave outcome %0d, expected ERROR", outcome));
+    wait_core_ready();
+    model.reset();
+    pushed_total = 0;
+    clear_expectations();
+    model_on = 1;
+    strict = 1;
+    check_registers(3'b111, 3, 32'h0DC0, 256, 32'h0896, "after core reset");
+    counter_expect(RegLoads, 0, "after core reset LOADS");
+    set_ctrl(3'b010);
+    for (int k = 0; k < 40; k++)
+      push_group(make_load(pc, base + 48'h10_0000 + k * 256, KindDemand), no_load(), 4);
+    close_phase("after core reset");
+    if (accepted_l1 == 0)
+      fail("no prefetching after core reset");
+
+    // fabric reset alone: the core keeps its configuration and keeps prefetching
+    set_degree(6);
+    set_epoch(128);
+    clear_counters();
+    for (int k = 0; k < 200; k++)
+      push_group(make_load(pc, base + 48'h20_0000 + k * 256, KindDemand), no_load(), 4);
+    core_cycles(200);
+    during_reset = accepted_l1;
+    #0.53 fabric_rst_n = 0;
+    repeat (20) begin
+      @(posedge fabric_clk);
+      #0.05;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("bus outputs during fabric reset: hreadyout %b hresp %b", ahb_hreadyout,
+                       ahb_hresp));
+    end
+    core_cycles(20);
+    if (accepted_l1 == during_reset)
+      fail("fabric reset: prefetching stopped");
+    @(posedge fabric_clk);
+    #0.2 fabric_rst_n = 1;
+    bus_transfer(0, RegDegree, 0, 3'b010, data, outcome, -1, 1, 1);
+    if (outcome != BusOkay || data !== 6)
+      fail($sformatf("first access after fabric reset: outcome %0d, DEGREE %h", outcome, data));
+    close_phase("fabric reset");
+    check_registers(3'b010, 6, 32'h0DC0, 128, 32'h0896, "after fabric reset");
+    check_drop_counters("fabric reset");
+
+    // transfers cut by either reset at every point of their handshake
+    strict = 0;
+    model_on = 0;
+    begin
+      bit [31:0] unused;
+      bus_transfer(0, RegDegree, 0, 3'b010, unused, outcome);
+    end
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset < 12; offset++) begin
+        set_degree(4);
+        bus_transfer(write, RegDegree, 7, 3'b010, data, outcome, offset, 1);
+        core_cycles(4);
+        fabric_rst_n = 1;
+        if (outcome == BusHang)
+          fail($sformatf("fabric reset at %0d left the %s hanging", offset, write ? "write" : "read"));
+        if (outcome == BusOkay && !write && data !== 4)
+          fail($sformatf("read cut by fabric reset at %0d returned %h", offset, data));
+        reg_read(RegDegree, data);
+        if (data !== 4 && !(write && data === 7))
+          fail($sformatf("fabric reset at %0d during a %s left DEGREE at %h", offset,
+                         write ? "write" : "read", data));
+        check_registers(3'b010, data, 32'h0DC0, 128, 32'h0896, "after a cut transfer");
+      end
+    for (int write = 0; write < 2; write++)
+      for (int offset = 0; offset < 12; offset++) begin
+        set_degree(4);
+        core_quiet = 1;
+        bus_transfer(write, RegDegree, 7, 3'b010, data, outcome, offset, 0);
+        if (core_rst_n)
+          #0.3 core_rst_n = 0;
+        if (outcome == BusHang)
+          fail($sformatf("core reset at %0d left the %s hanging", offset, write ? "write" : "read"));
+        if (outcome == BusOkay && !write && data !== 4)
+          fail($sformatf("read cut by core reset at %0d returned %h", offset, data));
+        core_cycles(6);
+        @(posedge fabric_clk);
+        #0.2 core_rst_n = 1;
+        wait_core_ready();
+        check_registers(3'b111, 3, 32'h0DC0, 256, 32'h0896, "after a core reset");
+        set_ctrl(3'b010);
+        set_epoch(128);
+      end
+  endtask
+
+  // REGISTER MAP
+  task automatic run_regs();
+    bit [11:0] unmapped [8] = '{12'h024, 12'h030, 12'h03C, 12'h070, 12'h078, 12'h080, 12'h400,
+                                12'hFFC};
+    reg_expect(RegId, 32'h4C31_5046, "ID");
+    check_registers(3'b111, 3, 32'h0DC0, 256, 32'h0896, "default");
+    reg_expect(RegStatus, 0, "STATUS after reset");
+    reg_expect(12'h018, 0, "reserved 0x018");
+    reg_expect(12'h01C, 0, "reserved 0x01C");
+    for (bit [11:0] address = RegLoads; address <= RegConfirmed; address += 4)
+      reg_expect(address, 0, "counter after reset");
+    reg_expect(RegCounterClear, 0, "COUNTER_CLEAR");
+
+    // fields and clamps
+    reg_write(RegCtrl, 32'hFFFF_FFF5);
+    reg_expect(RegCtrl, 5, "CTRL field");
+    reg_write(RegDegree, 0);
+    reg_expect(RegDegree, 1, "DEGREE clamp at 0");
+    reg_write(RegDegree, 11);
+    reg_expect(RegDegree, 10, "DEGREE clamp at 11");
+    reg_write(RegDegree, 15);
+    reg_expect(RegDegree, 10, "DEGREE clamp at 15");
+    reg_write(RegDegree, 7);
+    reg_expect(RegDegree, 7, "DEGREE");
+    reg_write(RegThreshold, 32'hFFFF_2A81);
+    reg_expect(RegThreshold, 32'h2A81, "THRESHOLD fields");
+    reg_write(RegEpoch, 10);
+    reg_expect(RegEpoch, 64, "EPOCH clamp at 10");
+    reg_write(RegEpoch, 2000);
+    reg_expect(RegEpoch, 1024, "EPOCH clamp at 2000");
+    reg_write(RegEpoch, 100);
+    reg_expect(RegEpoch, 100, "EPOCH");
+    reg_write(RegDead, 32'h0000_0017);
+    reg_expect(RegDead, 32'h0117, "DEAD with no blocked epochs");
+    reg_write(RegDead, 32'h0000_0C20);
+    reg_expect(RegDead, 32'h0820, "DEAD with 12 blocked epochs");
+    reg_write(RegDead, 32'h0000_0345);
+    reg_expect(RegDead, 32'h0345, "DEAD");
+
+    // read-only and reserved writes change nothing
+    reg_write(RegId, 32'h1234_5678);
+    reg_expect(RegId, 32'h4C31_5046, "ID after a write");
+    reg_write(RegStatus, 32'hFFFF_FFFF);
+    reg_expect(RegStatus, 0, "STATUS after a write");
+    reg_write(12'h018, 32'hFFFF_FFFF);
+    reg_expect(12'h018, 0, "reserved 0x018 after a write");
+    reg_write(RegLoads, 32'h55);
+    reg_expect(RegLoads, 0, "LOADS after a write");
+
+    // errors
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i], 3'b010, "read of an unmapped offset");
+      expect_error(1, unmapped[i], 3'b010, "write of an unmapped offset");
+    end
+    expect_error(0, RegDegree, 3'b000, "byte read");
+    expect_error(1, RegDegree, 3'b001, "halfword write");
+    expect_error(1, RegDegree, 3'b000, "byte write");
+    expect_error(0, 12'h00A, 3'b010, "unaligned read");
+    expect_error(1, 12'h006, 3'b010, "unaligned write");
+    reg_expect(RegDegree, 7, "DEGREE after refused writes");
+
+    // counters count and clear
+    model.write_epoch(100);
+    model.write_degree(7);
+    model.engine_enable = 5;
+    for (int j = 0; j < 150; j++)
+      push(noise_load(), make_load(make_pc(0, 3, 1), 48'h0005_0000_0000 + j * 64, KindCold));
+    drain(20);
+    counter_expect(RegLoads, model.loads, "LOADS");
+    reg_expect(RegStatus, {27'd0, 4'(model.epoch_number), 1'b0}, "STATUS epoch number");
+    reg_write(RegCounterClear, 32'h1);
+    model.clear_counters();
+    counter_expect(RegLoads, 0, "LOADS after clear");
+    counter_expect(RegIssuedL1, 0, "ISSUED_L1 after clear");
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic run_workload();
+    bit [35:0] stride_pc [8];
+    bit [47:0] stride_base [8];
+    int stride_step [8] = '{256, 320, -256, 512, 128, -448, 1024, 192};
+    int stride_k [8];
+    bit [35:0] stream_pc [4];
+    int stream_k [4];
+    bit [35:0] spatial_pc [4];
+    int spatial_k [4];
+    int spatial_offsets [6] = '{0, 5, 12, 40, 41, 63};
+    bit generated_lines [bit [41:0]];
+    int cycles_driven = 6000;
+    longint loads;
+    longint confirmed;
+    longint credit_drops;
+    longint outside = 0;
+    real per_cycle;
+
+    for (int i = 0; i < 8; i++) begin
+      stride_pc[i] = make_pc(i % 2, 8 + i, 16'h1200 + i);
+      stride_base[i] = 48'h0010_0000_0000 + 48'(i) * 48'h0100_0000;
+      stride_k[i] = 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      stream_pc[i] = make_pc(i % 2, 40 + i, 16'h3400 + i);
+      stream_k[i] = 0;
+      spatial_pc[i] = make_pc((i + 1) % 2, 60 + i, 16'h5600 + i);
+      spatial_k[i] = 0;
+    end
+    clear_counters();
+    strict = 0;
+    ready_random = 1;
+    ready_low_percent = 5;
+    model.generated.delete();
+    for (int j = 0; j < cycles_driven; j++) begin
+      bench_load_t lanes [2];
+      for (int lane = 0; lane < 2; lane++) begin
+        int pick = $urandom_range(99);
+        if (pick < 40) begin
+          int i = $urandom_range(7);
+          lanes[lane] = make_load(stride_pc[i], stride_base[i] + (stride_k[i]++) * stride_step[i],
+                                  KindDemand);
+        end else if (pick < 60) begin
+          int i = $urandom_range(3);
+          lanes[lane] = make_load(stream_pc[i], 48'h0020_0000_0000 + 48'(i) * 48'h0100_0000
+                                  + (stream_k[i]++) * 64, KindDemand);
+        end else if (pick < 80) begin
+          int i = $urandom_range(3);
+          int visit = spatial_k[i] / 6;
+          lanes[lane] = make_load(spatial_pc[i], 48'h0030_0000_0000 + 48'(i) * 48'h0100_0000
+                                  + visit * 4096 + spatial_offsets[spatial_k[i] % 6] * 64, KindDemand);
+          spatial_k[i]++;
+        end else begin
+          bit [5:0] status = 6'($urandom_range(63)) & 6'b111001;
+          lanes[lane] = make_load(36'($urandom()) ^ {4'($urandom_range(15)), 32'h0},
+                                  {16'h0040, 32'($urandom())} & 48'hFFFF_FFFF_FFF8, KindRaw,
+                                  status);
+        end
+      end
+      push(lanes[0], lanes[1]);
+    end
+    drain(100);
+    ready_random = 0;
+    drain(100);
+    foreach (model.generated[c])
+      generated_lines[model.generated[c].line] = 1;
+    foreach (ever_l1[line])
+      if (!generated_lines.exists(line))
+        outside++;
+    foreach (ever_l2[line])
+      if (!generated_lines.exists(line))
+        outside++;
+
+    read_counter(RegLoads, loads);
+    per_cycle = real'(loads) / real'(cycles_driven);
+    $display("workload: %0d loads in %0d cycles, %0d and %0d requests, %0d outside the model",
+             loads, cycles_driven, accepted_l1, accepted_l2, outside);
+    $display("FIGURE loads_per_cycle %0.3f", per_cycle);
+    if (loads != 2 * cycles_driven)
+      fail("workload: the block did not count two loads every cycle");
+    check_common_counters("workload");
+    read_counter(RegConfirmed, confirmed);
+    read_counter(RegCreditDrops, credit_drops);
+    if (confirmed + credit_drops > model.credits_sent)
+      fail("workload: more credits confirmed or dropped than were sent");
+    if (accepted_l1 == 0 || accepted_l2 == 0 || engine_seen[0] == 0 || engine_seen[1] == 0
+        || engine_seen[2] == 0)
+      fail("workload: some channel or engine never produced a request");
+    if (outside * 50 > accepted_l1 + accepted_l2)
+      fail("workload: more than 2% of requests match no candidate of the model");
+  endtask
+
+  initial begin
+    start_up();
+    strict = 1;
+    case (test_name)
+      "workload": run_workload();
+      "latency":  run_latency();
+      "stride":   run_stride();
+      "pair":     run_pair();
+      "spatial":  run_spatial();
+      "blocked":  run_blocked();
+      "scale":    run_scale();
+      "credit":   run_credit();
+      "reset":    run_reset();
+      "regs":     run_regs();
+      default:    fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
