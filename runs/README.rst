@@ -1,0 +1,61 @@
+Runs
+====
+
+Every run that decided something has a short record beside this table. Slack is at the SS
+corner with 35 ps of setup uncertainty and 5% derate. Before the clock tree the clocks are ideal
+and the parasitics are estimated from placement. Register file timing rests on its typical-only
+view with a 10% derate, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R1
+     - 4d5d65d
+     - placement
+     - -297.4
+     - -187,900
+     - not timed
+     - not run
+     - not run
+     - 9,389
+     - R1 first placement
+   * - R2
+     - b50d894 (24 trackers)
+     - placement
+     - -86.3
+     - -442.7
+     - +3.2
+     - not run
+     - not run
+     - 11,908 at synthesis
+     - R2 placement after the spatial walk
+   * - R3
+     - 29e9b62
+     - global route
+     - not timed
+     - not timed
+     - not timed
+     - stopped (DRT-0073)
+     - not run
+     - as R2
+     - R3 and R4 first routes
+   * - R4
+     - 5065d4f
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 66 edges
+     - 4,052
+     - as R2
+     - R3 and R4 first routes
