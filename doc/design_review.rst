@@ -8,8 +8,9 @@ and kept only faults that it could show with a failing case. No flow or
 simulation was run for it. DR-1 to DR-11 changed the plan. DR-12 onwards were
 found later, while the specification was written, by working cases through the
 pipeline rules in the same way. The specification carries the fixes of DR-12,
-DR-13, DR-15 and DR-22 and the outcome that DR-21 requires. DR-14 and DR-20
-are proposals that it does not carry yet.
+DR-13, DR-15, DR-21 and DR-22. For DR-14 the plan's rule is kept and the
+specification states the limitation. DR-20 is a proposal that it does not
+carry.
 
 Every entry stays open until the named test or run exists and passes.
 
@@ -160,9 +161,11 @@ Findings
        and ``QUEUE_DROPS_L1`` advances by 1. Credit drops (two credits into
        full queues), pattern drops (two patterns into one full queue) and
        buffer drops lose counts the same way.
-     - Every drop source reports a count, and the counter adds it. The largest
-       count a cycle is listed in *Performance counters* of the interface
-       specification. This widens module ports and needs the RTL to follow.
+     - Every drop source that can drop several items in a cycle reports a
+       count, and the counter adds it. The coalescing buffer is the exception,
+       and ``BUFFER_DROPS`` counts the cycles with a loss in each bank. The
+       largest increment a cycle is listed in *Performance counters* of the
+       interface specification.
      - L1 queue full with ready low and three writes in each cycle of a
        directed run. ``QUEUE_DROPS_L1`` advances by exactly three a cycle. The
        same for each other drop counter at its largest rate.
@@ -189,12 +192,12 @@ Findings
        wins. In cycle 2 ``ld0`` is Z, not X, so Z wins, and in cycle 3 X wins
        again. Y carries half the loads and never trains, and
        ``CONFLICT_DROPS`` counts every one of them.
-     - Proposed: a load whose fold equals the last winner loses, and when
-       neither does, a toggle in each bank picks the channel and then flips.
-       The same sequence then trains X, Y, X, Z, Y, Z, and both DR-3 cases
-       still split evenly. Not yet adopted.
-     - The three-PC sequence for 64 cycles. Every PC trains at least once in
-       every six cycles.
+     - None. The plan's last-winner rule is kept. With two loads a cycle in
+       one bank from three PCs some PC must lose, and the rule is fair for the
+       two-PC case that the plan names (DR-3). The specification states the
+       limitation in *Observations and conflicts*.
+     - The three-PC sequence for 64 cycles against the reference model, with
+       every drop of Y counted in ``CONFLICT_DROPS``.
      - open
    * - DR-15
      - medium
@@ -206,8 +209,9 @@ Findings
      - Every macro faces its pins west (R0 in the south row, MX in the north
        row). The pins of the filter 0 and 1 column face the generator zone,
        which holds the queue heads that drive its lookups, so one filter
-       channel remains. The channels add up to 140 um and the width to
-       190 um (*Floorplan* in the specification).
+       channel remains. The seven zones share what the six macro columns leave
+       of the core width (*Floorplan* and *Sizes and margins* in the
+       specification).
      - The floorplan check in CI: macro orientation, keep-outs and each
        zone's density after global placement.
      - open
@@ -216,8 +220,8 @@ Findings
      - The unit estimates add up to 51,300 cells, not the specification's
        base estimate of 48,000, so the 200 x 100 um outline would be 53% full at the
        estimates rather than 50%.
-     - None in the plan. The first synthesis fixes the outline at 50%, and
-       the channels are already sized from the unit estimates.
+     - None in the plan. The first synthesis set the outline at 50% from its
+       own area (*Floorplan* in the specification).
      - First synthesis area and the utilization check after global
        placement.
      - open

@@ -3,7 +3,7 @@ Luzhou-L1PF integration notes
 ==============================
 
 Luzhou-L1PF is a hardened block, one instance in each core and 128 on the die.
-It is placed with its long side east-west, between the load-store unit on its
+Its outline is 230.256 x 117.45 um, placed with the long side east-west, between the load-store unit on its
 west side and the L1 data miss queue and L2 request port on its east side. The
 parent receives the layout abstract, timing models, netlist, parasitics,
 constraints and GDS of each revision. The final revision keeps the outline and
@@ -22,34 +22,35 @@ Pins
      - Position
    * - west
      - ``ld0_*`` and ``ld1_*`` (182 pins)
-     - M4, M6
-     - along the whole edge, interleaved bit by bit, so bit n of ``ld0`` lies
+     - M4 (``ld0``), M6 (``ld1``)
+     - along the edge from 3 um to 3 um short of its end, bit n of ``ld0``
        next to bit n of ``ld1``
    * - east
      - ``pf_l1_*`` and ``pf_l2_*`` (100 pins)
      - M4, M6
-     - middle of the edge, within the band between the macro rows
+     - 50 um at the middle of the edge, facing the band between the macro
+       rows
    * - north
-     - ``ahb_*`` (86 pins) and ``fabric_clk``
-     - M5, M7
-     - east end, above the bus slave
+     - ``ahb_*`` (86 pins), ``fabric_clk`` and ``fabric_rst_n``
+     - M5
+     - east 30% of the edge, above the bus slave
    * - north
-     - ``core_clk``
-     - M5, M7
+     - ``core_clk``, ``core_rst_n`` and ``scan_en``
+     - M5
      - middle of the edge
    * - north
-     - ``core_rst_n``, ``fabric_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-       (19 pins)
-     - M5, M7
-     - between ``core_clk`` and the bus pins
+     - ``scan_in[i]`` and ``scan_out[i]`` (16 pins)
+     - M7
+     - one pair over the middle of each eighth of the edge, above the strip
+       that chain i is stitched in
    * - south
      - none
      -
      -
 
-The block has 389 pins besides the supplies. The west edge carries 182 pins,
-about one pin a micrometre on each of its two layers, and the 100 east pins sit
-0.6 um apart on each layer in the middle band, far above the track pitch.
+The block has 389 pins besides the supplies. The west pins sit about 1.2 um
+apart on each of their two layers, and the east pins 1 um apart on each layer,
+both far above the track pitch.
 
 M8 and M9 carry only the power grid and signals use M1 to M7, so the parent
 must not route signals over the block above M7.
@@ -101,8 +102,8 @@ Power feed
 
 The M9 straps are the block's supply pins. We assume that the parent grid feeds
 them at bump points on M9 at a 50 um pitch for each rail, with the VDD and VSS
-points offset by half a pitch. Over the planned outline that is a grid of
-about four by two points for each rail. The block's IR run feeds the same M9
+points offset by half a pitch. Over the 230 x 117 um outline that is a grid of
+about four to five by two points for each rail. The block's IR run feeds the same M9
 pins. The block's share of the 3% static drop, and the
 part left to the parent, are derived in *Sizes and margins* of the
 specification.
@@ -125,8 +126,17 @@ released in either order, and each can be asserted alone at any time.
 - During the core reset and the clearing every bus access ends with ERROR, so
   boot software retries an access until it ends OKAY before it writes the
   configuration.
-- ``fabric_rst_n`` is asserted with the reset of the bus master, so no
-  transfer is presented to the block while it is asserted.
+- During a fabric reset the block holds ``ahb_hreadyout`` low, from the first
+  ``fabric_clk`` edge after ``fabric_rst_n`` falls until its reset
+  synchronizer releases the slave, so that the port accepts no transfer while
+  its logic is in reset. Note that this departs from the usual AHB-Lite
+  practice of ``HREADYOUT`` high in reset. The bus must tolerate a slave that
+  stalls its data phase for the whole reset and up to four ``fabric_clk``
+  cycles after it.
+- A transfer whose address phase falls in a fabric reset, or that a fabric
+  reset cuts, ends OKAY without a defined effect. Assert ``fabric_rst_n`` with
+  the reset of the bus master where possible, and otherwise have software
+  repeat any access that was in flight across the reset.
 - A fabric reset alone leaves the core prefetching with its configuration. The
   outcome of a transfer that either reset cuts is given in *Transfers cut by a
   reset* of the interface specification.

@@ -293,12 +293,14 @@ Reset at the ports
    * - AHB-Lite outputs
      - every access ends with ERROR
      - every access ends with ERROR
-     - ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY from the first
-       ``fabric_clk`` edge after ``fabric_rst_n`` falls. No transfer is
-       presented, because the bus master is reset with the fabric.
+     - ``ahb_hreadyout`` low and ``ahb_hresp`` OKAY from the first
+       ``fabric_clk`` edge after ``fabric_rst_n`` falls. ``ahb_hreadyout``
+       rises at the third ``fabric_clk`` edge after ``fabric_rst_n`` rises, or
+       the fourth when the release falls too close to an edge.
 
 ``ahb_hrdata`` has a defined value only in the data phase of a read that ends
-OKAY. No port accepts a transfer while the logic behind it is in reset.
+OKAY and that no fabric reset has cut. No port accepts a transfer while the
+logic behind it is in reset.
 
 Bus slave
 =========
@@ -398,7 +400,8 @@ Performance counters
 ====================
 
 Every counter is 32 bits, wraps, and is 0 after a core reset. The last column
-is the largest increment in one core cycle, and every counted item adds 1.
+is the largest increment in one core cycle. Events are registered on their way
+to the counters, so a counter changes one or two cycles after its event.
 
 .. list-table::
    :header-rows: 1
@@ -418,8 +421,10 @@ is the largest increment in one core cycle, and every counted item adds 1.
      - 1
    * - 0x048
      - ``BUSY_DROPS``
-     - triggers dropped at a busy generator
-     - 6
+     - triggers dropped at a busy generator, and older spatial triggers
+       dropped because their bank already sends one (*Spatial engine* in the
+       specification)
+     - 7
    * - 0x04C
      - ``QUEUE_DROPS_L1``
      - candidates dropped from the full L1 queue
@@ -430,8 +435,8 @@ is the largest increment in one core cycle, and every counted item adds 1.
      - 3
    * - 0x054
      - ``BUFFER_DROPS``
-     - coalescing buffer entries dropped, both banks
-     - 6
+     - cycles with a coalescing buffer loss, once for each bank
+     - 2
    * - 0x058
      - ``CREDIT_DROPS``
      - credits dropped at a full credit queue
@@ -457,10 +462,14 @@ is the largest increment in one core cycle, and every counted item adds 1.
      - confirmed increments sent to the training banks
      - 4
 
+The two queue counters count candidates, so three can be added in one cycle.
+``BUFFER_DROPS`` counts cycles, because one cycle can lose several increments in
+one bank.
+
 A read returns the counter's value in one core cycle between the request and
 the acknowledge of its transfer, and the testbench accepts any value in that
-window. Events in the cycle in which ``COUNTER_CLEAR`` takes effect are not
-counted.
+window. An event that has not reached its counter when ``COUNTER_CLEAR`` takes
+effect is not counted.
 
 Shared resources
 ================
@@ -486,22 +495,25 @@ order.
        ``CONFLICT_DROPS``, and still counts toward the epoch and looks up its
        credit.
    * - stream tracker
-     - both loads of a cycle on one tracker, or both new in one page
+     - both loads of a cycle on one tracker, or both new in one page, in one
+       bank or in two
      - one update or one allocation, with the younger load
    * - region accumulator
      - both loads of a cycle in one region
      - both lines set, and a new region is allocated once, with the younger
        load
-   * - spatial generator
-     - both loads of a pair open new regions
-     - the younger load's region triggers, and the older load's trigger is
-       counted in ``BUSY_DROPS``
+   * - spatial trigger
+     - both loads of a bank open new regions in one cycle
+     - the younger load's region triggers. The older load's trigger is
+       dropped, and counted in ``BUSY_DROPS`` only if its pattern would have
+       triggered.
    * - any generator
      - trigger while the generator is busy
      - trigger dropped, counted in ``BUSY_DROPS``
    * - queue write port
-     - two generators of one engine in one cycle
-     - round-robin, and the loser holds its candidate for the next cycle
+     - two generators of one engine hold a candidate in one cycle
+     - they take turns in every such cycle, and the loser holds its candidate
+       for the next cycle. Which goes first is free.
    * - candidate queue
      - more candidates than free entries
      - oldest entries dropped, each counted. Candidates of one cycle enter in
@@ -511,6 +523,10 @@ order.
      - credit queue first, then the L1 head, then the L2 head. A head that
        loses waits, and an L1 head held behind its output register leaves the
        bank to the L2 head.
+   * - filter entry
+     - credit and a winner's insert on one line, winner held behind its
+       output register
+     - the insert has already been made, so the credit finds the entry
    * - filter credit queue
      - credit arrives at a full queue
      - new credit dropped, counted in ``CREDIT_DROPS``
@@ -518,12 +534,18 @@ order.
      - pattern arrives at a full queue
      - new pattern dropped, counted in ``PATTERN_DROPS``
    * - coalescing buffer
-     - increment arrives at a full buffer
-     - oldest entry dropped, counted in ``BUFFER_DROPS``
+     - increments for new indexes arrive at a full buffer
+     - the oldest entry that no slot is merging is evicted, at most one a
+       bank a cycle, and further new indexes of that cycle are lost. The
+       cycle counts once in ``BUFFER_DROPS``.
+   * - coalescing buffer
+     - training slot of a PC that has a buffered entry
+     - the entry merges into the slot's write-back
    * - coalescing buffer
      - buffer holds six entries
-     - the next training slot gives its accuracy access to the oldest entry,
-       and that PC's evaluation waits for its next slot
+     - the next training slot of a PC without a buffered entry gives its
+       accuracy access to the oldest entry, and that PC's evaluation waits for
+       its next slot
    * - any table macro
      - read and write of one address in one cycle
      - the macro returns the old data, and the table bypasses its own pending
@@ -578,11 +600,22 @@ changing data that the other side still captures.
      - ERROR, not performed
    * - fabric
      - at any point of a transfer
-     - abandoned with the bus, no effect in the core
-     - may or may not take effect, and no other register changes
+     - wait states until the slave is out of reset, then OKAY with no defined
+       data and no effect in the core
+     - wait states, then OKAY. The write may or may not take effect, and no
+       other register changes.
    * - core, released
      - first access after the reset ends
      - ERROR until clearing has ended and the slave has seen it
+     - as for a read
+   * - core
+     - request still held from before the reset
+     - ERROR during clearing, never performed
+     - ERROR during clearing, nothing written
+   * - fabric, asserted
+     - address phase during the reset
+     - not taken. The data phase waits until the slave is out of reset and
+       ends OKAY without effect.
      - as for a read
    * - fabric, released
      - first access after the reset ends

@@ -39,8 +39,8 @@ Pipeline
 ========
 
 A load at the west pins in cycle 0 produces its first request at the east pins
-in cycle 7, without contention. The latency bound of the specification is 8
-cycles, so one cycle is spare. The final revision keeps exactly these stages.
+in cycle 7, without contention. The required bound is 8 cycles, so one cycle
+is spare. The final revision keeps exactly these stages.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +113,11 @@ older load of the cycle.
 - Two trainable loads in different banks give one event in each bank.
 - While the core domain is in reset or clearing its tables, observations are
   ignored. They are not counted, do not train and do not credit.
+
+The last-winner rule is fair between two PCs that share a bank. Note that three
+PCs can defeat it. With the pairs (X, Y) and (Z, Y) repeating, X and Z win in
+turn and every training event of Y is dropped. The reason the rule is kept is
+given for DR-14 in *Findings* of the design review.
 
 Allocation table
 ================
@@ -206,8 +211,8 @@ In S2 the slot computes the elapsed epochs:
 - otherwise ``(current epoch - entry epoch) mod 16``, which is then exact
 
 The slot evaluates when the elapsed count is not 0. For each engine, with
-issued count I and confirmed count C read in the same slot (merged increments
-included), the transitions are tried in this order:
+issued count I and confirmed count C as the slot read them (pending writes
+bypassed into the read included), the transitions are tried in this order:
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +234,9 @@ included), the transitions are tried in this order:
 
 PB, DB and N come from the ``THRESHOLD`` and ``DEAD`` registers. After the
 evaluation both counters of every engine are cleared, the entry takes the
-current epoch number, and both entries are written back in S3.
+current epoch number, and both entries are written back in S3. Increments that
+merge into the same slot are not part of the evaluation and become the first
+counts of the new epoch.
 
 An epoch boundary can fall between a slot's S2 and its write-back, or in the
 write-back cycle itself. In that case the write-back leaves the age at 1, not
@@ -238,7 +245,9 @@ write-back with no boundary since its S2 clears the age.
 
 If the slot gave its accuracy read to the coalescing buffer (see `Accuracy
 counters`_), the evaluation waits for the PC's next slot and the epoch number
-is not updated. The engines still train on the allocation state.
+is not updated. The engines still train on the allocation state. Such a slot
+does not replace the entry when its tag misses, because it has no accuracy
+write with which to clear the new PC's counters.
 
 Accuracy counters
 =================
@@ -274,17 +283,29 @@ one) before the add, which keeps their ratio. A confirmed count saturates at
 255 and is not otherwise limited, so it can exceed the issued count after an
 evaluation has cleared the counters.
 
-Increments for the PC of the slot in S3 merge into that slot's write-back.
-Other increments go to an 8-entry coalescing buffer in the PC's bank. A
-buffered entry merges into a training slot of its index, or is written through
-a slot with no training event. When the buffer holds six entries, the next
-training slot gives its accuracy read and write to the oldest buffered entry.
-A full buffer drops its oldest entry and counts it (``BUFFER_DROPS``).
+Issued and confirmed increments are registered on their way from the filter to
+the training banks. Increments for the PC of the slot in S3 merge into that
+slot's write-back. Other increments go to an 8-entry coalescing buffer in the
+PC's bank, whose entries hold a 6-bit saturating count for each counter. A
+buffered entry is used in one of three ways:
 
-Every increment is applied exactly once unless ``BUFFER_DROPS`` counts it. The
-cycle in which a buffered increment lands, relative to an evaluation of its PC,
-is not fixed, so a reference model must accept an increment in either the epoch
-in which it arose or the next evaluated one.
+- A training slot whose PC has a buffered entry merges that entry into its own
+  write-back.
+- A slot with no training event writes the oldest entry through.
+- When the buffer holds six entries, a training slot whose PC has no buffered
+  entry gives its accuracy read and write to the oldest entry.
+
+An increment for an index that the buffer does not hold needs a free entry.
+When none is free, the oldest entry that no slot is merging is evicted and its
+counts are lost. At most one entry is evicted in a bank a cycle, and any
+further new index of that cycle is lost as well. ``BUFFER_DROPS`` counts each
+cycle with a loss in a bank once, however many increments it lost.
+
+Every increment is applied once unless it is lost in this way or meets a
+saturated buffer count. The cycle in which a buffered increment lands,
+relative to an evaluation of its PC, is not fixed, so a reference model must
+accept an increment in either the epoch in which it arose or the next
+evaluated one.
 
 Dead counter
 ============
@@ -296,7 +317,9 @@ the dead threshold the state returns to unidentified and the counter clears. A
 threshold of 0 therefore acts as 1. An engine that is not aggressive keeps its
 dead counter at 0. In a slot that both evaluates epochs and updates a dead
 counter, the evaluation is applied first and the dead counter rule acts on the
-state it leaves.
+state it leaves. A return to unidentified is written back in S3 and takes
+effect from the PC's next slot, so the engines of the slot itself still see
+the aggressive state.
 
 Degree and window
 =================
@@ -310,8 +333,8 @@ c + m + 1 is 15, so k fits in 4 bits.
 A trigger on an established entry emits only the new lines at the far end of
 its window, offset c to L1 and offset c + m + 1 to L2. A newly identified entry
 (the trigger carries ``full_window``) emits its whole window, offsets 1 to c to
-L1 and c + 1 to c + m + 1 to L2, one L1 and one L2 candidate a cycle, nearest
-first.
+L1 and c + 1 to c + m + 1 to L2, nearest first, at the rate of its generator
+(see `Generators`_).
 
 A promotion from level m to m + 1 moves the far L2 offset out by one. The line
 between the old and new far ends is then requested into L1 only, when it comes
@@ -320,9 +343,9 @@ within offset c.
 Stream engine
 =============
 
-The stream engine has ``STREAM_TRACKERS`` trackers in flops, planned at 24 and
-accepted from 16 to 32. The count changes coverage, not the two-loads-a-cycle
-rate.
+The stream engine has ``STREAM_TRACKERS`` trackers in flops. The parameter is
+16, the value that the first synthesis set (see `Sizes and margins`_). The
+count changes coverage, not the two-loads-a-cycle rate.
 
 .. list-table:: Stream tracker
    :header-rows: 1
@@ -340,24 +363,29 @@ rate.
      - direction
    * - confidence
      - 2 bits, saturating at 3
-   * - pc_bank, pc_index
-     - PC of the load that last updated the tracker
 
-A load matches the tracker of its page when its line offset is within 4 lines
-of ``last`` and not equal to it. The new direction is the sign of
-``offset - last``. If it equals the stored direction the confidence increments,
-and otherwise the direction is set and the confidence cleared. The tracker
-triggers when the updated confidence is 2 or more, and the trigger carries
-``full_window`` when the confidence has just become 2.
+A tracker holds no PC. Its trigger carries the PC of the load that caused it,
+and that PC's state sets the request level.
 
-Only a load in a page with no tracker allocates one (round-robin victim), with
-its offset, ascending direction and confidence 0. A load on the tracker's last
-line leaves it unchanged, and a load more than 4 lines away restarts it at its
-own offset with confidence 0. A page therefore never holds two trackers.
+A load hits the tracker of its page when its line offset is within 4 lines of
+``last`` and not equal to it. The direction of the hit is the sign of
+``offset - last``. A tracker at confidence 0 has no direction yet, so it takes
+the direction of the hit and goes to confidence 1. Otherwise a hit in the
+stored direction increments the confidence, and a hit in the other direction
+sets the new direction and clears the confidence. The tracker triggers when
+the updated confidence is 2 or more, and the trigger carries ``full_window``
+when the confidence has just become 2.
 
-Two loads of one cycle that meet on one tracker update it once, with the
-younger load. Two loads of one cycle that find no tracker in one page allocate
-one, with the younger load.
+Only a load in a page with no tracker allocates one (round-robin victim), at
+its own offset with confidence 0. A load on the tracker's last line leaves it
+unchanged. A load more than 4 lines away restarts it at its own offset with
+confidence 0, and the next hit again gives the direction. A page therefore
+never holds two trackers.
+
+Within one cycle the younger load wins a tracker that both loads reach. Two
+loads that hit one tracker update it once, with the younger load, and two
+loads that find no tracker in one page allocate a single tracker with the
+younger load. Both rules hold whether the loads are in one bank or in two.
 
 A tracker is updated or allocated only by a load that trains and whose PC has
 the stream engine enabled in S3. The step is one line (64 B) in the tracker's
@@ -406,7 +434,8 @@ first with ``addr0`` and then with ``addr1``:
   same cycle.
 
 The engine triggers when the updated confidence is 2 or more, and the trigger
-carries ``full_window`` when the confidence went from 1 to 2 in this event. The
+carries ``full_window`` when the event took the confidence from below 2 to 2
+or more. A pair can take it from 0 to 2 in one event. The
 base is the youngest address of the event, and the line of offset k is
 ``(base + k * stride) >> 6``.
 
@@ -444,23 +473,28 @@ no matching accumulator allocates one (round-robin victim). The victim's bitmap,
 if valid and not zero, is queued for the pattern macro of its ``pc_bank`` at its
 ``pc_index``. Each pattern bank has a 2-entry write queue. A pattern that finds
 its queue full is dropped and counted (``PATTERN_DROPS``). A pattern read sees
-the patterns still in the queue or being written to its index.
+the patterns that evictions of earlier cycles left in the queue or wrote, and
+not an eviction of its own cycle.
 
 The allocating load reads the pattern at its own PC index, with the address in
-S1 and the data in S2. A pattern that is not zero once the trigger line's bit is
-cleared triggers the spatial generator. It emits the marked lines in order of
-distance from the trigger line, the lower line first at equal distance. The
-first c go to L1 and the next m + 1 to L2, or only the first c to L1 when the
-state is unidentified.
+S1 and the data in S2. The demanded lines are cleared from the pattern, both
+of them when the two loads of a cycle open the region together. A pattern that
+is not zero after that triggers the spatial generator. It emits the marked
+lines in order of distance from the trigger line, the lower line first at
+equal distance. The first c go to L1 and the next m + 1 to L2, or only the
+first c to L1 when the state is unidentified.
 
 Accumulators are updated and allocated only by loads that train and whose PC
 has the spatial engine enabled. Two loads of one cycle that hit one region both
-set their lines. Two loads that open one new region allocate one accumulator,
-with the younger load, and set both lines. When one load's allocation would
-evict the region that the other load hits, only the younger load takes effect.
-When the two loads of a pair each open a new region, the younger load's region
-triggers, and the older load's trigger is dropped and counted
-(``BUSY_DROPS``).
+set their lines. Two loads that miss in one page allocate one accumulator with
+the younger load, which also sets the older load's line. When one load's
+allocation would evict the region that the other load hits, only the younger
+load takes effect.
+
+Each bank sends at most one spatial trigger a cycle, the younger load's first.
+When both loads of a bank open new regions, the older load's trigger is
+dropped, and it is counted in ``BUSY_DROPS`` only if its pattern would have
+triggered.
 
 Generators
 ==========
@@ -471,13 +505,17 @@ and stream for channel 0 and 1. The stride and stream generators compute
 remaining bit mask outward from the trigger line, so it can produce any set of
 marked lines.
 
-A generator is busy while it emits a full window or a spatial list, and while
-it holds a candidate that lost its queue write port. A trigger that arrives at
-a busy generator is dropped and counted (``BUSY_DROPS``).
+The stride and stream generators emit one L1 and one L2 candidate a cycle. The
+spatial generator emits one candidate a cycle in total, its L1 lines first and
+then its L2 lines, so a spatial trigger keeps it busy for up to c + m + 1
+cycles. A generator is busy while it emits a full window or a spatial list, and
+while it holds a candidate that lost its queue write port. A trigger that
+arrives at a busy generator is dropped and counted (``BUSY_DROPS``).
 
 Each candidate queue has three write ports, port 0 for the stream generators,
-port 1 for stride and port 2 for spatial. Two generators that share a port
-alternate round-robin, and the loser holds its candidate to the next cycle.
+port 1 for stride and port 2 for spatial. Two generators that share a port take
+turns in every cycle in which both hold a candidate, and the one that loses
+holds its candidate to the next cycle. Which of them goes first is free.
 
 Each candidate carries the line, the engine, the request level field and a
 ``first`` bit, encoded as in *Prefetch requests* of the interface
@@ -559,12 +597,17 @@ of an accepted level is cleared, and one confirmed increment goes to its PC and
 engine.
 
 Credit lookups wait in a 2-entry queue per filter bank. A credit that finds its
-queue full is dropped and counted (``CREDIT_DROPS``). Lookups are served in
-this order in each bank: the credit queue, then the L1 queue head, then the L2
-queue head. A head that loses waits for the next cycle. An L1 head that
-cannot move, because its output register is held, does not claim the bank, so
-the L2 head can use it. Writes still pending in the filter are bypassed into
-later lookups.
+queue full is dropped and counted (``CREDIT_DROPS``). A credit enters its queue
+at the end of S1 and is looked up from the queue head one cycle later at the
+earliest. Lookups are served in this order in each bank: the credit queue,
+then the L1 queue head, then the L2 queue head. A head that loses waits for
+the next cycle. The L1 head takes precedence only when it is granted, so an L1
+head that cannot move, because its output register is held, does not block the
+L2 head. Writes still pending in the filter are bypassed into later lookups.
+
+A winner updates the filter and sends its issued increment in S6. When it then
+waits behind a held output register, the insert or upgrade and the issued count
+have already happened.
 
 Memories
 ========
@@ -645,15 +688,26 @@ A core reset alone does this:
   ERROR and never waits indefinitely. The bus slave itself is unaffected.
 
 A fabric reset alone resets the bus slave, its request flop and its
-synchronizers. The core keeps its configuration and keeps prefetching.
+synchronizers. The core keeps its configuration and keeps prefetching. The
+slave holds ``ahb_hreadyout`` low while it is in reset, so the bus port accepts
+no transfer while the logic behind it is in reset. The values at the pins are
+in *Reset at the ports* of the interface specification.
 
 Each register access crosses with a four-phase request and acknowledge
 handshake through ``l1pf_sync``, and the data is captured while the request is
 held. Either side starts only with both request and acknowledge low, so a reset
-of one side alone cannot start a spurious transfer. After its reset the core
-answers a request only once it has seen it low. The registers that hold a
+of one side alone cannot start a spurious transfer. The registers that hold a
 transfer's address, write data, read data and error flag have no reset, so a
 reset of one side cannot change data that the other side is still capturing.
+
+Each side must also see the other idle before it acts after its own reset:
+
+- The slave's acknowledge synchronizer comes out of reset high. After a fabric
+  reset no transfer starts until the slave has seen the acknowledge low.
+- The core never performs a request left over from before a core reset or
+  from the clearing. During the clearing it answers such a request with ERROR
+  and writes nothing, and after the clearing it answers a request only once it
+  has seen the request low.
 
 A read cut by either reset returns its value or ERROR, and a write in flight at
 a fabric reset may or may not take effect. The interface specification gives
@@ -678,9 +732,42 @@ registers. The macros are gated by their own read and write enables.
 Floorplan
 =========
 
-The outline is a 2:1 rectangle, long side east-west, at 50% utilization, fixed
-at base RTL freeze. The first synthesis fixes the outline and
-``STREAM_TRACKERS``, and their values are entered here when it has run.
+The outline is a 2:1 rectangle, long side east-west, at 50% utilization, and
+is fixed at base RTL freeze. The first synthesis set it from its own area:
+
+- 9,389 um2 of cells, with every flop a scan flop, and 3,371 um2 of macros,
+  12,760 um2 in all
+- 25,520 um2 of core at 50%, which at 2:1 is 225.9 x 113.0 um
+- the width rounded up to the 0.432 um grid of the placement sites and M5
+  tracks (523 steps), and the height to the 0.27 um row pitch (419 rows)
+
+The layout flow uses these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Value
+     - Note
+   * - die
+     - 230.256 x 117.45 um
+     - origin 0, 0
+   * - core
+     - 225.936 x 113.13 um
+     - origin 2.16, 2.16
+   * - ring
+     - 2.16 um (8 rows)
+     - pins and the edge of the grid
+   * - utilization at synthesis
+     - 49.9%
+     -
+   * - utilization as placed
+     - 52.6%
+     - current netlist
+
+The outline stays fixed when the netlist changes. The floorplan step
+recomputes the outline from the netlist and reports the drift.
 
 The macros stand in six columns, ordered from west to east by pipeline stage:
 allocation, accuracy, stride, pattern, filter banks 0 and 1, filter banks 2 and
@@ -690,7 +777,7 @@ long edge, which faces west in R0. South macros are placed R0 and north macros
 MX, so every pin edge faces west into a channel of its own and no two pin edges
 face one channel.
 
-The channels, west to east, are these:
+The channels, west to east, are these (cells at the unit estimates):
 
 .. list-table::
    :header-rows: 1
@@ -704,37 +791,37 @@ The channels, west to east, are these:
      - input stage, stream trackers, region accumulators, allocation side of the
        training banks
      - 21,500
-     - 51 um
+     - 62.2 um
    * - accuracy channel
      - accuracy side of the training banks
      - 4,500
-     - 12 um
+     - 15.0 um
    * - stride channel
      - stride banks and their bypass
      - 4,000
-     - 12 um
+     - 15.0 um
    * - pattern channel
      - pattern access and write queues, epoch counter, table clearing
      - 1,800
-     - 10 um
+     - 15.0 um
    * - generator zone
      - generators, candidate queues, filter banks 0 and 1
      - 13,100
-     - 32 um
+     - 40.0 um
    * - filter channel
      - filter banks 2 and 3, bus slave, registers, counters
      - 6,100
-     - 15 um
+     - 18.9 um
    * - east
      - output registers and east pin buffers
      - 300
-     - 8 um
+     - 9.8 um
 
 Pins by edge:
 
 - West: ``ld0_`` and ``ld1_`` interleaved bit by bit on M4 and M6, so each
   steering multiplexer sees both inputs side by side.
-- East: both request channels at the middle of the edge, inside the middle
+- East: both request channels at the middle of the edge, facing the middle
   band.
 - North: AHB-Lite and ``fabric_clk`` at the east end, above the bus slave.
   ``core_clk`` at the middle. Resets and scan between them.
@@ -746,57 +833,75 @@ only. The M9 straps are the block's supply pins.
 Sizes and margins
 =================
 
-Cell area. ASAP7 logic averages about 0.14 um2 a cell at a flop share near 20%
-(a ``DFFHQNx1`` is 0.29 um2, a two-input NAND 0.09 um2). The specification's
-base estimate of 48,000 cells is therefore about 6,700 um2. The unit estimates
-add up to 51,300 cells (7,200 um2), and we size the channels from those.
+Cell count. The base estimate was 48,000 cells, about 6,700 um2 at the
+0.14 um2 that an ASAP7 cell averages at a flop share near 20%, and the unit
+estimates add up to 51,300 cells (7,200 um2). The first synthesis gave
+61,270 cells with 24 stream trackers and 58,190 cells with 16.
+``STREAM_TRACKERS`` is therefore 16, the accepted value nearest the estimate.
+The remaining excess of about 10,000 cells is recorded here and is not cut
+from the function.
 
 Macro area. Twelve macros of 8.36 x 33.6 um give 12 x 8.36 x 33.6 um =
 3,371 um2.
 
-Outline. Cells and macros come to about 10,100 um2. At 50% the core is about
-20,200 um2, and a 2:1 rectangle of that area is about 200 x 100 um. At the unit
-estimates the same outline would be 53% full, which is why the first synthesis,
-not the estimate, fixes it. The final revision adds about 8% of logic (52,000
-cells), which puts it at about 53% in the base outline, inside the 54% that the
-specification expects.
+Outline. The derivation is in `Floorplan`_. The placed design with the
+current netlist holds about 10,070 um2 of cells and fills 52.6% of the core.
+The final revision adds about 8% of logic (about 800 um2), which puts it near
+56% in the same outline, above the 54% expected for it.
 
-Middle band. Two macros of 33.6 um in a 100 um column leave 32.8 um, and with
-the macro halos about 30 um for the west-to-east flow and the east pins.
+Middle band. Two macros of 33.6 um in the 113.13 um core height leave 45.9 um,
+and with the macro halos about 43.8 um for the west-to-east flow and the east
+pins.
 
-Channels. Each zone's width is its cell area at no more than 60% local
-density over the full 100 um height, with at least 10 um for pin access at a
-macro edge. The widths round this up and add a little room in the accuracy,
-stride and generator zones, whose S2 and S4 paths have the least slack. The
-widths in the `Floorplan`_
-table add up to 140 um, and with 50.2 um of macros to 190 um, which leaves
-10 um of the 200 um width for halos and resizing after the first synthesis.
+Channels. The six macro columns take 50.2 um of the 225.936 um core width and
+leave 175.8 um. The zones share it in the proportions of the first sketch
+(west 50, accuracy, stride and pattern 12 each, generators 32, filter 15 and
+east 8), with every macro on the 0.432 um grid. Each zone should stay at or
+below 60% local density over the full core height.
 
-.. list-table:: Zone densities at the unit estimates
+.. list-table:: Zone densities
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Zone
-     - Cell area
+     - Cells, estimate
+     - Density
+     - Cells, scaled
      - Density
    * - west
      - 3,010 um2
-     - 59%
+     - 43%
+     - 3,935 um2
+     - 56%
    * - accuracy channel
      - 630 um2
-     - 53%
+     - 37%
+     - 824 um2
+     - 49%
    * - stride channel
      - 560 um2
-     - 47%
+     - 33%
+     - 732 um2
+     - 43%
    * - pattern channel
      - 252 um2
-     - 25%
+     - 15%
+     - 329 um2
+     - 20%
    * - generator zone
      - 1,834 um2
-     - 57%
+     - 41%
+     - 2,398 um2
+     - 53%
    * - filter channel
      - 854 um2
-     - 57%
+     - 40%
+     - 1,116 um2
+     - 52%
+
+The scaled columns take each zone at the synthesized cell area, 1.31 times the
+unit estimates, on the assumption that every zone grows alike. The floorplan
+check reports the measured density of each zone after global placement.
 
 Stage timing. The cycle is 1,111 ps, and 1,076 ps remain after the setup
 uncertainty. S2 is the tightest stage, with the derated macro access (240 ps),
