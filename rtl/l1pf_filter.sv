@@ -281,9 +281,13 @@ module l1pf_filter
   end
 
   // CANDIDATE STAGE AND OUTPUT REGISTERS (S6, S7)
-  // A winner whose output register is held waits in S6 with its filter
+  // A winner leaves S6 only while the output register and its skid entry
+  // have a free place between them, so the ready inputs reach no further than
+  // these registers. A winner that finds no place waits in S6 with its filter
   // update already done, and no new head is taken for that channel.
   logic [1:0] out_valid;
+  logic [1:0] skid_valid;
+  logic [1:0] room;
   logic [1:0] win;
   logic [1:0] insert;
   logic [1:0] dropped;
@@ -302,15 +306,18 @@ module l1pf_filter
     logic       s6_fresh;
     logic       s6_won;
     logic [1:0] s6_bank;
-    logic       advance;
     logic       win_now;
+    logic       move;                           // winner leaves S6
+    logic       free;                           // output register empty or taken
 
-    assign advance = ~out_valid[ch] | ready[ch];
-    assign slot_open[ch] = ~s6_valid | advance;
+    assign room[ch] = ~(out_valid[ch] & skid_valid[ch]);
+    assign slot_open[ch] = ~s6_valid | room[ch];
     assign win_now = bank_win[s6_bank];
     assign win[ch] = s6_valid & (s6_fresh ? win_now : s6_won);
+    assign move = win[ch] & room[ch];
     assign insert[ch] = s6_valid & s6_fresh & bank_insert[s6_bank];
     assign dropped[ch] = s6_valid & s6_fresh & ~win_now;
+    assign free = ~out_valid[ch] | ready[ch];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -318,6 +325,7 @@ module l1pf_filter
         s6_fresh <= 1'b0;
         s6_won <= 1'b0;
         out_valid[ch] <= 1'b0;
+        skid_valid[ch] <= 1'b0;
       end else begin
         if (slot_open[ch]) begin
           s6_valid <= grant[ch];
@@ -327,9 +335,10 @@ module l1pf_filter
           s6_fresh <= 1'b0;
           s6_won <= win[ch];
         end
-        if (advance) begin
-          out_valid[ch] <= win[ch];
+        if (free) begin
+          out_valid[ch] <= skid_valid[ch] | move;
         end
+        skid_valid[ch] <= ~free & (skid_valid[ch] | move);
       end
     end
 
@@ -349,18 +358,37 @@ module l1pf_filter
 
     assign s6_candidate[ch] = candidate;
 
-    logic           output_clk;
+    // skid entry
+    logic            skid_clk;
+    logic [VA_W-1:0] winner;
+    logic [VA_W-1:0] skid_request;
+
+    assign winner = {candidate.line, candidate.engine, candidate.level, candidate.first};
+
+    l1pf_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (move & ~free),
+      .test_enable (test_enable),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_request <= winner;
+    end
+
+    // output register
+    logic            output_clk;
     logic [VA_W-1:0] request;
 
     l1pf_clock_gate u_output_gate (
       .clk         (clk),
-      .enable      (advance & win[ch]),
+      .enable      (free & (skid_valid[ch] | move)),
       .test_enable (test_enable),
       .gated_clk   (output_clk)
     );
 
     always_ff @(posedge output_clk) begin
-      request <= {s6_candidate[ch].line, s6_candidate[ch].engine, s6_candidate[ch].level, s6_candidate[ch].first};
+      request <= skid_valid[ch] ? skid_request : winner;
     end
 
     if (ch == 0) begin : g_l1

@@ -14,6 +14,7 @@ module l1pf_stream
 );
 
   localparam int ID_W = $clog2(TRACKERS);
+  localparam int SLOTS = 2 ** ID_W;             // every value of a tracker id
 
   // A load is near a tracker within four lines of its last line, but not on it.
   function automatic logic near(input logic [5:0] offset, input logic [5:0] last);
@@ -135,6 +136,14 @@ module l1pf_stream
       assign settled[i] = written[i] ? s2_follow_written[ch][written_by_younger[i]] : s2_match[ch][i];
     end
 
+    // Ids past the last tracker read 0, so a stray S3 target cannot give X.
+    logic [SLOTS-1:0] settled_slot;
+
+    always_comb begin
+      settled_slot = '0;
+      settled_slot[TRACKERS-1:0] = settled;
+    end
+
     assign early = settled & ~s3_target_mask;
     assign early_hit = |early;
 
@@ -162,7 +171,7 @@ module l1pf_stream
     end
 
     for (genvar j = 0; j < 2; j++) begin : g_late
-      assign late_hit[j] = s3_valid[j] & (s3_write[j] ? s2_follow_s3[ch][j] : settled[s3_target[j]]);
+      assign late_hit[j] = s3_valid[j] & (s3_write[j] ? s2_follow_s3[ch][j] : settled_slot[s3_target[j]]);
     end
 
     assign take_early = early_hit & (~late_hit[0] | (early_id < s3_target[0])) & (~late_hit[1] | (early_id < s3_target[1]));
@@ -223,8 +232,25 @@ module l1pf_stream
   end
 
   // UPDATE AND TRIGGER (S3)
-  logic [1:0] new_descending;
-  logic [1:0] new_confidence [2];
+  logic [5:0]       slot_last [SLOTS];
+  logic [SLOTS-1:0] slot_descending;
+  logic [1:0]       slot_confidence [SLOTS];
+
+  // tracker state by id, zero past the last tracker
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    if (i < TRACKERS) begin : g_tracker
+      assign slot_last[i] = tracker_last[i];
+      assign slot_descending[i] = tracker_descending[i];
+      assign slot_confidence[i] = tracker_confidence[i];
+    end else begin : g_spare
+      assign slot_last[i] = '0;
+      assign slot_descending[i] = 1'b0;
+      assign slot_confidence[i] = '0;
+    end
+  end
+
+  logic [1:0]       new_descending;
+  logic [1:0]       new_confidence [2];
 
   for (genvar ch = 0; ch < 2; ch++) begin : g_update
     alloc_t     alloc;
@@ -237,9 +263,9 @@ module l1pf_stream
 
     assign alloc = alloc_s3[s3_bank[ch]];
     assign offset = s3_line[ch][5:0];
-    assign last = tracker_last[s3_target[ch]];
-    assign descending = tracker_descending[s3_target[ch]];
-    assign confidence = tracker_confidence[s3_target[ch]];
+    assign last = slot_last[s3_target[ch]];
+    assign descending = slot_descending[s3_target[ch]];
+    assign confidence = slot_confidence[s3_target[ch]];
 
     assign s3_write[ch] = s3_valid[ch] & alloc.valid & alloc.enable[ENG_STREAM];
     // A tracker at confidence 0 has no direction yet and takes the one of
