@@ -68,6 +68,7 @@ export SETUP_SLACK_MARGIN     = 0.0
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(L1PF_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(L1PF_FLOW)/route.tcl
 
 # RUN
