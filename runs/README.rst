@@ -59,3 +59,23 @@ view with a 10% derate, so every slack here is an estimate.
      - 4,052
      - as R2
      - R3 and R4 first routes
+   * - R5
+     - 93eebad
+     - placement
+     - +40.6
+     - 0
+     - +2.8
+     - not run
+     - not run
+     - 11,609 at synthesis
+     - R5 placement with the ready inputs off the queue pop
+   * - R6b
+     - 2fb5f18 (R2 netlist)
+     - detailed route
+     - +25.7 (extracted)
+     - 0
+     - +0.9 (fast)
+     - 0
+     - 0
+     - 10,380
+     - R6 clean route
