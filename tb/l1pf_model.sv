@@ -133,14 +133,23 @@ package l1pf_model_pkg;
     longint    last_emit [6];
     bit        last_multi [6];
     int        port_turn [3];
+    int        lost [6];                 // cycles a generator waited on its write port
+    longint    duplicates_unsure;
     bit        epoch_overrun;
     bit [23:0] last_winner [2];
+    int        ambiguous;
+    bit        unsure [2][128][3];      // level left open by an ambiguous evaluation
+    engine_state_t alternative [2][128][3];
+    int        carried_issued [2][128][3];
+    int        carried_hits [2][128][3];
 
     // TABLES
     alloc_entry_t  alloc [2][128];
     int            age [2][128];
     int            issued_count [2][128][3];
     int            confirmed_count [2][128][3];
+    longint        issued_time [2][128][3][$];
+    longint        confirmed_time [2][128][3][$];
     stride_entry_t stride [2][128];
     tracker_t      tracker [];
     int            tracker_victim;
@@ -151,6 +160,7 @@ package l1pf_model_pkg;
     cand_t         generated [$];
     bit            stream_shadow [2];
     bit            loose_window;     // every candidate ahead of the filter
+    int            late_window = 10;
 
     function new(int stream_trackers = 24);
       trackers = stream_trackers;
@@ -173,12 +183,15 @@ package l1pf_model_pkg;
       busy_unsure = 0;
       now = 0;
       pending.delete();
+      duplicates_unsure = 0;
       for (int g = 0; g < 6; g++) begin
+        lost[g] = 0;
         last_emit[g] = -10;
         last_multi[g] = 0;
       end
       port_turn = '{0, 0, 0};
       epoch_overrun = 0;
+      ambiguous = 0;
       loads = 0;
       all_loads = 0;
       conflict_drops = 0;
@@ -197,6 +210,11 @@ package l1pf_model_pkg;
           for (int e = 0; e < 3; e++) begin
             issued_count[b][i][e] = 0;
             confirmed_count[b][i][e] = 0;
+            issued_time[b][i][e].delete();
+            confirmed_time[b][i][e].delete();
+            unsure[b][i][e] = 0;
+            carried_issued[b][i][e] = 0;
+            carried_hits[b][i][e] = 0;
           end
         end
       end
@@ -219,6 +237,7 @@ package l1pf_model_pkg;
       credits_sent = 0;
       busy_drops = 0;
       busy_unsure = 0;
+      duplicates_unsure = 0;
     endfunction
 
     // REGISTER WRITES WITH CLAMPS
@@ -259,11 +278,13 @@ package l1pf_model_pkg;
         confirmed_count[bank][index][engine] = confirmed_count[bank][index][engine] >> 1;
       end
       issued_count[bank][index][engine]++;
+      issued_time[bank][index][engine].push_back(now);
     endfunction
 
     function void add_confirmed(int bank, int index, int engine);
       if (confirmed_count[bank][index][engine] < 255)
         confirmed_count[bank][index][engine]++;
+      confirmed_time[bank][index][engine].push_back(now);
       confirmed++;
     endfunction
 
@@ -338,6 +359,40 @@ package l1pf_model_pkg;
     endfunction
 
     // EPOCH EVALUATION
+    function automatic engine_state_t next_state(engine_state_t state, int issued, int hits,
+                                                 int elapsed, bit many);
+      if (state.kind == StateBlocked) begin
+        if (many || state.remaining - elapsed <= 0)
+          state = '{StateUnidentified, 0, 0};
+        else
+          state.remaining -= elapsed;
+      end else if (issued == 0) begin
+      end else if (hits * 256 >= pb * issued) begin
+        if (state.kind == StateUnidentified)
+          state = '{StateAggressive, 0, 0};
+        else if (state.level < 4)
+          state.level++;
+      end else if (hits * 256 < db * issued) begin
+        state = '{StateBlocked, 0, blocked_epochs};
+      end
+      return state;
+    endfunction
+
+    function automatic bit same_state(engine_state_t a, engine_state_t b);
+      return a.kind == b.kind && a.level == b.level && a.remaining == b.remaining;
+    endfunction
+
+    function automatic int recent(ref longint times [$]);
+      int count = 0;
+      foreach (times[i])
+        if (times[i] > now - late_window)
+          count++;
+      return count;
+    endfunction
+
+    // Increments of the last few cycles may land in the DUT after this slot has read its
+    // counters, so they are carried into the new epoch. If counting them would have given
+    // another state, the level stays open until the DUT shows it.
     function void evaluate(int bank, int index);
       int  elapsed;
       bit  many;
@@ -347,29 +402,66 @@ package l1pf_model_pkg;
         return;
       for (int e = 0; e < 3; e++) begin
         engine_state_t state = alloc[bank][index].state[e];
+        engine_state_t early;
+        engine_state_t late;
+        int late_issued = recent(issued_time[bank][index][e]);
+        int late_hits = recent(confirmed_time[bank][index][e]);
         int issued = issued_count[bank][index][e];
         int hits = confirmed_count[bank][index][e];
-        if (state.kind == StateBlocked) begin
-          if (many || state.remaining - elapsed <= 0)
-            state = '{StateUnidentified, 0, 0};
-          else
-            state.remaining -= elapsed;
-        end else if (issued == 0) begin
-        end else if (hits * 256 >= pb * issued) begin
-          if (state.kind == StateUnidentified)
-            state = '{StateAggressive, 0, 0};
-          else if (state.level < 4)
-            state.level++;
-        end else if (hits * 256 < db * issued) begin
-          state = '{StateBlocked, 0, blocked_epochs};
-        end
+        int old_issued = carried_issued[bank][index][e];
+        int old_hits = carried_hits[bank][index][e];
+        engine_state_t options [4];
+        if (late_issued > issued)
+          late_issued = issued;
+        if (late_hits > hits)
+          late_hits = hits;
+        if (old_issued > issued - late_issued)
+          old_issued = issued - late_issued;
+        if (old_hits > hits - late_hits)
+          old_hits = hits - late_hits;
+        late = next_state(state, issued - late_issued, hits - late_hits, elapsed, many);
+        early = late;
+
+        // Increments carried from the last evaluation may have counted there instead.
+        options[0] = next_state(state, issued, hits, elapsed, many);
+        options[1] = next_state(state, issued - late_issued - old_issued,
+                                hits - late_hits - old_hits, elapsed, many);
+        options[2] = next_state(state, issued - old_issued, hits - old_hits, elapsed, many);
+        options[3] = late;
+        foreach (options[o])
+          if (!same_state(options[o], late) && same_state(early, late))
+            early = options[o];
+        unsure[bank][index][e] = !same_state(early, late);
+        alternative[bank][index][e] = early;
+        carried_issued[bank][index][e] = late_issued;
+        carried_hits[bank][index][e] = late_hits;
+        if (unsure[bank][index][e])
+          ambiguous++;
+        state = late;
         if (state.kind != StateAggressive)
           alloc[bank][index].dead[e] = 0;
         alloc[bank][index].state[e] = state;
-        issued_count[bank][index][e] = 0;
-        confirmed_count[bank][index][e] = 0;
+        issued_count[bank][index][e] = late_issued;
+        confirmed_count[bank][index][e] = late_hits;
+        issued_time[bank][index][e].delete();
+        confirmed_time[bank][index][e].delete();
+        repeat (late_issued)
+          issued_time[bank][index][e].push_back(now);
+        repeat (late_hits)
+          confirmed_time[bank][index][e].push_back(now);
       end
       alloc[bank][index].epoch = epoch_number;
+    endfunction
+
+    // The bench reports the level field that the DUT used for an open level.
+    function void observe(int bank, int index, int engine, int level);
+      if (!unsure[bank][index][engine])
+        return;
+      unsure[bank][index][engine] = 0;
+      if (level == 0)
+        alloc[bank][index].state[engine] = '{StateUnidentified, 0, 0};
+      else
+        alloc[bank][index].state[engine] = '{StateAggressive, level - 1, 0};
     endfunction
 
     // CANDIDATE WINDOWS
@@ -379,24 +471,36 @@ package l1pf_model_pkg;
                          int generator, ref cand_t out [$]);
       cand_t l1 [$];
       cand_t l2 [$];
-      int level = level_field(bank, index, engine);
-      int extra = level;
-      int steps;
-      for (int k = 1; k <= degree + extra && k <= lines.size(); k++) begin
-        cand_t cand;
-        if (!full && k != degree && k != degree + extra)
-          continue;
-        cand.line = lines[k - 1];
-        cand.channel = k <= degree ? 1 : 2;
-        cand.engine = engine;
-        cand.level = level;
-        cand.pc_bank = bank;
-        cand.pc_index = index;
-        cand.optional = 0;
-        if (cand.channel == 1)
-          l1.push_back(cand);
-        else
-          l2.push_back(cand);
+      int levels [$];
+      levels.push_back(level_field(bank, index, engine));
+      if (unsure[bank][index][engine])
+        levels.push_back(alternative[bank][index][engine].kind == StateAggressive
+                         ? 1 + alternative[bank][index][engine].level : 0);
+      foreach (levels[v]) begin
+        int level = levels[v];
+        for (int k = 1; k <= degree + level && k <= lines.size(); k++) begin
+          cand_t cand;
+          bit known = 0;
+          if (!full && k != degree && k != degree + level)
+            continue;
+          cand.line = lines[k - 1];
+          cand.channel = k <= degree ? 1 : 2;
+          cand.engine = engine;
+          cand.level = level;
+          cand.pc_bank = bank;
+          cand.pc_index = index;
+          cand.optional = unsure[bank][index][engine];
+          foreach (l1[i])
+            known |= cand.channel == 1 && l1[i].line == cand.line;
+          foreach (l2[i])
+            known |= cand.channel == 2 && l2[i].line == cand.line;
+          if (known)
+            continue;
+          if (cand.channel == 1)
+            l1.push_back(cand);
+          else
+            l2.push_back(cand);
+        end
       end
       load_generator(generator, l1, l2);
     endfunction
@@ -405,15 +509,22 @@ package l1pf_model_pkg;
     // window's last step leaves may go either way, so its lines are allowed, not required.
     function void load_generator(int generator, cand_t l1 [$], cand_t l2 [$]);
       int steps = l1.size() > l2.size() ? l1.size() : l2.size();
-      bit unsure;
+      bit loose;
       if (steps == 0)
         return;
+      loose = (last_emit[generator] == now - 1 && last_multi[generator]) || loose_window;
+
+      // Busy only because the generator lost its write port: the port order is free.
       if (steps_left(generator) > 0) begin
-        busy_drops++;
-        return;
+        if (steps_left(generator) > lost[generator]) begin
+          busy_drops++;
+          return;
+        end
+        loose = 1;
+      end else begin
+        lost[generator] = 0;
       end
-      unsure = (last_emit[generator] == now - 1 && last_multi[generator]) || loose_window;
-      if (unsure)
+      if (loose)
         busy_unsure++;
       for (int i = 0; i < steps; i++) begin
         step_t step;
@@ -423,12 +534,12 @@ package l1pf_model_pkg;
         if (step.has_l1) begin
           step.l1 = l1[i];
           step.l1.first = i == 0;
-          step.l1.optional = unsure;
+          step.l1.optional = l1[i].optional || loose;
         end
         if (step.has_l2) begin
           step.l2 = l2[i];
           step.l2.first = i == 0;
-          step.l2.optional = unsure;
+          step.l2.optional = l2[i].optional || loose;
         end
         step.last_of_many = steps > 1 && i == steps - 1;
         pending.push_back(step);
@@ -441,6 +552,25 @@ package l1pf_model_pkg;
         if (pending[i].generator == generator)
           count++;
       return count;
+    endfunction
+
+    // An optional candidate enters the filter only when the DUT issues it.
+    function void offer(cand_t cand, ref cand_t out [$]);
+      generated.push_back(cand);
+      if (!cand.optional) begin
+        if (filter_candidate(cand))
+          out.push_back(cand);
+      end else if (is_duplicate(cand)) begin
+        duplicates_unsure++;
+      end else begin
+        out.push_back(cand);
+      end
+    endfunction
+
+    function bit is_duplicate(cand_t cand);
+      filter_entry_t entry = filter[cand.line[1:0]][cand.line[8:2]];
+      bit hit = entry.valid && entry.tag == cand.line[41:9];
+      return hit && (cand.channel == 2 || !entry.l2_only);
     endfunction
 
     // Two generators share each queue write port and alternate on every grant.
@@ -456,6 +586,9 @@ package l1pf_model_pkg;
         end
         if (winner < 0)
           continue;
+        for (int j = 0; j < 2; j++)
+          if (first_generator + j != winner && steps_left(first_generator + j) > 0)
+            lost[first_generator + j]++;
         port_turn[port] = (winner - first_generator + 1) % 2;
         foreach (pending[i])
           if (pending[i].generator == winner) begin
@@ -465,16 +598,10 @@ package l1pf_model_pkg;
           end
         last_emit[winner] = now;
         last_multi[winner] = step.last_of_many;
-        if (step.has_l1) begin
-          generated.push_back(step.l1);
-          if (filter_candidate(step.l1))
-            out.push_back(step.l1);
-        end
-        if (step.has_l2) begin
-          generated.push_back(step.l2);
-          if (filter_candidate(step.l2))
-            out.push_back(step.l2);
-        end
+        if (step.has_l1)
+          offer(step.l1, out);
+        if (step.has_l2)
+          offer(step.l2, out);
       end
     endfunction
 
@@ -615,6 +742,11 @@ package l1pf_model_pkg;
           alloc[bank][index].dead[e] = 0;
           issued_count[bank][index][e] = 0;
           confirmed_count[bank][index][e] = 0;
+          issued_time[bank][index][e].delete();
+          confirmed_time[bank][index][e].delete();
+          unsure[bank][index][e] = 0;
+          carried_issued[bank][index][e] = 0;
+          carried_hits[bank][index][e] = 0;
         end
       end else begin
         evaluate(bank, index);
@@ -680,7 +812,6 @@ package l1pf_model_pkg;
         trainable[c] = both[c].valid && !both[c].status[StatusUncacheable]
                        && !both[c].status[StatusReplay];
         fold[c] = pc_fold(both[c].pc);
-        credit(both[c]);
       end
 
       if (trainable[0] && trainable[1] && fold[0][0] == fold[1][0]) begin
@@ -705,6 +836,10 @@ package l1pf_model_pkg;
             slot(fold[c][0], fold[c], slot_loads, channels, out);
           end
       end
+
+      // A credit reaches the counters after its own slot has read them.
+      credit(both[0]);
+      credit(both[1]);
       emit(out);
     endfunction
 

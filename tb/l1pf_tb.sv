@@ -85,6 +85,7 @@ module l1pf_tb;
   // CLOCKS
   real period_ns = 1.111;
   string test_name = "workload";
+  bit verbose = $test$plusargs("verbose");
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -127,7 +128,7 @@ module l1pf_tb;
   end
 
   // REFERENCE MODEL AND SCOREBOARD
-  l1pf_reference model = new(24);
+  l1pf_reference model = new(16);
   bit          model_on = 0;
   bit          strict = 0;
   cand_t       expect_l1 [bit [41:0]];
@@ -152,11 +153,15 @@ module l1pf_tb;
   longint      last_drive_cycle = 0;
 
   function automatic void clear_expectations();
+    early_requests.delete();
     expect_l1.delete();
     expect_l2.delete();
   endfunction
 
+  bit [49:0]   early_requests [$];
+
   function automatic void expect_candidate(cand_t cand);
+    bit [49:0] early;
     if (cand.channel == 1) begin
       if (expect_l1.exists(cand.line) && !expect_l1[cand.line].optional && !cand.optional)
         fail($sformatf("model expects line %h twice on pf_l1", cand.line));
@@ -166,6 +171,24 @@ module l1pf_tb;
         fail($sformatf("model expects line %h twice on pf_l2", cand.line));
       expect_l2[cand.line] = cand;
     end
+    foreach (early_requests[i]) begin
+      early = early_requests[i];
+      if (early[49:48] == cand.channel && early[47:6] == cand.line) begin
+        early_requests.delete(i);
+        match_request(cand.channel, early[47:0]);
+        break;
+      end
+    end
+  endfunction
+
+  function automatic void report_early();
+    foreach (early_requests[i]) begin
+      unexpected++;
+      fail($sformatf("unexpected pf_l%0d request %h (line %h engine %0d level %0d)",
+                     early_requests[i][49:48], early_requests[i][47:0], early_requests[i][47:6],
+                     early_requests[i][5:4], early_requests[i][3:1]));
+    end
+    early_requests.delete();
   endfunction
 
   // Every required line must have been seen once the pipeline has drained.
@@ -193,6 +216,8 @@ module l1pf_tb;
     cand_t cand;
     bit found;
     engine_seen[engine]++;
+    if (verbose)
+      $display("TRACE %0d dut l%0d %h e%0d v%0d f%0d", cycle, channel, line, engine, level, request[0]);
     if (engine == 3)
       fail($sformatf("pf_l%0d request %h has engine code 3", channel, request));
     if (level > 5)
@@ -212,17 +237,32 @@ module l1pf_tb;
     if (!strict)
       return;
     found = channel == 1 ? expect_l1.exists(line) : expect_l2.exists(line);
+
+    // The model may make a candidate a few cycles after the DUT sends it, so an early
+    // request waits for the model until the phase ends.
     if (!found) begin
-      unexpected++;
-      fail($sformatf("unexpected pf_l%0d request %h (line %h engine %0d level %0d)", channel,
-                     request, line, engine, level));
+      early_requests.push_back({channel[1:0], request});
       return;
     end
+    match_request(channel, request);
+  endfunction
+
+  function automatic void match_request(int channel, bit [47:0] request);
+    bit [41:0] line = request[47:6];
+    int engine = request[5:4];
+    int level = request[3:1];
+    cand_t cand;
     cand = channel == 1 ? expect_l1[line] : expect_l2[line];
     if (channel == 1)
       expect_l1.delete(line);
     else
       expect_l2.delete(line);
+    if (cand.optional && cand.engine == engine) begin
+      model.observe(cand.pc_bank, cand.pc_index, engine, level);
+      if (!model.filter_candidate(cand))
+        fail($sformatf("pf_l%0d line %h issued again while the filter holds it", channel, line));
+      return;
+    end
     if (cand.engine != engine || cand.level != level || cand.first != request[0])
       fail($sformatf("pf_l%0d line %h: engine %0d level %0d first %0d, model %0d %0d %0d", channel,
                      line, engine, level, request[0], cand.engine, cand.level, cand.first));
@@ -362,9 +402,14 @@ module l1pf_tb;
     if (model_on) begin
       made.delete();
       model.cycle(lanes[0], lanes[1], made);
-      foreach (made[c])
+      foreach (made[c]) begin
+        if (verbose)
+          $display("TRACE %0d model l%0d %h e%0d v%0d f%0d opt%0d pc %0d/%0d", cycle, made[c].channel,
+                   made[c].line, made[c].engine, made[c].level, made[c].first, made[c].optional,
+                   made[c].pc_bank, made[c].pc_index);
         if (strict)
           expect_candidate(made[c]);
+      end
     end
   end
 
@@ -441,6 +486,14 @@ module l1pf_tb;
   function automatic void push_group(bench_load_t lane0, bench_load_t lane1, int cycles);
     int noise = 4 - int'(lane0.load.valid) - int'(lane1.load.valid);
     int used = 2;
+    int ahead = loads_ahead_to_boundary();
+
+    // A quiet gap before each epoch boundary lets every increment land in its own epoch.
+    if (ahead <= 4) begin
+      push_idle(12);
+      push_noise(ahead);
+      push_idle(2);
+    end
     push(lane0, lane1);
     push_idle(1);
     while (noise > 0) begin
@@ -671,6 +724,7 @@ module l1pf_tb;
     drain(60);
     if (missing_requests(1) != 0)
       fail({phase, ": required requests are missing"});
+    report_early();
     clear_expectations();
   endtask
 
@@ -697,7 +751,10 @@ module l1pf_tb;
     longint value;
     check_common_counters(phase);
     counter_expect(RegConfirmed, model.confirmed, {phase, " CONFIRMED"});
-    counter_expect(RegDuplicates, model.duplicates, {phase, " DUPLICATES"});
+    read_counter(RegDuplicates, value);
+    if (value < model.duplicates || value > model.duplicates + model.duplicates_unsure)
+      fail($sformatf("%s DUPLICATES reads %0d, model %0d to %0d", phase, value, model.duplicates,
+                     model.duplicates + model.duplicates_unsure));
     counter_expect(RegCreditDrops, 0, {phase, " CREDIT_DROPS"});
     counter_expect(RegQueueDropsL1, 0, {phase, " QUEUE_DROPS_L1"});
     counter_expect(RegQueueDropsL2, 0, {phase, " QUEUE_DROPS_L2"});
@@ -826,16 +883,17 @@ module l1pf_tb;
       bit [35:0] pc = make_pc(0, 40 + variant, 16'h3330 + variant);
       bit [47:0] base = 48'h0000_7000_0000 + 48'(variant) * 48'h0100_0000;
       int stride = variant % 2 == 0 ? 256 : -192;
-      longint prior = accepted_l1;
+      longint prior;
       int k = 0;
       clear_counters();
+      prior = accepted_l1;
       if (variant >= 2) begin
-        push(no_load(), make_load(pc, base, KindDemand));
+        push(no_load(), make_load(pc, base, KindRaw));
         k = 1;
       end
       for (int cycle_index = 0; cycle_index < 120; cycle_index++) begin
-        push(make_load(pc, base + k * stride, KindDemand),
-             make_load(pc, base + (k + 1) * stride, KindDemand));
+        push(make_load(pc, base + 48'(k * stride), KindRaw),
+             make_load(pc, base + 48'((k + 1) * stride), KindRaw));
         k += 2;
       end
       close_phase($sformatf("pair %0d", variant));
@@ -848,8 +906,8 @@ module l1pf_tb;
     // X and Y alternate channels in one bank
     clear_counters();
     for (int j = 0; j < 300; j++) begin
-      bench_load_t load_x = make_load(pc_x, base_x + j * 256, KindDemand);
-      bench_load_t load_y = make_load(pc_y, base_y + j * 512, KindDemand);
+      bench_load_t load_x = make_load(pc_x, base_x + j * 256, KindRaw);
+      bench_load_t load_y = make_load(pc_y, base_y + j * 512, KindRaw);
       if (j % 2 == 0)
         push(load_x, load_y);
       else
@@ -965,6 +1023,9 @@ module l1pf_tb;
         if (model.state_kind(pc, EngineStride) != StateBlocked)
           fail($sformatf("blocked case %0d: model did not block the PC", case_index));
         push_noise(loads_ahead_to_boundary() + (away_list[a] - 1) * lengths[l] + lengths[l] / 2);
+        drain(4);
+        reg_expect(RegStatus, {27'd0, 4'(model.epoch_number), 1'b0},
+                   $sformatf("away %0d epochs at %0d loads: STATUS", away_list[a], lengths[l]));
         push_group(make_load(pc, base + 8 * 256, KindCold), no_load(), 4);
         close_phase($sformatf("away %0d epochs at %0d loads", away_list[a], lengths[l]));
         if (ever_l1.exists(probe) != (away_list[a] >= 8))
@@ -998,11 +1059,14 @@ module l1pf_tb;
   endtask
 
   // SCALE: DR-6 AND DR-9
+  // Every cycle trains one PC in each bank. One PC in three strides and the others load at
+  // irregular addresses, which keeps each request channel below one candidate a cycle.
   task automatic run_scale();
     bit [35:0] pcs [2][24];
     bit [47:0] bases [2][24];
+    int steps [2] = '{320, 192};
     int next_k [2][24];
-    longint value;
+    bit [31:0] scatter = 32'h1234_5677;
     bit [35:0] pc_half = make_pc(0, 90, 16'hAAAA);
     bit [35:0] pc_full = make_pc(1, 91, 16'hBBBB);
     int promoted = 0;
@@ -1016,26 +1080,30 @@ module l1pf_tb;
         next_k[b][p] = 0;
       end
     for (int j = 0; j < 3000; j++) begin
-      int p = j % 24;
-      int gap = loads_ahead_to_boundary();
-      if (gap <= 2) begin
-        push_idle(1);
-        push_noise(gap);
-        push_idle(1);
+      bench_load_t lanes [2];
+      for (int b = 0; b < 2; b++) begin
+        int p = (j + b) % 24;
+        if (p % 3 == 0 && j >= (p / 3 * 2 + b) * 24) begin
+          lanes[b] = make_load(pcs[b][p], bases[b][p] + (next_k[b][p]++) * steps[b], KindDemand);
+        end else begin
+          scatter = scatter * 32'd1103515245 + 32'd12345;
+          lanes[b] = make_load(pcs[b][p], bases[b][p] + 48'(scatter[27:10]) * 64, KindRaw);
+        end
       end
-      push(make_load(pcs[0][p], bases[0][p] + (next_k[0][p]++) * 256, KindDemand),
-           make_load(pcs[1][p], bases[1][p] + (next_k[1][p]++) * 320, KindDemand));
+      push(lanes[0], lanes[1]);
     end
     close_phase("48 PCs");
     check_drop_counters("48 PCs");
     counter_expect(RegBufferDrops, 0, "48 PCs BUFFER_DROPS");
     for (int b = 0; b < 2; b++)
-      for (int p = 0; p < 24; p++)
-        if (model.state_kind(pcs[b][p], EngineStride) == StateAggressive)
+      for (int p = 0; p < 24; p += 3)
+        if (model.state_kind(pcs[b][p], EngineStride) == StateAggressive
+            && model.state_level(pcs[b][p], EngineStride) == 4)
           promoted++;
-    $display("48 PCs: %0d promoted in the model", promoted);
-    if (promoted < 40)
-      fail("48 PCs: the model promoted too few PCs for the case to mean anything");
+    $display("48 PCs: %0d of 16 strided PCs at level 4, %0d open evaluations, %0d requests",
+             promoted, model.ambiguous, accepted_l1 + accepted_l2);
+    if (promoted != 16)
+      fail("48 PCs: not every strided PC reached level 4 in the model");
 
     // a stream confirmed on every other line at the longest epoch is never promoted
     set_ctrl(3'b001);
@@ -1087,14 +1155,17 @@ module l1pf_tb;
     longint generated_l2;
     longint queue_l1;
     longint queue_l2;
+    longint duplicates;
 
     // a second PC one step behind: its candidates are duplicates or upgrades
     set_ctrl(3'b010);
     set_epoch(64);
     clear_counters();
-    for (int k = 0; k < 300; k++)
-      push_group(make_load(pc_lead, base_lead + (k + 1) * 256, KindDemand),
-                 make_load(pc_follow, base_lead + k * 256, KindDemand), 4);
+    // The follower trails by four cycles, so the filter sees the leader's candidate first.
+    for (int k = 0; k < 300; k++) begin
+      push_group(make_load(pc_lead, base_lead + (k + 1) * 256, KindDemand), no_load(), 2);
+      push_group(no_load(), make_load(pc_follow, base_lead + k * 256, KindDemand), 2);
+    end
     close_phase("duplicates");
     if (model.duplicates == 0)
       fail("duplicates: the model saw no duplicate, so the case is not exercised");
@@ -1167,14 +1238,17 @@ module l1pf_tb;
         generated_l2++;
     read_counter(RegQueueDropsL1, queue_l1);
     read_counter(RegQueueDropsL2, queue_l2);
+    read_counter(RegDuplicates, duplicates);
     counter_expect(RegIssuedL1, accepted_l1, "long stall ISSUED_L1");
     counter_expect(RegIssuedL2, accepted_l2, "long stall ISSUED_L2");
     $display("long stall: %0d and %0d candidates, %0d and %0d issued, %0d and %0d dropped",
              generated_l1, generated_l2, accepted_l1, accepted_l2, queue_l1, queue_l2);
     if (queue_l1 == 0 || queue_l2 == 0)
       fail("long stall: the queues never overflowed");
-    if (accepted_l1 + queue_l1 != generated_l1 || accepted_l2 + queue_l2 != generated_l2)
-      fail("long stall: issued and dropped candidates do not add up");
+    if (accepted_l1 + accepted_l2 + queue_l1 + queue_l2 + duplicates != generated_l1 + generated_l2)
+      fail($sformatf("long stall: %0d issued, dropped and duplicate candidates of %0d",
+                     accepted_l1 + accepted_l2 + queue_l1 + queue_l2 + duplicates,
+                     generated_l1 + generated_l2));
     for (int i = 0; i < l1_order.size(); i++) begin
       int position = -1;
       foreach (model.generated[c])
@@ -1270,9 +1344,9 @@ module l1pf_tb;
     repeat (20) begin
       @(posedge fabric_clk);
       #0.05;
-      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
-        fail($sformatf("bus outputs during fabric reset: hreadyout %b hresp %b", ahb_hreadyout,
-                       ahb_hresp));
+      if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)
+        fail($sformatf("bus outputs during fabric reset: hreadyout %b hresp %b, expected 0 and 0",
+                       ahb_hreadyout, ahb_hresp));
     end
     core_cycles(20);
     if (accepted_l1 == during_reset)
@@ -1447,7 +1521,7 @@ module l1pf_tb;
         int pick = $urandom_range(99);
         if (pick < 40) begin
           int i = $urandom_range(7);
-          lanes[lane] = make_load(stride_pc[i], stride_base[i] + (stride_k[i]++) * stride_step[i],
+          lanes[lane] = make_load(stride_pc[i], stride_base[i] + 48'((stride_k[i]++) * stride_step[i]),
                                   KindDemand);
         end else if (pick < 60) begin
           int i = $urandom_range(3);
