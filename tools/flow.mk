@@ -37,7 +37,7 @@ $(eval $(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk fl
   flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk))
 $(eval $(call flow_stamp,place,flow/config.mk flow/scan_stitch.tcl))
 $(eval $(call flow_stamp,cts,flow/config.mk flow/cts.tcl flow/post_cts.tcl))
-$(eval $(call flow_stamp,route,flow/config.mk flow/route.tcl))
+$(eval $(call flow_stamp,route,flow/config.mk flow/global_route.tcl flow/route.tcl))
 
 # STAGES
 # Each stage leaves its database in build/flow/l1pf (2_floorplan, 3_place, 4_cts, 5_route,
@@ -91,6 +91,15 @@ flow-placed-def: $(FLOW_RESULTS)/placed.def $(FLOW_RESULTS)/3_3_place_gp.def
 
 $(FLOW_RESULTS)/placed.def: $(FLOW_RESULTS)/3_place.def
 	cp $< $@
+
+# PLACED NETLIST
+# Tap cells have no function and no Liberty view, so they are left out of the netlist.
+$(FLOW_RESULTS)/placed.v: $(FLOW_RESULTS)/3_place.odb
+	mkdir -p $(FLOW_WORK)
+	echo "read_db $<" > $(FLOW_WORK)/write_verilog_placed.tcl
+	echo "write_verilog -remove_cells {TAPCELL*} $@" >> $(FLOW_WORK)/write_verilog_placed.tcl
+	$(LAYPNR) -exit -no_init $(FLOW_WORK)/write_verilog_placed.tcl > $(FLOW_WORK)/write_verilog_placed.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/write_verilog_placed.log; exit 1; }
 
 flow-def: $(FLOW_RESULTS)/final.def
 
