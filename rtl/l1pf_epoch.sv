@@ -23,12 +23,14 @@ module l1pf_epoch
   assign overrun = count >= cfg.epoch_length;
   assign epoch_next = epoch_number + 4'd1;
 
-  // Ages advance one cycle after the epoch number reaches a multiple of eight.
+  // Ages advance on the edge that takes the epoch number to a multiple of eight, so no slot
+  // sees the new number with the old age.
+  assign age_advance = boundary & (epoch_next[2:0] == 3'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
       epoch_number <= '0;
-      age_advance <= 1'b0;
     end else begin
       if (boundary & overrun) begin
         count <= '0;
@@ -40,7 +42,6 @@ module l1pf_epoch
       if (boundary) begin
         epoch_number <= epoch_next;
       end
-      age_advance <= boundary & (epoch_next[2:0] == 3'd0);
     end
   end
 

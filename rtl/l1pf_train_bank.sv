@@ -215,11 +215,14 @@ module l1pf_train_bank
   logic [1:0] age [128];
   logic       age_clear_s3;
   logic [3:0] epoch_write_s3;
+  logic [1:0] age_now_s3;
   logic [1:0] age_written_s3;
   logic       age_clock;
 
-  // Crossings of a multiple of eight between the slot's epoch sample and its write-back are kept.
-  assign age_written_s3 = {1'b0, epoch_number[3] ^ epoch_write_s3[3]};
+  // A multiple of eight crossed since the slot's epoch sample, including one at this edge,
+  // leaves the written age at 1.
+  assign age_now_s3 = {1'b0, epoch_number[3] ^ epoch_write_s3[3]};
+  assign age_written_s3 = {1'b0, age_now_s3[0] | age_advance};
 
   l1pf_clock_gate u_age_gate (
     .clk         (clk),
@@ -467,7 +470,7 @@ module l1pf_train_bank
       acc_read = acc_rdata[47:0];
     end
     if (alloc_from_s3 && age_clear_s3) begin
-      age_read = age_written_s3;
+      age_read = age_now_s3;
     end else begin
       age_read = age[index_s2];
     end
