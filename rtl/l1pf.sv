@@ -135,7 +135,8 @@ module l1pf
   logic [1:0]       stream_fired;
   spatial_trigger_t spatial_trigger [2];
   logic [1:0]       spatial_fired;
-  logic             pattern_drop;
+  logic [1:0]       spatial_drop;
+  logic [1:0]       pattern_drop;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     l1pf_train_bank #(
@@ -199,6 +200,7 @@ module l1pf
     .alloc_s3      (alloc_s3),
     .trigger_s3    (spatial_trigger),
     .fired_bank_s3 (spatial_fired),
+    .trigger_drop  (spatial_drop),
     .pattern_drop  (pattern_drop)
   );
 
@@ -213,8 +215,8 @@ module l1pf
   cand_t      l2_head;
   logic       pop_l1;
   logic       pop_l2;
-  logic       queue_drop_l1;
-  logic       queue_drop_l2;
+  logic [1:0] queue_drop_l1;
+  logic [1:0] queue_drop_l2;
 
   l1pf_addr_gen u_addr_gen (
     .clk             (core_clk),
@@ -254,7 +256,7 @@ module l1pf
   // ---------------------------------------------------------------------------
 
   logic [1:0] duplicate_drop;
-  logic       credit_drop;
+  logic [1:0] credit_drop;
 
   l1pf_filter u_filter (
     .clk            (core_clk),
@@ -343,6 +345,7 @@ module l1pf
     .load_count     (load_count),
     .conflict_drop  (conflict_drop),
     .busy_drop      (busy_drop),
+    .spatial_drop   (spatial_drop),
     .queue_drop_l1  (queue_drop_l1),
     .queue_drop_l2  (queue_drop_l2),
     .buffer_drop    (buffer_drop),

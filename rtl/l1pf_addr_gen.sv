@@ -60,47 +60,68 @@ module l1pf_addr_gen
     return ({LOW_W{select[0]}} & once) | ({LOW_W{select[1]}} & twice) | ({LOW_W{select[2]}} & thrice);
   endfunction
 
+  // Synthesis maps a plain add in S4 to a slow adder while its own estimate
+  // shows slack, and placement then takes that slack away. The S4 adds are
+  // written as a Kogge-Stone carry network to keep their depth logarithmic.
+  function automatic logic [LOW_W-1:0] prefix_sum(
+    input logic [LOW_W-1:0] left,
+    input logic [LOW_W-1:0] right,
+    input logic             carry_in
+  );
+    logic [LOW_W-1:0] half_sum;
+    logic [LOW_W-1:0] g;
+    logic [LOW_W-1:0] p;
+    logic [LOW_W-1:0] g_next;
+    logic [LOW_W-1:0] p_next;
+    half_sum = left ^ right;
+    g = left & right;
+    p = half_sum;
+    g[0] = g[0] | (p[0] & carry_in);
+    for (int span = 1; span < LOW_W; span = span * 2) begin
+      g_next = g;
+      p_next = p;
+      for (int i = span; i < LOW_W; i++) begin
+        g_next[i] = g[i] | (p[i] & g[i-span]);
+        p_next[i] = p[i] & p[i-span];
+      end
+      g = g_next;
+      p = p_next;
+    end
+    return half_sum ^ {g[LOW_W-2:0], carry_in};
+  endfunction
+
   // The multiple is recoded in radix 4 against a registered triple of the
   // stride, so k * stride is two partial products and one carry-save row.
-  // Only the low 26 bits are added exactly. Their top two bits say whether
-  // the upper base bits stay, step up or step down, so the carry chain stays
-  // short. A fifth multiple bit adds one more partial product and row.
+  // Only the low 26 bits are added exactly. Their top two bits pick the upper
+  // base bits as they are, one up or one down, and all three were registered
+  // at load, so no carry runs through the upper bits in S4. A fifth multiple
+  // bit adds one more partial product and row.
   function automatic logic [LINE_W-1:0] stride_line(
-    input logic [VA_W-1:0]       base,
+    input logic [SPLIT-1:0]      base_low,
+    input logic [UPPER_W-1:0]    upper,
+    input logic [UPPER_W-1:0]    upper_up,
+    input logic [UPPER_W-1:0]    upper_down,
     input logic [STRIDE_W-1:0]   stride,
     input logic [STRIDE_W+1:0]   stride3,
     input logic [DIGITS_W-1:0]   digits
   );
     logic [LOW_W-1:0]      partial0;
     logic [LOW_W-1:0]      partial1;
-    logic [LOW_W-1:0]      base_low;
+    logic [LOW_W-1:0]      addend;
     logic [LOW_W-1:0]      save_sum;
     logic [LOW_W-1:0]      save_carry;
     logic [LOW_W-7:0]      low;                 // sum bits 25 to 6
-    logic [UPPER_W-1:0]    upper;
-    logic [UPPER_W-1:0]    below;
-    logic [UPPER_W-1:0]    step_up;
-    logic [UPPER_W-1:0]    step_down;
     logic [UPPER_W-1:0]    high;
     partial0 = digit_product(digits[2:0], stride, stride3);
     partial1 = digit_product(digits[5:3], stride, stride3) << 2;
-    base_low = {2'b00, base[SPLIT-1:0]};
-    save_sum = base_low ^ partial0 ^ partial1;
-    save_carry = ((base_low & partial0) | (base_low & partial1) | (partial0 & partial1)) << 1;
-    low = (LOW_W-6)'((save_sum + save_carry) >> 6);
-
-    // Both steps of the upper bits are formed beside the low add, bit by
-    // bit, so that synthesis cannot fold them into one adder behind it.
-    upper = base[VA_W-1:SPLIT];
-    for (int i = 0; i < VA_W - SPLIT; i++) begin
-      below = (UPPER_W'(1) << i) - 1'b1;
-      step_up[i] = upper[i] ^ ((upper & below) == below);
-      step_down[i] = upper[i] ^ ((upper & below) == '0);
-    end
+    addend = {2'b00, base_low};
+    save_sum = addend ^ partial0 ^ partial1;
+    save_carry = ((addend & partial0) | (addend & partial1) | (partial0 & partial1)) << 1;
+    low = (LOW_W-6)'(prefix_sum(save_sum, save_carry, 1'b0) >> 6);
 
     case (low[LOW_W-7:SPLIT-6])
-      2'b01:   high = step_up;
-      2'b11:   high = step_down;
+      2'b01:   high = upper_up;
+      2'b11:   high = upper_down;
       default: high = upper;
     endcase
     return {high, low[SPLIT-7:0]};
@@ -114,7 +135,6 @@ module l1pf_addr_gen
     logic                  l1_pending;
     logic                  l2_pending;
     logic [PAGE_W-1:0]     page;
-    logic [5:0]            offset;
     logic                  descending;
     logic [MULTIPLE_W-1:0] l1_multiple;
     logic [MULTIPLE_W-1:0] l2_multiple;
@@ -128,18 +148,22 @@ module l1pf_addr_gen
 
     assign trigger = stream_trigger[ch];
 
-    // Lines past the page boundary end the channel.
-    logic [6:0] l1_position;
-    logic [6:0] l2_position;
-    logic       l1_inside;
-    logic       l2_inside;
-    logic       l1_done;
-    logic       l2_done;
-    logic       busy;
-    logic       load;
+    // The line positions are registered and stepped, so S4 sees no adder
+    // ahead of the candidate's valid. Bit 6 is set past either page boundary,
+    // which ends the channel.
+    logic [6:0]            l1_position;
+    logic [6:0]            l2_position;
+    logic [MULTIPLE_W-1:0] l1_start;
+    logic [MULTIPLE_W-1:0] l2_start;
+    logic [6:0]            l1_start_position;
+    logic [6:0]            l2_start_position;
+    logic                  l1_inside;
+    logic                  l2_inside;
+    logic                  l1_done;
+    logic                  l2_done;
+    logic                  busy;
+    logic                  load;
 
-    assign l1_position = descending ? {1'b0, offset} - {3'b000, l1_multiple} : {1'b0, offset} + {3'b000, l1_multiple};
-    assign l2_position = descending ? {1'b0, offset} - {3'b000, l2_multiple} : {1'b0, offset} + {3'b000, l2_multiple};
     assign l1_inside = ~l1_position[6];
     assign l2_inside = ~l2_position[6];
 
@@ -153,6 +177,14 @@ module l1pf_addr_gen
     assign busy = (l1_pending & ~l1_done) | (l2_pending & ~l2_done);
     assign load = trigger.valid & ~busy;
     assign dropped[G] = trigger.valid & busy;
+
+    // first positions at load
+    assign l1_start = trigger.full_window ? MULTIPLE_W'(1) : cfg.degree;
+    assign l2_start = trigger.full_window ? cfg.degree + 1'b1 : cfg.degree + trigger.level;
+    assign l1_start_position = trigger.descending ? {1'b0, trigger.line[5:0]} - 7'(l1_start)
+                                                  : {1'b0, trigger.line[5:0]} + 7'(l1_start);
+    assign l2_start_position = trigger.descending ? {1'b0, trigger.line[5:0]} - 7'(l2_start)
+                                                  : {1'b0, trigger.line[5:0]} + 7'(l2_start);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -186,7 +218,6 @@ module l1pf_addr_gen
 
     always_ff @(posedge trigger_clk) begin
       page <= trigger.line[LINE_W-1:6];
-      offset <= trigger.line[5:0];
       descending <= trigger.descending;
       l1_last <= cfg.degree;
       l2_last <= cfg.degree + trigger.level;
@@ -197,13 +228,17 @@ module l1pf_addr_gen
 
     always_ff @(posedge step_clk) begin
       if (load) begin
-        l1_multiple <= trigger.full_window ? MULTIPLE_W'(1) : cfg.degree;
-        l2_multiple <= trigger.full_window ? cfg.degree + 1'b1 : cfg.degree + trigger.level;
+        l1_multiple <= l1_start;
+        l2_multiple <= l2_start;
+        l1_position <= l1_start_position;
+        l2_position <= l2_start_position;
         l1_first <= 1'b1;
         l2_first <= 1'b1;
       end else begin
         l1_multiple <= l1_multiple + l1_grant[G];
         l2_multiple <= l2_multiple + l2_grant[G];
+        l1_position <= l1_position + (l1_grant[G] ? (descending ? 7'h7f : 7'h01) : 7'h00);
+        l2_position <= l2_position + (l2_grant[G] ? (descending ? 7'h7f : 7'h01) : 7'h00);
         l1_first <= l1_first & ~l1_grant[G];
         l2_first <= l2_first & ~l2_grant[G];
       end
@@ -217,9 +252,14 @@ module l1pf_addr_gen
     stride_trigger_t       trigger;
     logic                  l1_pending;
     logic                  l2_pending;
-    logic [VA_W-1:0]       base;
-    logic [STRIDE_W-1:0]   stride;
-    logic [STRIDE_W+1:0]   stride3;
+    logic [SPLIT-1:0]      base_low;
+    logic [UPPER_W-1:0]    upper;
+    logic [UPPER_W-1:0]    upper_up;
+    logic [UPPER_W-1:0]    upper_down;
+    logic [STRIDE_W-1:0]   l1_stride;
+    logic [STRIDE_W+1:0]   l1_stride3;
+    logic [STRIDE_W-1:0]   l2_stride;
+    logic [STRIDE_W+1:0]   l2_stride3;
     logic [MULTIPLE_W-1:0] l1_multiple;
     logic [MULTIPLE_W-1:0] l2_multiple;
     logic [MULTIPLE_W-1:0] l1_last;
@@ -234,10 +274,12 @@ module l1pf_addr_gen
 
     assign trigger = stride_trigger[b];
 
-    assign l1_candidate[G] = '{valid: l1_pending, line: stride_line(base, stride, stride3, l1_digits), engine: ENG_STRIDE,
-                               level: level, first: l1_first, pc_bank: pc_bank, pc_index: pc_index};
-    assign l2_candidate[G] = '{valid: l2_pending, line: stride_line(base, stride, stride3, l2_digits), engine: ENG_STRIDE,
-                               level: level, first: l2_first, pc_bank: pc_bank, pc_index: pc_index};
+    assign l1_candidate[G] = '{valid: l1_pending,
+                               line: stride_line(base_low, upper, upper_up, upper_down, l1_stride, l1_stride3, l1_digits),
+                               engine: ENG_STRIDE, level: level, first: l1_first, pc_bank: pc_bank, pc_index: pc_index};
+    assign l2_candidate[G] = '{valid: l2_pending,
+                               line: stride_line(base_low, upper, upper_up, upper_down, l2_stride, l2_stride3, l2_digits),
+                               engine: ENG_STRIDE, level: level, first: l2_first, pc_bank: pc_bank, pc_index: pc_index};
 
     logic                  l1_done;
     logic                  l2_done;
@@ -265,6 +307,12 @@ module l1pf_addr_gen
       end
     end
 
+    // Each channel keeps its own copy of the stride and its triple, which
+    // halves the load on these registers at the start of S4.
+    logic [STRIDE_W+1:0] stride3;
+
+    assign stride3 = {{2{trigger.stride[STRIDE_W-1]}}, trigger.stride} + {trigger.stride[STRIDE_W-1], trigger.stride, 1'b0};
+
     logic trigger_clk;
     logic step_clk;
 
@@ -283,9 +331,14 @@ module l1pf_addr_gen
     );
 
     always_ff @(posedge trigger_clk) begin
-      base <= trigger.base;
-      stride <= trigger.stride;
-      stride3 <= {{2{trigger.stride[STRIDE_W-1]}}, trigger.stride} + {trigger.stride[STRIDE_W-1], trigger.stride, 1'b0};
+      base_low <= trigger.base[SPLIT-1:0];
+      upper <= trigger.base[VA_W-1:SPLIT];
+      upper_up <= trigger.base[VA_W-1:SPLIT] + 1'b1;
+      upper_down <= trigger.base[VA_W-1:SPLIT] - 1'b1;
+      l1_stride <= trigger.stride;
+      l1_stride3 <= stride3;
+      l2_stride <= trigger.stride;
+      l2_stride3 <= stride3;
       l1_last <= cfg.degree;
       l2_last <= cfg.degree + trigger.level;
       level <= trigger.level;
@@ -357,6 +410,7 @@ module l1pf_addr_gen
     logic [ORDER_W-1:0] nearest;
     logic [6:0]         pick;
     logic               pick_above;
+    logic [5:0]         distance;
     logic [5:0]         line_offset;
     logic [ORDER_W-1:0] order_rest;
 
@@ -380,7 +434,8 @@ module l1pf_addr_gen
     end
 
     assign pick_above = pick[0];
-    assign line_offset = offset + (pick_above ? pick[6:1] : ~pick[6:1]) + {5'b00000, pick_above};
+    assign distance = pick_above ? pick[6:1] : ~pick[6:1];
+    assign line_offset = 6'(prefix_sum(LOW_W'(offset), LOW_W'(distance), pick_above));
     assign order_rest = order & ~nearest;
 
     assign l1_candidate[G] = '{valid: active & (l1_left != 4'd0), line: {page, line_offset}, engine: ENG_SPATIAL,

@@ -2,13 +2,13 @@
 module l1pf_cand_queue
   import l1pf_pkg::*;
 (
-  input  logic  clk,
-  input  logic  rst_n,
-  input  logic  test_enable,
-  input  cand_t write [3],
-  output cand_t head,
-  input  logic  pop,
-  output logic  overflow
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       test_enable,
+  input  cand_t      write [3],
+  output cand_t      head,
+  input  logic       pop,
+  output logic [1:0] overflow                   // candidates dropped, 0 to 3
 );
 
   localparam int DEPTH = 16;
@@ -46,11 +46,11 @@ module l1pf_cand_queue
     if (!rst_n) begin
       head_pointer <= '0;
       count <= '0;
-      overflow <= 1'b0;
+      overflow <= 2'd0;
     end else begin
       head_pointer <= head_pointer + {3'b000, pop_taken} + {2'b00, dropped};
       count <= excess ? 5'd16 : total[4:0];
-      overflow <= excess;
+      overflow <= dropped;
     end
   end
 

@@ -21,7 +21,7 @@ module l1pf_filter
   output increment_t         issued [2],
   output increment_t         confirmed [4],
   output logic [1:0]         duplicate_drop,
-  output logic               credit_drop
+  output logic [1:0]         credit_drop        // credits dropped, 0 to 2
 );
 
   localparam int BANKS = 4;
@@ -402,6 +402,16 @@ module l1pf_filter
   assign pf_l2_valid = out_valid[1];
 
   // COUNTER EVENTS
+  // Only two credits arrive a cycle, so at most two are lost.
+  logic [1:0] credit_lost_count;
+
+  always_comb begin
+    credit_lost_count = 2'd0;
+    for (int b = 0; b < BANKS; b++) begin
+      credit_lost_count = credit_lost_count + 2'(credit_lost[b][0]) + 2'(credit_lost[b][1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int ch = 0; ch < 2; ch++) begin
@@ -411,7 +421,7 @@ module l1pf_filter
         confirmed[b].valid <= 1'b0;
       end
       duplicate_drop <= 2'b00;
-      credit_drop <= 1'b0;
+      credit_drop <= 2'd0;
     end else begin
       for (int ch = 0; ch < 2; ch++) begin
         issued[ch].valid <= insert[ch];
@@ -420,7 +430,7 @@ module l1pf_filter
         confirmed[b].valid <= confirm[b];
       end
       duplicate_drop <= dropped;
-      credit_drop <= |{credit_lost[0], credit_lost[1], credit_lost[2], credit_lost[3]};
+      credit_drop <= credit_lost_count;
     end
   end
 

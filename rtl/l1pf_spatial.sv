@@ -12,7 +12,8 @@ module l1pf_spatial
   input  alloc_t             alloc_s3 [2],
   output spatial_trigger_t   trigger_s3 [2],
   output logic [1:0]         fired_bank_s3,
-  output logic               pattern_drop
+  output logic [1:0]         trigger_drop,      // older trigger dropped, per bank
+  output logic [1:0]         pattern_drop       // patterns dropped, 0 to 2
 );
 
   localparam int REGIONS = 16;
@@ -374,13 +375,17 @@ module l1pf_spatial
 
   assign allocate_bitmap = line_bit[1] | ({64{s3_merge & enabled[0]}} & line_bit[0]);
 
-  // One trigger a bank, the younger load first.
+  // One trigger a bank, the younger load first. An older trigger that loses
+  // its bank is counted with the busy drops of that bank.
+  logic [1:0] older_lost;
+
   for (genvar b = 0; b < 2; b++) begin : g_trigger
     logic from_younger;
     logic from_older;
 
     assign from_younger = fire[1] & (s3_bank[1] == 1'(b));
     assign from_older = fire[0] & (s3_bank[0] == 1'(b));
+    assign older_lost[b] = from_younger & from_older;
 
     always_comb begin
       trigger_s3[b] = from_younger ? trigger[1] : trigger[0];
@@ -451,11 +456,14 @@ module l1pf_spatial
     assign queue_valid[b] = entry_valid;
   end
 
+  // At most two patterns are evicted a cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pattern_drop <= 1'b0;
+      pattern_drop <= 2'd0;
+      trigger_drop <= 2'b00;
     end else begin
-      pattern_drop <= |{push_lost[0], push_lost[1]};
+      pattern_drop <= 2'(push_lost[0][0]) + 2'(push_lost[0][1]) + 2'(push_lost[1][0]) + 2'(push_lost[1][1]);
+      trigger_drop <= older_lost;
     end
   end
 
