@@ -161,6 +161,7 @@ package l1pf_model_pkg;
     bit            stream_shadow [2];
     bit            loose_window;     // every candidate ahead of the filter
     int            late_window = 10;
+    bit            trace;
 
     function new(int stream_trackers = 24);
       trackers = stream_trackers;
@@ -292,10 +293,14 @@ package l1pf_model_pkg;
     function void count_loads(int count);
       loads += count;
       all_loads += count;
-      epoch_loads += count;
-      if (epoch_overrun && count > 0) begin
+      // A count left at or above a new, shorter length waits for the next load.
+      if (epoch_overrun) begin
+        if (count == 0)
+          return;
         epoch_overrun = 0;
         epoch_loads = epoch_length;
+      end else begin
+        epoch_loads += count;
       end
       if (epoch_loads >= epoch_length) begin
         epoch_loads -= epoch_length;
@@ -437,6 +442,9 @@ package l1pf_model_pkg;
         carried_hits[bank][index][e] = late_hits;
         if (unsure[bank][index][e])
           ambiguous++;
+        if (trace)
+          $display("TRACE model %0d evaluate %0d/%0d engine %0d elapsed %0d many %0d I %0d C %0d late %0d %0d state %0d.%0d",
+                   now, bank, index, e, elapsed, many, issued, hits, late_issued, late_hits, late.kind, late.level);
         state = late;
         if (state.kind != StateAggressive)
           alloc[bank][index].dead[e] = 0;

@@ -107,7 +107,7 @@ module l1pf_tb;
   function automatic void fail(string text);
     errors++;
     if (errors <= 30)
-      $display("CHECK FAILED at %0t ns: %s", $time, text);
+      $display("CHECK FAILED at %0t: %s", $realtime, text);
   endfunction
 
   task automatic finish_run();
@@ -152,13 +152,13 @@ module l1pf_tb;
   bit [41:0]   l1_order [$];
   longint      last_drive_cycle = 0;
 
+  bit [49:0]   early_requests [$];
+
   function automatic void clear_expectations();
     early_requests.delete();
     expect_l1.delete();
     expect_l2.delete();
   endfunction
-
-  bit [49:0]   early_requests [$];
 
   function automatic void expect_candidate(cand_t cand);
     bit [49:0] early;
@@ -252,11 +252,13 @@ module l1pf_tb;
     int engine = request[5:4];
     int level = request[3:1];
     cand_t cand;
-    cand = channel == 1 ? expect_l1[line] : expect_l2[line];
-    if (channel == 1)
+    if (channel == 1) begin
+      cand = expect_l1[line];
       expect_l1.delete(line);
-    else
+    end else begin
+      cand = expect_l2[line];
       expect_l2.delete(line);
+    end
     if (cand.optional && cand.engine == engine) begin
       model.observe(cand.pc_bank, cand.pc_index, engine, level);
       if (!model.filter_candidate(cand))
@@ -299,6 +301,133 @@ module l1pf_tb;
     return status;
   endfunction
 
+  // PROPERTIES THAT HOLD UNDER ANY TIMING
+  // Used where overload leaves drops and evaluation order free. A line is plausible when some
+  // engine's rule could have made it from a trainable load seen before, and a request repeats
+  // a line only when the filter can no longer hold it.
+  typedef struct {
+    bit        valid;
+    bit [41:0] line;
+    bit        l2_only;
+    bit        unsure;
+    longint    cycle;
+  } shadow_entry_t;
+
+  typedef struct {
+    bit [41:0] line;
+    longint    cycle;
+  } credit_load_t;
+
+  bit            property_on = 0;
+  bit            plausible_stream [bit [41:0]];
+  bit            plausible_stride [bit [41:0]];
+  bit            page_seen [bit [35:0]];
+  bit [63:0]     offsets_seen = '0;
+  bit [47:0]     fold_history [bit [23:0]][$];
+  longint        credit_cycle [bit [41:0]];
+  credit_load_t  credit_loads [$];
+  longint        first_start [bit [41:0]];
+  shadow_entry_t filter_shadow [4][128];
+  longint        implausible = 0;
+  longint        repeated = 0;
+
+  localparam int FilterSkew = 6;             // cycles in which two lookups may pass each other
+  localparam int CreditLead = 12;            // a credit driven this long before an insert may land after it
+
+  function automatic void note_load(load_t load);
+    bit [41:0] line = load.vaddr[47:6];
+    bit [35:0] page = load.vaddr[47:12];
+    int offset = load.vaddr[11:6];
+    int window = model.degree + 5;
+    bit [23:0] fold = pc_fold(load.pc);
+    bit [47:0] history [$];
+    if (!load.valid || load.status[StatusUncacheable] || load.status[StatusReplay])
+      return;
+
+    if (load.status[StatusMiss] || load.status[StatusPfHit] || load.status[StatusInflightHit]) begin
+      credit_cycle[line] = cycle;
+      credit_loads.push_back('{line, cycle});
+    end
+
+    page_seen[page] = 1;
+    offsets_seen[offset] = 1;
+    for (int k = 1; k <= window; k++) begin
+      if (offset + k < 64)
+        plausible_stream[{page, 6'(offset + k)}] = 1;
+      if (offset - k >= 0)
+        plausible_stream[{page, 6'(offset - k)}] = 1;
+    end
+
+    // Conflicts drop events, so the stride may span any of the last few loads of the PC.
+    if (fold_history.exists(fold))
+      history = fold_history[fold];
+    foreach (history[i]) begin
+      bit [19:0] delta = load.vaddr[19:0] - history[i][19:0];
+      bit [47:0] step = {{28{delta[19]}}, delta};
+      if (delta != 0)
+        for (int k = 1; k <= window; k++)
+          plausible_stride[48'(load.vaddr + 48'(k) * step) >> 6] = 1;
+    end
+    history.push_back(load.vaddr);
+    if (history.size() > 8)
+      void'(history.pop_front());
+    fold_history[fold] = history;
+  endfunction
+
+  function automatic void check_property(int channel, bit [47:0] request);
+    bit [41:0] line = request[47:6];
+    int engine = request[5:4];
+    bit plausible;
+    shadow_entry_t entry = filter_shadow[line[1:0]][line[8:2]];
+    case (engine)
+      0: plausible = plausible_stream.exists(line);
+      1: plausible = plausible_stride.exists(line);
+      2: plausible = page_seen.exists(line[41:6]) && offsets_seen[line[5:0]];
+      default: plausible = 0;
+    endcase
+    if (!plausible) begin
+      implausible++;
+      fail($sformatf("pf_l%0d line %h engine %0d follows from no load seen before", channel, line,
+                     engine));
+    end
+    if (!first_start.exists(line))
+      first_start[line] = cycle;
+
+    // repeat of a line that the filter still holds
+    if (entry.valid && entry.line == line && !entry.unsure && (channel == 2 || !entry.l2_only)
+        && cycle - entry.cycle > FilterSkew
+        && !(credit_cycle.exists(line) && credit_cycle[line] >= entry.cycle - CreditLead)) begin
+      repeated++;
+      fail($sformatf("pf_l%0d line %h repeated while the filter holds it from cycle %0d", channel,
+                     line, entry.cycle));
+    end
+
+    // An L1 request after an L2 one is an upgrade, and an L2 request close behind an L1 one
+    // may have been looked up first. Either way the entry ends at L1.
+    if (entry.valid && entry.line == line) begin
+      if (channel == 1 || !entry.l2_only)
+        entry.l2_only = 0;
+      entry.cycle = cycle;
+    end else begin
+      entry.unsure = entry.valid && cycle - entry.cycle <= FilterSkew;
+      entry.valid = 1;
+      entry.line = line;
+      entry.l2_only = channel == 2;
+      entry.cycle = cycle;
+    end
+    filter_shadow[line[1:0]][line[8:2]] = entry;
+  endfunction
+
+  // Credits can only confirm a line that was issued before them.
+  function automatic longint possible_credits();
+    longint count = 0;
+    foreach (credit_loads[i])
+      if (first_start.exists(credit_loads[i].line)
+          && first_start[credit_loads[i].line] <= credit_loads[i].cycle + 4)
+        count++;
+    return count;
+  endfunction
+
   // CORE DOMAIN: DRIVE, MODEL, MONITOR
   bit        core_quiet = 1;
   int        reset_edges = 0;
@@ -316,6 +445,7 @@ module l1pf_tb;
     bit valid_now [2];
     bit ready_now [2];
     bit [47:0] req_now [2];
+    longint epochs_before;
     cycle++;
 
     // Reset is asserted between edges, so the first edge after it may still show old outputs.
@@ -346,6 +476,8 @@ module l1pf_tb;
         end
         if (valid_now[c] && $isunknown(req_now[c]))
           fail($sformatf("pf_l%0d_req unknown while valid", c + 1));
+        if (property_on && valid_now[c] === 1'b1 && (!last_valid[c] || last_ready[c]))
+          check_property(c + 1, req_now[c]);
         if (valid_now[c] && ready_now[c]) begin
           check_request(c + 1, req_now[c]);
           if (c == 0) begin
@@ -386,6 +518,8 @@ module l1pf_tb;
         lanes[c] = next.lane[c].load;
         if (lanes[c].valid && next.lane[c].kind != KindRaw)
           lanes[c].status = demand_status(lanes[c].vaddr[47:6], next.lane[c].kind);
+        if (property_on)
+          note_load(lanes[c]);
       end
     end else begin
       lanes[0] = '{default: 0};
@@ -401,7 +535,10 @@ module l1pf_tb;
     ld1_status <= lanes[1].status;
     if (model_on) begin
       made.delete();
+      epochs_before = model.epochs_total;
       model.cycle(lanes[0], lanes[1], made);
+      if (verbose && model.epochs_total != epochs_before)
+        $display("TRACE %0d model epoch %0d", cycle, model.epoch_number);
       foreach (made[c]) begin
         if (verbose)
           $display("TRACE %0d model l%0d %h e%0d v%0d f%0d opt%0d pc %0d/%0d", cycle, made[c].channel,
@@ -440,11 +577,28 @@ module l1pf_tb;
     return load;
   endfunction
 
-  longint pushed_total = 0;
+  // The epoch count as it will stand once every queued cycle has been driven.
+  int queued_epoch_loads = 0;
+  bit queued_overrun = 0;
+
+  function automatic void sync_queued_epoch();
+    if (drive_queue.size() != 0)
+      fail("epoch count taken from the model with loads still queued");
+    queued_epoch_loads = model.epoch_loads;
+    queued_overrun = model.epoch_overrun;
+  endfunction
 
   function automatic void push(bench_load_t lane0, bench_load_t lane1);
     bench_cycle_t entry;
-    pushed_total += int'(lane0.load.valid) + int'(lane1.load.valid);
+    int count = int'(lane0.load.valid) + int'(lane1.load.valid);
+    if (queued_overrun && count > 0) begin
+      queued_overrun = 0;
+      queued_epoch_loads = 0;
+    end else begin
+      queued_epoch_loads += count;
+      if (queued_epoch_loads >= model.epoch_length)
+        queued_epoch_loads -= model.epoch_length;
+    end
     entry.lane[0] = lane0;
     entry.lane[1] = lane1;
     drive_queue.push_back(entry);
@@ -468,8 +622,7 @@ module l1pf_tb;
 
   // Loads still to go before an epoch boundary, counting what is already queued.
   function automatic int loads_ahead_to_boundary();
-    longint pending = pushed_total - model.all_loads;
-    return model.epoch_length - int'((model.epoch_loads + pending) % model.epoch_length);
+    return queued_overrun ? 1 : model.epoch_length - queued_epoch_loads;
   endfunction
 
   function automatic void push_noise(int count);
@@ -633,6 +786,7 @@ module l1pf_tb;
   task automatic set_epoch(int value);
     reg_write(RegEpoch, value);
     model.write_epoch(value);
+    sync_queued_epoch();
   endtask
 
   task automatic set_dead(int threshold, int blocked);
@@ -681,7 +835,7 @@ module l1pf_tb;
     core_rst_n = 1;
     wait_core_ready();
     model.reset();
-    pushed_total = 0;
+    sync_queued_epoch();
     model_on = 1;
   endtask
 
@@ -771,7 +925,7 @@ module l1pf_tb;
     bit [35:0] pc_east = make_pc(0, 20, 16'h0B22);
     bit [35:0] pc_west = make_pc(1, 20, 16'h0C33);
     bit [47:0] base_east = 48'h0000_2000_0000;
-    bit [47:0] base_west = 48'h0000_3000_0000;
+    bit [47:0] base_west = 48'h0000_3000_0040;
     bit [35:0] pc_wide = make_pc(1, 30, 16'h0D44);
     bit [47:0] base_wide = 48'h0000_4000_0000;
     int missing = 0;
@@ -795,17 +949,19 @@ module l1pf_tb;
         fail($sformatf("no pf_l2 request at level field %0d", level));
     check_drop_counters("strided loop");
 
-    // two strided PCs in two banks in one cycle, every third cycle
+    // Two strided PCs in two banks in one cycle, every third cycle once both are at level 4.
+    // East lines are even and west lines odd, so the free order of the two stride generators
+    // never decides which of them holds a filter entry.
     set_epoch(64);
     clear_counters();
     for (int k = 0; k < 600; k++)
       push_group(make_load(pc_east, base_east + k * 384, KindDemand),
-                 make_load(pc_west, base_west - k * 320, KindDemand), k < 8 ? 8 : 3);
+                 make_load(pc_west, base_west - k * 256, KindDemand), k < 8 ? 8 : (k < 160 ? 6 : 3));
     close_phase("two banks");
     if (model.state_level(pc_east, EngineStride) != 4 || model.state_level(pc_west, EngineStride) != 4)
       fail("two banks: model did not reach level 4, so the case is not exercised");
     if (lines_in_range(line_of(base_east), line_of(base_east + 700 * 384), 1) == 0
-        || lines_in_range(line_of(base_west - 700 * 320), line_of(base_west), 1) == 0)
+        || lines_in_range(line_of(base_west - 700 * 256), line_of(base_west), 1) == 0)
       fail("two banks: one PC never sent pf_l2 requests");
     check_drop_counters("two banks");
 
@@ -1014,6 +1170,11 @@ module l1pf_tb;
         bit [47:0] base = 48'h0000_9000_0000 + 48'(case_index) * 48'h0010_0000;
         bit [41:0] probe = line_of(base + 11 * 256);
         case_index++;
+
+        // The eight training loads must share one epoch. Otherwise a boundary among them
+        // blocks the PC early, its stride entry stops at an older load, and the load back
+        // cannot trigger.
+        push_noise(loads_ahead_to_boundary() + 2);
         for (int k = 0; k < 8; k++)
           push_group(make_load(pc, base + k * 256, KindCold), no_load(), 4);
         drain(20);
@@ -1032,6 +1193,93 @@ module l1pf_tb;
           fail($sformatf("away %0d epochs at epoch length %0d: the first load back %s", away_list[a],
                          lengths[l], away_list[a] >= 8 ? "did not train" : "trained while blocked"));
       end
+    end
+
+    // A PC blocked in an epoch numbered 0 mod 8 comes back sixteen epochs later, with its
+    // load in the cycle that crosses the boundary or up to three cycles after it. Whichever
+    // epoch number its slot reads, the age makes the count many or the elapsed count is 15,
+    // so the PC must train.
+    for (int delay = 0; delay < 4; delay++) begin
+      bit [35:0] pc = make_pc(delay % 2, 112 + delay, 16'h7200 + delay);
+      bit [47:0] base = 48'h0000_9800_0000 + 48'(delay) * 48'h0010_0000;
+      bit [41:0] probe = line_of(base + 11 * 256);
+      int blocked_epoch;
+
+      // train in an epoch numbered 7 mod 8, block in the next
+      do begin
+        push_noise(loads_ahead_to_boundary() + 2);
+        drain(4);
+      end while (model.epoch_number % 8 != 7);
+      for (int k = 0; k < 8; k++)
+        push_group(make_load(pc, base + k * 256, KindCold), no_load(), 4);
+      drain(20);
+      push_noise(loads_ahead_to_boundary() + 8);
+      push_group(make_load(pc, base + 8 * 256, KindCold), no_load(), 4);
+      drain(20);
+      blocked_epoch = model.epoch_number;
+      if (model.state_kind(pc, EngineStride) != StateBlocked || blocked_epoch % 8 != 0)
+        fail($sformatf("age edge %0d: model did not block the PC in epoch 0 mod 8", delay));
+
+      // one load short of the boundary into the sixteenth epoch
+      push_noise(loads_ahead_to_boundary());
+      push_noise(14 * 64);
+      push_noise(63);
+      drain(4);
+      if (model.epoch_loads != 63 || model.epoch_number != (blocked_epoch + 15) % 16)
+        fail($sformatf("age edge %0d: noise did not stop one load short of the boundary", delay));
+
+      if (delay == 0) begin
+        push(make_load(pc, base + 8 * 256, KindCold), no_load());
+      end else begin
+        push(noise_load(), no_load());
+        push_idle(delay - 1);
+        push(make_load(pc, base + 8 * 256, KindCold), no_load());
+      end
+      close_phase($sformatf("age edge %0d", delay));
+      if (!ever_l1.exists(probe))
+        fail($sformatf("blocked sixteen epochs, back %0d cycles after the boundary: did not train",
+                       delay));
+    end
+
+    // The blocking slot meets the boundary into an epoch numbered 0 mod 8, from three cycles
+    // before it to its own cycle. Whether the slot reads the old or the new number, a return
+    // in the fifteenth epoch after that boundary must train, because an entry that took the
+    // old number must keep its age at 1.
+    for (int delay = 0; delay < 4; delay++) begin
+      bit [35:0] pc = make_pc(delay % 2, 116 + delay, 16'h7300 + delay);
+      bit [47:0] base = 48'h0000_9C00_0000 + 48'(delay) * 48'h0010_0000;
+      bit [41:0] probe = line_of(base + 11 * 256);
+
+      // train two epochs before the multiple of 8
+      do begin
+        push_noise(loads_ahead_to_boundary() + 2);
+        drain(4);
+      end while (model.epoch_number % 8 != 6);
+      for (int k = 0; k < 8; k++)
+        push_group(make_load(pc, base + k * 256, KindCold), no_load(), 4);
+      drain(20);
+
+      push_noise(loads_ahead_to_boundary());
+      push_noise(delay == 0 ? 63 : 62);
+      push_idle(12);
+      push(make_load(pc, base + 8 * 256, KindCold), no_load());
+      if (delay > 0) begin
+        push_idle(delay - 1);
+        push(noise_load(), no_load());
+      end
+      drain(20);
+      if (model.state_kind(pc, EngineStride) != StateBlocked || model.epoch_number % 8 != 0)
+        fail($sformatf("age at write-back %0d: the PC was not blocked next to the boundary",
+                       delay));
+
+      push_noise(loads_ahead_to_boundary());
+      push_noise(14 * 64 + 32);
+      drain(4);
+      push_group(make_load(pc, base + 8 * 256, KindCold), no_load(), 4);
+      close_phase($sformatf("age at write-back %0d", delay));
+      if (!ever_l1.exists(probe))
+        fail($sformatf("blocked next to a boundary 0 mod 8 (%0d cycles), back fifteen epochs later: did not train",
+                       delay));
     end
 
     // promote, then loads with no stride until the dead counter returns the entry
@@ -1060,31 +1308,44 @@ module l1pf_tb;
 
   // SCALE: DR-6 AND DR-9
   // Every cycle trains one PC in each bank. One PC in three strides and the others load at
-  // irregular addresses, which keeps each request channel below one candidate a cycle.
+  // irregular addresses, which keeps each request channel below one candidate a cycle. The
+  // strided PCs move in step, 33 lines apart, so no two of them share a filter entry and
+  // their lookups spread over the four filter banks.
   task automatic run_scale();
     bit [35:0] pcs [2][24];
     bit [47:0] bases [2][24];
-    int steps [2] = '{320, 192};
-    int next_k [2][24];
     bit [31:0] scatter = 32'h1234_5677;
     bit [35:0] pc_half = make_pc(0, 90, 16'hAAAA);
     bit [35:0] pc_full = make_pc(1, 91, 16'hBBBB);
     int promoted = 0;
+    int levels_before [6];
 
+    // The longest epoch gives each strided PC about twenty slots an epoch, so an increment
+    // that lands one evaluation late cannot move a decision.
     set_ctrl(3'b010);
+    set_epoch(1024);
     clear_counters();
     for (int b = 0; b < 2; b++)
       for (int p = 0; p < 24; p++) begin
         pcs[b][p] = make_pc(b, 80 + p, 16'hC000 + 32 * b + p);
-        bases[b][p] = 48'h0001_0000_0000 + 48'(b * 24 + p) * 48'h0010_0000;
-        next_k[b][p] = 0;
+        bases[b][p] = 48'h0001_0000_0000 + 48'(b * 24 + p) * 48'h0010_0000
+                      + 48'(8 * b + p / 3) * 48'h840;
       end
-    for (int j = 0; j < 3000; j++) begin
+    for (int j = 0; j < 3600; j++) begin
       bench_load_t lanes [2];
+      int ahead = loads_ahead_to_boundary();
+
+      // Every epoch ends in a quiet gap, which drains the coalescing buffers, so each PC's
+      // first slot of the next epoch evaluates the counts of the last one exactly.
+      if (ahead <= 2) begin
+        push_idle(12);
+        push_noise(ahead);
+        push_idle(2);
+      end
       for (int b = 0; b < 2; b++) begin
         int p = (j + b) % 24;
         if (p % 3 == 0 && j >= (p / 3 * 2 + b) * 24) begin
-          lanes[b] = make_load(pcs[b][p], bases[b][p] + (next_k[b][p]++) * steps[b], KindDemand);
+          lanes[b] = make_load(pcs[b][p], bases[b][p] + 48'(j / 24) * 192, KindDemand);
         end else begin
           scatter = scatter * 32'd1103515245 + 32'd12345;
           lanes[b] = make_load(pcs[b][p], bases[b][p] + 48'(scatter[27:10]) * 64, KindRaw);
@@ -1106,6 +1367,8 @@ module l1pf_tb;
       fail("48 PCs: not every strided PC reached level 4 in the model");
 
     // a stream confirmed on every other line at the longest epoch is never promoted
+    for (int level = 0; level < 6; level++)
+      levels_before[level] = level_seen_l1[level];
     set_ctrl(3'b001);
     set_epoch(1024);
     clear_counters();
@@ -1115,7 +1378,7 @@ module l1pf_tb;
     if (model.state_kind(pc_half, EngineStream) != StateUnidentified)
       fail("half-accurate stream: model left unidentified");
     for (int level = 1; level < 6; level++)
-      if (level_seen_l1[level] != 0)
+      if (level_seen_l1[level] != levels_before[level])
         fail($sformatf("half-accurate stream promoted (level field %0d seen)", level));
     check_drop_counters("half-accurate stream");
 
@@ -1125,7 +1388,7 @@ module l1pf_tb;
     close_phase("accurate stream");
     if (model.state_kind(pc_full, EngineStream) != StateAggressive)
       fail("accurate stream: model did not promote");
-    if (level_seen_l1[1] == 0)
+    if (level_seen_l1[1] == levels_before[1])
       fail("accurate stream: never promoted");
   endtask
 
@@ -1147,6 +1410,7 @@ module l1pf_tb;
     bit [35:0] pc_fill = make_pc(0, 101, 16'hD003);
     bit [35:0] pc_credit = make_pc(1, 102, 16'hD004);
     bit [35:0] pc_back = make_pc(0, 103, 16'hD005);
+    bit [35:0] pc_refill = make_pc(0, 104, 16'hD006);
     bit [47:0] base_lead = 48'h0003_0000_0000;
     bit [41:0] lines [$];
     longint confirmed;
@@ -1162,8 +1426,11 @@ module l1pf_tb;
     set_epoch(64);
     clear_counters();
     // The follower trails by four cycles, so the filter sees the leader's candidate first.
+    // The leader's first loads take no credit, because the credit of its fifth load meets the
+    // follower's first window in the filter within a cycle, an order that is left free.
     for (int k = 0; k < 300; k++) begin
-      push_group(make_load(pc_lead, base_lead + (k + 1) * 256, KindDemand), no_load(), 2);
+      push_group(make_load(pc_lead, base_lead + (k + 1) * 256, k < 6 ? KindCold : KindDemand),
+                 no_load(), 2);
       push_group(no_load(), make_load(pc_follow, base_lead + k * 256, KindDemand), 2);
     end
     close_phase("duplicates");
@@ -1190,9 +1457,11 @@ module l1pf_tb;
     if (confirmed < 64)
       fail("credit collisions: fewer than one credit a cycle was served");
 
-    // the same collisions every other cycle lose nothing
+    // The same collisions every other cycle lose nothing. A fresh PC fills the bank again,
+    // because the credits above promoted the first one, and the L2 lines of a promoted PC
+    // would contend with its L1 lines for this filter bank.
     set_ctrl(3'b010);
-    fill_filter(pc_fill, 48'h0003_2000_0000, lines);
+    fill_filter(pc_refill, 48'h0003_2000_0000, lines);
     set_ctrl(3'b000);
     clear_counters();
     for (int j = 0; j + 1 < lines.size(); j += 2) begin
@@ -1319,7 +1588,7 @@ module l1pf_tb;
       fail($sformatf("first access after core reset gave outcome %0d, expected ERROR", outcome));
     wait_core_ready();
     model.reset();
-    pushed_total = 0;
+    sync_queued_epoch();
     clear_expectations();
     model_on = 1;
     strict = 1;
@@ -1467,6 +1736,7 @@ module l1pf_tb;
 
     // counters count and clear
     model.write_epoch(100);
+    sync_queued_epoch();
     model.write_degree(7);
     model.engine_enable = 5;
     for (int j = 0; j < 150; j++)
@@ -1491,12 +1761,18 @@ module l1pf_tb;
     bit [35:0] spatial_pc [4];
     int spatial_k [4];
     int spatial_offsets [6] = '{0, 5, 12, 40, 41, 63};
-    bit generated_lines [bit [41:0]];
     int cycles_driven = 6000;
+    longint first_cycle;
+    longint last_cycle;
     longint loads;
     longint confirmed;
     longint credit_drops;
-    longint outside = 0;
+    longint duplicates;
+    longint busy_drops;
+    longint queue_l1;
+    longint queue_l2;
+    longint buffer_drops;
+    longint pattern_drops;
     real per_cycle;
 
     for (int i = 0; i < 8; i++) begin
@@ -1510,11 +1786,13 @@ module l1pf_tb;
       spatial_pc[i] = make_pc((i + 1) % 2, 60 + i, 16'h5600 + i);
       spatial_k[i] = 0;
     end
+    foreach (filter_shadow[bank, index])
+      filter_shadow[bank][index] = '{default: 0};
     clear_counters();
     strict = 0;
+    property_on = 1;
     ready_random = 1;
     ready_low_percent = 5;
-    model.generated.delete();
     for (int j = 0; j < cycles_driven; j++) begin
       bench_load_t lanes [2];
       for (int lane = 0; lane < 2; lane++) begin
@@ -1542,38 +1820,55 @@ module l1pf_tb;
       end
       push(lanes[0], lanes[1]);
     end
-    drain(100);
+
+    // cycles counted from the first loaded edge to the last
+    while (drive_queue.size() == cycles_driven)
+      @(posedge core_clk);
+    first_cycle = cycle;
+    while (drive_queue.size() > 0)
+      @(posedge core_clk);
+    last_cycle = last_drive_cycle;
+    core_cycles(100);
     ready_random = 0;
     drain(100);
-    foreach (model.generated[c])
-      generated_lines[model.generated[c].line] = 1;
-    foreach (ever_l1[line])
-      if (!generated_lines.exists(line))
-        outside++;
-    foreach (ever_l2[line])
-      if (!generated_lines.exists(line))
-        outside++;
+    property_on = 0;
 
     read_counter(RegLoads, loads);
-    per_cycle = real'(loads) / real'(cycles_driven);
-    $display("workload: %0d loads in %0d cycles, %0d and %0d requests, %0d outside the model",
-             loads, cycles_driven, accepted_l1, accepted_l2, outside);
+    per_cycle = real'(loads) / real'(last_cycle - first_cycle + 1);
+    $display("workload: %0d loads in %0d cycles, %0d and %0d requests, %0d implausible, %0d repeated",
+             loads, last_cycle - first_cycle + 1, accepted_l1, accepted_l2, implausible, repeated);
     $display("FIGURE loads_per_cycle %0.3f", per_cycle);
-    if (loads != 2 * cycles_driven)
-      fail("workload: the block did not count two loads every cycle");
+    if (loads != 2 * cycles_driven || last_cycle - first_cycle + 1 != cycles_driven)
+      fail("workload: the block did not take two loads every cycle");
     check_common_counters("workload");
+
     read_counter(RegConfirmed, confirmed);
     read_counter(RegCreditDrops, credit_drops);
+    read_counter(RegDuplicates, duplicates);
+    read_counter(RegBusyDrops, busy_drops);
+    read_counter(RegQueueDropsL1, queue_l1);
+    read_counter(RegQueueDropsL2, queue_l2);
+    read_counter(RegBufferDrops, buffer_drops);
+    read_counter(RegPatternDrops, pattern_drops);
+    $display("workload counters: confirmed %0d, duplicates %0d, busy %0d, queue %0d and %0d, buffer %0d, credit %0d, pattern %0d",
+             confirmed, duplicates, busy_drops, queue_l1, queue_l2, buffer_drops, credit_drops,
+             pattern_drops);
+    if (confirmed == 0 || confirmed > possible_credits())
+      fail($sformatf("workload: CONFIRMED %0d, but %0d credits could find an issued line", confirmed,
+                     possible_credits()));
     if (confirmed + credit_drops > model.credits_sent)
       fail("workload: more credits confirmed or dropped than were sent");
+    if (buffer_drops > 2 * cycles_driven || credit_drops > 2 * cycles_driven
+        || pattern_drops > 2 * cycles_driven || busy_drops > 7 * cycles_driven)
+      fail("workload: a drop counter passed its largest rate");
     if (accepted_l1 == 0 || accepted_l2 == 0 || engine_seen[0] == 0 || engine_seen[1] == 0
         || engine_seen[2] == 0)
       fail("workload: some channel or engine never produced a request");
-    if (outside * 50 > accepted_l1 + accepted_l2)
-      fail("workload: more than 2% of requests match no candidate of the model");
   endtask
 
   initial begin
+    $timeformat(-9, 1, " ns", 0);
+    model.trace = verbose;
     start_up();
     strict = 1;
     case (test_name)
