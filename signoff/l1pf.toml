@@ -23,6 +23,17 @@ name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 
+# In functional mode the scan ports keep the load and request budgets.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
@@ -79,12 +90,36 @@ stage = "layout"
 reason = "scan flops, chain stitching and lockup latches are added by the layout flow after the first global placement"
 
 # POWER
-# The parent's bumps stand 50 um apart on each rail, with every VSS column 25 um east of a
-# VDD column, centred on the 219 um by 111.5 um die in two rows 50 um apart. Each bump is
-# taken at the nearest M9 strap of its rail, whose centres repeat every 21.6 um.
+# The parent's bumps stand 50 um apart on each rail in two rows 50 um apart (y 33.7 and
+# 83.7 um), VDD columns nominally at x 15, 65, 115, 165 and 215 um and every VSS column 25 um
+# east of a VDD column. Each bump is taken on the nearest M9 strap of its rail; the straps
+# repeat every 21.6 um, VDD from x 9.36 um and VSS from x 6.16 um.
 [power]
 mode = "func"
-sources.VDD = [["M9", 6.96, 30.76], ["M9", 50.16, 30.76], ["M9", 114.96, 30.76], ["M9", 158.16, 30.76], ["M9", 201.36, 30.76],
-               ["M9", 6.96, 80.75], ["M9", 50.16, 80.75], ["M9", 114.96, 80.75], ["M9", 158.16, 80.75], ["M9", 201.36, 80.75]]
-sources.VSS = [["M9", 31.76, 30.76], ["M9", 74.96, 30.76], ["M9", 139.76, 30.76], ["M9", 182.96, 30.76],
-               ["M9", 31.76, 80.75], ["M9", 74.96, 80.75], ["M9", 139.76, 80.75], ["M9", 182.96, 80.75]]
+sources.VDD = [["M9", 9.36, 33.7], ["M9", 74.16, 33.7], ["M9", 117.36, 33.7], ["M9", 160.56, 33.7], ["M9", 225.36, 33.7],
+               ["M9", 9.36, 83.7], ["M9", 74.16, 83.7], ["M9", 117.36, 83.7], ["M9", 160.56, 83.7], ["M9", 225.36, 83.7]]
+sources.VSS = [["M9", 49.36, 33.7], ["M9", 92.56, 33.7], ["M9", 135.76, 33.7], ["M9", 200.56, 33.7],
+               ["M9", 49.36, 83.7], ["M9", 92.56, 83.7], ["M9", 135.76, 83.7], ["M9", 200.56, 83.7]]
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clock domains; they are transparent only in shift mode"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by htrans[1] alone, and BUSY is treated as IDLE"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]",
+         "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]",
+         "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field lies above bit 15 of the register map"
+
+[[allow]]
+what = "unread_input"
+names = ["ld0_status[3]", "ld1_status[3]"]
+reason = "stores train and credit exactly as loads, so the store bit selects nothing in this revision"

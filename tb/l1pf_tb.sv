@@ -461,7 +461,9 @@ module l1pf_tb;
     req_now[0] = pf_l1_req;
     req_now[1] = pf_l2_req;
     for (int c = 0; c < 2; c++) begin
-      if ((core_quiet && reset_edges != 1) || reset_edges > 1) begin
+      // At power-up the first reset edge shows whatever the flops started with, so nothing is judged.
+      if (core_quiet && reset_edges == 1) begin
+      end else if (core_quiet || reset_edges > 1) begin
         if (valid_now[c] !== 1'b0)
           fail($sformatf("pf_l%0d_valid is %b during core reset or clearing", c + 1, valid_now[c]));
       end else if ($isunknown(valid_now[c])) begin
