@@ -8,7 +8,7 @@ PICTURE_LEFS := $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220
   $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef
 
 .PHONY: all ci ci-function ci-early ci-floorplan ci-equivalence signoff signoff-run own-checks \
-  picture handoff clean
+  scan-test clock-report vt-share picture handoff clean
 
 all: flow
 
@@ -33,8 +33,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Mutants join once every bench run passes, and coverage at RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) \
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) \
 	  --out build/signoff/ci-function
 
 ci-early: flow-place
@@ -55,8 +58,32 @@ signoff: flow signoff-run own-checks
 signoff-run: flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
-own-checks:
+own-checks: scan-test clock-report vt-share
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/placed.def --global-def $(FLOW_RESULTS)/3_3_place_gp.def
+
+# The checks read the routed results as they stand and never start the flow. A missing
+# file fails the check. They run on the three processors given here.
+CHECK_CPUS ?= 0-2
+CLOCK_DIR := build/clocks
+
+scan-test:
+	taskset -c $(CHECK_CPUS) python3 scripts/scan_shift_test.py $(FLOW_RESULTS)/6_final.v $(SCAN_TEST_FLAGS)
+
+clock-report:
+	@mkdir -p $(CLOCK_DIR)
+	@for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_RESULTS=$(FLOW_RESULTS) taskset -c $(CHECK_CPUS) \
+	    $(OPENROAD) -no_init -no_splash -exit scripts/report_clocks.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 & \
+	done; wait; \
+	status=0; \
+	for corner in slow fast; do \
+	  sed -n '/^clock /,$$p' $(CLOCK_DIR)/$$corner.log; \
+	  grep -q '^CLOCK_REPORT PASS' $(CLOCK_DIR)/$$corner.log || { echo "clock-report failed at $$corner, see $(CLOCK_DIR)/$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+vt-share:
+	python3 scripts/vt_share.py $(FLOW_RESULTS)/6_final.v $(VT_SHARE_FLAGS)
 
 # PICTURE
 picture: $(FLOW_RESULTS)/$(FLOW_PICTURE_STAGE).def

@@ -22,9 +22,16 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 # DESIGN
 read_db $::env(L1PF_DB)
 set ::env(SIGNOFF_MODE) func
+set routed [expr {[info exists ::env(L1PF_SPEF)] && $::env(L1PF_SPEF) ne ""}]
+
+# A routed database has its clock tree, so the constraints take the tree's arrivals.
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $root/constraints/l1pf.sdc
 source $platform/setRC.tcl
-if {[info exists ::env(L1PF_SPEF)] && $::env(L1PF_SPEF) ne ""} {
+if {$routed} {
+  set_propagated_clock [all_clocks]
   read_spef $::env(L1PF_SPEF)
 } else {
   estimate_parasitics -placement
