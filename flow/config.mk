@@ -60,7 +60,11 @@ export PRE_CTS_TCL            = $(L1PF_FLOW)/cts.tcl
 export POST_CTS_TCL           = $(L1PF_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN      = 0.010
+# The constraints are in ps, so the hold margin is too. At global route the flow read
+# hold a median 11.5 ps (at most 20.7 ps) more optimistic than sign-off at the 81
+# endpoints that sign-off found under 10 ps. With 15 ps the same netlist routed with
+# 4.2 ps of hold at the fast corner in sign-off's extraction, for 1,400 more hold buffers.
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0.0
 
 # ROUTING
@@ -70,6 +74,12 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(L1PF_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(L1PF_FLOW)/route.tcl
+
+# TIMING ECO
+# The ECO times hold with the router's own extraction, which read the endpoints under
+# 20 ps between 2.7 ps more pessimistic and 3.7 ps more optimistic than sign-off's
+# extraction of the same layout. Its margin of 5 ps covers that.
+export L1PF_ECO_HOLD_MARGIN = 5
 
 # RUN
 export NUM_CORES           = 8
