@@ -5,6 +5,7 @@ FLOW_WORK := build/flow/work
 FLOW_NETLIST := build/synth/l1pf.v
 FLOW_SDC := constraints/l1pf.sdc
 FLOW_THREADS ?= 8
+FLOW_ECO = $(FLOW_RESULTS)/eco
 
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
@@ -13,15 +14,18 @@ FLOW_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_LEF)/fakeregfile_128x64.lef
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
-  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) RESULTS_DIR=$(abspath $(FLOW_RESULTS)) \
+ORFS_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) RESULTS_DIR=$(abspath $(1)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(abspath $(FLOW_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST))
+ORFS = $(call ORFS_IN,$(FLOW_RESULTS))
+ORFS_ECO = $(call ORFS_IN,$(FLOW_ECO)) FLOW_VARIANT=eco \
+  L1PF_ECO_INPUT=$(abspath $(FLOW_RESULTS))/6_final.odb
 
-.PHONY: flow flow-floorplan flow-place flow-cts flow-route flow-finish flow-def flow-gds \
+.PHONY: flow flow-floorplan flow-place flow-cts flow-route flow-finish flow-eco flow-def flow-gds \
   flow-picture flow-placed-def FORCE
 
-flow: flow-finish flow-def flow-gds
+flow: flow-finish flow-eco flow-def flow-gds
 
 # INPUT STAMPS
 # A stamp is rewritten only when the content of a stage's inputs changes, so a checkout
@@ -38,6 +42,7 @@ $(eval $(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk fl
 $(eval $(call flow_stamp,place,flow/config.mk flow/scan_stitch.tcl))
 $(eval $(call flow_stamp,cts,flow/config.mk flow/cts.tcl flow/post_cts.tcl))
 $(eval $(call flow_stamp,route,flow/config.mk flow/global_route.tcl flow/route.tcl))
+$(eval $(call flow_stamp,eco,flow/config.mk flow/eco.tcl))
 
 # STAGES
 # Each stage leaves its database in build/flow/l1pf (2_floorplan, 3_place, 4_cts, 5_route,
@@ -103,14 +108,31 @@ $(FLOW_RESULTS)/placed.v: $(FLOW_RESULTS)/3_place.odb
 
 flow-def: $(FLOW_RESULTS)/final.def
 
-$(FLOW_RESULTS)/final.def: $(FLOW_RESULTS)/6_final.def
+$(FLOW_RESULTS)/final.def: $(FLOW_ECO)/6_final.def
 	cp $< $@
 
 flow-gds: $(FLOW_RESULTS)/final.gds
 
-$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/6_final.odb
-	$(ORFS) do-gds
-	cp $(FLOW_RESULTS)/6_final.gds $@
+$(FLOW_RESULTS)/final.gds: $(FLOW_ECO)/6_final.gds
+	cp $< $@
+
+# TIMING ECO
+# Hold misses left on the routed database are repaired at extracted parasitics in a
+# variant of its own (build/flow/l1pf/eco), which then gets the flow's final report and
+# GDS. The final.def and final.gds that sign-off reads are copied from it.
+flow-eco: $(FLOW_ECO)/6_final.def $(FLOW_ECO)/6_final.gds
+
+$(FLOW_ECO)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/eco.inputs
+	rm -rf $(FLOW_ECO)
+	mkdir -p $(FLOW_ECO)
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
+	test -s $@
+
+$(FLOW_ECO)/6_final.def: $(FLOW_ECO)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report
+
+$(FLOW_ECO)/6_final.gds: $(FLOW_ECO)/6_final.def
+	$(ORFS_ECO) do-gds
 
 # PICTURE
 # Drawn by OpenROAD's viewer without a display, from the DEF of the stage given.
