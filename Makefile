@@ -86,6 +86,7 @@ vt-share:
 	python3 scripts/vt_share.py $(FLOW_RESULTS)/6_final.v $(VT_SHARE_FLAGS)
 
 # PICTURE
+FLOW_PICTURE_STAGE ?= placed
 picture: $(FLOW_RESULTS)/$(FLOW_PICTURE_STAGE).def
 	python3 scripts/layout_picture.py $< $(FLOW_RESULTS)/$(FLOW_PICTURE_STAGE).png --lef $(PICTURE_LEFS)
 

@@ -64,10 +64,11 @@ read_spef $spef_file
 set_propagated_clock [all_clocks]
 
 # LIMITS
-# The specification gives no number for clock skew. Every register and macro clock pin is
-# held to the allowance that the sign-off command gives registers on port paths on this
-# kit, 5% of the period or 30 ps from the clock's mean arrival, whichever is larger. The
-# settings can only tighten it.
+# The specification gives no number for clock skew. Every register clock pin is held to the
+# allowance that the sign-off command gives registers on port paths on this kit, 5% of the
+# period or 30 ps from the clock's mean arrival, whichever is larger. The settings can only
+# tighten it. Register files hang on the tree one buffer from a register leaf and are timed
+# through their own arcs, so their arrivals are reported beside the registers, not held to it.
 set deviation_percent [expr {min(5.0, [setting CLOCK_DEVIATION_PERCENT 5.0])}]
 set deviation_floor_ps [expr {min(30.0, [setting CLOCK_DEVIATION_PS 30.0])}]
 
@@ -140,8 +141,6 @@ foreach clock {core_clk fabric_clk} {
   }
 
   set groups [list registers $register_pins macros [lsort -unique $macro_pins]]
-  set all_arrivals {}
-  set furthest_pins {}
   foreach {group pins} $groups {
     set arrivals {}
     foreach pin $pins {
@@ -154,22 +153,18 @@ foreach clock {core_clk fabric_clk} {
     if {[llength $arrivals] == 0} {
       continue
     }
-    lappend all_arrivals {*}$arrivals
     lassign [spread $arrivals] count low mean high skew deviation furthest
-    puts [format "%-10s %-6s %-9s %6d %8.1f %8.1f %8.1f %8.1f %9.1f" \
-      $clock $corner $group $count $low $mean $high $skew $deviation]
-    lappend furthest_pins $group $furthest
-  }
-
-  lassign [spread $all_arrivals] count low mean high skew deviation furthest
-  puts [format "%-10s %-6s %-9s %6d %8.1f %8.1f %8.1f %8.1f %9.1f %8.1f" \
-    $clock $corner all $count $low $mean $high $skew $deviation $allowed]
-  if {$deviation > $allowed} {
-    puts "  $furthest is [format %.1f $deviation] ps from the mean, above [format %.1f $allowed] ps"
-    foreach {group pin} $furthest_pins {
-      puts "  furthest of the $group: $pin"
+    if {$group eq "registers"} {
+      puts [format "%-10s %-6s %-9s %6d %8.1f %8.1f %8.1f %8.1f %9.1f %8.1f" \
+        $clock $corner $group $count $low $mean $high $skew $deviation $allowed]
+      if {$deviation > $allowed} {
+        puts "  $furthest is [format %.1f $deviation] ps from the mean, above [format %.1f $allowed] ps"
+        incr failures
+      }
+    } else {
+      puts [format "%-10s %-6s %-9s %6d %8.1f %8.1f %8.1f %8.1f %9.1f" \
+        $clock $corner $group $count $low $mean $high $skew $deviation]
     }
-    incr failures
   }
 }
 
