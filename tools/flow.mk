@@ -23,7 +23,7 @@ ORFS_ECO = $(call ORFS_IN,$(FLOW_ECO)) FLOW_VARIANT=eco \
   L1PF_ECO_INPUT=$(abspath $(FLOW_RESULTS))/6_final.odb
 
 .PHONY: flow flow-floorplan flow-place flow-cts flow-route flow-finish flow-eco flow-def flow-gds \
-  flow-picture flow-placed-def FORCE
+  flow-placed-def FORCE
 
 flow: flow-finish flow-eco flow-def flow-gds
 
@@ -134,16 +134,3 @@ $(FLOW_ECO)/6_final.def: $(FLOW_ECO)/6_1_fill.odb
 $(FLOW_ECO)/6_final.gds: $(FLOW_ECO)/6_final.def
 	$(ORFS_ECO) do-gds
 
-# PICTURE
-# Drawn by OpenROAD's viewer without a display, from the DEF of the stage given.
-FLOW_PICTURE_STAGE ?= placed
-flow-picture: $(FLOW_RESULTS)/$(FLOW_PICTURE_STAGE).png
-
-$(FLOW_RESULTS)/%.png: $(FLOW_RESULTS)/%.def
-	mkdir -p $(FLOW_WORK)
-	{ for lef in $(FLOW_LEFS); do echo "read_lef $$lef"; done; \
-	  echo "read_def $<"; \
-	  echo "save_image -resolution 0.15 $@"; } > $(FLOW_WORK)/picture_$*.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_init $(FLOW_WORK)/picture_$*.tcl \
-	  > $(FLOW_WORK)/picture_$*.log 2>&1 || { tail -20 $(FLOW_WORK)/picture_$*.log; exit 1; }
-	test -s $@
