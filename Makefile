@@ -18,6 +18,9 @@ include tools/flow.mk
 -include tools/bench.mk
 -include tools/reset_x.mk
 
+# The layout starts from the netlist of the current sources.
+$(FLOW_RESULTS)/floorplan.inputs: $(SYNTH_DIR)/$(SYNTH_TOP).v
+
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one fails, and the last line counts them.
 CI_STEPS := ci-function synth flow-place ci-early ci-floorplan ci-equivalence
