@@ -79,3 +79,23 @@ view with a 10% derate, so every slack here is an estimate.
      - 0
      - 10,380
      - R6 clean route
+   * - R7
+     - e379836 layout of 93eebad netlist
+     - whole sign-off
+     - +34.0 (sign-off, SS)
+     - 0
+     - -2.9 (sign-off, FF)
+     - 0
+     - 0
+     - 10,009
+     - R7 first whole sign-off run
+   * - R8
+     - d8d65fd (e379836 netlist)
+     - routed with ECO
+     - +32.3 (flow extraction)
+     - 0
+     - +3.8 (flow extraction, FF)
+     - 0
+     - 0
+     - not measured
+     - R8 register-file clock leaves and the ECO stage
