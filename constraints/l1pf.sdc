@@ -47,7 +47,11 @@ if {$mode eq "func"} {
 }
 
 # PORT ELECTRICAL
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views for the parent leave the driver out, because the view would count it into
+# every arc and the parent times its own driver.
+if {![info exists ::env(L1PF_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
