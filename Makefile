@@ -37,8 +37,8 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Mutants join once every bench run passes, and coverage at RTL freeze.
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Mutants joined once every bench run passed, and coverage at RTL freeze.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) \

@@ -10,9 +10,18 @@ found later, while the specification was written, by working cases through the
 pipeline rules in the same way. The specification carries the fixes of DR-12,
 DR-13, DR-15, DR-21 and DR-22. For DR-14 the plan's rule is kept and the
 specification states the limitation. DR-20 is a proposal that it does not
-carry.
+carry. DR-23 came from the structure check of the first whole sign-off run.
 
-Every entry stays open until the named test or run exists and passes.
+An entry is closed when the named test or run exists, passes and checks what
+the entry names. Where a run checks less, the entry stays open and its status
+says what is missing.
+
+Every run of the testbench passes in Verilator and in the simulator from
+commit cc15f0b on. The workload run prints ``loads_per_cycle 2.000`` and the
+latency run ``latency_cycles 7``. Sign-off's coverage check at commit 5c3a7ad
+measured 99.6% of lines and 97.5% of branches over all runs. At the same commit
+the mutant check caught 17 of 30 and 13 of 20 mutants. The bench is being
+strengthened, and the mutant bar is still open.
 
 Findings
 ========
@@ -39,7 +48,7 @@ Findings
        misses credit L2 entries.
      - Directed strided loop at the default thresholds. Every A_k + 3s appears
        on ``pf_l1``, and the PC reaches aggressive level 4 within five epochs.
-     - open
+     - closed by the stride run (strided loop, every request against the model)
    * - DR-2
      - high
      - With one generator per engine, two strided PCs in bank 0 and bank 1
@@ -52,7 +61,9 @@ Findings
        cycle. A trigger at a busy generator is dropped and counted.
      - Both cases in the testbench, with the level held fixed. Every new line
        of both PCs appears exactly once on the right channel.
-     - open
+     - closed by the stride run (two banks). The level is not held fixed but
+       trained to 4, and every request of both PCs is matched once against the
+       model.
    * - DR-3
      - high
      - With "the channel that won last loses", one PC on both channels every
@@ -65,7 +76,8 @@ Findings
      - One PC at two loads a cycle with strides of +256 B and -192 B, in both
        channel orders, gets stride requests. X and Y alternating split the
        conflict drops evenly.
-     - open
+     - closed by the pair run. In the alternating case both PCs train and every
+       request matches the model's winner of its cycle, which alternates.
    * - DR-4
      - high
      - A spatial pattern with lines 2, 9, 33 and 50 cannot be produced by
@@ -76,7 +88,7 @@ Findings
        50 of the new region. The run needs at least four lines in the window,
        so it uses degree 4 or an aggressive state (the default degree sends
        only three lines while unidentified).
-     - open
+     - closed by the spatial run
    * - DR-5
      - high
      - With a 4-bit epoch number alone, a PC blocked in epoch 3 that returns
@@ -88,7 +100,9 @@ Findings
      - Block a PC and keep it away for 7, 8, 16, 17 and 24 epochs, at the
        default and the shortest epoch. It trains on its first load back
        whenever eight epochs have passed.
-     - open
+     - closed by the blocked run. Its case of a return 0 to 3 cycles after a
+       boundary numbered 0 mod 8 fails on the RTL before commit 5572fe8, which
+       fixed an age read one cycle late there, and passes after it.
    * - DR-6
      - high
      - 48 PCs, 24 in each bank, at two loads a cycle leave no idle training
@@ -99,7 +113,10 @@ Findings
        entry, still trains, and its evaluation waits for the PC's next slot.
      - That workload at 2.0 loads a cycle. The counters equal the reference
        model and ``BUFFER_DROPS`` stays 0.
-     - open
+     - open. The scale run passes with two loads every cycle inside each
+       epoch, ``BUFFER_DROPS`` at 0 and all 16 strided PCs at level 4, but it
+       leaves a quiet gap before every epoch boundary that drains the
+       coalescing buffers. A full buffer across a boundary is not run.
    * - DR-7
      - high
      - Final revision with c = 4, level 4 and distance 7. m = 9 + 7 = 16 wraps
@@ -110,7 +127,9 @@ Findings
      - Final-revision bench at c = 4 and c = 10, level 4, distance 0 to 7 in
        each engine, against the model. The base placement timing report shows
        the S4 slack.
-     - open
+     - open. The stride run checks the base clamp at degree 10. Placement run R9
+       keeps the S4 reserve (see *Sizes and margins* in the specification). No
+       final-revision bench exists yet.
    * - DR-8
      - medium
      - The core acknowledges a read, and a core reset clears the read data
@@ -122,7 +141,8 @@ Findings
        interface specification states the outcome of a cut transfer.
      - Each reset asserted 0 to 3 cycles after the request and after the
        acknowledge. The stated outcome holds and no other register changes.
-     - open
+     - closed by the reset run, which cuts reads and writes with either reset
+       at each of the first 12 fabric cycles of the transfer
    * - DR-9
      - medium
      - At an epoch of 1,024 loads, 8-bit counters saturate at 255 and 255 for
@@ -131,7 +151,7 @@ Findings
        are halved together.
      - Model and bench at the longest epoch with a 50% accurate stream. The
        engine is not promoted.
-     - open
+     - closed by the scale run (half-accurate stream)
    * - DR-10
      - medium
      - The first floorplan's 20 um per column left 30 um for the west zone and
@@ -140,7 +160,8 @@ Findings
        density.
      - The floorplan check in CI reports each zone's density after global
        placement, at most 65%.
-     - open
+     - closed by the floorplan check, which passes on every placement since R2
+       with zone densities of 9% to 50%
    * - DR-11
      - medium
      - Two credit lookups in one filter bank, about one cycle in four, lose one
@@ -152,7 +173,10 @@ Findings
        counted.
      - Directed cases that force each collision every cycle for 64 cycles.
        Confirmed counts and pattern read-back match the model.
-     - open
+     - open. The credit run checks that confirmed and dropped credits add up to
+       the model's count, not the confirmed count itself. The spatial run bounds
+       the pattern read-back (at least 8 of 16, every loss counted) but does not
+       compare it with the model.
    * - DR-12
      - medium
      - The L1 queue is full and ``pf_l1_ready`` is low. The stream, stride and
@@ -169,7 +193,10 @@ Findings
      - L1 queue full with ready low and three writes in each cycle of a
        directed run. ``QUEUE_DROPS_L1`` advances by exactly three a cycle. The
        same for each other drop counter at its largest rate.
-     - open
+     - open. The credit run's long stall checks only that issued, dropped and
+       duplicate candidates add up. No run writes three candidates a cycle into
+       a full L1 queue, and the other drop counters are not driven at their
+       largest rates.
    * - DR-13
      - medium
      - A slot evaluates in S2 in the last cycle of epoch 7, blocks its stride
@@ -184,7 +211,7 @@ Findings
      - Directed case that puts the write-back on the boundary cycle and on the
        cycle after it, with the PC back 16 epochs later. The PC trains on its
        first load back.
-     - open
+     - closed by the blocked run (age at write-back)
    * - DR-14
      - medium
      - Three PCs X, Y and Z in one bank, with the load pairs (X, Y) and (Z, Y)
@@ -198,7 +225,7 @@ Findings
        limitation in *Observations and conflicts*.
      - The three-PC sequence for 64 cycles against the reference model, with
        every drop of Y counted in ``CONFLICT_DROPS``.
-     - open
+     - open. No run drives the three-PC sequence.
    * - DR-15
      - medium
      - The plan's channel widths (west 50 um, accuracy, stride and pattern
@@ -214,7 +241,8 @@ Findings
        specification).
      - The floorplan check in CI: macro orientation, keep-outs and each
        zone's density after global placement.
-     - open
+     - closed by the floorplan check, which checks macro orientation, keep-outs
+       and zone densities and passes on every placement since R2
    * - DR-16
      - low
      - The unit estimates add up to 51,300 cells, not the specification's
@@ -224,7 +252,8 @@ Findings
        own area (*Floorplan* in the specification).
      - First synthesis area and the utilization check after global
        placement.
-     - open
+     - closed by the floorplan check. The outline holds the frozen netlist at
+       49.6% at the floorplan.
    * - DR-17
      - low
      - c = 3 and a promotion from level 0 to 1 between the triggers at A and
@@ -234,7 +263,7 @@ Findings
      - None. The line still gets its L1 request c lines ahead, and it happens
        once for each promotion. The reference model follows the same rule.
      - Covered by the DR-1 and DR-2 runs against the model.
-     - open
+     - closed by the stride run against the model
    * - DR-18
      - medium
      - Final revision. Three 3-bit distances use 9 of the 16 spare accuracy
@@ -246,7 +275,7 @@ Findings
        one 7-bit count per PC, halved with the other counters) and goes
        through this review before its RTL.
      - Review of the final drop, then the DR-7 bench.
-     - open
+     - open until the final drop is reviewed
    * - DR-19
      - low
      - After a core reset, software reads ``STATUS`` to wait for clearing.
@@ -257,7 +286,7 @@ Findings
        flop and shows clearing in simulation.
      - Reset tests: every access during clearing ends with ERROR, and
        ``STATUS[0]`` reads 0 afterwards.
-     - open
+     - closed by the reset and regs runs
    * - DR-20
      - low
      - 8-byte loads at two a cycle through memory that misses. Both loads of a
@@ -270,7 +299,7 @@ Findings
        one lookup that carries both kinds. Not yet adopted.
      - Directed 8-byte streaming loop. ``CREDIT_DROPS`` stays 0 and the
        confirmed counts match the model.
-     - open
+     - open. The proposal is not adopted and no run exists.
 
    * - DR-21
      - medium
@@ -288,7 +317,9 @@ Findings
      - Fabric reset of one to three cycles while the acknowledge is high,
        followed by a read of another register in the first cycle after the
        reset ends. The read returns that register's value.
-     - open
+     - open. After a cut transfer the reset run reads the same register
+       (``DEGREE``) a cycle or more later, so stale read data would match. The
+       immediate read of another register is missing.
 
    * - DR-22
      - medium
@@ -305,7 +336,21 @@ Findings
        away restarts it (*Stream engine* in the specification).
      - Directed 8-byte streams, one and four at a time. One stream trigger
        for each new line of each stream, and the requests match the model.
-     - open
+     - open. No run drives 8-byte streams, because the stream loads of the scale
+       and workload runs step a whole line.
+
+   * - DR-23
+     - low
+     - The plan asks that every port is read by logic. Three inputs are read
+       by none in this revision: ``ahb_htrans[0]``, ``ahb_hwdata[31:16]`` and
+       the store bit ``ld0_status[3]`` and ``ld1_status[3]``.
+     - None. A transfer is told by ``ahb_htrans[1]`` alone, so BUSY is taken
+       as IDLE. No writable register field lies above bit 15. Stores train and
+       credit as loads, so the store bit selects nothing. *Ports* in the
+       interface specification lists the three inputs.
+     - Structure check of sign-off, with the three inputs allowed by name and
+       reason in the sign-off configuration.
+     - accepted
 
 Checked and found sound
 =======================

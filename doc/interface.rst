@@ -49,7 +49,8 @@ clock. Every budget has a minimum of 0 ps.
      - in
      - 6
      - core_clk
-     - status bits, see `Load observations`_
+     - status bits, see `Load observations`_. Bit 3 (store) of both
+       channels is not read, because stores train and credit as loads.
      - input 450 ps
    * - ``ld1_valid``, ``ld1_vaddr``, ``ld1_pc``, ``ld1_status``
      - in
@@ -97,7 +98,8 @@ clock. Every budget has a minimum of 0 ps.
      - in
      - 2
      - fabric_clk
-     - transfer type
+     - transfer type. Only bit 1 is read, because it tells a transfer from
+       IDLE and BUSY, and BUSY is taken as IDLE.
      - input 1,220 ps
    * - ``ahb_hwrite``
      - in
@@ -121,7 +123,8 @@ clock. Every budget has a minimum of 0 ps.
      - in
      - 32
      - fabric_clk
-     - write data, in the data phase
+     - write data, in the data phase. Bits 31:16 are not read, because no
+       writable field lies above bit 15.
      - input 1,220 ps
    * - ``ahb_hrdata``
      - out
@@ -186,7 +189,9 @@ clock. Every budget has a minimum of 0 ps.
 
 Clock periods are given in *Clocks and resets* of the specification, and the
 shift-mode budgets in *Port budgets by mode* of the integration notes. Every
-port is read or driven by logic, and no output is tied.
+output is driven by logic and none is tied. Every input is read by logic
+except the three fields that the table marks as not read (DR-23 in *Findings*
+of the design review).
 
 Load observations
 =================
@@ -260,8 +265,11 @@ A request transfers at a rising ``core_clk`` edge at which both ``valid`` and
 - Requests of one channel leave in the order in which their candidates left
   the queue. The two channels have no order between them.
 
-While ``ready`` is low the output register holds, its queue head stays, and the
-queue keeps filling and drops its oldest candidates when full.
+``ready`` reaches only the output register and the skid register behind it.
+While ``ready`` is low the output register holds, and one more winner can
+still leave the queue into the skid register, because the queue's pop does not
+see ``ready``. After that the queue head stays, and the queue keeps filling and
+drops its oldest candidates when full.
 
 Reset at the ports
 ==================
@@ -556,7 +564,8 @@ order.
        specification)
    * - output register
      - ``ready`` low
-     - register holds, the queue behind it keeps filling and drops its oldest
+     - register holds and the skid register can take one more winner. The
+       queue behind them keeps filling and drops its oldest.
    * - L1 and L2 channels
      - requests on both in one cycle
      - independent, the order between channels is free

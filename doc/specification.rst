@@ -759,15 +759,10 @@ The layout flow uses these figures:
    * - ring
      - 2.16 um (8 rows)
      - pins and the edge of the grid
-   * - utilization at synthesis
-     - 49.9%
-     -
-   * - utilization as placed
-     - 52.6%
-     - current netlist
 
-The outline stays fixed when the netlist changes. The floorplan step
-recomputes the outline from the netlist and reports the drift.
+The outline stays fixed when the netlist changes, and `RTL freeze`_ gives its
+utilization with the frozen netlist. The floorplan step recomputes the outline
+from the netlist and reports the drift.
 
 The macros stand in six columns, ordered from west to east by pipeline stage:
 allocation, accuracy, stride, pattern, filter banks 0 and 1, filter banks 2 and
@@ -844,10 +839,9 @@ from the function.
 Macro area. Twelve macros of 8.36 x 33.6 um give 12 x 8.36 x 33.6 um =
 3,371 um2.
 
-Outline. The derivation is in `Floorplan`_. The placed design with the
-current netlist holds about 10,070 um2 of cells and fills 52.6% of the core.
-The final revision adds about 8% of logic (about 800 um2), which puts it near
-56% in the same outline, above the 54% expected for it.
+Outline. The derivation is in `Floorplan`_, and the utilization at freeze in
+`RTL freeze`_. The final revision adds about 8% of logic (about 800 um2), which
+puts it near 56% in the same outline, above the 54% expected for it.
 
 Middle band. Two macros of 33.6 um in the 113.13 um core height leave 45.9 um,
 and with the macro halos about 43.8 um for the west-to-east flow and the east
@@ -915,11 +909,36 @@ and one carry-save level. We estimate that level at 40 to 60 ps at the slow
 corner with its wiring, so the base keeps at least 100 ps of setup slack in S4
 at placement. The distance itself is added to the offset in S3.
 
+Placement run R9 (the flow of commit 0561e28 on the RTL of commit e379836)
+leaves this S4 slack at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Paths
+     - Slack
+     - Final revision
+   * - stream generator
+     - +180.3 ps
+     - the multiply widens, reserve met
+   * - stride generator
+     - +131.0 ps
+     - the multiply widens, reserve met
+   * - spatial walk
+     - +79.4 ps
+     - the walk starts further out, set when the generator is loaded, outside
+       S4
+
+The placement WNS of that run is -0.4 ps, on one endpoint
+(``u_l1_queue.head_pointer[3]``). The routed layout after the timing ECO
+meets setup at the slow corner in the flow's own extraction.
+
 Port stages. With the budgets of *Ports* in the interface specification, the
 load inputs leave 626 ps to the S0 registers. The request outputs leave 576 ps
-from the S7 register, and the ready inputs 576 ps to the queue pop and the
-filter read address. The AHB-Lite budgets leave 967 ps of the fabric cycle.
-Every port path ends or starts at a register.
+from the S7 register, and the ready inputs 576 ps to the output and skid
+registers, which are the only logic they reach. The AHB-Lite budgets leave
+967 ps of the fabric cycle. Every port path ends or starts at a register.
 
 IR share. The specification allows 3% static drop on each rail for the whole
 path from the die bumps to the cells, and the parent's drop and ours add. We
@@ -927,6 +946,21 @@ take 1.5% of the supply for the block, from its M9 pins to the cell rails, and
 leave 1.5% to the parent grid. The macros draw 12 x 1.5 mW = 18 mW, and the
 logic's power comes from the workload run. The feed assumption is in the
 integration notes.
+
+RTL freeze
+----------
+
+The base RTL is frozen at commit e379836, the last change to the RTL. Any later
+RTL change must name its reason in its commit, which is a report, a review
+finding or a failing test.
+
+The layout uses the outline of `Floorplan`_, a die of 230.256 x 117.45 um
+(27,043.6 um2) and a core of 225.936 x 113.13 um (25,560.1 um2) at origin
+(2.16, 2.16). The core is sized for 50% utilization. The netlist at freeze has
+9,304 um2 of cells after the scan swap, and with the 3,371 um2 of macros it
+fills 49.6% of the core at the floorplan. After placement and repair in the
+first whole sign-off run the core is 52.9% full. The netlist has 59,683
+standard cells with 16 stream trackers, and 13.1% LVT at synthesis.
 
 Final revision
 ==============
