@@ -676,7 +676,10 @@ package l1pf_model_pkg;
         return 0;
       end
       prior = tracker[found].confidence;
-      if ((offset < tracker[found].last) == tracker[found].descending) begin
+      if (tracker[found].confidence == 0) begin
+        tracker[found].descending = offset < tracker[found].last;
+        tracker[found].confidence = 1;
+      end else if ((offset < tracker[found].last) == tracker[found].descending) begin
         if (tracker[found].confidence < 3)
           tracker[found].confidence++;
       end else begin

@@ -1037,15 +1037,15 @@ module l1pf_tb;
 
     set_ctrl(3'b010);
     set_threshold(192, 0);
-    for (int variant = 0; variant < 4; variant++) begin
-      bit [35:0] pc = make_pc(0, 40 + variant, 16'h3330 + variant);
+    for (int variant = 0; variant < 6; variant++) begin
+      bit [35:0] pc = make_pc(variant / 4, 40 + variant, 16'h3330 + variant);
       bit [47:0] base = 48'h0000_7000_0000 + 48'(variant) * 48'h0100_0000;
       int stride = variant % 2 == 0 ? 256 : -192;
       longint prior;
       int k = 0;
       clear_counters();
       prior = accepted_l1;
-      if (variant >= 2) begin
+      if (variant % 4 >= 2) begin
         push(no_load(), make_load(pc, base, KindRaw));
         k = 1;
       end
@@ -1057,7 +1057,7 @@ module l1pf_tb;
       close_phase($sformatf("pair %0d", variant));
       if (accepted_l1 - prior < 40)
         fail($sformatf("pair %0d (stride %0d, phase %0d): only %0d stride requests", variant,
-                       stride, variant / 2, accepted_l1 - prior));
+                       stride, int'(variant % 4 >= 2), accepted_l1 - prior));
       check_drop_counters($sformatf("pair %0d", variant));
     end
 
@@ -1752,6 +1752,128 @@ module l1pf_tb;
     counter_expect(RegIssuedL1, 0, "ISSUED_L1 after clear");
   endtask
 
+  // STREAM TRACKERS ON BOTH CHANNELS
+  // Trackers are allocated and restarted below a tracker's old line, then trained upward, so
+  // the direction held from before an allocation never decides the first hit.
+  task automatic stream_on_lane(int lane, bit [35:0] pc, bit [47:0] page, int offset, int cycles);
+    bench_load_t load = make_load(pc, page + 48'(offset) * 64, KindCold);
+    if (lane == 0)
+      push_group(load, no_load(), cycles);
+    else
+      push_group(no_load(), load, cycles);
+  endtask
+
+  task automatic run_stream();
+    bit [35:0] pc [2];
+    bit [47:0] page;
+    pc[0] = make_pc(0, 60, 16'h6A01);
+    pc[1] = make_pc(1, 61, 16'h6B02);
+    set_ctrl(3'b001);
+    set_epoch(1024);
+
+    for (int lane = 0; lane < 2; lane++) begin
+      // ascending and descending walks
+      clear_counters();
+      page = 48'h0000_8100_0000 + 48'(lane) * 48'h0001_0000;
+      for (int offset = 0; offset < 10; offset++)
+        stream_on_lane(lane, pc[lane], page, offset, 8);
+      page += 48'h1000;
+      for (int offset = 63; offset > 53; offset--)
+        stream_on_lane(lane, pc[lane], page, offset, 8);
+      close_phase($sformatf("stream walk %0d", lane));
+      check_drop_counters($sformatf("stream walk %0d", lane));
+
+      // restart below the last line
+      clear_counters();
+      page += 48'h1000;
+      stream_on_lane(lane, pc[lane], page, 40, 8);
+      stream_on_lane(lane, pc[lane], page, 41, 8);
+      for (int offset = 10; offset < 16; offset++)
+        stream_on_lane(lane, pc[lane], page, offset, 8);
+      close_phase($sformatf("stream restart %0d", lane));
+      check_drop_counters($sformatf("stream restart %0d", lane));
+
+      // every tracker left high in its page, then new pages trained upward
+      clear_counters();
+      for (int t = 0; t < 16; t++)
+        stream_on_lane(lane, pc[lane], page + 48'(t + 1) * 48'h1000, 60, 6);
+      for (int t = 0; t < 4; t++)
+        for (int offset = 2 + t; offset < 7 + t; offset++)
+          stream_on_lane(lane, pc[lane], page + 48'(t + 20) * 48'h1000, offset, 8);
+      close_phase($sformatf("stream reallocation %0d", lane));
+      check_drop_counters($sformatf("stream reallocation %0d", lane));
+
+      // A load every cycle reaches the tracker while its generator still emits the full window.
+      clear_counters();
+      page += 48'h0004_0000;
+      for (int offset = 0; offset < 10; offset++)
+        if (lane == 0)
+          push(make_load(pc[lane], page + 48'(offset) * 64, KindCold), no_load());
+        else
+          push(no_load(), make_load(pc[lane], page + 48'(offset) * 64, KindCold));
+      push_idle(20);
+      close_phase($sformatf("stream back to back %0d", lane));
+      if (model.busy_drops == 0)
+        fail($sformatf("stream back to back %0d: model saw no busy generator", lane));
+      check_drop_counters($sformatf("stream back to back %0d", lane));
+    end
+  endtask
+
+  // ACCURACY THROUGH THE COALESCING BUFFER
+  // Crosses an epoch boundary with only uncacheable loads, so no training slot falls near it.
+  task automatic quiet_boundary();
+    int ahead;
+    drain(20);
+    ahead = loads_ahead_to_boundary();
+    push_noise(ahead);
+    push_idle(6);
+  endtask
+
+  task automatic run_accuracy();
+    bit [35:0] pc_owner = make_pc(0, 40, 16'h4A01);
+    bit [35:0] pc_reader = make_pc(1, 41, 16'h4B02);
+    bit [35:0] pc_region = make_pc(1, 50, 16'h5C03);
+    bit [35:0] pc_other = make_pc(0, 51, 16'h5D04);
+    bit [47:0] base = 48'h0000_9100_0000;
+    bit [47:0] page = 48'h0000_9200_0000;
+
+    // The owner's window is issued and then confirmed by another PC while the owner is idle,
+    // so every increment reaches its counters through the buffer.
+    set_ctrl(3'b010);
+    set_epoch(64);
+    clear_counters();
+    for (int k = 0; k < 4; k++)
+      push_group(make_load(pc_owner, base + 48'(k) * 256, KindCold), no_load(), 10);
+    drain(20);
+    for (int k = 4; k < 7; k++)
+      push_group(no_load(), make_load(pc_reader, base + 48'(k) * 256, KindDemand), 10);
+    quiet_boundary();
+    for (int k = 4; k < 8; k++)
+      push_group(make_load(pc_owner, base + 48'(k) * 256, KindCold), no_load(), 10);
+    close_phase("buffered accuracy");
+    if (model.state_kind(pc_owner, EngineStride) != StateAggressive)
+      fail("buffered accuracy: model did not promote the owner, so the case is not exercised");
+    check_drop_counters("buffered accuracy");
+
+    // An engine that issued nothing in an epoch keeps its state at the evaluation.
+    set_ctrl(3'b100);
+    clear_counters();
+    quiet_boundary();
+    push_group(no_load(), make_load(pc_region, page + 5 * 64, KindCold), 8);
+    push_group(no_load(), make_load(pc_region, page + 9 * 64, KindCold), 8);
+    quiet_boundary();
+    push_group(no_load(), make_load(pc_region, page + 12 * 64, KindCold), 8);
+    for (int r = 0; r < 16; r++)
+      push_group(make_load(pc_other, page + 48'(r + 1) * 48'h1000, KindCold), no_load(), 6);
+    quiet_boundary();
+    push_group(no_load(), make_load(pc_region, page + 48'h0002_0000 + 5 * 64, KindCold), 12);
+    close_phase("idle engine");
+    if (model.state_kind(pc_region, EngineSpatial) != StateUnidentified
+        || !ever_l1.exists(line_of(page + 48'h0002_0000 + 9 * 64)))
+      fail("idle engine: the spatial trigger of the idle PC is not exercised");
+    check_drop_counters("idle engine");
+  endtask
+
   // SUSTAINED WORKLOAD
   task automatic run_workload();
     bit [35:0] stride_pc [8];
@@ -1884,6 +2006,8 @@ module l1pf_tb;
       "credit":   run_credit();
       "reset":    run_reset();
       "regs":     run_regs();
+      "stream":   run_stream();
+      "accuracy": run_accuracy();
       default:    fail({"unknown test ", test_name});
     endcase
     finish_run();
