@@ -62,7 +62,7 @@ signoff: flow signoff-run own-checks
 signoff-run: flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
-own-checks: scan-test clock-report vt-share
+own-checks: flow-placed-def scan-test clock-report vt-share
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/placed.def --global-def $(FLOW_RESULTS)/3_3_place_gp.def
 
 # The checks read the routed results as they stand and never start the flow. A missing
