@@ -62,7 +62,7 @@ signoff: flow signoff-run own-checks
 signoff-run: flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
-own-checks: flow-placed-def scan-test clock-report vt-share
+own-checks: flow-placed-def reset-x scan-test clock-report vt-share
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/placed.def --global-def $(FLOW_RESULTS)/3_3_place_gp.def
 
 # The checks read the routed results as they stand and never start the flow. A missing
@@ -70,13 +70,17 @@ own-checks: flow-placed-def scan-test clock-report vt-share
 CHECK_CPUS ?= 0-2
 CLOCK_DIR := build/clocks
 
+# The own checks read the layout that sign-off reads, the one after the ECO stage.
+FINAL_RESULTS := $(FLOW_RESULTS)/eco
+
 scan-test:
-	taskset -c $(CHECK_CPUS) python3 scripts/scan_shift_test.py $(FLOW_RESULTS)/6_final.v $(SCAN_TEST_FLAGS)
+	taskset -c $(CHECK_CPUS) python3 scripts/scan_shift_test.py $(FINAL_RESULTS)/6_final.v $(SCAN_TEST_FLAGS)
 
 clock-report:
 	@mkdir -p $(CLOCK_DIR)
 	@for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_RESULTS=$(FLOW_RESULTS) taskset -c $(CHECK_CPUS) \
+	  CLOCK_CORNER=$$corner CLOCK_RESULTS=$(FINAL_RESULTS) CLOCK_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	    taskset -c $(CHECK_CPUS) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/report_clocks.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 & \
 	done; wait; \
 	status=0; \
@@ -87,7 +91,7 @@ clock-report:
 	exit $$status
 
 vt-share:
-	python3 scripts/vt_share.py $(FLOW_RESULTS)/6_final.v $(VT_SHARE_FLAGS)
+	python3 scripts/vt_share.py $(FINAL_RESULTS)/6_final.v $(VT_SHARE_FLAGS)
 
 # PICTURE
 FLOW_PICTURE_STAGE ?= placed
