@@ -99,3 +99,13 @@ view with a 10% derate, so every slack here is an estimate.
      - 0
      - not measured
      - R8 register-file clock leaves and the ECO stage
+   * - R9
+     - 0561e28 (RTL e379836)
+     - whole sign-off
+     - +31.7 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0
+     - 0
+     - 10,345
+     - R9 second whole sign-off run
