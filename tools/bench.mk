@@ -67,3 +67,7 @@ bench-poppy: $(SOURCES)
 
 bench-clean:
 	rm -rf $(BENCH_DIR)
+
+# Tool-neutral name for the rest of the project.
+.PHONY: bench-simulator
+bench-simulator: bench-poppy

@@ -55,3 +55,8 @@ eqcheck-self-test: $(EQ_NETLIST)
 	$(call eqcheck_job,$(EQ_DIR)-self-test,--fault $(EQ_FAULT_PORT)); \
 	if [ $$status -ne 1 ]; then echo "eqcheck: the fault was not found (exit $$status)"; exit 1; fi; \
 	echo "eqcheck: the fault was found"
+
+# Tool-neutral names for the rest of the project.
+.PHONY: equivalence equivalence-self-test
+equivalence: eqcheck
+equivalence-self-test: eqcheck-self-test
