@@ -13,7 +13,7 @@ PICTURE_LEFS := $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220
 all: flow
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/flow.mk
 -include tools/bench.mk
 -include tools/reset_x.mk
@@ -53,7 +53,7 @@ ci-floorplan: flow-place
 	  --global-def $(FLOW_RESULTS)/3_3_place_gp.def --self-test
 
 ci-equivalence: flow-place
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(FLOW_RESULTS)/placed.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FLOW_RESULTS)/placed.v
 
 # SIGN-OFF
 # The whole rebuild from a clean checkout: synthesis, layout to GDS, the command and our own checks.
