@@ -1098,8 +1098,13 @@ module l1pf_tb;
     set_ctrl(3'b100);
     set_degree(4);
     clear_counters();
-    foreach (offsets[i])
-      push_group(make_load(pc_pattern, first_region + offsets[i] * 64, KindCold), no_load(), 4);
+    // Lines 2 and 33 come on the second channel, so its region hits are checked as well.
+    foreach (offsets[i]) begin
+      if (offsets[i] == 2 || offsets[i] == 33)
+        push_group(no_load(), make_load(pc_pattern, first_region + offsets[i] * 64, KindCold), 4);
+      else
+        push_group(make_load(pc_pattern, first_region + offsets[i] * 64, KindCold), no_load(), 4);
+    end
     for (int r = 0; r < 16; r++)
       push_group(make_load(pc_filler, 48'h0000_8100_0000 + r * 4096 + 5 * 64, KindCold), no_load(), 4);
     push_idle(10);
@@ -1558,6 +1563,7 @@ module l1pf_tb;
 
   task automatic run_reset();
     bit [35:0] pc = make_pc(0, 110, 16'h7070);
+    int ready_edge;
     bit [47:0] base = 48'h0004_0000_0000;
     bit [31:0] data;
     int outcome;
@@ -1625,6 +1631,24 @@ module l1pf_tb;
     @(posedge fabric_clk);
     #0.2 fabric_rst_n = 1;
     bus_transfer(0, RegDegree, 0, 3'b010, data, outcome, -1, 1, 1);
+
+    // hreadyout after a release well clear of the fabric clock edges
+    @(posedge fabric_clk);
+    #0.4 fabric_rst_n = 0;
+    repeat (4)
+      @(posedge fabric_clk);
+    #0.6 fabric_rst_n = 1;
+    ready_edge = 0;
+    for (int edge_count = 1; edge_count <= 6; edge_count++) begin
+      @(posedge fabric_clk);
+      #0.05;
+      if (ahb_hreadyout === 1'b1 && ready_edge == 0)
+        ready_edge = edge_count;
+      else if (ahb_hreadyout !== 1'b1 && ready_edge != 0)
+        fail("hreadyout fell again after a fabric reset with no transfer");
+    end
+    if (ready_edge != 3)
+      fail($sformatf("hreadyout rose at fabric edge %0d after the reset release, expected 3", ready_edge));
     if (outcome != BusOkay || data !== 6)
       fail($sformatf("first access after fabric reset: outcome %0d, DEGREE %h", outcome, data));
     close_phase("fabric reset");
@@ -1836,6 +1860,11 @@ module l1pf_tb;
     bit [35:0] pc_other = make_pc(0, 51, 16'h5D04);
     bit [47:0] base = 48'h0000_9100_0000;
     bit [47:0] page = 48'h0000_9200_0000;
+    bit [35:0] pc_spatial = make_pc(0, 44, 16'h4C05);
+    bit [35:0] pc_spatial_filler = make_pc(1, 52, 16'h5E06);
+    bit [35:0] pc_spatial_reader = make_pc(1, 53, 16'h5F07);
+    bit [47:0] spatial_page = 48'h0000_9400_0000;
+    int spatial_lines [6] = '{0, 4, 8, 12, 16, 20};
 
     // The owner's window is issued and then confirmed by another PC while the owner is idle,
     // so every increment reaches its counters through the buffer.
@@ -1872,6 +1901,146 @@ module l1pf_tb;
         || !ever_l1.exists(line_of(page + 48'h0002_0000 + 9 * 64)))
       fail("idle engine: the spatial trigger of the idle PC is not exercised");
     check_drop_counters("idle engine");
+
+    // A spatial owner's window is confirmed by another PC while the owner is idle, so the
+    // confirmations reach it through the buffer. Every line of the window is in filter bank 0.
+    set_degree(4);
+    clear_counters();
+    quiet_boundary();
+    foreach (spatial_lines[i])
+      push_group(make_load(pc_spatial, spatial_page + 48'(spatial_lines[i]) * 64, KindCold),
+                 no_load(), 6);
+    for (int r = 0; r < 16; r++)
+      push_group(no_load(), make_load(pc_spatial_filler, page + 48'h0004_0000 + 48'(r) * 48'h1000
+                                      + 5 * 64, KindCold), 6);
+    push_group(make_load(pc_spatial, spatial_page + 48'h0001_0000, KindCold), no_load(), 12);
+    for (int i = 1; i < 5; i++)
+      push_group(no_load(), make_load(pc_spatial_reader, spatial_page + 48'h0001_0000
+                                      + 48'(spatial_lines[i]) * 64, KindDemand), 12);
+    quiet_boundary();
+    push_group(make_load(pc_spatial, spatial_page + 48'h0002_0000, KindCold), no_load(), 12);
+    close_phase("buffered spatial accuracy");
+    if (!ever_l2.exists(line_of(spatial_page + 48'h0002_0000 + 20 * 64)))
+      fail("buffered spatial accuracy: the owner was not promoted");
+    check_drop_counters("buffered spatial accuracy");
+
+    // Five cycles of two credits: the first six owners fill the buffer, the slot then drains one
+    // entry a cycle, and the last pair finds it full. One of owners 2 and 3 is evicted and one of
+    // owners 8 and 9 finds no entry.
+    strict = 0;
+    for (int bank = 0; bank < 2; bank++)
+      buffer_eviction(bank, bank, '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9}, '{0, 1, 2, 3, 0, 1, 2, 3, 0, 1},
+                      '{0, 1, 4, 5, 6, 7}, '{2, 3, 8, 9}, 1, 1);
+
+    // A gap of two cycles, then four more pairs, so that later evictions take entries written in
+    // the same cycle as a free entry was taken.
+    buffer_eviction(2, 1, '{0, 1, 2, 3, 4, 5, -1, -1, -1, -1, 6, 7, 8, 9, 10, 11, 12, 13},
+                    '{2, 1, 1, 3, 1, 0, 2, 0, 2, 0, 3, 1, 0, 2}, '{0, 1, 8, 9, 12, 13},
+                    '{2, 3, 4, 5, 6, 7, 10, 11}, 1, 4);
+  endtask
+
+  // BUFFER EVICTION
+  // Owners each issue a two-line window and go idle. One PC of the same bank then credits one
+  // line of each owner, a pair a cycle as the plan lists them, while it trains every cycle, so no
+  // idle slot drains the buffer and the later credits meet a full buffer. Which of two entries
+  // written in one cycle is older is free, so the plan lists the owners that keep their
+  // confirmation under every order, and pairs of which exactly one keeps it. Every other owner
+  // loses its confirmation.
+  task automatic buffer_eviction(int series, int bank, int plan [$], int filter_bank [$],
+                                 int keep [$], int either [$], int drops_low, int drops_high);
+    int owners = filter_bank.size();
+    bit [35:0] owner [$];
+    bit [47:0] base [$];
+    bit [35:0] pc_credit = make_pc(bank, 90, 16'h7900 + series);
+    longint drops;
+    int stride = 256;
+    int block [4] = '{0, 0, 0, 0};
+    bit expected [$];
+    bit near [$];
+    bit far [$];
+
+    // Owners of one filter bank use separate index blocks, so no window line evicts another.
+    for (int i = 0; i < owners; i++) begin
+      owner.push_back(make_pc(bank, 70 + i, 16'h7100 + 32 * series + i));
+      base.push_back(48'h0000_A000_0000 + 48'(series) * 48'h0100_0000 + 48'(i * i) * 48'h8000
+                     + 48'(block[filter_bank[i]]) * 48'h2000 + 48'(filter_bank[i]) * 64);
+      block[filter_bank[i]]++;
+    end
+    set_ctrl(3'b010);
+    set_degree(2);
+    set_threshold(100, 64);
+    set_epoch(256);
+    quiet_boundary();
+    for (int i = 0; i < owners; i++)
+      for (int k = 0; k < 4; k++)
+        push_group(make_load(owner[i], base[i] + 48'(k * stride), KindCold), no_load(), 10);
+    push_idle(30);
+    drain(20);
+    for (int i = 0; i < owners; i++)
+      if (!ever_l1.exists(line_of(base[i] + 48'(4 * stride))))
+        fail($sformatf("buffer eviction: owner %0d never issued its window", i));
+    clear_counters();
+
+    // The credit loads of a cycle are one pair of the crediting PC, and hit loads fill the gaps.
+    for (int j = 0; j < 4; j++)
+      push(make_load(pc_credit, 48'h0000_B000_0000 + 48'(j * (j + 3)) * 48'h1040, KindRaw),
+           make_load(pc_credit, 48'h0000_B000_0000 + 48'(j * (j + 5) + 1) * 48'h2080, KindRaw));
+    for (int j = 0; j < plan.size(); j += 2) begin
+      if (plan[j] < 0)
+        push(make_load(pc_credit, 48'h0000_B400_0000 + 48'(j * (j + 3)) * 48'h1180, KindRaw),
+             make_load(pc_credit, 48'h0000_B400_0000 + 48'(j * (j + 7) + 5) * 48'h2300, KindRaw));
+      else
+        push(make_load(pc_credit, base[plan[j]] + 48'(4 * stride), KindDemand),
+             make_load(pc_credit, base[plan[j + 1]] + 48'(4 * stride), KindDemand));
+    end
+    for (int j = 0; j < 10; j++)
+      push(make_load(pc_credit, 48'h0000_B800_0000 + 48'(j * (j + 7)) * 48'h1100, KindRaw),
+           make_load(pc_credit, 48'h0000_B800_0000 + 48'(j * (j + 9) + 3) * 48'h2200, KindRaw));
+    drain(40);
+    read_counter(RegBufferDrops, drops);
+    counter_expect(RegConfirmed, owners, "buffer eviction CONFIRMED");
+    if (drops < drops_low || drops > drops_high)
+      fail($sformatf("buffer eviction: BUFFER_DROPS reads %0d, expected %0d to %0d", drops, drops_low,
+                     drops_high));
+
+    // An owner with its confirmation is promoted, and one that lost it is blocked.
+    quiet_boundary();
+    for (int i = 0; i < owners; i++)
+      push_group(make_load(owner[i], base[i] + 48'(4 * stride), KindCold), no_load(), 10);
+    drain(40);
+    for (int i = 0; i < owners; i++) begin
+      near.push_back(ever_l1.exists(line_of(base[i] + 48'(6 * stride))));
+      far.push_back(ever_l2.exists(line_of(base[i] + 48'(7 * stride))));
+      if (near[i] != far[i])
+        fail($sformatf("buffer eviction: owner %0d neither blocked nor promoted (L1 %0d, L2 %0d)", i,
+                       near[i], far[i]));
+      expected.push_back(0);
+    end
+    foreach (keep[i])
+      expected[keep[i]] = 1;
+    for (int i = 0; i < either.size(); i += 2) begin
+      if (far[either[i]] == far[either[i + 1]])
+        fail($sformatf("buffer eviction: owners %0d and %0d promoted as %0d and %0d, expected exactly one",
+                       either[i], either[i + 1], far[either[i]], far[either[i + 1]]));
+      expected[either[i]] = far[either[i]];
+      expected[either[i + 1]] = far[either[i + 1]];
+    end
+    for (int i = 0; i < owners; i++)
+      if (far[i] != expected[i])
+        fail($sformatf("buffer eviction: owner %0d %s its confirmation", i, far[i] ? "kept" : "lost"));
+
+    // A further epoch with issues and no confirmations blocks every owner.
+    for (int k = 5; k < 7; k++)
+      for (int i = 0; i < owners; i++)
+        push_group(make_load(owner[i], base[i] + 48'(k * stride), KindCold), no_load(), 10);
+    quiet_boundary();
+    for (int i = 0; i < owners; i++)
+      push_group(make_load(owner[i], base[i] + 48'(7 * stride), KindCold), no_load(), 10);
+    drain(40);
+    for (int i = 0; i < owners; i++)
+      if (ever_l1.exists(line_of(base[i] + 48'(9 * stride)))
+          || ever_l2.exists(line_of(base[i] + 48'(10 * stride))))
+        fail($sformatf("buffer eviction: owner %0d not blocked after an epoch with no confirmation", i));
   endtask
 
   // SUSTAINED WORKLOAD
