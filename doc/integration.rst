@@ -100,13 +100,24 @@ synchronized inside.
 Power feed
 ==========
 
-The M9 straps are the block's supply pins. We assume that the parent grid feeds
-them at bump points on M9 at a 50 um pitch for each rail, with the VDD and VSS
-points offset by half a pitch. Over the 230 x 117 um outline that is a grid of
-about four to five by two points for each rail. The block's IR run feeds the same M9
-pins. The block's share of the 3% static drop, and the
-part left to the parent, are derived in *Sizes and margins* of the
-specification.
+The M9 straps are the block's supply pins. They run north to south, 1.6 um wide,
+every 5.4 um on each rail, with VDD straps from x 5.86 um and VSS straps from
+x 3.16 um. We assume that the parent feeds them from bumps at a 50 um pitch for
+each rail, in two rows at y 33.7 um and 83.7 um. The VDD columns stand at x 15,
+65, 115, 165 and 215 um, and each VSS column 25 um east of a VDD column, which
+leaves four VSS columns inside the outline.
+
+Each bump is taken to land on a pad of at least 16 x 16 um that is joined to
+every M9 strap of its rail beneath it. Such a pad covers two or three straps of
+its rail. The block's IR run therefore holds each of those straps at the supply
+over the 16 um under the pad, as squares of strap width listed in the power
+sources of the sign-off configuration. A 16 um pad is at the small end for a
+50 um bump pitch. A parent that feeds the block through smaller pads, or at one
+point on one strap per bump, must rerun the block's IR analysis with its own
+feed points, because the current then crowds into a single strap.
+
+The block's share of the 3% static drop, and the part left to the parent, are
+derived in *Sizes and margins* of the specification.
 
 Reset sequencing
 ================
