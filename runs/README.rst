@@ -109,3 +109,13 @@ view with a 10% derate, so every slack here is an estimate.
      - 0
      - 10,345
      - R9 second whole sign-off run
+   * - R10
+     - 43e4afc (clean clone), d8cd96a (grid)
+     - whole sign-off, then IR runs
+     - +31.7 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 1 edge (M2, new grid)
+     - 0
+     - 10,345
+     - R10 clean rebuild and the static drop
