@@ -119,3 +119,13 @@ view with a 10% derate, so every slack here is an estimate.
      - 0
      - 10,345
      - R10 clean rebuild and the static drop
+   * - R11
+     - d8cd96a (RTL e379836)
+     - whole sign-off
+     - +38.2 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 1 edge (M2)
+     - 0
+     - 10,223
+     - R11 third whole sign-off run
