@@ -74,6 +74,7 @@ module l1pf
   logic [6:0] init_index;
   logic [1:0] load_count;
   logic [3:0] epoch_number;
+  logic       epoch_end;
   logic       age_advance;
 
   l1pf_init u_init (
@@ -89,6 +90,7 @@ module l1pf
     .cfg          (cfg),
     .load_count   (load_count),
     .epoch_number (epoch_number),
+    .epoch_end    (epoch_end),
     .age_advance  (age_advance)
   );
 
@@ -150,6 +152,7 @@ module l1pf
       .init_index   (init_index),
       .event_s1     (event_bank[b]),
       .epoch_number (epoch_number),
+      .epoch_end    (epoch_end),
       .age_advance  (age_advance),
       .issued       (issued),
       .confirmed    (confirmed),

@@ -67,6 +67,26 @@ module l1pf_ahb_slave (
   assign transfer = hsel & htrans[1] & hready;
   assign transfer_bad = (hsize != 3'b010) | (haddr[1:0] != 2'b00);
 
+  // TRANSFER DURING RESET
+  // The bus can complete an address phase while the reset synchronizer still
+  // holds the slave, and a reset can cut a data phase that the master still
+  // waits on. This flop has no reset so that it records either, and the first
+  // cycle after release answers it with ERROR.
+  logic held_transfer;
+  logic phase_open;
+
+  assign phase_open = (state == START) | (state == WAIT) | (state == ERROR_FIRST);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      held_transfer <= 1'b0;
+    end else if (hready) begin
+      held_transfer <= hsel & htrans[1];
+    end else begin
+      held_transfer <= held_transfer | phase_open;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (transfer) begin
       addr <= haddr[11:2];
@@ -79,7 +99,9 @@ module l1pf_ahb_slave (
     state_next = state;
     case (state)
       IDLE, DONE, ERROR_SECOND: begin
-        if (transfer && transfer_bad) begin
+        if (held_transfer) begin
+          state_next = ERROR_FIRST;
+        end else if (transfer && transfer_bad) begin
           state_next = ERROR_FIRST;
         end else if (transfer) begin
           state_next = START;
@@ -118,8 +140,7 @@ module l1pf_ahb_slave (
   assign resp_next = (state_next == ERROR_FIRST) | (state_next == ERROR_SECOND);
 
   // The slave holds HREADYOUT low while in reset, so a transfer issued in
-  // the cycles before the reset synchronizer releases waits instead of being
-  // silently dropped.
+  // the cycles before the reset synchronizer releases waits for its ERROR.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;

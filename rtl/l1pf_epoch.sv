@@ -7,6 +7,7 @@ module l1pf_epoch
   input  cfg_t       cfg,
   input  logic [1:0] load_count,
   output logic [3:0] epoch_number,
+  output logic       epoch_end,
   output logic       age_advance
 );
 
@@ -26,6 +27,7 @@ module l1pf_epoch
   // Ages advance on the edge that takes the epoch number to a multiple of eight, so no slot
   // sees the new number with the old age.
   assign age_advance = boundary & (epoch_next[2:0] == 3'd0);
+  assign epoch_end = boundary;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

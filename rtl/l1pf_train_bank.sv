@@ -12,6 +12,7 @@ module l1pf_train_bank
   input  logic [6:0] init_index,
   input  event_t     event_s1,
   input  logic [3:0] epoch_number,
+  input  logic       epoch_end,
   input  logic       age_advance,
   input  increment_t issued [2],
   input  increment_t confirmed [4],
@@ -70,6 +71,7 @@ module l1pf_train_bank
   logic [COUNT_W-1:0] buffer_confirmed [ENTRIES][ENGINES];
   logic [ENTRIES-1:0] older_than [ENTRIES];     // older_than[i][j]: entry i was written before entry j
   logic [ENTRIES-1:0] claim_s2;                 // entry merged by the slot now in S2
+  logic [127:0]       current;                  // entry written back in this epoch
 
   // ---------------------------------------------------------------------------
   // S1 ACCURACY READ SELECTION
@@ -83,6 +85,8 @@ module l1pf_train_bank
   logic               own_hit;
   logic               drain_forced;
   logic               drain_idle;
+  logic               drain_offered;
+  logic [ENTRIES-1:0] offered_s1;
   logic               drain;
   logic [ENTRIES-1:0] claim_s1;
   logic               acc_read_s1;
@@ -114,10 +118,17 @@ module l1pf_train_bank
   end
 
   // A slot whose own PC has a buffered entry merges it instead of serving the oldest one.
+  // Only a slot whose entry is already current in this epoch serves the oldest one,
+  // because such a slot has nothing to evaluate.
   assign own_hit = event_s1.valid & (|own_match);
-  assign drain_forced = event_s1.valid & ~own_hit & (available_count >= 4'(DRAIN_LEVEL));
+  assign drain_forced = event_s1.valid & ~own_hit & (available_count >= 4'(DRAIN_LEVEL)) & current[event_s1.index] & ~epoch_end;
   assign drain_idle = ~event_s1.valid & ~init_active & (|available);
   assign drain = drain_forced | drain_idle;
+
+  // The entry offered to the slot is kept from eviction whether or not the
+  // slot takes it, which keeps the entry table lookup off the eviction path.
+  assign drain_offered = (event_s1.valid & ~own_hit & (available_count >= 4'(DRAIN_LEVEL))) | drain_idle;
+  assign offered_s1 = own_hit ? own_match : (drain_offered ? oldest : '0);
   assign claim_s1 = own_hit ? own_match : (drain ? oldest : '0);
   assign acc_read_s1 = event_s1.valid | drain_idle;
   assign acc_own_s1 = event_s1.valid & ~drain_forced;
@@ -244,6 +255,29 @@ module l1pf_train_bank
   end
 
   // ---------------------------------------------------------------------------
+  // ENTRIES WRITTEN IN THIS EPOCH
+  // ---------------------------------------------------------------------------
+
+  logic current_clock;
+
+  l1pf_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (init_active | epoch_end | alloc_write_s3),
+    .test_enable (test_enable),
+    .gated_clk   (current_clock)
+  );
+
+  always_ff @(posedge current_clock) begin
+    for (int i = 0; i < 128; i++) begin
+      if (epoch_end || (init_active && (init_index == 7'(i)))) begin
+        current[i] <= 1'b0;
+      end else if (alloc_write_s3 && (index_s3 == 7'(i))) begin
+        current[i] <= epoch_write_s3 == epoch_number;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // INCREMENT ROUTING
   // ---------------------------------------------------------------------------
 
@@ -297,10 +331,10 @@ module l1pf_train_bank
     end
   end
 
-  // The victim of a full buffer is the oldest entry that no slot is merging.
+  // The victim of a full buffer is the oldest entry that no slot is merging or offered.
   always_comb begin
     logic [ENTRIES-1:0] victims;
-    victims = buffer_valid & ~claim_s2 & ~claim_s1;
+    victims = buffer_valid & ~claim_s2 & ~offered_s1;
     for (int i = 0; i < ENTRIES; i++) begin
       logic has_older;
       has_older = 1'b0;
