@@ -11,6 +11,8 @@ pipeline rules in the same way. The specification carries the fixes of DR-12,
 DR-13, DR-15, DR-21 and DR-22. For DR-14 the plan's rule is kept and the
 specification states the limitation. DR-20 is a proposal that it does not
 carry. DR-23 came from the structure check of the first whole sign-off run.
+DR-24 to DR-28 came from a second reading of the plan after the RTL freeze.
+Each has a directed test, run on the frozen RTL first.
 
 An entry is closed when the named test or run exists, passes and checks what
 the entry names. Where a run checks less, the entry stays open and its status
@@ -116,7 +118,9 @@ Findings
      - open. The scale run passes with two loads every cycle inside each
        epoch, ``BUFFER_DROPS`` at 0 and all 16 strided PCs at level 4, but it
        leaves a quiet gap before every epoch boundary that drains the
-       coalescing buffers. A full buffer across a boundary is not run.
+       coalescing buffers. DR-27 showed that the fix alone can stop every
+       evaluation, and its case runs a full buffer across boundaries. Equal
+       counters with no drop are not shown there.
    * - DR-7
      - high
      - Final revision with c = 4, level 4 and distance 7. m = 9 + 7 = 16 wraps
@@ -271,9 +275,8 @@ Findings
        hits in an epoch, and at a 1,024-load epoch one engine can see over 200
        in-flight hits, so counts at the 8-bit resolution of the confirmed
        counters need 24 bits.
-     - None in the base. The final drop must choose its count (for example
-       one 7-bit count per PC, halved with the other counters) and goes
-       through this review before its RTL.
+     - None in the base. The final revision's accuracy entry is laid out in
+       DR-24 and goes through this review again before its RTL.
      - Review of the final drop, then the DR-7 bench.
      - open until the final drop is reviewed
    * - DR-19
@@ -352,6 +355,90 @@ Findings
        reason in the sign-off configuration.
      - accepted
 
+   * - DR-24
+     - medium
+     - Final revision. The three distances leave 7 of the 16 spare bits, so
+       each engine gets a 2-bit in-flight count. A stride engine with 60
+       in-flight hits among 100 confirmations saturates it at 3, reads 3%
+       against a 50% raise threshold, and its distance never rises. A single
+       7-bit count for the PC would let a late stream engine raise the
+       distance of a timely stride engine.
+     - The final revision lays out each engine's issued, confirmed and
+       in-flight counts in 6 bits beside its distance, 63 bits in all, and
+       halves all three when any would pass 63 (*Final revision* in the
+       specification). The base keeps its 8-bit counts, since the tables are
+       cleared at reset and no entry passes from one revision to the other.
+     - Final-revision bench: one engine with more than 60 in-flight hits in an
+       epoch at a 50% threshold raises its distance, and a late engine beside a
+       timely one of the same PC leaves the timely one's distance alone.
+     - STATUS24
+
+   * - DR-25
+     - medium
+     - An evaluation clears the counters while prefetches are still out, and
+       their confirmations count in the new epoch, so confirmed can lead
+       issued. One PC walks an array with every prefetch used, in epochs of
+       more than 256 loads, and reaches issued 254 and confirmed 255. If the
+       next confirmation wrapped the confirmed count to 0, the evaluation would
+       read 0/254, below DB, and block an accurate engine for eight epochs.
+     - None needed. The confirmed count saturates at 255 and never wraps
+       (*Accuracy counters* in the specification), and a saturated count reads
+       as fully accurate.
+     - One PC with every prefetch used over long epochs (1,000 loads) is
+       promoted at each evaluation and never blocked.
+     - STATUS25
+
+   * - DR-26
+     - medium
+     - Trackers and regions are compared in S1 and written in S3. Loads to
+       lines 0, 1 and 2 of a new page in three consecutive cycles would each
+       miss and allocate, and line 3 would hit three trackers. The three
+       accumulators would later overwrite the PC's pattern one by one, the
+       last with one line, and the learned pattern would be lost.
+     - None needed in the RTL. Each load in S1 is also compared with the loads
+       in S2 and S3, as their write-backs will leave the trackers and regions.
+       The specification now states it (*Stream engine*, *Spatial engine*).
+     - An assertion in every run that no two valid trackers and no two valid
+       regions hold one page, and a directed case with lines 0 to 3 in
+       consecutive cycles on one and on both channels and from two PCs,
+       followed by the region's replacement and a revisit that requests the
+       whole learned pattern.
+     - STATUS26
+
+   * - DR-27
+     - high
+     - DR-6's fix fails under steady traffic. Sixteen PCs of bank 0 load in
+       turn, one a cycle, and each trigger issues one new L1 line. The buffer
+       sits at six entries, every slot gives its accuracy read to the oldest
+       entry, and an entry leaves before its PC returns. No PC is evaluated
+       while this lasts.
+     - A slot gives its read only when its allocation entry has already been
+       written back in the current epoch and no epoch ends in its S1 cycle.
+       One flop an entry records this, and every epoch end clears them. Such a
+       slot is never due, so each PC is evaluated in its first slot of an
+       epoch. A slot that gives its read and misses the tag still does not
+       replace the entry, so no new PC takes the old PC's counts.
+     - The sixteen-PC case across three epoch boundaries with no quiet gap.
+       Every PC is evaluated and promoted.
+     - STATUS27
+
+   * - DR-28
+     - medium
+     - ``fabric_rst_n`` rises and the reset synchronizer holds the bus slave
+       for two more cycles. A write with ``ahb_hsel`` and ``ahb_hready`` high
+       in that time completes its address phase on the bus, the slave does not
+       record it, and the data phase ends OKAY after release. The write is
+       lost without an error. A data phase that the reset cuts while the bus
+       still waits ends the same way.
+     - A flop without reset records an address phase completed during the
+       reset, or a data phase cut by it, and the slave answers it with the
+       two-cycle ERROR after release (*Clocks and resets* in the
+       specification, *Reset at the ports* in the interface specification).
+     - Reset run: a write and a read in the first and second fabric cycle
+       after ``fabric_rst_n`` rises end with ERROR, and the register keeps its
+       value.
+     - STATUS28
+
 Checked and found sound
 =======================
 
@@ -360,7 +447,7 @@ The review also worked through these and found no fault:
 - the 7-cycle pipeline against the 8-cycle latency bound, in both revisions
 - the macro area of 3,371 um2 and the middle band left by the macro rows
 - the allocation entry (57 of 64 bits), and the three distances in the 16
-  spare accuracy bits (their in-flight count is DR-18)
+  spare accuracy bits (their in-flight counts are DR-18 and DR-24)
 - the port budgets against the logic behind each port, and the pin pitch on
   every edge
 - the stage timing estimates at the slow corner, with S2 the tightest

@@ -304,11 +304,17 @@ Reset at the ports
      - ``ahb_hreadyout`` low and ``ahb_hresp`` OKAY from the first
        ``fabric_clk`` edge after ``fabric_rst_n`` falls. ``ahb_hreadyout``
        rises at the third ``fabric_clk`` edge after ``fabric_rst_n`` rises, or
-       the fourth when the release falls too close to an edge.
+       the fourth when the release falls too close to an edge. If the bus
+       completed an address phase to the slave before then, or the reset cut
+       a data phase that the bus still holds, the slave answers it with ERROR
+       instead, starting at that edge.
 
 ``ahb_hrdata`` has a defined value only in the data phase of a read that ends
 OKAY and that no fabric reset has cut. No port accepts a transfer while the
-logic behind it is in reset.
+logic behind it is in reset. An address phase with ``ahb_hsel``,
+``ahb_hready`` and NONSEQ or SEQ that falls while the slave is in reset, which
+the bus allows once ``fabric_rst_n`` is high, has no effect and ends with the
+two-cycle ERROR response after release.
 
 Bus slave
 =========
@@ -609,9 +615,9 @@ changing data that the other side still captures.
      - ERROR, not performed
    * - fabric
      - at any point of a transfer
-     - wait states until the slave is out of reset, then OKAY with no defined
-       data and no effect in the core
-     - wait states, then OKAY. The write may or may not take effect, and no
+     - wait states until the slave is out of reset, then ERROR, with no effect
+       in the core
+     - wait states, then ERROR. The write may or may not take effect, and no
        other register changes.
    * - core, released
      - first access after the reset ends
@@ -624,7 +630,7 @@ changing data that the other side still captures.
    * - fabric, asserted
      - address phase during the reset
      - not taken. The data phase waits until the slave is out of reset and
-       ends OKAY without effect.
+       ends with ERROR, without effect.
      - as for a read
    * - fabric, released
      - first access after the reset ends

@@ -243,11 +243,13 @@ write-back cycle itself. In that case the write-back leaves the age at 1, not
 0, because the entry's stored epoch number is already one boundary old. A
 write-back with no boundary since its S2 clears the age.
 
-If the slot gave its accuracy read to the coalescing buffer (see `Accuracy
-counters`_), the evaluation waits for the PC's next slot and the epoch number
-is not updated. The engines still train on the allocation state. Such a slot
-does not replace the entry when its tag misses, because it has no accuracy
-write with which to clear the new PC's counters.
+A slot gives its accuracy read to the coalescing buffer (see `Accuracy
+counters`_) only when its entry is not due. The engines still train on the
+allocation state. Such a slot does not replace the entry when its tag misses,
+because it has no accuracy write with which to clear the new PC's counters.
+Its engines then train in the unidentified state, and the new PC takes the
+entry in its first slot that keeps the read, at the latest its first slot of
+the next epoch.
 
 Accuracy counters
 =================
@@ -281,7 +283,9 @@ When the increments of a write-back would take an issued count past 255, the
 issued and confirmed counts of that engine are both halved (shifted right by
 one) before the add, which keeps their ratio. A confirmed count saturates at
 255 and is not otherwise limited, so it can exceed the issued count after an
-evaluation has cleared the counters.
+evaluation has cleared the counters. Because it never wraps, an engine whose
+confirmed count reaches 255 before its issued count still reads as fully
+accurate.
 
 Issued and confirmed increments are registered on their way from the filter to
 the training banks. Increments for the PC of the slot in S3 merge into that
@@ -293,11 +297,23 @@ buffered entry is used in one of three ways:
   write-back.
 - A slot with no training event writes the oldest entry through.
 - When the buffer holds six entries, a training slot whose PC has no buffered
-  entry gives its accuracy read and write to the oldest entry.
+  entry gives its accuracy read and write to the oldest entry, but only when
+  the slot's allocation entry has already been written back in the current
+  epoch and no epoch ends in the slot's S1 cycle.
+
+The last rule keeps every evaluation. A slot that gives its read is never due,
+because its entry already holds the current epoch number, so each PC is
+evaluated in its first slot of an epoch however busy its bank is. One flop for
+each allocation entry (2 banks x 128) records that the entry was written back
+in the current epoch. Every epoch end clears them all, and table clearing
+clears each one with its entry.
 
 An increment for an index that the buffer does not hold needs a free entry.
-When none is free, the oldest entry that no slot is merging is evicted and its
-counts are lost. At most one entry is evicted in a bank a cycle, and any
+When none is free, the oldest entry that is neither merging into a slot nor
+offered to the slot in S1 is evicted, and its counts are lost. The oldest
+entry is offered to the slot when the bank has no training event, or when the
+buffer holds six entries and the slot's PC has no entry, whether or not the
+slot then takes it. At most one entry is evicted in a bank a cycle, and any
 further new index of that cycle is lost as well. ``BUFFER_DROPS`` counts each
 cycle with a loss in a bank once, however many increments it lost.
 
@@ -386,6 +402,13 @@ Within one cycle the younger load wins a tracker that both loads reach. Two
 loads that hit one tracker update it once, with the younger load, and two
 loads that find no tracker in one page allocate a single tracker with the
 younger load. Both rules hold whether the loads are in one bank or in two.
+
+Trackers are compared in S1 and written in S3, so each load in S1 is also
+compared with the loads now in S2 and S3, as the tracker state that their
+write-backs will leave. A load that a load ahead of it will have allocated or
+updated hits that tracker. Loads to lines 0, 1, 2 and 3 of a new page in four
+consecutive cycles therefore allocate one tracker and then update it three
+times.
 
 A tracker is updated or allocated only by a load that trains and whose PC has
 the stream engine enabled in S3. The step is one line (64 B) in the tracker's
@@ -485,7 +508,9 @@ equal distance. The first c go to L1 and the next m + 1 to L2, or only the
 first c to L1 when the state is unidentified.
 
 Accumulators are updated and allocated only by loads that train and whose PC
-has the spatial engine enabled. Two loads of one cycle that hit one region both
+has the spatial engine enabled. They are compared with the loads in S2 and S3
+as trackers are, so loads to one new page in consecutive cycles allocate one
+accumulator, and its bitmap collects all their lines. Two loads of one cycle that hit one region both
 set their lines. Two loads that miss in one page allocate one accumulator with
 the younger load, which also sets the older load's line. When one load's
 allocation would evict the region that the other load hits, only the younger
@@ -690,8 +715,13 @@ A core reset alone does this:
 A fabric reset alone resets the bus slave, its request flop and its
 synchronizers. The core keeps its configuration and keeps prefetching. The
 slave holds ``ahb_hreadyout`` low while it is in reset, so the bus port accepts
-no transfer while the logic behind it is in reset. The values at the pins are
-in *Reset at the ports* of the interface specification.
+no transfer while the logic behind it is in reset. The bus can still complete
+an address phase to the slave in the two ``fabric_clk`` cycles after
+``fabric_rst_n`` rises, while the reset synchronizer holds the slave, and a
+reset can cut a data phase that the bus keeps waiting on. One flop without
+reset records either, and the slave answers it with the two-cycle ERROR
+response after release. Such a transfer is never reported OKAY. The values at the pins are in *Reset at the ports* of the
+interface specification.
 
 Each register access crosses with a four-phase request and acknowledge
 handshake through ``l1pf_sync``, and the data is captured while the request is
@@ -966,7 +996,7 @@ Final revision
 ==============
 
 The final drop adds a 3-bit lookahead distance per PC and engine, held in the
-spare accuracy bits. The lazy epoch evaluation raises it when the epoch's share
+accuracy entry. The lazy epoch evaluation raises it when the epoch's share
 of in-flight hits exceeds a programmable threshold and lowers it when the
 confirmations fall below PB. S3 adds it to the candidate offset, and S4 uses
 ``m = k + distance``, up to 22, so m widens to 5 bits in the same generator.
@@ -974,3 +1004,35 @@ The spatial walk starts the distance further out. Two registers are added at
 the reserved offsets of the register map. The outline, pins, macros and grid
 are those of the base, and the ``inflight_hit`` status bit it needs is already
 in the base pinout.
+
+The 16 spare bits of the base cannot hold the raise rule's counts. Three
+distances take 9 bits, and the 7 left give each engine a 2-bit in-flight count,
+which saturates at 3 and hides the share of an engine with tens of in-flight
+hits an epoch. One count shared by the engines would let a late engine raise
+the distance of a timely one. The final revision therefore lays out each
+engine's 21 bits as below, 63 bits in all. Issued, confirmed and in-flight
+counts are 6 bits, and all three are halved together when any of them would
+pass 63, which keeps both ratios. The thresholds keep their 1/256 units, so the
+evaluation compares are those of the base.
+
+.. list-table:: Accuracy entry in the final revision
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [5:0], [26:21], [47:42]
+     - issued count of stream, stride and spatial
+   * - [11:6], [32:27], [53:48]
+     - confirmed count
+   * - [17:12], [38:33], [59:54]
+     - in-flight hit count
+   * - [20:18], [41:39], [62:60]
+     - distance
+   * - [63]
+     - zero
+
+The final revision's bench must include one PC and engine with more than 60
+in-flight hits in one epoch at a 50% raise threshold, which raises its
+distance, and a late engine beside a timely one of the same PC, whose distance
+stays.
