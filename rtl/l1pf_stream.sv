@@ -64,21 +64,20 @@ module l1pf_stream
 
   for (genvar ch = 0; ch < 2; ch++) begin : g_compare
     logic [PAGE_W-1:0] page;
-    logic [5:0]        offset;
 
     assign page = load[ch].vaddr[VA_W-1:12];
-    assign offset = load[ch].vaddr[11:6];
     assign s1_valid[ch] = load[ch].valid & load[ch].trains;
 
     for (genvar i = 0; i < TRACKERS; i++) begin : g_tracker
-      assign s1_match[ch][i] = tracker_valid[i] & (tracker_page[i] == page) & near(offset, tracker_last[i]);
+      assign s1_match[ch][i] = tracker_valid[i] & (tracker_page[i] == page);
     end
 
-    // Loads ahead in S2 and S3 write their trackers after this compare, so
-    // the match against their new state is prepared here.
+    // Loads ahead in S2 and S3 write their trackers after this compare, and
+    // a tracker keeps its page on every write, so the match against their new
+    // state is prepared here.
     for (genvar j = 0; j < 2; j++) begin : g_ahead
-      assign s1_follow_s2[ch][j] = (s2_line[j][LINE_W-1:6] == page) & near(offset, s2_line[j][5:0]);
-      assign s1_follow_s3[ch][j] = (s3_line[j][LINE_W-1:6] == page) & near(offset, s3_line[j][5:0]);
+      assign s1_follow_s2[ch][j] = s2_line[j][LINE_W-1:6] == page;
+      assign s1_follow_s3[ch][j] = s3_line[j][LINE_W-1:6] == page;
     end
   end
 
@@ -258,6 +257,8 @@ module l1pf_stream
     logic [5:0] last;
     logic       descending;
     logic [1:0] confidence;
+    logic       same;
+    logic       restart;
     logic       turn;
     logic       fire;
 
@@ -268,13 +269,20 @@ module l1pf_stream
     assign confidence = slot_confidence[s3_target[ch]];
 
     assign s3_write[ch] = s3_valid[ch] & alloc.valid & alloc.enable[ENG_STREAM];
+    // A load on the last line rewrites the tracker unchanged, and a load more
+    // than four lines away restarts it at its own offset.
+    assign same = ~s3_allocate[ch] & (offset == last);
+    assign restart = s3_allocate[ch] | ~(same | near(offset, last));
+
     // A tracker at confidence 0 has no direction yet and takes the one of
     // its next hit, so descending streams train as fast as ascending ones.
     assign turn = ((offset < last) != descending) & (confidence != 2'd0);
-    assign new_descending[ch] = ~s3_allocate[ch] & (offset < last);
+    assign new_descending[ch] = same ? descending : ~restart & (offset < last);
 
     always_comb begin
-      if (s3_allocate[ch] | turn) begin
+      if (same) begin
+        new_confidence[ch] = confidence;
+      end else if (restart | turn) begin
         new_confidence[ch] = 2'd0;
       end else if (confidence == 2'd3) begin
         new_confidence[ch] = 2'd3;
@@ -283,7 +291,7 @@ module l1pf_stream
       end
     end
 
-    assign fire = s3_write[ch] & ~s3_allocate[ch] & new_confidence[ch][1];
+    assign fire = s3_write[ch] & ~same & ~restart & new_confidence[ch][1];
     assign trigger_s3[ch] = '{valid: fire, full_window: new_confidence[ch] == 2'd2, line: s3_line[ch],
                               descending: new_descending[ch], level: alloc.level_stream,
                               pc_bank: s3_bank[ch], pc_index: s3_index[ch]};
