@@ -38,10 +38,11 @@ bench: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	for test in $(TESTS); do \
 	  log=$(BENCH_DIR)/$$test.log; \
 	  timeout 120 $(BENCH_DIR)/verilator/V$(BENCH_TOP) +test=$$test +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	  if [ "$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "pass  $$test"; \
 	  else \
-	    echo "FAIL  $$test (see $$log)"; failed=1; \
+	    echo "FAIL  $$test (exit $$status, see $$log)"; failed=1; \
 	  fi; \
 	  grep '^FIGURE' $$log || true; \
 	done; \
@@ -57,10 +58,11 @@ bench-poppy: $(SOURCES)
 	  timeout 600 poppy sim -f $(BENCH_DIR)/poppy/files.f -I tb --top $(BENCH_TOP) --threads 1 \
 	    --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy/cache \
 	    +test=$$test +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	  if [ "$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -E 'BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
 	    echo "pass  $$test"; \
 	  else \
-	    echo "FAIL  $$test (see $$log)"; failed=1; \
+	    echo "FAIL  $$test (exit $$status, see $$log)"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
