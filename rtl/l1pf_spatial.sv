@@ -538,4 +538,16 @@ module l1pf_spatial
     assign region_pc_index[i] = pc_index;
   end
 
+  // PAGE CHECK
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < REGIONS; i++) begin
+        for (int j = i + 1; j < REGIONS; j++) begin
+          assert (!(region_valid[i] & region_valid[j] & (region_page[i] == region_page[j])))
+            else $error("regions %0d and %0d hold page %h", i, j, region_page[i]);
+        end
+      end
+    end
+  end
+
 endmodule

@@ -354,4 +354,16 @@ module l1pf_stream
     assign tracker_confidence[i] = confidence;
   end
 
+  // PAGE CHECK
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int i = 0; i < TRACKERS; i++) begin
+        for (int j = i + 1; j < TRACKERS; j++) begin
+          assert (!(tracker_valid[i] & tracker_valid[j] & (tracker_page[i] == tracker_page[j])))
+            else $error("trackers %0d and %0d hold page %h", i, j, tracker_page[i]);
+        end
+      end
+    end
+  end
+
 endmodule
