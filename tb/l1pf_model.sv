@@ -125,6 +125,7 @@ package l1pf_model_pkg;
     longint    duplicates;
     longint    credits_sent;
     longint    pattern_writes;
+    longint    saturated_confirms;       // confirmed increments held at 255 with issued below it
     longint    epochs_total;
     longint    busy_drops;
     longint    busy_unsure;
@@ -285,6 +286,8 @@ package l1pf_model_pkg;
     function void add_confirmed(int bank, int index, int engine);
       if (confirmed_count[bank][index][engine] < 255)
         confirmed_count[bank][index][engine]++;
+      else if (issued_count[bank][index][engine] < 255)
+        saturated_confirms++;
       confirmed_time[bank][index][engine].push_back(now);
       confirmed++;
     endfunction
@@ -840,12 +843,18 @@ package l1pf_model_pkg;
           slot(bank, fold[winner], slot_loads, channels, out);
         end
       end else begin
-        for (int c = 0; c < 2; c++)
+        // For two loads of one page in two banks the younger one opens the region. Its slot
+        // goes first, and the older load only sets its line.
+        bit younger_first = trainable[0] && trainable[1]
+                            && both[0].vaddr[47:12] == both[1].vaddr[47:12];
+        for (int k = 0; k < 2; k++) begin
+          int c = younger_first ? 1 - k : k;
           if (trainable[c]) begin
             slot_loads = '{both[c]};
             channels = '{c};
             slot(fold[c][0], fold[c], slot_loads, channels, out);
           end
+        end
       end
 
       // A credit reaches the counters after its own slot has read them.

@@ -80,7 +80,11 @@ module l1pf_tb;
 
   l1pf dut (.*);
 
-  assign ahb_hready = ahb_hreadyout;
+  // HREADY is the data-phase slave's hreadyout. Another slave owns the data phase only where a
+  // case sets foreign_phase, and that slave is always ready.
+  bit foreign_phase = 0;
+
+  assign ahb_hready = foreign_phase ? 1'b1 : ahb_hreadyout;
 
   // CLOCKS
   real period_ns = 1.111;
@@ -138,6 +142,8 @@ module l1pf_tb;
   bit          ever_l1 [bit [41:0]];
   bit          ever_l2 [bit [41:0]];
   bit          touched [bit [41:0]];
+  int          l2_first_level [bit [41:0]];   // level field of the first pf_l2 request of a line
+  longint      l2_first_epoch [bit [41:0]];
   bit          half_toggle = 0;
   longint      cycle = 0;
   longint      accepted_l1 = 0;
@@ -491,6 +497,10 @@ module l1pf_tb;
             accepted_l2++;
             seen_l2[req_now[c][47:6]] = cycle;
             ever_l2[req_now[c][47:6]] = 1;
+            if (!l2_first_epoch.exists(req_now[c][47:6])) begin
+              l2_first_epoch[req_now[c][47:6]] = model.epochs_total;
+              l2_first_level[req_now[c][47:6]] = req_now[c][3:1];
+            end
           end
         end
       end
@@ -1397,6 +1407,64 @@ module l1pf_tb;
       fail("accurate stream: model did not promote");
     if (level_seen_l1[1] == levels_before[1])
       fail("accurate stream: never promoted");
+
+    confirmed_ceiling();
+  endtask
+
+  // CONFIRMED COUNT AT ITS CEILING
+  // One stride PC makes 258 of the 270 loads of each of five epochs, one every sixth cycle, and
+  // every line it prefetches is used. The degree drops from 10 to 2 at the start of the second and
+  // the fourth epoch, so seven lines issued at the far end of the old window are confirmed in an
+  // epoch that issues fewer. There the confirmed count reaches 255 while the issued count is still
+  // below it, and the epoch ends before the issued count passes 255, so the evaluation reads the
+  // held count before any halving. The other epochs halve their counts once. Every evaluation
+  // must promote the engine.
+  task automatic confirmed_ceiling();
+    bit [35:0] pc = make_pc(1, 93, 16'hBCBC);
+    bit [47:0] base = 48'h0002_4000_0000;
+    longint start;
+    longint first_seen [6] = '{-1, -1, -1, -1, -1, -1};
+    longint saturated [6];
+    int epochs = 5;
+    int k = 0;
+
+    set_ctrl(3'b010);
+    set_threshold(192, 13);
+    set_epoch(270);
+    clear_counters();
+    for (int epoch = 0; epoch < epochs; epoch++) begin
+      quiet_boundary();
+      drain(2);
+      if (epoch == 0)
+        start = model.epochs_total;
+      saturated[epoch] = model.saturated_confirms;
+      set_degree(epoch % 2 == 0 ? 10 : 2);
+      while (loads_ahead_to_boundary() > (epoch == epochs - 1 ? 200 : 12)) begin
+        push(make_load(pc, base + 48'(k++) * 64, KindDemand), no_load());
+        push_idle(5);
+      end
+    end
+    close_phase("confirmed ceiling");
+    saturated[epochs] = model.saturated_confirms;
+    check_drop_counters("confirmed ceiling");
+    counter_expect(RegBufferDrops, 0, "confirmed ceiling BUFFER_DROPS");
+
+    for (int epoch = 1; epoch < epochs; epoch += 2)
+      if (saturated[epoch + 1] == saturated[epoch])
+        fail($sformatf("confirmed ceiling: the confirmed count never led the issued count to 255 in epoch %0d",
+                       epoch));
+    foreach (l2_first_level[line])
+      if (line >= line_of(base) && line <= line_of(base) + 42'(k + 30)
+          && (first_seen[l2_first_level[line]] < 0
+              || l2_first_epoch[line] < first_seen[l2_first_level[line]]))
+        first_seen[l2_first_level[line]] = l2_first_epoch[line];
+    for (int level = 1; level < epochs; level++)
+      if (first_seen[level] != start + level)
+        fail($sformatf("confirmed ceiling: first pf_l2 request at level field %0d in epoch %0d, expected %0d",
+                       level, first_seen[level] < 0 ? -1 : first_seen[level] - start, level));
+    if (model.state_kind(pc, EngineStride) != StateAggressive
+        || model.state_level(pc, EngineStride) != epochs - 2)
+      fail("confirmed ceiling: the model did not promote at every evaluation");
   endtask
 
   // FILTER CREDITS, DUPLICATES AND BACKPRESSURE (DR-11)
@@ -1655,6 +1723,12 @@ module l1pf_tb;
     check_registers(3'b010, 6, 32'h0DC0, 128, 32'h0896, "after fabric reset");
     check_drop_counters("fabric reset");
 
+    // address phases in the reset window
+    for (int edge_index = 1; edge_index <= 2; edge_index++)
+      for (int write = 1; write >= 0; write--)
+        access_at_release(write, edge_index);
+    check_registers(3'b010, 6, 32'h0DC0, 128, 32'h0896, "after accesses at a fabric reset release");
+
     // transfers cut by either reset at every point of their handshake
     strict = 0;
     model_on = 0;
@@ -1697,6 +1771,72 @@ module l1pf_tb;
         set_ctrl(3'b010);
         set_epoch(128);
       end
+  endtask
+
+  // ACCESS AT A FABRIC RESET RELEASE
+  // Another slave's data phase ends at the first or second fabric edge after the release, so the
+  // bus shows HREADY high while this slave is still held by its reset synchronizer, and the
+  // master's address phase to DEGREE is taken. From that edge this slave owns the data phase and
+  // HREADY follows its hreadyout. The transfer must end with the two-cycle ERROR response once the
+  // slave is out of reset, and a write must leave DEGREE as it was.
+  task automatic access_at_release(bit write, int edge_index);
+    string name = $sformatf("%s at fabric edge %0d after the release", write ? "write" : "read",
+                            edge_index);
+    bit error_first = 0;
+    bit ended = 0;
+
+    // Bus signals change well after each edge, so no simulator orders them against the slave's
+    // flops at that edge.
+    @(posedge fabric_clk);
+    #0.4 fabric_rst_n = 0;
+    repeat (4)
+      @(posedge fabric_clk);
+    #0.6 fabric_rst_n = 1;
+    foreign_phase <= 1;
+    repeat (edge_index - 1) begin
+      @(posedge fabric_clk);
+      #0.3;
+    end
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= RegDegree;
+    ahb_hwrite <= write;
+    ahb_hsize <= 3'b010;
+    @(posedge fabric_clk);
+    #0.3;
+    foreign_phase <= 0;
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'h9;
+
+    // Outputs are read after each edge, as the bus will sample them at the next one.
+    for (int waited = 0; waited < 20 && !ended; waited++) begin
+      if (waited > 0) begin
+        @(posedge fabric_clk);
+        #0.05;
+      end else begin
+        #0.01;
+      end
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        fail($sformatf("%s: hreadyout %b hresp %b", name, ahb_hreadyout, ahb_hresp));
+        ended = 1;
+      end else if (ahb_hreadyout) begin
+        if (!ahb_hresp)
+          fail($sformatf("%s: data phase ended OKAY, expected ERROR", name));
+        else if (!error_first)
+          fail($sformatf("%s: ERROR response without its first cycle", name));
+        ended = 1;
+      end else if (ahb_hresp) begin
+        error_first = 1;
+      end else if (error_first) begin
+        fail($sformatf("%s: hresp fell before the ERROR response ended", name));
+        ended = 1;
+      end
+    end
+    if (!ended)
+      fail($sformatf("%s: no response within 20 fabric cycles", name));
+    bus_idle();
+    reg_expect(RegDegree, 6, {name, ": DEGREE"});
   endtask
 
   // REGISTER MAP
@@ -1841,6 +1981,62 @@ module l1pf_tb;
         fail($sformatf("stream back to back %0d: model saw no busy generator", lane));
       check_drop_counters($sformatf("stream back to back %0d", lane));
     end
+
+    for (int variant = 0; variant < 3; variant++)
+      close_loads(variant);
+  endtask
+
+  // CLOSE LOADS TO A NEW PAGE
+  // Lines 0 to 3 of a new page come on four cycles in a row, as two pairs of one PC, or from two
+  // PCs of the two banks in one cycle. The page assertions of the stream and spatial units see
+  // that only one tracker and one region are allocated. Fillers then replace the region, and the
+  // PC that allocated it opens the page again, which must request every other line of the learned
+  // pattern.
+  task automatic close_loads(int variant);
+    bit [35:0] pc_old = make_pc(0, 24 + variant, 16'h3C10 + variant);
+    bit [35:0] pc_young = variant == 2 ? make_pc(1, 24 + variant, 16'h3C20 + variant) : pc_old;
+    bit [35:0] pc_filler = make_pc(1, 30, 16'h3C30);
+    bit [35:0] pc_clean = make_pc(1, 31, 16'h3C31);
+    bit [47:0] page = 48'h0000_8800_0000 + 48'(variant) * 48'h0010_0000;
+    string name = $sformatf("close loads %0d", variant);
+    int start;
+    bit [63:0] requested = '0;
+
+    set_ctrl(3'b101);
+    set_degree(3);
+    quiet_boundary();
+    case (variant)
+      0: for (int line = 0; line < 4; line++)
+           push(make_load(pc_old, page + 48'(line) * 64, KindDemand), no_load());
+      default: for (int line = 0; line < 4; line += 2)
+           push(make_load(pc_old, page + 48'(line) * 64, KindDemand),
+                make_load(pc_young, page + 48'(line + 1) * 64, KindDemand));
+    endcase
+    push_idle(20);
+    drain(40);
+
+    // The stream lines of the page are used with no engine enabled, so the filter forgets them.
+    set_ctrl(3'b000);
+    for (int line = 0; line < 64; line++)
+      if (ever_l1.exists(line_of(page + 48'(line) * 64)))
+        push_group(make_load(pc_clean, page + 48'(line) * 64, KindDemand), no_load(), 4);
+    drain(20);
+
+    set_ctrl(3'b101);
+    for (int r = 0; r < 16; r++)
+      push_group(make_load(pc_filler, page + 48'h8_0000 + 48'(r) * 48'h1000 + 5 * 64, KindCold),
+                 no_load(), 4);
+    drain(20);
+    start = l1_order.size();
+    push_group(make_load(pc_young, page, KindCold), no_load(), 4);
+    close_phase(name);
+    for (int i = start; i < l1_order.size(); i++)
+      if (l1_order[i][41:6] == page[47:12])
+        requested[l1_order[i][5:0]] = 1;
+    if (requested != 64'b1110)
+      fail($sformatf("%s: page opened again requested lines %b, expected lines 1 to 3", name,
+                     requested));
+    check_drop_counters(name);
   endtask
 
   // ACCURACY THROUGH THE COALESCING BUFFER
@@ -1937,6 +2133,205 @@ module l1pf_tb;
     buffer_eviction(2, 1, '{0, 1, 2, 3, 4, 5, -1, -1, -1, -1, 6, 7, 8, 9, 10, 11, 12, 13},
                     '{2, 1, 1, 3, 1, 0, 2, 0, 2, 0, 3, 1, 0, 2}, '{0, 1, 8, 9, 12, 13},
                     '{2, 3, 4, 5, 6, 7, 10, 11}, 1, 4);
+
+    // stride issue behind a full buffer
+    for (int lead = 0; lead < 10; lead++)
+      buffer_issue_engine(lead, lead);
+
+    steady_bank();
+  endtask
+
+  // STEADY TRAFFIC IN ONE BANK
+  // Sixteen stride PCs of bank 0 train in turn, one a cycle, across five epoch boundaries with no
+  // idle slot in the bank, so the coalescing buffer stays under pressure. Each trigger of an
+  // established PC issues one new line, and the PC's next load uses it. Every PC must be evaluated
+  // in its first slot of each epoch, so its first pf_l2 request at each level comes in the epoch
+  // that the promotion opens. Buffer losses are lawful here and can take either count, so PB is
+  // lowered and DB set to 0 to keep every decision clear of them. A spacer PC that never triggers
+  // takes the slots next to each boundary, where the evaluating epoch of a slot is left open.
+  //
+  // The order moves on by four PCs every round. In a fixed order the buffer evicts the entry of
+  // one PC in every round, which the buffer rules allow, and that PC loses every count of an epoch.
+  //
+  // Halfway through the fourth epoch the PC at index 25 stops and a PC of the same index and
+  // another tag takes its turns. None of its lines is ever used, so it must stay unidentified
+  // whether or not its slots replace the old entry.
+  task automatic steady_bank();
+    bit [35:0] pcs [16];
+    bit [47:0] bases [16];
+    int steps [17];
+    bit [35:0] pc_spacer = make_pc(0, 60, 16'h8EFF);
+    bit [35:0] pc_alias = make_pc(0, 25, 16'h8E55);
+    bit [47:0] alias_base = 48'h0000_E000_0000 + 48'h40_0000 + 5 * 48'h840 + 48'h400;
+    bit [31:0] scatter = 32'h0BAD_5EED;
+    int boundaries = 5;
+    int alias_from = 3 * 256 + 128;
+    int turn = 0;
+    longint start;
+    longint drops;
+    longint issued_l1;
+    longint issued_l2;
+    longint confirmed;
+
+    // Each PC strides by four lines, so all its lines stay in one filter bank, and PC p uses bank
+    // p mod 4. Then the lookups of one cycle (a credit and the two candidates of slots two cycles
+    // older) never meet in one bank but for the L1 and L2 candidates of one trigger, and the L2
+    // queue runs one cycle behind at every level.
+    for (int p = 0; p < 16; p++) begin
+      pcs[p] = make_pc(0, 20 + p, 16'h8E00 + p);
+      bases[p] = 48'h0000_E000_0000 + 48'(p) * 48'h4_0840;
+    end
+    steps = '{default: 0};
+    drain(40);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b010);
+    set_degree(1);
+    set_threshold(64, 0);
+    set_epoch(256);
+    quiet_boundary();
+    drain(2);
+    clear_counters();
+    start = model.epochs_total;
+
+    for (int j = 0; j < boundaries * 256 + 128; j++) begin
+      int position = queued_epoch_loads;
+      if (position >= 253 || position < 3) begin
+        scatter = scatter * 32'd1103515245 + 32'd12345;
+        push(make_load(pc_spacer, 48'h0000_EF00_0000 + 48'(scatter[27:10]) * 64, KindRaw),
+             no_load());
+      end else begin
+        int p = (turn + 4 * (turn / 16)) % 16;
+        if (p == 5 && j >= alias_from)
+          push(make_load(pc_alias, alias_base + 48'(steps[16]++) * 256, KindCold), no_load());
+        else
+          push(make_load(pcs[p], bases[p] + 48'(steps[p]++) * 256, KindDemand), no_load());
+        turn++;
+      end
+    end
+    close_phase("steady bank");
+    check_drop_counters("steady bank");
+
+    // promotion at every boundary
+    for (int p = 0; p < 16; p++) begin
+      longint first_seen [6] = '{-1, -1, -1, -1, -1, -1};
+      bit [41:0] low = line_of(bases[p]);
+      bit [41:0] high = line_of(bases[p]) + 42'(4 * steps[p] + 40);
+      foreach (l2_first_level[line])
+        if (line >= low && line <= high
+            && (first_seen[l2_first_level[line]] < 0
+                || l2_first_epoch[line] < first_seen[l2_first_level[line]]))
+          first_seen[l2_first_level[line]] = l2_first_epoch[line];
+      for (int level = 1; level <= (p == 5 ? 3 : boundaries); level++)
+        if (first_seen[level] != start + level)
+          fail($sformatf("steady bank: PC %0d sent its first pf_l2 request at level field %0d in epoch %0d, expected %0d",
+                         p, level, first_seen[level] < 0 ? -1 : first_seen[level] - start, level));
+    end
+
+    // the alias keeps nothing of the old entry
+    if (lines_in_range(line_of(alias_base), line_of(alias_base) + 42'(4 * steps[16] + 40), 0) == 0)
+      fail("steady bank: the alias PC never issued, so the case is not exercised");
+    if (lines_in_range(line_of(alias_base), line_of(alias_base) + 42'(4 * steps[16] + 40), 1) != 0)
+      fail("steady bank: the alias PC was promoted on counts it did not earn");
+
+    // A loss needs an increment, and a bank counts at most one loss a cycle.
+    read_counter(RegBufferDrops, drops);
+    read_counter(RegIssuedL1, issued_l1);
+    read_counter(RegIssuedL2, issued_l2);
+    read_counter(RegConfirmed, confirmed);
+    $display("steady bank: %0d buffer drop cycles, %0d and %0d requests, %0d confirmed", drops,
+             issued_l1, issued_l2, confirmed);
+    if (drops > boundaries * 256 + 128 + 60 || drops > issued_l1 + issued_l2 + confirmed)
+      fail($sformatf("steady bank: BUFFER_DROPS reads %0d, more than the traffic allows", drops));
+  endtask
+
+  // ISSUE BEHIND A FULL BUFFER
+  // A stride-aggressive PC issues into L2 while confirmations of six other PCs fill the buffer,
+  // with its load placed at a given cycle of the credit sequence. Its spatial engine has issued
+  // nothing, so the evaluation that follows must leave it unidentified and able to trigger.
+  task automatic buffer_issue_engine(int series, int lead);
+    bit [35:0] pc_target = make_pc(0, 100 + series, 16'h7C00 + series);
+    bit [35:0] pc_reader = make_pc(1, 100 + series, 16'h7C40 + series);
+    bit [35:0] pc_credit = make_pc(0, 91, 16'h7C80 + series);
+    bit [35:0] pc_filler = make_pc(1, 115, 16'h7CC0 + series);
+    bit [47:0] area = 48'h0000_C000_0000 + 48'(series) * 48'h0100_0000;
+    bit [47:0] target_base = area + 48'h0031_0000 + 48'h2000 + 2 * 64;
+    bit [47:0] region = area + 48'h0080_0000;
+    bit [35:0] owner [6];
+    bit [47:0] owner_base [6];
+    int stride = 256;
+    bench_cycle_t cycles [$];
+    bench_cycle_t entry;
+
+    for (int i = 0; i < 6; i++) begin
+      owner[i] = make_pc(0, 104 + series + i, 16'h7D00 + 8 * series + i);
+      owner_base[i] = area + 48'((i + 1) * (i + 1)) * 48'h8000 + 48'(i / 4) * 48'h2000 + 48'(i % 4) * 64;
+    end
+
+    // Spatial pattern of lines 5 and 9
+    set_ctrl(3'b100);
+    set_degree(2);
+    set_threshold(100, 64);
+    set_epoch(256);
+    quiet_boundary();
+    push_group(make_load(pc_target, region + 5 * 64, KindCold), no_load(), 8);
+    push_group(make_load(pc_target, region + 9 * 64, KindCold), no_load(), 8);
+    for (int r = 0; r < 16; r++)
+      push_group(no_load(), make_load(pc_filler, region + 48'h0004_0000 + 48'(r) * 48'h1000, KindCold), 6);
+    drain(20);
+
+    // Stride windows, and a confirmation for the target only
+    set_ctrl(3'b010);
+    quiet_boundary();
+    for (int k = 0; k < 4; k++) begin
+      push_group(make_load(pc_target, target_base + 48'(k * stride), KindCold), no_load(), 10);
+      for (int i = 0; i < 6; i++)
+        push_group(make_load(owner[i], owner_base[i] + 48'(k * stride), KindCold), no_load(), 10);
+    end
+    push_idle(30);
+    drain(20);
+    push_group(no_load(), make_load(pc_reader, target_base + 48'(4 * stride), KindDemand), 10);
+    drain(20);
+    quiet_boundary();
+    push_group(make_load(pc_target, target_base + 48'(4 * stride), KindCold), no_load(), 10);
+    drain(40);
+    if (!ever_l2.exists(line_of(target_base + 48'(7 * stride))))
+      fail("issue behind a full buffer: the target PC was not promoted");
+
+    // Credits fill six entries while the target issues its next L2 line
+    for (int j = 0; j < 4; j++) begin
+      entry.lane[0] = make_load(pc_credit, area + 48'h0090_0000 + 48'(j * (j + 3)) * 48'h1040, KindRaw);
+      entry.lane[1] = make_load(pc_credit, area + 48'h0090_0000 + 48'(j * (j + 5) + 1) * 48'h2080, KindRaw);
+      cycles.push_back(entry);
+    end
+    for (int i = 0; i < 6; i += 2) begin
+      entry.lane[0] = make_load(pc_credit, owner_base[i] + 48'(4 * stride), KindDemand);
+      entry.lane[1] = make_load(pc_credit, owner_base[i + 1] + 48'(4 * stride), KindDemand);
+      cycles.push_back(entry);
+    end
+    for (int j = 0; j < 10; j++) begin
+      entry.lane[0] = make_load(pc_credit, area + 48'h00A0_0000 + 48'(j * (j + 7)) * 48'h1100, KindRaw);
+      entry.lane[1] = make_load(pc_credit, area + 48'h00A0_0000 + 48'(j * (j + 9) + 3) * 48'h2200, KindRaw);
+      cycles.push_back(entry);
+    end
+    entry.lane[0] = make_load(pc_target, target_base + 48'(5 * stride), KindCold);
+    entry.lane[1] = no_load();
+    cycles.insert(lead, entry);
+    foreach (cycles[c])
+      push(cycles[c].lane[0], cycles[c].lane[1]);
+    drain(40);
+    if (!ever_l2.exists(line_of(target_base + 48'(8 * stride))))
+      fail("issue behind a full buffer: the target PC did not issue into L2");
+
+    // Evaluation with spatial issued at zero
+    quiet_boundary();
+    push_group(make_load(pc_target, target_base + 48'(6 * stride), KindCold), no_load(), 10);
+    drain(20);
+    set_ctrl(3'b100);
+    push_group(make_load(pc_target, region + 48'h0002_0000 + 5 * 64, KindCold), no_load(), 10);
+    drain(40);
+    if (!ever_l1.exists(line_of(region + 48'h0002_0000 + 9 * 64)))
+      fail($sformatf("issue behind a full buffer: spatial engine of the stride PC blocked (lead %0d)", lead));
   endtask
 
   // BUFFER EVICTION
@@ -1980,6 +2375,10 @@ module l1pf_tb;
       if (!ever_l1.exists(line_of(base[i] + 48'(4 * stride))))
         fail($sformatf("buffer eviction: owner %0d never issued its window", i));
     clear_counters();
+
+    // The credit phase starts an epoch and stays in it. The first slot of a PC in an epoch keeps
+    // its accuracy read, so a boundary inside the phase would change which entries drain.
+    quiet_boundary();
 
     // The credit loads of a cycle are one pair of the crediting PC, and hit loads fill the gaps.
     for (int j = 0; j < 4; j++)
