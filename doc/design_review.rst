@@ -12,7 +12,9 @@ DR-13, DR-15, DR-21 and DR-22. For DR-14 the plan's rule is kept and the
 specification states the limitation. DR-20 is a proposal that it does not
 carry. DR-23 came from the structure check of the first whole sign-off run.
 DR-24 to DR-28 came from a second reading of the plan after the RTL freeze.
-Each has a directed test, run on the frozen RTL first.
+DR-24 concerns the final revision. DR-25 to DR-28 each have a directed test
+or assertion, which was run on the frozen RTL first. DR-26, DR-27 and DR-28
+failed there and were fixed in the RTL.
 
 An entry is closed when the named test or run exists, passes and checks what
 the entry names. Where a run checks less, the entry stays open and its status
@@ -371,7 +373,9 @@ Findings
      - Final-revision bench: one engine with more than 60 in-flight hits in an
        epoch at a 50% threshold raises its distance, and a late engine beside a
        timely one of the same PC leaves the timely one's distance alone.
-     - STATUS24
+     - open, not built yet. The layout and the halving rule are in the
+       specification and the two cases in its list for the final bench. The
+       final revision has not been started.
 
    * - DR-25
      - medium
@@ -384,9 +388,14 @@ Findings
      - None needed. The confirmed count saturates at 255 and never wraps
        (*Accuracy counters* in the specification), and a saturated count reads
        as fully accurate.
-     - One PC with every prefetch used over long epochs (1,000 loads) is
-       promoted at each evaluation and never blocked.
-     - STATUS25
+     - One PC with every prefetch used, in epochs long enough for the
+       confirmed count to reach 255 before issued does, is promoted at each
+       evaluation and never blocked.
+     - closed by the scale run. One stride PC uses every prefetch over five
+       epochs of 270 loads, and a drop of the degree leaves confirmations of
+       the old window in an epoch that issues fewer. The confirmed count
+       reaches 255 while issued is below it, and every evaluation promotes.
+       The case fails with a wrapping confirmed count.
 
    * - DR-26
      - medium
@@ -395,15 +404,24 @@ Findings
        miss and allocate, and line 3 would hit three trackers. The three
        accumulators would later overwrite the PC's pattern one by one, the
        last with one line, and the learned pattern would be lost.
-     - None needed in the RTL. Each load in S1 is also compared with the loads
-       in S2 and S3, as their write-backs will leave the trackers and regions.
-       The specification now states it (*Stream engine*, *Spatial engine*).
-     - An assertion in every run that no two valid trackers and no two valid
-       regions hold one page, and a directed case with lines 0 to 3 in
+     - Each load in S1 is also compared with the loads in S2 and S3, as their
+       write-backs will leave the trackers and regions, so this case holds on
+       the frozen RTL. The page assertion still failed there, in the workload
+       and stream runs. A tracker hit also required the load to be within 4
+       lines of the tracker's last line, so a load on that line or further
+       away allocated a second tracker in the page. Trackers now hit by page
+       alone, and the update leaves or restarts the tracker as the
+       specification says (*Stream engine*, *Spatial engine*).
+     - An assertion in the stream and spatial RTL, checked in every bench run,
+       that no two valid trackers and no two valid regions hold one page, and
+       a directed case with lines 0 to 3 in
        consecutive cycles on one and on both channels and from two PCs,
        followed by the region's replacement and a revisit that requests the
        whole learned pattern.
-     - STATUS26
+     - closed by the page assertions, which fail on the frozen RTL in the
+       workload and stream runs, and the stream run's three close-load cases.
+       Their revisit requests lines 1 to 3, and fails with the S2 and S3
+       forwarding removed.
 
    * - DR-27
      - high
@@ -418,9 +436,15 @@ Findings
        slot is never due, so each PC is evaluated in its first slot of an
        epoch. A slot that gives its read and misses the tag still does not
        replace the entry, so no new PC takes the old PC's counts.
-     - The sixteen-PC case across three epoch boundaries with no quiet gap.
-       Every PC is evaluated and promoted.
-     - STATUS27
+     - The sixteen-PC case across five epoch boundaries with no quiet gap.
+       Every PC is evaluated and promoted, and a PC that takes another's index
+       keeps none of its counts.
+     - closed by the accuracy run. Every PC reaches each level in the epoch
+       that its promotion opens, and the case fails on the frozen RTL. The PC
+       order moves on by four every round. In a fixed order the buffer evicts
+       one PC's entry in every round, as its rules allow, so that PC reads no
+       counts and keeps its state. The loss is counted in ``BUFFER_DROPS`` and
+       is the one that DR-6 leaves open.
 
    * - DR-28
      - medium
@@ -437,7 +461,8 @@ Findings
      - Reset run: a write and a read in the first and second fabric cycle
        after ``fabric_rst_n`` rises end with ERROR, and the register keeps its
        value.
-     - STATUS28
+     - closed by the reset run. The case fails on the frozen RTL, whose data
+       phase ends OKAY.
 
 Checked and found sound
 =======================

@@ -980,17 +980,22 @@ integration notes.
 RTL freeze
 ----------
 
-The base RTL is frozen at commit e379836, the last change to the RTL. Any later
-RTL change must name its reason in its commit, which is a report, a review
-finding or a failing test.
+The base RTL was frozen at commit e379836. Any later RTL change must name its
+reason in its commit, which is a report, a review finding or a failing test.
+Two changes came after the freeze, each from a failing directed test of the
+second review. Commit 80bad93 keeps every evaluation under a full coalescing
+buffer and answers bus transfers taken during the reset window (DR-27, DR-28).
+Commit 147358d matches stream trackers by page alone (DR-26), and commit
+470c5a7 adds the page assertions of DR-26, which synthesis drops.
 
 The layout uses the outline of `Floorplan`_, a die of 230.256 x 117.45 um
 (27,043.6 um2) and a core of 225.936 x 113.13 um (25,560.1 um2) at origin
-(2.16, 2.16). The core is sized for 50% utilization. The netlist at freeze has
+(2.16, 2.16). The core is sized for 50% utilization. The netlist at freeze had
 9,304 um2 of cells after the scan swap, and with the 3,371 um2 of macros it
-fills 49.6% of the core at the floorplan. After placement and repair in the
-first whole sign-off run the core is 52.9% full. The netlist has 59,683
-standard cells with 16 stream trackers, and 13.1% LVT at synthesis.
+filled 49.6% of the core at the floorplan. The netlist of commit 147358d has
+59,825 standard cells with 16 stream trackers and 9,354 um2 of cells after the
+scan swap, 49.8% of the core at the floorplan and 54.1% after placement,
+repair and routing in run R12.
 
 Final revision
 ==============

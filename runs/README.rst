@@ -129,3 +129,13 @@ view with a 10% derate, so every slack here is an estimate.
      - 0
      - 10,223
      - R11 third whole sign-off run
+   * - R12
+     - a81c94e (RTL 470c5a7)
+     - whole sign-off
+     - +22.6 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 1 edge
+     - 0
+     - 10,311
+     - R12 whole sign-off after the review fixes
