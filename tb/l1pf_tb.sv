@@ -682,6 +682,8 @@ module l1pf_tb;
     ahb_hsize <= 3'b010;
   endtask
 
+  bit cut_after_end;                            // the cut edge also ended the data phase
+
   task automatic bus_transfer(input bit write, input bit [11:0] address, input bit [31:0] data,
                               input bit [2:0] size, output bit [31:0] read_data,
                               output int outcome, input int cut_at = -1,
@@ -722,6 +724,7 @@ module l1pf_tb;
       if (!fabric_rst_n) begin
         bus_idle();
         outcome = BusCut;
+        cut_after_end = ahb_hreadyout === 1'b1;
         return;
       end
       if (ahb_hreadyout === 1'b1) begin
@@ -749,6 +752,32 @@ module l1pf_tb;
       if (waited > 16) begin
         fail($sformatf("bus access to %h took more than 16 wait states", address));
         bus_idle();
+        return;
+      end
+    end
+  endtask
+
+  // The master still holds a data phase that a fabric reset cut, so after the release it must
+  // end with the two-cycle ERROR.
+  task automatic cut_phase_end(bit [11:0] address, string what);
+    int waited = 0;
+    forever begin
+      @(posedge fabric_clk);
+      if (ahb_hreadyout === 1'b1) begin
+        fail($sformatf("%s: cut data phase to %h ended with hresp %b and no ERROR first cycle", what,
+                       address, ahb_hresp));
+        return;
+      end
+      if (ahb_hresp === 1'b1) begin
+        @(posedge fabric_clk);
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+          fail($sformatf("%s: ERROR response to the cut data phase to %h is not two cycles", what,
+                         address));
+        return;
+      end
+      if (++waited > 16) begin
+        fail($sformatf("%s: cut data phase to %h still waiting 16 cycles after the release", what,
+                       address));
         return;
       end
     end
@@ -1742,6 +1771,9 @@ module l1pf_tb;
         bus_transfer(write, RegDegree, 7, 3'b010, data, outcome, offset, 1);
         core_cycles(4);
         fabric_rst_n = 1;
+        if (outcome == BusCut && !cut_after_end)
+          cut_phase_end(RegDegree, $sformatf("fabric reset at %0d during a %s", offset,
+                                             write ? "write" : "read"));
         if (outcome == BusHang)
           fail($sformatf("fabric reset at %0d left the %s hanging", offset, write ? "write" : "read"));
         if (outcome == BusOkay && !write && data !== 4)
@@ -1752,6 +1784,24 @@ module l1pf_tb;
                          write ? "write" : "read", data));
         check_registers(3'b010, data, 32'h0DC0, 128, 32'h0896, "after a cut transfer");
       end
+    // cut in the first cycle of an ERROR response
+    for (int write = 0; write < 2; write++) begin
+      set_degree(4);
+      bus_transfer(write, RegDegree, 7, 3'b001, data, outcome, 0, 1);
+      core_cycles(4);
+      fabric_rst_n = 1;
+      if (outcome != BusCut || cut_after_end)
+        fail($sformatf("bad-size %s ended with outcome %0d before the fabric reset cut it",
+                       write ? "write" : "read", outcome));
+      else
+        cut_phase_end(RegDegree, $sformatf("fabric reset in the ERROR response to a bad-size %s",
+                                           write ? "write" : "read"));
+      reg_read(RegDegree, data);
+      if (data !== 4)
+        fail($sformatf("bad-size %s cut by a fabric reset left DEGREE at %h", write ? "write" : "read",
+                       data));
+    end
+
     for (int write = 0; write < 2; write++)
       for (int offset = 0; offset < 12; offset++) begin
         set_degree(4);
@@ -2134,6 +2184,9 @@ module l1pf_tb;
                     '{2, 1, 1, 3, 1, 0, 2, 0, 2, 0, 3, 1, 0, 2}, '{0, 1, 8, 9, 12, 13},
                     '{2, 3, 4, 5, 6, 7, 10, 11}, 1, 4);
 
+    for (int bank = 0; bank < 2; bank++)
+      buffer_drain(bank, bank);
+
     // stride issue behind a full buffer
     for (int lead = 0; lead < 10; lead++)
       buffer_issue_engine(lead, lead);
@@ -2440,6 +2493,69 @@ module l1pf_tb;
       if (ever_l1.exists(line_of(base[i] + 48'(9 * stride)))
           || ever_l2.exists(line_of(base[i] + 48'(10 * stride))))
         fail($sformatf("buffer eviction: owner %0d not blocked after an epoch with no confirmation", i));
+  endtask
+
+  // BUFFER DRAIN UNDER STEADY TRAFFIC
+  // One PC of the bank trains every cycle after its first slot of the epoch, and it credits one
+  // line of another owner a cycle. Once six entries are buffered, each of its slots gives its
+  // accuracy read to the oldest entry, so the buffer never fills and no confirmation is lost.
+  task automatic buffer_drain(int series, int bank);
+    int owners = 14;
+    int stride = 256;
+    bit [35:0] owner [$];
+    bit [47:0] base [$];
+    bit [35:0] pc_credit = make_pc(bank, 92, 16'h7600 + series);
+    int block [4] = '{0, 0, 0, 0};
+    longint drops;
+
+    // owner windows
+    for (int i = 0; i < owners; i++) begin
+      owner.push_back(make_pc(bank, 70 + i, 16'h7400 + 32 * series + i));
+      base.push_back(48'h0000_D000_0000 + 48'(series) * 48'h0100_0000 + 48'(i * i) * 48'h8000
+                     + 48'(block[i % 4]) * 48'h2000 + 48'(i % 4) * 64);
+      block[i % 4]++;
+    end
+    set_ctrl(3'b010);
+    set_degree(2);
+    set_threshold(100, 64);
+    set_epoch(256);
+    quiet_boundary();
+    for (int i = 0; i < owners; i++)
+      for (int k = 0; k < 4; k++)
+        push_group(make_load(owner[i], base[i] + 48'(k * stride), KindCold), no_load(), 10);
+    push_idle(30);
+    drain(20);
+    for (int i = 0; i < owners; i++)
+      if (!ever_l1.exists(line_of(base[i] + 48'(4 * stride))))
+        fail($sformatf("buffer drain: owner %0d never issued its window", i));
+    clear_counters();
+
+    // credits, one a cycle
+    quiet_boundary();
+    for (int j = 0; j < 4; j++)
+      push(make_load(pc_credit, 48'h0000_DF00_0000 + 48'(series) * 48'h10_0000
+                     + 48'(j * (j + 3)) * 48'h1040, KindRaw), no_load());
+    for (int i = 0; i < owners; i++)
+      push(make_load(pc_credit, base[i] + 48'(4 * stride), KindDemand), no_load());
+    for (int j = 0; j < 10; j++)
+      push(make_load(pc_credit, 48'h0000_DF80_0000 + 48'(series) * 48'h10_0000
+                     + 48'(j * (j + 7)) * 48'h1100, KindRaw), no_load());
+    drain(40);
+    read_counter(RegBufferDrops, drops);
+    counter_expect(RegConfirmed, owners, "buffer drain CONFIRMED");
+    if (drops != 0)
+      fail($sformatf("buffer drain: bank %0d BUFFER_DROPS reads %0d with one increment a cycle, expected 0",
+                     bank, drops));
+
+    // every owner promoted
+    quiet_boundary();
+    for (int i = 0; i < owners; i++)
+      push_group(make_load(owner[i], base[i] + 48'(4 * stride), KindCold), no_load(), 10);
+    drain(40);
+    for (int i = 0; i < owners; i++)
+      if (!ever_l2.exists(line_of(base[i] + 48'(7 * stride))))
+        fail($sformatf("buffer drain: bank %0d owner %0d lost its confirmation and was not promoted",
+                       bank, i));
   endtask
 
   // SUSTAINED WORKLOAD
