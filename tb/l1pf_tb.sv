@@ -2186,6 +2186,8 @@ module l1pf_tb;
 
     for (int bank = 0; bank < 2; bank++)
       buffer_drain(bank, bank);
+    for (int bank = 0; bank < 2; bank++)
+      buffer_sweep(bank);
 
     // stride issue behind a full buffer
     for (int lead = 0; lead < 10; lead++)
@@ -2556,6 +2558,68 @@ module l1pf_tb;
       if (!ever_l2.exists(line_of(base[i] + 48'(7 * stride))))
         fail($sformatf("buffer drain: bank %0d owner %0d lost its confirmation and was not promoted",
                        bank, i));
+  endtask
+
+  // FORCED DRAIN AT EVERY INDEX
+  // A stride PC at each of the 128 indices of the bank issues one new L1 line per slot, and the
+  // issued increment for its index reaches the buffer after the slot. The first sweep of the
+  // epoch leaves an idle cycle after each load, so the idle slots drain the buffer while the
+  // entries become current. In the later sweeps one slot a cycle gives its read to the oldest
+  // entry, which just keeps up with the arrivals. An entry whose flag is lost misses one drain in
+  // every sweep, and after a few sweeps the buffer overflows.
+  task automatic buffer_sweep(int bank);
+    int sweeps = 6;
+    int stride = 256;
+    int steps = 4;
+    bit [35:0] pcs [128];
+    bit [47:0] bases [128];
+    longint drops;
+    longint issued;
+
+    // Each PC keeps its lines in one page and in filter bank p mod 4.
+    for (int p = 0; p < 128; p++) begin
+      pcs[p] = make_pc(bank, p, 16'h9000 + 16'(bank) * 16'h0100 + 16'(p));
+      bases[p] = 48'h0000_5800_0000 + 48'(bank) * 48'h0100_0000 + 48'(p) * 48'h1_0000 + 48'(p % 4) * 64;
+    end
+    drain(40);
+    set_ctrl(3'b010);
+    set_degree(1);
+    // PB 255 and DB 0 keep every PC unidentified and never blocked. The sweeps must fit in one
+    // epoch, because an epoch end clears every flag.
+    set_threshold(255, 0);
+    set_epoch(1024);
+
+    // strides established in the previous epoch
+    quiet_boundary();
+    for (int k = 0; k < steps; k++)
+      for (int p = 0; p < 128; p++)
+        push(make_load(pcs[p], bases[p] + 48'(k * stride), KindCold), no_load());
+    push_idle(30);
+    drain(20);
+    clear_counters();
+
+    // entries made current, with idle slots between
+    quiet_boundary();
+    for (int p = 0; p < 128; p++) begin
+      push(make_load(pcs[p], bases[p] + 48'(steps * stride), KindCold), no_load());
+      push_idle(1);
+    end
+
+    // one slot a cycle, each index in turn
+    for (int s = 1; s <= sweeps; s++)
+      for (int p = 0; p < 128; p++)
+        push(make_load(pcs[p], bases[p] + 48'((steps + s) * stride), KindCold), no_load());
+    push_idle(30);
+    drain(20);
+
+    read_counter(RegIssuedL1, issued);
+    if (issued != 128 * (sweeps + 1))
+      fail($sformatf("buffer sweep: bank %0d ISSUED_L1 reads %0d, expected %0d, so the buffer was not loaded",
+                     bank, issued, 128 * (sweeps + 1)));
+    read_counter(RegBufferDrops, drops);
+    if (drops != 0)
+      fail($sformatf("buffer sweep: bank %0d BUFFER_DROPS reads %0d, expected 0 with every entry current",
+                     bank, drops));
   endtask
 
   // SUSTAINED WORKLOAD
