@@ -20,12 +20,11 @@ An entry is closed when the named test or run exists, passes and checks what
 the entry names. Where a run checks less, the entry stays open and its status
 says what is missing.
 
-Every run of the testbench passes in Verilator and in the simulator from
-commit cc15f0b on. The workload run prints ``loads_per_cycle 2.000`` and the
-latency run ``latency_cycles 7``. Sign-off's coverage check at commit 5c3a7ad
-measured 99.6% of lines and 97.5% of branches over all runs. At the same commit
-the mutant check caught 17 of 30 and 13 of 20 mutants. The bench is being
-strengthened, and the mutant bar is still open.
+Every run of the testbench passes in Verilator and in the simulator at commit
+62b8d1a. The workload run prints ``loads_per_cycle 2.000`` and the latency run
+``latency_cycles 7``. In sign-off run R14 at that commit, the coverage check
+measured 99.7% of lines and 98.4% of branches over all runs, and the mutant
+check caught 27 of 30 mutants over all modules and 15 of 20 in control logic.
 
 Findings
 ========

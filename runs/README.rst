@@ -139,3 +139,33 @@ view with a 10% derate, so every slack here is an estimate.
      - 0
      - 10,311
      - R12 whole sign-off after the review fixes
+   * - R13
+     - b17440a (layout of R12)
+     - whole sign-off
+     - +22.6 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - as R12
+     - 0
+     - 10,311
+     - R13 to R15 whole sign-off runs with the stronger bench
+   * - R14
+     - 62b8d1a (layout of R12)
+     - whole sign-off
+     - +22.6 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - as R12
+     - 0
+     - 10,311
+     - R13 to R15 whole sign-off runs with the stronger bench
+   * - R15
+     - 75d8360 (layout of R12)
+     - whole sign-off, SIGNOFF PASS
+     - +22.6 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - as R12
+     - 0
+     - 10,311
+     - R13 to R15 whole sign-off runs with the stronger bench
