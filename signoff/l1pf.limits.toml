@@ -77,3 +77,9 @@ max = 8
 [[goal]]
 figure = "bench_loads_per_cycle"
 min = 2.0
+
+# Outline, fixed at base RTL freeze: a 230.256 x 117.45 um die, 2:1, sized for 50% utilization.
+# The final revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 27044
