@@ -387,7 +387,9 @@ Offsets are byte offsets from the block base.
    * - 0x018, 0x01C
      - reserved
      - RO
-     - read 0, writes ignored with OKAY (final revision registers)
+     - read 0, writes ignored with OKAY in the base revision. The final
+       revision places ``LOOKAHEAD`` and ``DISTANCE`` here (see `Final
+       revision registers`_).
      -
    * - 0x020
      - ``STATUS``
@@ -409,6 +411,41 @@ The defaults follow the Alecto notes (PB 192 is 0.75 and DB 13 is about
 0.05). Because every access during clearing ends with ERROR,
 ``STATUS[0]`` always reads 0 on the bus, and software waits for clearing by
 retrying an access until it ends OKAY.
+
+Final revision registers
+========================
+
+The final revision adds two registers in the core domain. They behave like
+``THRESHOLD``: a core reset sets their reset values, a fabric reset leaves
+them unchanged, and an access during core reset or clearing ends with ERROR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 18 8 43 20
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x018
+     - ``LOOKAHEAD``
+     - RW
+     - [7:0] RT, the in-flight share above which an evaluation raises the
+       distance, in units of 1/256
+     - 128
+   * - 0x01C
+     - ``DISTANCE``
+     - RW
+     - [2:0] distance control enable, bit 0 stream, bit 1 stride, bit 2
+       spatial. [6:4] DMAX, the largest distance.
+     - 3'b111, 7
+
+A write takes effect as *Configuration changes* describes. A disabled engine
+applies distance 0 and has its stored distance cleared at its next
+evaluation. A lower DMAX limits the applied distance at once and the stored
+one at the next raise. The rules are in *Final revision* of the
+specification.
 
 Performance counters
 ====================

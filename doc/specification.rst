@@ -1037,7 +1037,127 @@ evaluation compares are those of the base.
    * - [63]
      - zero
 
-The final revision's bench must include one PC and engine with more than 60
-in-flight hits in one epoch at a 50% raise threshold, which raises its
-distance, and a late engine beside a timely one of the same PC, whose distance
-stays.
+Counts
+------
+
+Issued and confirmed increments come from the filter as in the base. A
+confirmed increment also carries the ``inflight_hit`` bit of the load that
+made the credit, and one with the bit set adds one to the engine's in-flight
+count as well. A load with both ``pf_hit`` and ``inflight_hit`` counts as in
+flight. Credit queue entries, the registered increments and the coalescing
+buffer carry the in-flight increments beside the confirmed ones, and every
+coalescing buffer entry holds a 6-bit saturating in-flight count for each
+engine. An in-flight increment never comes without its confirmed increment,
+so the in-flight count of an engine never exceeds its confirmed count.
+
+When the increments of a write-back would take any of the three counts of an
+engine past 63, all three are halved (shifted right by one) before the add,
+and each sum then saturates at 63. Halving replaces the base's rule on the
+issued count, and the confirmed count no longer saturates alone. An
+evaluation clears the three counts and keeps the distance.
+
+Distance rule
+-------------
+
+Each slot that evaluates (see `Epochs and lazy evaluation`_) also sets each
+engine's distance d from the counts it read, issued I, confirmed C and in
+flight F, after its own state transition and in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Condition
+     - New distance
+   * - distance control of the engine disabled in ``DISTANCE``
+     - 0
+   * - C x 256 < PB x I
+     - max(d - 1, 0)
+   * - F x 256 > RT x C
+     - min(d + 1, DMAX)
+   * - otherwise
+     - d
+
+PB is the aggressive threshold of ``THRESHOLD``, and RT and DMAX come from
+the ``LOOKAHEAD`` and ``DISTANCE`` registers of the interface specification.
+The rules do not depend on the engine's state, and a slot moves a distance by
+at most one step however many epochs have elapsed. The raise needs F > 0 and
+so C > 0. At RT = 0 any in-flight hit raises, and at RT = 255 only an epoch
+whose every confirmation was in flight raises. A lower takes precedence,
+because a late but inaccurate engine should not reach further ahead. A new
+entry (tag miss) starts with every distance at 0, since its accuracy entry is
+cleared.
+
+The slot's own triggers use the distance it has just set, as they use the
+state it has just set. A slot that gives its accuracy read to the coalescing
+buffer has no distance for its PC, and its triggers use distance 0. Such a
+slot is never the PC's first of an epoch, so this happens only to later
+triggers in a bank that keeps six or more buffered entries.
+
+Window with a distance
+----------------------
+
+The distance applied to a trigger is ``min(d, DMAX)`` when distance control
+of the engine is enabled, and 0 otherwise. With applied distance d, degree c
+and aggressive level m, offsets k = d + 1 to d + c go to L1 and
+k = d + c + 1 to d + c + m + 1 to L2. An unidentified engine requests only the
+L1 offsets. A trigger on an established entry emits offset d + c to L1 and
+d + c + m + 1 to L2, and a trigger with ``full_window`` emits the whole
+window, nearest first. The largest offset is 7 + 10 + 4 + 1 = 22, so the
+generator's multiplier m in ``base + m * step`` is 5 bits wide. The stream
+generator still stops at the page boundary.
+
+The spatial generator skips every marked line within d lines of the trigger
+line and walks the rest outward as in the base, the first c to L1 and the
+next m + 1 to L2. The skip is set when the generator is loaded in S3.
+
+A raise moves the far end of an established window out by one line. The line
+that the move passes over is then not requested into L1. It was requested
+into L2 by the trigger before when the engine is aggressive, and is not
+requested at all when it is unidentified. A lower moves the far end in, so
+the next trigger asks for a line that has been requested already, which the
+filter drops when it still holds it. Both effects happen once for each change,
+like the promotion gap of DR-17.
+
+Pipeline and timing
+-------------------
+
+The stages are those of the base. S2 computes the raise and lower conditions
+beside the promotion compares, from the same bypassed counts, and its compares
+are narrower than the base's 8-bit ones. S3 applies the rule, writes the new
+distance back, and adds the applied distance to the first offset that it
+loads into the generator. S4 multiplies by a 5-bit m instead of a 4-bit one.
+The latency stays 7 cycles and the rate 2.0 loads a cycle.
+
+Outcome changes against the base
+--------------------------------
+
+The final bench runs every base run against the final model. The outcomes
+that differ are these:
+
+- An engine whose loads carry ``inflight_hit`` raises its distance at the
+  default RT of 128 once more than half of its confirmations in an epoch were
+  in flight, and its requests then start further ahead. The base runs that
+  report in-flight hits are the workload, credit and accuracy runs.
+- Counts are halved at 63 instead of 255. The confirmed-ceiling case of the
+  scale run (DR-25) reaches the ceiling of 63 and then halves all three counts,
+  and its PC is still promoted at each evaluation.
+- The registers at 0x018 and 0x01C are no longer reserved.
+
+The latency and rate figures of the latency and workload runs are unchanged.
+
+Bench cases
+-----------
+
+The final bench adds these cases to every base run:
+
+- DR-7 at c = 4 and c = 10, aggressive level 4, distance 0 to 7 in each
+  engine, against the model
+- one PC and engine with more than 60 in-flight hits in one epoch at RT = 128,
+  which raises its distance, and a late engine beside a timely one of the same
+  PC, whose distance stays (DR-24)
+- confirmations below PB, which lower the distance, and saturation at 7 and
+  at 0 (and at a lowered DMAX)
+- the halving of all three counts when any of them would pass 63
+- the reset values, reads and writes of ``LOOKAHEAD`` and ``DISTANCE``, and an
+  access to each in the first cycle after each reset ends
