@@ -50,3 +50,37 @@ close $summary
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end > $out/setup_ends.rpt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $out/setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format end > $out/hold_ends.rpt
+
+# STAGE GROUPS
+# Worst setup slack of the paths that the final revision lengthens: the S4 generators and the
+# S2 evaluation into the S3 accuracy write data and promotion flags.
+proc group_slack {from_pattern to_pattern} {
+  set options {}
+  if {$from_pattern ne ""} {
+    set cells [get_cells -quiet $from_pattern]
+    if {[llength $cells] == 0} { return "no cells match $from_pattern" }
+    lappend options -from $cells
+  }
+  if {$to_pattern ne ""} {
+    set cells [get_cells -quiet $to_pattern]
+    if {[llength $cells] == 0} { return "no cells match $to_pattern" }
+    lappend options -to [get_pins -of_objects $cells -filter "direction == input"]
+  }
+  set paths [find_timing_paths -path_delay max {*}$options -group_path_count 1]
+  if {[llength $paths] == 0} { return "no path" }
+  set path [lindex $paths 0]
+  return [format "%.1f ps, %s to %s" [expr {1e12 * [$path slack]}] \
+    [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+}
+
+set stages [open $out/stage_slack.txt w]
+foreach {name from to} {
+  s4_stream      {u_addr_gen.g_stream*}  {}
+  s4_stride      {u_addr_gen.g_stride*}  {}
+  s4_spatial     {u_addr_gen.g_spatial*} {}
+  s3_acc_wdata   {}                      {g_bank*.u_train_bank.acc_wdata_s3*}
+  s3_promote     {}                      {g_bank*.u_train_bank.promote_s3*}
+} {
+  puts $stages "$name [group_slack $from $to]"
+}
+close $stages
