@@ -18,6 +18,7 @@ include tools/flow.mk
 -include tools/bench.mk
 -include tools/reset_x.mk
 include tools/handoff.mk
+include tools/timing.mk
 
 # The layout starts from the netlist of the current sources.
 $(FLOW_RESULTS)/floorplan.inputs: $(SYNTH_DIR)/$(SYNTH_TOP).v
