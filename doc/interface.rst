@@ -443,9 +443,9 @@ them unchanged, and an access during core reset or clearing ends with ERROR.
 
 A write takes effect as *Configuration changes* describes. A disabled engine
 applies distance 0 and has its stored distance cleared at its next
-evaluation. A lower DMAX limits the applied distance at once and the stored
-one at the next raise. The rules are in *Final revision* of the
-specification.
+evaluation. A lower DMAX limits the applied distance at once, and the next
+raise or lower of the stored one starts from it. The rules are in *Final
+revision* of the specification.
 
 Performance counters
 ====================
@@ -682,7 +682,8 @@ Configuration changes
 
 A register write takes effect in the core cycle after the core performs it.
 Training slots from then on use the new value. Candidates already in a
-generator or a queue keep the degree and level with which they were made, and
+generator or a queue keep the degree, level and, in the final revision,
+distance and spatial skip with which they were made, and
 queued candidates of an engine that has just been disabled are still issued.
 An ``EPOCH`` write acts on the running count as *Epochs and lazy evaluation* in
 the specification describes.

@@ -238,10 +238,12 @@ current epoch number, and both entries are written back in S3. Increments that
 merge into the same slot are not part of the evaluation and become the first
 counts of the new epoch.
 
-An epoch boundary can fall between a slot's S2 and its write-back, or in the
-write-back cycle itself. In that case the write-back leaves the age at 1, not
-0, because the entry's stored epoch number is already one boundary old. A
-write-back with no boundary since its S2 clears the age.
+A boundary at which the age advances (into an epoch number that is a multiple
+of 8) can fall between a slot's S2 and its write-back, or in the write-back
+cycle itself. In that case the write-back leaves the age at 1, not 0, because
+the entry's stored epoch number is already on the far side of that boundary.
+Any other write-back clears the age, since the 4-bit difference then stays
+exact.
 
 A slot gives its accuracy read to the coalescing buffer (see `Accuracy
 counters`_) only when its entry is not due. The engines still train on the
@@ -288,8 +290,9 @@ confirmed count reaches 255 before its issued count still reads as fully
 accurate.
 
 Issued and confirmed increments are registered on their way from the filter to
-the training banks. Increments for the PC of the slot in S3 merge into that
-slot's write-back. Other increments go to an 8-entry coalescing buffer in the
+the training banks. Increments for the index of the accuracy write-back in S3
+merge into that write-back. A slot that gave its read writes back the buffered
+entry's index, so increments for the slot's own PC then go to the buffer. Other increments go to an 8-entry coalescing buffer in the
 PC's bank, whose entries hold a 6-bit saturating count for each counter. A
 buffered entry is used in one of three ways:
 
@@ -305,7 +308,9 @@ The last rule keeps every evaluation. A slot that gives its read is never due,
 because its entry already holds the current epoch number, so each PC is
 evaluated in its first slot of an epoch however busy its bank is. One flop for
 each allocation entry (2 banks x 128) records that the entry was written back
-in the current epoch. Every epoch end clears them all, and table clearing
+with the current epoch number. A write-back that stores an older number, as
+one does when a boundary falls after its S2, leaves the flop clear, and an
+epoch end in the same cycle clears it. Every epoch end clears them all, and table clearing
 clears each one with its entry.
 
 An increment for an index that the buffer does not hold needs a free entry.
@@ -705,8 +710,9 @@ A core reset alone does this:
   ``core_rst_n`` falls, and ``pf_l1_ready`` and ``pf_l2_ready`` are ignored.
 - Observations are ignored.
 - Configuration registers return to their defaults, counters to 0, and the
-  trackers, accumulators, queues, ages, epoch counter and conflict winners are
-  cleared.
+  trackers, accumulators, generators, candidate queues, credit queues,
+  pattern write queues, coalescing buffers, registered increments, ages,
+  written-back flags, epoch counter and conflict winners are cleared.
 - On release the tables are cleared (see `Table clearing`_) before training
   starts.
 - A bus access to the core domain during the reset or the clearing ends with
@@ -870,8 +876,14 @@ Macro area. Twelve macros of 8.36 x 33.6 um give 12 x 8.36 x 33.6 um =
 3,371 um2.
 
 Outline. The derivation is in `Floorplan`_, and the utilization at freeze in
-`RTL freeze`_. The final revision adds about 8% of logic (about 800 um2), which
-puts it near 56% in the same outline, above the 54% expected for it.
+`RTL freeze`_. The final revision adds about 8% of logic. On the base's
+9,354 um2 of cells after the scan swap that is about 750 um2, or 52.7% of the
+core at the floorplan, and on the 54.1% routed in R12 about 57.4% routed,
+against the 54% that the requirements expect. The added logic sits in the
+accuracy channel (distance rule, in-flight counts in the buffers), the
+generator zone (offsets and skip) and the filter channel (in-flight bit), and
+the floorplan check reports each zone's density after global placement of
+the final netlist.
 
 Middle band. Two macros of 33.6 um in the 113.13 um core height leave 45.9 um,
 and with the macro halos about 43.8 um for the west-to-east flow and the east
@@ -936,33 +948,54 @@ rest on the typical-only macro model and are estimates.
 S4 reserve. In the final revision m grows from 4 to 5 bits, which adds one
 partial-product row of the 20-bit stride to the ``base + m * step`` multiply
 and one carry-save level. We estimate that level at 40 to 60 ps at the slow
-corner with its wiring, so the base keeps at least 100 ps of setup slack in S4
-at placement. The distance itself is added to the offset in S3.
+corner with its wiring, so the plan asked the base to keep at least 100 ps of
+setup slack in S4 at placement. The distance itself is added to the offset in
+S3.
 
-Placement run R9 (the flow of commit 0561e28 on the RTL of commit e379836)
-leaves this S4 slack at the slow corner:
+Run R16 measured the reserve again on the RTL of commit 470c5a7, the current
+base, with the flow of commit d0291f8. The figures are the worst setup slack at
+the slow corner of the paths that start at each generator's registers, at
+placement (estimated parasitics, ideal clocks) and after routing and the ECO
+stage (the flow's extraction). R9 measured the same paths on the RTL at freeze
+and the flow before the grid of R10.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 16 16 16
 
    * - Paths
-     - Slack
-     - Final revision
+     - R9, placement
+     - R16, placement
+     - R16, routed
    * - stream generator
      - +180.3 ps
-     - the multiply widens, reserve met
+     - +186.2 ps
+     - +123.3 ps
    * - stride generator
      - +131.0 ps
-     - the multiply widens, reserve met
+     - +41.5 ps
+     - +31.8 ps
    * - spatial walk
      - +79.4 ps
-     - the walk starts further out, set when the generator is loaded, outside
-       S4
+     - +52.9 ps
+     - +45.2 ps
+   * - S2 evaluation into the S3 accuracy write data
+     - not measured
+     - +52.9 ps
+     - +21.3 ps
+   * - accuracy read into the promotion flags
+     - not measured
+     - +55.8 ps
+     - +17.9 ps
 
-The placement WNS of that run is -0.4 ps, on one endpoint
-(``u_l1_queue.head_pointer[3]``). The routed layout after the timing ECO
-meets setup at the slow corner in the flow's own extraction.
+The stride generator's worst path runs from its registered multiplier digits
+through the ``base + m * step`` sum into an L2 queue entry, and the spatial
+walk's from the order register back into itself. Neither keeps the 100 ps that
+the final revision's wider multiply was planned on, so the final revision
+cannot simply add a partial-product row in S4. Its plan starts from these
+figures (*Pipeline and timing* in `Final revision`_). The placement WNS of R16
+is +38.9 ps, and the routed layout meets setup at the slow corner in the
+flow's own extraction.
 
 Port stages. With the budgets of *Ports* in the interface specification, the
 load inputs leave 626 ps to the S0 registers. The request outputs leave 576 ps
@@ -1050,11 +1083,21 @@ coalescing buffer entry holds a 6-bit saturating in-flight count for each
 engine. An in-flight increment never comes without its confirmed increment,
 so the in-flight count of an engine never exceeds its confirmed count.
 
-When the increments of a write-back would take any of the three counts of an
-engine past 63, all three are halved (shifted right by one) before the add,
-and each sum then saturates at 63. Halving replaces the base's rule on the
-issued count, and the confirmed count no longer saturates alone. An
+A write-back first adds the increments to the three counts of each engine in
+8 bits (at most 63 + 63 + 4). When any of the three sums passes 63, all three
+are shifted right by one, or by two when any passes 127, and a sum that was
+not zero stays at least 1. Every count is then at most 63, the in-flight count
+stays at or below the confirmed count, and a merged buffer entry weighs the
+same as increments that came one at a time. This replaces the base's halving
+of the issued count, and the confirmed count no longer saturates alone. An
 evaluation clears the three counts and keeps the distance.
+
+Each halving halves the weight of what came before it, so the counts that an
+evaluation reads are weighted toward the end of the epoch. The share of
+in-flight hits that they give is exact only for a uniform mix. For example,
+61 in-flight confirmations and then 31 timely ones in one epoch read as
+F = 30 and C = 60, which does not raise at RT = 128, and the reverse order
+reads as F = 45 and C = 60, which does.
 
 Distance rule
 -------------
@@ -1071,8 +1114,8 @@ flight F, after its own state transition and in this order:
      - New distance
    * - distance control of the engine disabled in ``DISTANCE``
      - 0
-   * - C x 256 < PB x I
-     - max(d - 1, 0)
+   * - I = 0, or C x 256 < PB x I
+     - max(min(d, DMAX) - 1, 0)
    * - F x 256 > RT x C
      - min(d + 1, DMAX)
    * - otherwise
@@ -1081,18 +1124,38 @@ flight F, after its own state transition and in this order:
 PB is the aggressive threshold of ``THRESHOLD``, and RT and DMAX come from
 the ``LOOKAHEAD`` and ``DISTANCE`` registers of the interface specification.
 The rules do not depend on the engine's state, and a slot moves a distance by
-at most one step however many epochs have elapsed. The raise needs F > 0 and
-so C > 0. At RT = 0 any in-flight hit raises, and at RT = 255 only an epoch
-whose every confirmation was in flight raises. A lower takes precedence,
-because a late but inaccurate engine should not reach further ahead. A new
-entry (tag miss) starts with every distance at 0, since its accuracy entry is
-cleared.
+at most one step however many epochs have elapsed. A lower takes precedence,
+because a late but inaccurate engine should not reach further ahead. An engine
+that issued nothing since the last evaluation also lowers, so a distance
+whose window no longer reaches any line (a short spatial pattern, a blocked
+engine) comes back in. A lower starts from the applied distance, so a lowered
+DMAX takes effect at once. The raise needs F > 0 and so C > 0. At RT = 0 any
+counted in-flight hit raises, and at RT = 255 a raise needs F = C in the
+counts as read, after any halving. A new entry (tag miss) starts with every
+distance at 0, since its accuracy entry is cleared.
+
+The share is taken over all confirmations, the L2-entry credits of demand
+misses included, because the entry has no room for a fourth count per engine.
+An engine that sends many lines into L2 therefore raises less readily. At
+level 2, degree 3 and every L1 line hit in flight, a spatial engine whose L2
+lines are all used reads a share of 3 in 6 and does not raise at RT = 128. It
+raises at a lower RT. This departs from the requirements' share of demand
+hits and is listed in the design review for the approval of the final
+revision.
+
+An evaluation reads the counts that have reached the table. A PC whose first
+slot of an epoch follows closely on a boundary can therefore evaluate on a
+short sample, as in the base.
 
 The slot's own triggers use the distance it has just set, as they use the
 state it has just set. A slot that gives its accuracy read to the coalescing
-buffer has no distance for its PC, and its triggers use distance 0. Such a
-slot is never the PC's first of an epoch, so this happens only to later
-triggers in a bank that keeps six or more buffered entries.
+buffer has no distance for its PC, so a slot keeps its read whenever its
+entry holds a distance other than 0. One flop for each allocation entry
+(2 banks x 128) records that the entry's last accuracy write-back left some
+distance above 0, and table clearing clears it. Only entries at distance 0 then
+give their read, and their triggers use distance 0 as they would anyway. The
+buffer drains more slowly when many PCs of a bank have raised distances, and
+what it loses is counted in ``BUFFER_DROPS`` as in the base.
 
 Window with a distance
 ----------------------
@@ -1109,30 +1172,51 @@ generator still stops at the page boundary.
 
 The spatial generator skips every marked line within d lines of the trigger
 line and walks the rest outward as in the base, the first c to L1 and the
-next m + 1 to L2. The skip is set when the generator is loaded in S3.
+next m + 1 to L2. The skip is set when the generator is loaded in S3. A
+trigger whose skip leaves no marked line is still a trigger for the dead
+counter and for ``BUSY_DROPS``, and the generator emits nothing for it and is
+free again in the next cycle. The lower on an epoch with no issue then brings
+the distance back within the pattern.
 
-A raise moves the far end of an established window out by one line. The line
-that the move passes over is then not requested into L1. It was requested
-into L2 by the trigger before when the engine is aggressive, and is not
-requested at all when it is unidentified. A lower moves the far end in, so
-the next trigger asks for a line that has been requested already, which the
-filter drops when it still holds it. Both effects happen once for each change,
+A raise moves both far ends of an established window out by one step. The
+L1 far end passes over offset d + c + 1 of the trigger before, which is not
+requested into L1 by any trigger. At aggressive level m it was requested into
+L2 by the trigger m + 1 steps earlier, and an unidentified engine does not
+request it at all. The L2 far end passes over one line too, which the
+following trigger then requests into L1 only. A lower moves the far ends in,
+so the next trigger asks for lines that have been requested already, which
+the filter drops when it still holds them. Each change has these effects once,
 like the promotion gap of DR-17.
 
 Pipeline and timing
 -------------------
 
-The stages are those of the base. S2 computes the raise and lower conditions
-beside the promotion compares, from the same bypassed counts, and its compares
-are narrower than the base's 8-bit ones. S3 applies the rule, writes the new
-distance back, and adds the applied distance to the first offset that it
-loads into the generator. S4 multiplies by a 5-bit m instead of a 4-bit one.
-The latency stays 7 cycles and the rate 2.0 loads a cycle.
+The stages are those of the base. The base's two worst paths end exactly
+where the distance rule acts (the S2 evaluation into the S3 accuracy write
+data, and the accuracy read into the promotion flags, with +21.3 ps and
++17.9 ps routed in R16), so the rule adds no logic level to them:
+
+- S2 computes the raise and lower conditions beside the promotion compares,
+  from the same bypassed counts, with narrower compares than the base's 8-bit
+  ones, and registers them beside the promotion flags. It also registers
+  ``max(min(d, DMAX) - 1, 0)`` and ``min(d + 1, DMAX)`` from the bypassed
+  distance, off the critical compare.
+- S3 picks the new distance with a select on registered values, writes it back
+  and loads the generator with offsets that already include it.
+- S4 keeps the base's recoded multiply. The offsets (m up to 22) are formed in
+  S3, and S4 must not grow by a partial-product row, since the stride
+  generator kept only +41.5 ps at placement in R16.
+
+The latency stays 7 cycles and the rate 2.0 loads a cycle. The placed timing
+of the final netlist is reported for these groups separately, as in *Sizes
+and margins*.
 
 Outcome changes against the base
 --------------------------------
 
-The final bench runs every base run against the final model. The outcomes
+The final bench runs every base run against the final model. The accuracy
+entry is re-laid rather than filled into the base's spare bits, because those
+16 bits cannot hold the counts that the raise rule needs (DR-24). The outcomes
 that differ are these:
 
 - An engine whose loads carry ``inflight_hit`` raises its distance at the
@@ -1141,7 +1225,10 @@ that differ are these:
   report in-flight hits are the workload, credit and accuracy runs.
 - Counts are halved at 63 instead of 255. The confirmed-ceiling case of the
   scale run (DR-25) reaches the ceiling of 63 and then halves all three counts,
-  and its PC is still promoted at each evaluation.
+  keeping a nonzero issued count at 1 or more, so its PC is still promoted at
+  each evaluation. A promotion near PB can come out differently in any run
+  where counts pass 63, because the counts are weighted toward the end of the
+  epoch.
 - The registers at 0x018 and 0x01C are no longer reserved.
 
 The latency and rate figures of the latency and workload runs are unchanged.
@@ -1154,10 +1241,18 @@ The final bench adds these cases to every base run:
 - DR-7 at c = 4 and c = 10, aggressive level 4, distance 0 to 7 in each
   engine, against the model
 - one PC and engine with more than 60 in-flight hits in one epoch at RT = 128,
-  which raises its distance, and a late engine beside a timely one of the same
-  PC, whose distance stays (DR-24)
-- confirmations below PB, which lower the distance, and saturation at 7 and
-  at 0 (and at a lowered DMAX)
-- the halving of all three counts when any of them would pass 63
+  every confirmation in flight and the accuracy at or above PB, which raises
+  its distance, and a late engine beside a timely one of the same PC, whose
+  distance stays (DR-24)
+- 61 in-flight and then 31 timely confirmations in one epoch (no raise), and
+  the reverse order (a raise)
+- confirmations below PB and an epoch with no issue, which lower the distance,
+  saturation at 7 and at 0, and a lowered DMAX, which lowers from the applied
+  distance
+- the halving of all three counts when any of them would pass 63, with a
+  merged buffer entry, and a confirmed ceiling with an issued count of 1
+- a bank held at six buffered entries with a PC at distance 7, whose every
+  L1 request stays d + c lines ahead
+- a spatial trigger whose skip leaves no marked line
 - the reset values, reads and writes of ``LOOKAHEAD`` and ``DISTANCE``, and an
   access to each in the first cycle after each reset ends
