@@ -14,7 +14,9 @@ carry. DR-23 came from the structure check of the first whole sign-off run.
 DR-24 to DR-28 came from a second reading of the plan after the RTL freeze.
 DR-24 concerns the final revision. DR-25 to DR-28 each have a directed test
 or assertion, which was run on the frozen RTL first. DR-26, DR-27 and DR-28
-failed there and were fixed in the RTL.
+failed there and were fixed in the RTL. DR-29 to DR-44 came from the review
+of the final revision's specification, which worked its cases by hand from
+the requirements and the specification alone.
 
 An entry is closed when the named test or run exists, passes and checks what
 the entry names. Where a run checks less, the entry stays open and its status
@@ -462,6 +464,120 @@ Findings
        value.
      - closed by the reset run. The case fails on the frozen RTL, whose data
        phase ends OKAY.
+
+   * - DR-29
+     - high
+     - A slot's S2 falls in the last cycle of an epoch and its write-back in the next. If the write-back set the written-back flag, the PC's next slot would give its accuracy read while it is due.
+     - None in the RTL, which sets the flag only when the write-back stores the current epoch number. The specification now says so (*Accuracy counters*).
+     - A bank at six buffered entries, an epoch end in a slot's S2 and the PC back two cycles later: that slot evaluates.
+     - open: directed case in the final bench
+
+   * - DR-30
+     - high
+     - Final revision. A slot that gives its read triggers with distance 0. At distance 7, degree 3 and slots that alternate between keeping and giving, every other line of a raised stride stream is never requested.
+     - An entry whose distance is not 0 keeps its read, recorded by one flop an entry (*Final revision*, distance rule).
+     - A bank held at six buffered entries with a PC at distance 7: every L1 request stays d + c lines ahead.
+     - open: final bench
+
+   * - DR-31
+     - high
+     - Final revision. Halving the stored counts before adding a merged buffer entry weighs the entry double, saturation after the halving flips promotions, and a halving can take the issued count to 0, so DR-25's PC would no longer be promoted.
+     - The increments are added first, all three sums are shifted together, and a count that was not zero stays at least 1.
+     - Halving with a merged buffer entry, and a confirmed ceiling with an issued count of 1.
+     - open: final bench
+
+   * - DR-32
+     - medium
+     - Final revision. The halvings weigh the counts toward the end of the epoch: 61 in-flight and then 31 timely confirmations read F = 30, C = 60 and do not raise at RT = 128, although 66% were in flight.
+     - None. The specification states the weighting and defines the DR-24 raise case with every confirmation in flight and the accuracy at or above PB.
+     - Both orders of the 61 and 31 confirmations.
+     - open: final bench
+
+   * - DR-33
+     - medium
+     - Final revision. With the stored distance at 7 and DMAX lowered to 3, four lowers (6, 5, 4, 3) leave the applied distance at 3.
+     - A lower starts from the applied distance, min(d, DMAX).
+     - Lowered DMAX, then one epoch below PB: the offsets move in by one line.
+     - open: final bench
+
+   * - DR-34
+     - medium
+     - The specification set the age to 1 after any boundary between a slot's S2 and its write-back, which would end a block up to six epochs early.
+     - None in the RTL, which sets age 1 only for a boundary into a multiple of 8. The specification now says so.
+     - A slot's write-back after a boundary that is not into a multiple of 8,
+       the PC blocked and back two epochs later: two epochs are counted down.
+     - open. The blocked run covers boundaries into a multiple of 8 only.
+
+   * - DR-35
+     - medium
+     - Final revision. The share of in-flight hits counts the L2-entry credits of demand misses among the confirmations. A spatial engine at level 2 with every L1 line in flight and every L2 line used reads 3 in 6 and never raises at RT = 128.
+     - None. The entry has no room for a fourth count. The specification states the consequence and that a lower RT raises such an engine. This departs from the requirements' share of demand hits and stands for the approval of the final revision.
+     - A directed spatial case at level 2 that raises at a lower RT.
+     - accepted, with the case in the final bench
+
+   * - DR-36
+     - medium
+     - Final revision. The distance rule acts on the base's two worst paths (+21.3 ps and +17.9 ps routed in R16). One more logic level there fails at the slow corner.
+     - Raise and lower flags and both candidate distances are registered in S2, and S3 only selects (*Pipeline and timing*).
+     - Placed timing of the final netlist, reported by path group.
+     - open: final layout
+
+   * - DR-37
+     - medium
+     - Final revision. The stated 56% did not follow from the figures. 8% more logic is about 52.7% at the floorplan and 57.4% routed, and the zones that take the new logic had little headroom.
+     - The specification derives the figures and names the zones. The floorplan check reports each zone after global placement.
+     - Floorplan check on the final netlist.
+     - open: final layout
+
+   * - DR-38
+     - medium
+     - Final revision. A spatial skip can remove every marked line. A raised distance with short patterns then requests nothing, issues nothing and could never be lowered.
+     - A trigger with an empty skip emits nothing and frees its generator, and an epoch with no issue lowers the distance.
+     - A spatial trigger with an empty skip, and the lower that follows.
+     - open: final bench
+
+   * - DR-39
+     - low
+     - A slot that gave its read writes another index back. Read literally, increments for the slot's own PC would merge into that index.
+     - None in the RTL. Increments merge into the write-back of their own index, as the specification now says.
+     - A credit for a PC timed to the S3 cycle of its slot that gave its read.
+       The PC's next evaluation matches the model.
+     - open. No case times a credit to such a slot.
+
+   * - DR-40
+     - low
+     - An evaluation early in an epoch reads the few counts that have reached the table, and can raise or block on one or two events.
+     - None. As in the base, the specification states it.
+     - None beyond the accuracy runs.
+     - accepted
+
+   * - DR-41
+     - low
+     - *Configuration changes* named the degree and level of queued candidates, not the final revision's distance and skip.
+     - The interface specification now names them.
+     - A DISTANCE write in the middle of a window in the final bench.
+     - open: final bench
+
+   * - DR-42
+     - low
+     - The list of what a core reset clears left out the buffers, queues, generators and registered increments.
+     - The specification lists them.
+     - Core reset in mid-traffic with a full buffer (reset run).
+     - open: final bench
+
+   * - DR-43
+     - low
+     - Final revision. The text on the raise gap named the wrong earlier trigger for levels above 0 and left out the line that the L2 far end passes over.
+     - Corrected (*Window with a distance*).
+     - Window checks across a raise at levels 1 and 4 in the final bench.
+     - open: final bench
+
+   * - DR-44
+     - low
+     - The requirements place the distance in spare accuracy bits. The final revision re-lays the entry and narrows the counts to 6 bits.
+     - None. The spare bits cannot hold the counts (DR-24). The specification states the departure for the approval of the final revision.
+     - None, a document matter.
+     - accepted
 
 Checked and found sound
 =======================
