@@ -1,20 +1,73 @@
-# Hand-off views from the routed block: GDS, LEF, Liberty per corner, netlist, SPEF, SDC.
+# Hand-off views of each revision, one folder each, from the routed database after the ECO
+# stage. Point HANDOFF_RESULTS_base or HANDOFF_RESULTS_final at other flow results to take
+# the views from there.
 HANDOFF_DIR := build/handoff
-HANDOFF_DB := $(FLOW_RESULTS)/eco/6_final.odb
-HANDOFF_SPEF := $(FLOW_RESULTS)/eco/6_final.spef
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+HANDOFF_RESULTS_base ?= $(FLOW_RESULTS)
+HANDOFF_RESULTS_final ?= build/final/flow/l1pf
 
-.PHONY: handoff
+handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/l1pf,.odb .def .gds .v .lef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-# Each corner's view is written in a session of its own, so no view takes another corner's arcs.
-handoff: $(FLOW_RESULTS)/final.gds
-	mkdir -p $(HANDOFF_DIR)
-	for corner in slow typical fast; do \
-	  L1PF_DB=$(HANDOFF_DB) L1PF_SPEF=$(HANDOFF_SPEF) L1PF_CORNER=$$corner L1PF_OUT=$(HANDOFF_DIR) \
-	    $(LAYPNR) -exit -no_init scripts/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_RESULTS)/final.gds $(HANDOFF_DIR)/l1pf.gds
-	cp $(FLOW_RESULTS)/eco/6_final.v $(HANDOFF_DIR)/l1pf.v
-	cp $(HANDOFF_SPEF) $(HANDOFF_DIR)/l1pf.spef
-	cp constraints/l1pf.sdc $(HANDOFF_DIR)/l1pf.sdc
-	ls -l $(HANDOFF_DIR)
+.PHONY: handoff handoff-base handoff-final handoff-pins
+
+handoff: handoff-base handoff-final handoff-pins
+
+handoff-base: $(call handoff_views,base)
+	ls -l $(HANDOFF_DIR)/base
+
+# The final revision's views are built only from results that its own flow has left.
+ifneq ($(wildcard $(HANDOFF_RESULTS_final)/eco/6_final.odb),)
+handoff-final: $(call handoff_views,final)
+	ls -l $(HANDOFF_DIR)/final
+
+handoff-pins: $(HANDOFF_DIR)/base/l1pf.lef $(HANDOFF_DIR)/final/l1pf.lef
+	set -o pipefail; python3 scripts/check_lef_pins.py $^ --self-test | tee $(HANDOFF_DIR)/lef_pins.txt
+else
+handoff-final handoff-pins:
+	@echo "$@: the final revision has no results in $(HANDOFF_RESULTS_final)"; exit 1
+endif
+
+# The report step of the ECO stage writes its database and netlist beside the DEF.
+$(FLOW_ECO)/6_final.odb $(FLOW_ECO)/6_final.v: $(FLOW_ECO)/6_final.def ;
+
+# COPIES
+define handoff_copies
+$(HANDOFF_DIR)/$(1)/l1pf.odb: $(HANDOFF_RESULTS_$(1))/eco/6_final.odb
+$(HANDOFF_DIR)/$(1)/l1pf.v: $(HANDOFF_RESULTS_$(1))/eco/6_final.v
+$(HANDOFF_DIR)/$(1)/l1pf.gds: $(HANDOFF_RESULTS_$(1))/final.gds
+$(HANDOFF_DIR)/$(1)/l1pf.odb $(HANDOFF_DIR)/$(1)/l1pf.v $(HANDOFF_DIR)/$(1)/l1pf.gds:
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# CORNER SESSIONS
+# One session a corner writes its SPEF and Liberty. The slow one also writes the LEF and
+# DEF, ahead of its extraction.
+define handoff_corner
+$(HANDOFF_DIR)/$(1)/l1pf_$(2).lib $(HANDOFF_DIR)/$(1)/l1pf_$(2).spef \
+  $(if $(filter slow,$(2)),$(HANDOFF_DIR)/$(1)/l1pf.lef $(HANDOFF_DIR)/$(1)/l1pf.def) &: \
+  $(HANDOFF_RESULTS_$(1))/eco/6_final.odb scripts/handoff.tcl constraints/l1pf.sdc
+	mkdir -p $(HANDOFF_DIR)/$(1) $(HANDOFF_LOGS)
+	FLOW_HOME=$(FLOW_HOME) L1PF_DB=$(HANDOFF_RESULTS_$(1))/eco/6_final.odb L1PF_CORNER=$(2) \
+	  L1PF_REVISION=$(1) L1PF_OUT=$(HANDOFF_DIR)/$(1) \
+	  $(LAYPNR) -exit -no_init scripts/handoff.tcl > $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$(2).log; exit 1; }
+endef
+
+# MODE SESSIONS
+define handoff_mode
+$(HANDOFF_DIR)/$(1)/l1pf_$(2).sdc: $(HANDOFF_RESULTS_$(1))/eco/6_final.odb $(HANDOFF_DIR)/$(1)/l1pf_slow.spef \
+  scripts/handoff_sdc.tcl constraints/l1pf.sdc
+	FLOW_HOME=$(FLOW_HOME) L1PF_DB=$(HANDOFF_RESULTS_$(1))/eco/6_final.odb \
+	  L1PF_SPEF=$(HANDOFF_DIR)/$(1)/l1pf_slow.spef L1PF_MODE=$(2) L1PF_OUT=$(HANDOFF_DIR)/$(1) \
+	  $(LAYPNR) -exit -no_init scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$(2).log; exit 1; }
+endef
+
+$(foreach revision,base final,$(eval $(call handoff_copies,$(revision))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(revision),$(corner)))) \
+  $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(revision),$(mode)))))
