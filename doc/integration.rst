@@ -9,6 +9,114 @@ parent receives the layout abstract, timing models, netlist, parasitics,
 constraints and GDS of each revision. The final revision keeps the outline and
 every pin of the base.
 
+Views
+=====
+
+Each revision is handed over as one set of views in a folder of its own,
+``build/handoff/base`` and ``build/handoff/final``. Both sets are taken from the
+routed database after the timing ECO, which is the layout that sign-off reads,
+and both read the same constraints. Every file is named ``l1pf``, with its
+corner or mode added where it has one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Make target
+     - Builds
+     - Rests on
+   * - ``handoff-base``
+     - every view of the base revision
+     - the base layout in ``build/flow/l1pf``, which ``make flow`` builds
+       first where needed
+   * - ``handoff-final``
+     - every view of the final revision
+     - the final layout in ``build/final/flow/l1pf``. The target fails while
+       that folder has no routed database.
+   * - ``handoff-pins``
+     - the pin comparison below
+     - the abstract LEF of both revisions
+   * - ``handoff``
+     - all three
+     -
+
+``HANDOFF_RESULTS_base`` and ``HANDOFF_RESULTS_final`` point a revision at
+another layout folder, such as a build in another checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 36
+
+   * - View
+     - Files
+     - Corners or modes
+     - Rests on
+   * - routed database
+     - ``l1pf.odb``, ``l1pf.def``
+     -
+     - the router's own database after the ECO, and a DEF written from it
+       for other tools
+   * - GDS
+     - ``l1pf.gds``
+     -
+     - the merged layout of the flow. The twelve register file cells in it
+       are empty, because the kit has no layout for them.
+   * - abstract LEF
+     - ``l1pf.lef``
+     -
+     - pins, supply straps and obstructions of the routed block
+   * - netlist
+     - ``l1pf.v``
+     -
+     - the routed netlist after the ECO, without fill and tap cells
+   * - Liberty
+     - ``l1pf_slow.lib``, ``l1pf_typical.lib``, ``l1pf_fast.lib``
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, functional mode
+     - a timing model of the block at each corner, written with that corner's
+       extraction and the register file's typical view
+   * - SPEF
+     - ``l1pf_slow.spef``, ``l1pf_typical.spef``, ``l1pf_fast.spef``
+     - slow, typical, fast
+     - the kit's extraction rules, which hold a single model
+   * - SDC
+     - ``l1pf_func.sdc``, ``l1pf_shift.sdc``
+     - ``func``, ``shift``
+     - the constraints that sign-off reads in each mode, with the routed tree
+       at the slow corner
+
+The register files have a typical Liberty view only, which stands for every
+corner with a 10% derate either way. Every path through a register file, and
+with it the timing of the block at every corner, is therefore an estimate.
+
+Each timing model is written in a session that holds only its own corner's
+libraries, because a model written with several corners loaded takes the slow
+corner's clock-to-output, which would hide hold misses at the parent. The port
+drivers of the constraints are left out of the models, since a model can count
+the clock port's driver into every arc and the parent times its own drivers.
+The models are of the functional mode, so ``scan_en`` has no arcs in them.
+They also leave out the bounds on the paths between the two clocks, which all
+lie inside the block, so no port path of the models needs them. The library of
+each model is named after its revision and corner (``l1pf_base_slow``), and the
+cell is ``l1pf`` in both revisions.
+
+Each corner's SPEF is extracted in that corner's session. The kit has one set of
+extraction rules, which sign-off also uses at every corner, so the three files
+differ only in rounding.
+
+The SDC files are written from the constraints with the drivers and loads that
+sign-off uses, and name no library, so they can be read at any corner. The port
+budgets in them count from one register whose clock arrival at the slow corner
+is nearest the mean of its tree. That register's clock pin is named as the
+reference pin, so a parent that reads the file on its own netlist must add the
+instance path.
+
+``make handoff`` also compares the abstract LEF of the two revisions, which must
+have the same outline and the same pins, each with the same direction, use,
+layers and shapes. Any difference fails the target, and the pins that differ
+are listed in ``build/handoff/lef_pins.txt``. Each run also moves one pin of a
+copy of the base LEF by 1 um along its edge and fails if the comparison does not
+report it.
+
 Pins
 ====
 
