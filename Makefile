@@ -8,7 +8,7 @@ PICTURE_LEFS := $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220
   $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef
 
 .PHONY: all ci ci-function ci-early ci-floorplan ci-equivalence signoff signoff-run own-checks \
-  scan-test clock-report vt-share picture handoff clean
+  scan-test clock-report vt-share picture handoff ir-single-feed clean
 
 all: flow
 
@@ -101,3 +101,11 @@ picture: $(FLOW_RESULTS)/$(FLOW_PICTURE_STAGE).def
 
 clean:
 	rm -rf build/*
+
+# SUPPLY FEED
+# The static drop of the routed block fed at one point a bump instead of a 16 um pad, for the
+# integration notes. The variant configuration is written into build/ from the committed one.
+ir-single-feed: flow
+	@mkdir -p build/ir-single
+	python3 scripts/feed_variant.py $(SIGNOFF_CONFIG) build/ir-single/l1pf.toml
+	signoff run build/ir-single/l1pf.toml --only ir -j $(SIGNOFF_THREADS) --out build/signoff/ir-single

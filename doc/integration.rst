@@ -220,9 +220,35 @@ every M9 strap of its rail beneath it. Such a pad covers two or three straps of
 its rail. The block's IR run therefore holds each of those straps at the supply
 over the 16 um under the pad, as squares of strap width listed in the power
 sources of the sign-off configuration. A 16 um pad is at the small end for a
-50 um bump pitch. A parent that feeds the block through smaller pads, or at one
-point on one strap per bump, must rerun the block's IR analysis with its own
-feed points, because the current then crowds into a single strap.
+50 um bump pitch.
+
+The block's own static drop depends on that feed, because M9 is thin and the
+current crowds into a single strap when a bump feeds only one. Run R16
+measured both feeds on the same layout with the sign-off command's IR check,
+the single points taken by ``make ir-single-feed`` from the pad feed as the
+strap nearest each bump's centre:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - VDD
+     - VSS
+     - Left to the parent of the 3%
+   * - 16 um pads, every strap beneath (the sign-off configuration)
+     - 0.82%
+     - 1.04%
+     - 1.96%
+   * - one point a bump on the nearest strap
+     - 1.96%
+     - 2.13%
+     - 0.87%
+
+The parent must therefore either land each bump on a pad of at least
+16 x 16 um joined to every M9 strap of its rail beneath it, which keeps the
+block within its 1.5% share, or hold its own drop to the bumps under 0.87%. A
+parent with another feed reruns the block's IR analysis with its own feed
+points.
 
 The block's share of the 3% static drop, and the part left to the parent, are
 derived in *Sizes and margins* of the specification.
