@@ -169,3 +169,13 @@ view with a 10% derate, so every slack here is an estimate.
      - 0
      - 10,311
      - R13 to R15 whole sign-off runs with the stronger bench
+   * - R16
+     - d0291f8 (RTL 470c5a7)
+     - routed, timing and IR only
+     - +17.9 (flow), +38.9 at placement
+     - 0
+     - not judged
+     - 1 edge
+     - 0 (router)
+     - 13,829 with macros
+     - R16 reserves and supply feed on the base
