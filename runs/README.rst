@@ -177,5 +177,5 @@ view with a 10% derate, so every slack here is an estimate.
      - not judged
      - 1 edge
      - 0 (router)
-     - 13,829 with macros
+     - 10,311
      - R16 reserves and supply feed on the base
