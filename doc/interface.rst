@@ -438,7 +438,7 @@ them unchanged, and an access during core reset or clearing ends with ERROR.
      - ``DISTANCE``
      - RW
      - [2:0] distance control enable, bit 0 stream, bit 1 stride, bit 2
-       spatial. [6:4] DMAX, the largest distance.
+       spatial. [6:4] DMAX, the largest distance, 0 to 7 with no clamp.
      - 3'b111, 7
 
 A write takes effect as *Configuration changes* describes. A disabled engine

@@ -1036,9 +1036,10 @@ Final revision
 The final drop adds a 3-bit lookahead distance per PC and engine, held in the
 accuracy entry. The lazy epoch evaluation raises it when the epoch's share
 of in-flight hits exceeds a programmable threshold and lowers it when the
-confirmations fall below PB. S3 adds it to the candidate offset, and S4 uses
-``m = k + distance``, up to 22, so m widens to 5 bits in the same generator.
-The spatial walk starts the distance further out. Two registers are added at
+confirmations fall below PB. The offsets of a window move out by the
+distance, up to 22. The stride and stream generators take the distance when
+they are loaded in S3, so S4 keeps the base's multiply by an offset of at most
+15. The spatial walk starts the distance further out. Two registers are added at
 the reserved offsets of the register map. The outline, pins, macros and grid
 are those of the base, and the ``inflight_hit`` status bit it needs is already
 in the base pinout.
@@ -1166,9 +1167,11 @@ and aggressive level m, offsets k = d + 1 to d + c go to L1 and
 k = d + c + 1 to d + c + m + 1 to L2. An unidentified engine requests only the
 L1 offsets. A trigger on an established entry emits offset d + c to L1 and
 d + c + m + 1 to L2, and a trigger with ``full_window`` emits the whole
-window, nearest first. The largest offset is 7 + 10 + 4 + 1 = 22, so the
-generator's multiplier m in ``base + m * step`` is 5 bits wide. The stream
-generator still stops at the page boundary.
+window, nearest first. The largest offset is 7 + 10 + 4 + 1 = 22. The
+stride generator adds d x stride to its base when it is loaded, and the
+stream generator starts its line positions d lines further out, so S4
+multiplies by k - d, at most 15, as in the base. The stream generator still
+stops at the page boundary.
 
 The spatial generator skips every marked line within d lines of the trigger
 line and walks the rest outward as in the base, the first c to L1 and the
@@ -1202,10 +1205,18 @@ data, and the accuracy read into the promotion flags, with +21.3 ps and
   ``max(min(d, DMAX) - 1, 0)`` and ``min(d + 1, DMAX)`` from the bypassed
   distance, off the critical compare.
 - S3 picks the new distance with a select on registered values, writes it back
-  and loads the generator with offsets that already include it.
-- S4 keeps the base's recoded multiply. The offsets (m up to 22) are formed in
-  S3, and S4 must not grow by a partial-product row, since the stride
-  generator kept only +41.5 ps at placement in R16.
+  and loads the generators. The stride generator's base takes d x stride at
+  load, and the stream generator's start positions take d.
+- S4 keeps the base's recoded multiply by at most 15, because the stride
+  generator kept only +41.5 ps at placement in R16 and could not take another
+  partial-product row.
+
+A slot samples ``LOOKAHEAD``, ``DISTANCE`` and ``THRESHOLD`` in S2, where the
+candidate distances and the compares are formed, and ``DEAD`` in S3, as in the
+base. A write that lands between a slot's S2 and S3 therefore acts from the
+next slot. The keep-read flag of an entry is read in S1 and written at the end
+of S3, like the written-back flag, so a slot sees the write-backs of slots at
+least two cycles ahead of it.
 
 The latency stays 7 cycles and the rate 2.0 loads a cycle. The placed timing
 of the final netlist is reported for these groups separately, as in *Sizes
@@ -1222,7 +1233,8 @@ that differ are these:
 - An engine whose loads carry ``inflight_hit`` raises its distance at the
   default RT of 128 once more than half of its confirmations in an epoch were
   in flight, and its requests then start further ahead. The base runs that
-  report in-flight hits are the workload, credit and accuracy runs.
+  report in-flight hits are the workload, stride, blocked, scale, credit,
+  reset and accuracy runs.
 - Counts are halved at 63 instead of 255. The confirmed-ceiling case of the
   scale run (DR-25) reaches the ceiling of 63 and then halves all three counts,
   keeping a nonzero issued count at 1 or more, so its PC is still promoted at
