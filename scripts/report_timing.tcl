@@ -53,7 +53,8 @@ report_checks -path_delay min -group_path_count 10 -format end > $out/hold_ends.
 
 # STAGE GROUPS
 # Worst setup slack of the paths that the final revision lengthens: the S4 generators and the
-# S2 evaluation into the S3 accuracy write data and promotion flags.
+# S2 evaluation into the S3 accuracy write data (counts_s3 in the final revision), the
+# promotion and block flags, and the final revision's distance registers.
 proc group_slack {from_pattern to_pattern} {
   set options {}
   if {$from_pattern ne ""} {
@@ -78,8 +79,10 @@ foreach {name from to} {
   s4_stream      {u_addr_gen.g_stream*}  {}
   s4_stride      {u_addr_gen.g_stride*}  {}
   s4_spatial     {u_addr_gen.g_spatial*} {}
-  s3_acc_wdata   {}                      {g_bank*.u_train_bank.acc_wdata_s3*}
+  s3_acc_wdata   {}                      {g_bank*.u_train_bank.acc_wdata_s3* g_bank*.u_train_bank.counts_s3*}
   s3_promote     {}                      {g_bank*.u_train_bank.promote_s3*}
+  s3_block       {}                      {g_bank*.u_train_bank.block_s3*}
+  s3_raise       {}                      {g_bank*.u_train_bank.raise_s3* g_bank*.u_train_bank.*ed_s3*}
 } {
   puts $stages "$name [group_slack $from $to]"
 }
