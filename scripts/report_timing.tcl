@@ -82,7 +82,7 @@ foreach {name from to} {
   s3_acc_wdata   {}                      {g_bank*.u_train_bank.acc_wdata_s3* g_bank*.u_train_bank.counts_s3*}
   s3_promote     {}                      {g_bank*.u_train_bank.promote_s3*}
   s3_block       {}                      {g_bank*.u_train_bank.block_s3*}
-  s3_raise       {}                      {g_bank*.u_train_bank.raise_s3* g_bank*.u_train_bank.*ed_s3*}
+  s3_raise       {}                      {g_bank*.u_train_bank.raise_s3* g_bank*.u_train_bank.raised_s3* g_bank*.u_train_bank.lowered_s3*}
 } {
   puts $stages "$name [group_slack $from $to]"
 }
