@@ -42,7 +42,8 @@ def read_lef_sizes(paths):
 
 # DEF
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "wired_layers": defaultdict(set)}
+    design = {"components": {}, "masters": [], "pins": {}, "pin_entries": {}, "nets": {}, "supply_wiring": {},
+              "blockages": [], "wired_layers": defaultdict(set)}
     with open(path) as handle:
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -56,6 +57,8 @@ def read_def(path):
     for entry in section.split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", entry)
+        if match:
+            design["masters"].append(match.group(2))
         if match and place:
             name = match.group(1).replace("\\", "")
             design["components"][name] = {
@@ -71,12 +74,23 @@ def read_def(path):
         place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (\S+) (\S+) \)", entry)
         layer = re.search(r"\+ LAYER (\S+)", entry)
         supply = re.search(r"\+ USE (POWER|GROUND)", entry)
+        if match:
+            # Shapes, layers, place and direction; the net a port drives may be renamed.
+            design["pin_entries"][match.group(1).replace("\\", "")] = re.sub(r"\+ NET \S+ ", "", " ".join(entry.split()))
         if match and place and not supply:
             design["pins"][match.group(1).replace("\\", "")] = {
                 "x": float(place.group(2)) / units,
                 "y": float(place.group(3)) / units,
                 "layer": layer.group(1) if layer else "",
             }
+
+    if "\nSPECIALNETS" in text:
+        section = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+        for entry in section.split(";"):
+            match = re.search(r"-\s+(\S+)", entry)
+            if match and "+ ROUTED" in entry:
+                wiring = " ".join(entry[entry.index("+ ROUTED") + len("+ ROUTED"):].split())
+                design["supply_wiring"][match.group(1)] = sorted(re.split(r" NEW ", wiring))
 
     section = text[text.index("\nNETS"):text.index("END NETS")]
     for entry in section.split(";\n"):
@@ -144,10 +158,10 @@ def macro_box(component, sizes):
 
 
 # CHECKS
-def check_utilization(check, design, sizes, classes, core):
+# Cells count whether placed or not, so that the floorplan's netlist counts in full.
+def check_utilization(check, design, sizes, classes, core, target, label):
     area = 0.0
-    for component in design["components"].values():
-        master = component["master"]
+    for master in design["masters"]:
         kind = classes.get(master, "")
         if master.startswith(("FILLER", "DECAP")) or "SPACER" in kind:
             continue
@@ -155,9 +169,9 @@ def check_utilization(check, design, sizes, classes, core):
         area += width * height
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_area
-    check.result(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_BAND, "utilization",
+    check.result(abs(utilization - target) <= UTILIZATION_BAND, label,
                  f"{utilization:.1f}% of a {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um core "
-                 f"(target {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_BAND:.0f}%)")
+                 f"(target {target:.0f} +/- {UTILIZATION_BAND:.0f}%)")
 
 
 def macro_columns(check, design, sizes):
@@ -308,6 +322,29 @@ def check_pins(check, design):
     check.result(apart == 0, "load pin pairs", f"{apart} ld0 bits without their ld1 bit beside them")
 
 
+def check_base(check, design, base):
+    macros = {n: c for n, c in base["components"].items() if c["master"] == MACRO}
+    moved = [n for n, c in macros.items()
+             if n not in design["components"] or any(design["components"][n][key] != c[key]
+                                                     for key in ("master", "x", "y", "orient"))]
+    check.result(bool(macros) and not moved, "base macros",
+                 f"{len(macros) - len(moved)} of {len(macros)} register files at their base place and orientation"
+                 + (f", moved: {moved[:4]}" if moved else ""))
+
+    names = set(base["pin_entries"]) | set(design["pin_entries"])
+    changed = sorted(n for n in names if base["pin_entries"].get(n) != design["pin_entries"].get(n))
+    check.result(bool(base["pin_entries"]) and not changed, "base pins",
+                 f"{len(names) - len(changed)} of {len(names)} pins with the base's shape, layer and place"
+                 + (f", changed: {changed[:4]}" if changed else ""))
+
+    nets = set(base["supply_wiring"]) | set(design["supply_wiring"])
+    changed = sorted(n for n in nets if base["supply_wiring"].get(n) != design["supply_wiring"].get(n))
+    shapes = sum(len(wiring) for wiring in base["supply_wiring"].values())
+    check.result(bool(nets) and not changed, "base grid",
+                 f"{shapes} supply shapes of {', '.join(sorted(nets))} as in the base"
+                 + (f", changed on {changed}" if changed else ""))
+
+
 def clock_root(design, driver_of, inputs_of, net):
     for _ in range(64):
         if net is None:
@@ -434,7 +471,12 @@ def run(args, design):
         "asap7sc7p5t_28_SL_1x_220121a.lef", MACRO + ".lef")]
     sizes, classes = read_lef_sizes(lefs)
     core = core_box(design)
-    check_utilization(check, design, sizes, classes, core)
+    check_utilization(check, design, sizes, classes, core, args.utilization_target, "utilization")
+    if args.floorplan_def:
+        check_utilization(check, read_def(args.floorplan_def), sizes, classes, core, args.utilization_target,
+                          "utilization at the floorplan")
+    if args.base_design:
+        check_base(check, design, args.base_design)
     columns = macro_columns(check, design, sizes)
     spans = check_macros(check, design, sizes, core, columns)
     if spans:
@@ -452,12 +494,17 @@ def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed DEF")
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--global-def", help="DEF after global placement, for zone densities")
+    parser.add_argument("--floorplan-def", help="DEF after the floorplan, for its utilization")
+    parser.add_argument("--utilization-target", type=float, default=UTILIZATION_TARGET,
+                        help="utilization of the core in percent")
+    parser.add_argument("--base", help="routed DEF of the base revision, whose macros, pins and grid must stay")
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "config.mk"))
     parser.add_argument("--self-test", action="store_true",
                         help="also check a copy with one macro turned, which must fail")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
+    args.base_design = read_def(args.base) if args.base else None
     failures = run(args, design)
     print(f"{failures} checks failed")
     if not args.self_test:
@@ -469,6 +516,7 @@ def main():
     print(f"\nSELF-TEST: {name} turned to FN")
     turned_args = copy.copy(args)
     turned_args.global_def = None
+    turned_args.floorplan_def = None
     turned_failures = run(turned_args, turned)
     print(f"{turned_failures} checks failed on the turned copy")
     if turned_failures == 0:
