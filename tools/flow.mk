@@ -1,11 +1,28 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CONFIG := $(CURDIR)/flow/config.mk
-FLOW_RESULTS := build/flow/l1pf
-FLOW_WORK := build/flow/work
-FLOW_NETLIST := build/synth/l1pf.v
+BUILD ?= build
+REVISION ?= base
+FLOW_RESULTS := $(BUILD)/flow/l1pf
+FLOW_WORK := $(BUILD)/flow/work
+FLOW_NETLIST := $(BUILD)/synth/l1pf.v
 FLOW_SDC := constraints/l1pf.sdc
 FLOW_THREADS ?= 8
 FLOW_ECO = $(FLOW_RESULTS)/eco
+
+# REVISIONS
+# The final revision adds settings of its own to the base's and takes its floorplan from the
+# base's routed layout.
+ifeq ($(REVISION),final)
+FLOW_CONFIG := $(CURDIR)/flow/config_final.mk
+FLOW_SETTINGS := flow/config.mk flow/config_final.mk
+FLOW_BASE_DEF := build/flow/l1pf/final.def
+FLOW_BASE_FLOORPLAN := $(FLOW_RESULTS)/base_floorplan.def
+FLOW_FLOORPLAN_INPUTS := $(FLOW_BASE_FLOORPLAN) flow/final_supply.tcl flow/final_macros.tcl \
+  flow/final_grid.tcl
+else
+FLOW_CONFIG := $(CURDIR)/flow/config.mk
+FLOW_SETTINGS := flow/config.mk
+FLOW_FLOORPLAN_INPUTS := flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
+endif
 
 LAYPNR ?= $(shell command -v laypnr)
 OPENROAD ?= $(shell command -v openroad)
@@ -29,30 +46,41 @@ flow: flow-finish flow-eco flow-def flow-gds
 
 # INPUT STAMPS
 # A stamp is rewritten only when the content of a stage's inputs changes, so a checkout
-# that only touches files redoes nothing. A missing input stops the stage.
+# that only touches files redoes nothing. A missing input stops the stage. The new stamp is
+# written under the shell's process number, because the final revision's build checks the
+# base's stamps while a build of the base may be doing the same.
 define flow_stamp
 $(FLOW_RESULTS)/$(1).inputs: FORCE
 	@mkdir -p $$(@D)
-	@{ $(LAYPNR) -version; sha256sum $(2); } > $$@.new || { rm -f $$@.new; echo "$(1): input missing"; exit 1; }
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; \
+	{ $(LAYPNR) -version; sha256sum $(2); } > $$$$new || { rm -f $$$$new; echo "$(1): input missing"; exit 1; }; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
-$(eval $(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl \
-  flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl tools/flow.mk))
-$(eval $(call flow_stamp,place,flow/config.mk flow/scan_stitch.tcl))
-$(eval $(call flow_stamp,cts,flow/config.mk flow/cts.tcl flow/post_cts.tcl))
-$(eval $(call flow_stamp,route,flow/config.mk flow/global_route.tcl flow/route.tcl))
-$(eval $(call flow_stamp,eco,flow/config.mk flow/eco.tcl))
+$(eval $(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_FLOORPLAN_INPUTS) \
+  flow/scan_swap.tcl tools/flow.mk))
+$(eval $(call flow_stamp,place,$(FLOW_SETTINGS) flow/scan_stitch.tcl))
+$(eval $(call flow_stamp,cts,$(FLOW_SETTINGS) flow/cts.tcl flow/post_cts.tcl))
+$(eval $(call flow_stamp,route,$(FLOW_SETTINGS) flow/global_route.tcl flow/route.tcl))
+$(eval $(call flow_stamp,eco,$(FLOW_SETTINGS) flow/eco.tcl))
 
 # STAGES
 # Each stage leaves its database in build/flow/l1pf (2_floorplan, 3_place, 4_cts, 5_route,
-# 6_final). The synthesis step of the flow only copies the netlist and the constraints.
+# 6_final), and in build/final/flow/l1pf for the final revision. The synthesis step of the
+# flow only copies the netlist and the constraints.
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/floorplan.inputs
 	rm -f $(FLOW_RESULTS)/[2-6]_*
 	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
+ifeq ($(REVISION),final)
+	$(ORFS) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/final_grid.tcl) RUN_LOG_NAME_STEM=2_4_floorplan_pdn
+	test -s $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
+	$(ORFS) do-2_floorplan do-2_floorplan.sdc
+else
 	$(ORFS) do-floorplan
+endif
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/place.inputs
 	rm -f $(FLOW_RESULTS)/[3-6]_*
@@ -81,6 +109,28 @@ FLOW_UNTIL ?= finish
 flow-from-%:
 	rm -f $(FLOW_RESULTS)/$*.inputs
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-$(FLOW_UNTIL)
+
+# BASE FLOORPLAN OF THE FINAL REVISION
+# The base flow is run first, up to the routed DEF that sign-off reads. Its outline, rows,
+# pins, register files, keep-outs and supply grid are kept in base_floorplan.def, from which the
+# final floorplan starts. The grid step of the final flow then only connects the new cells.
+ifeq ($(REVISION),final)
+$(FLOW_BASE_DEF): FORCE
+	@$(MAKE) --no-print-directory REVISION=base flow-def
+
+$(eval $(call flow_stamp,base,$(FLOW_BASE_DEF) flow/base_floorplan.tcl))
+
+$(FLOW_RESULTS)/base.inputs: $(FLOW_BASE_DEF)
+
+$(FLOW_BASE_FLOORPLAN): $(FLOW_RESULTS)/base.inputs
+	mkdir -p $(FLOW_WORK)
+	L1PF_LEFS="$(FLOW_LEFS)" L1PF_BASE_DEF=$(FLOW_BASE_DEF) L1PF_FLOORPLAN_DEF=$@ \
+	  $(LAYPNR) -exit -no_init flow/base_floorplan.tcl > $(FLOW_WORK)/base_floorplan.log 2>&1 \
+	  || { tail -20 $(FLOW_WORK)/base_floorplan.log; exit 1; }
+	@grep FLW $(FLOW_WORK)/base_floorplan.log
+
+$(FLOW_RESULTS)/floorplan.inputs: $(FLOW_BASE_FLOORPLAN)
+endif
 
 # DEF AND GDS FOR SIGN-OFF
 # OpenROAD and sign-off cannot read the router's own database, so every stage that is

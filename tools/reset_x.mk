@@ -1,14 +1,16 @@
 # Four-state reset simulation in Poppy: no control output is unknown once reset has acted.
 #   make -f tools/reset_x.mk reset-x
 
-RESET_X_DIR := build/reset_x
-DESIGN_JSON := design.json
+# The sources are those under SOURCE_PREFIX (empty for the checkout), the results go to BUILD.
+SOURCE_PREFIX ?=
+RESET_X_DIR := $(or $(BUILD),build)/reset_x
+DESIGN_JSON := $(SOURCE_PREFIX)design.json
 ifneq ($(wildcard $(DESIGN_JSON)),)
-RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+RTL_FILES   := $(addprefix $(SOURCE_PREFIX),$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
 else
 RTL_FILES   := rtl/l1pf_pkg.sv $(filter-out rtl/l1pf_pkg.sv,$(wildcard rtl/*.sv))
 endif
-RESET_X_SOURCES := $(RTL_FILES) $(wildcard models/*.v) tb/l1pf_reset_x_tb.sv
+RESET_X_SOURCES := $(RTL_FILES) $(wildcard $(SOURCE_PREFIX)models/*.v) $(SOURCE_PREFIX)tb/l1pf_reset_x_tb.sv
 
 .PHONY: reset-x
 

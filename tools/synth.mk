@@ -1,6 +1,11 @@
-SYNTH_DIR := build/synth
-SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-SYNTH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A revision is built in BUILD from the sources under SOURCE_PREFIX (empty for the checkout).
+BUILD ?= build
+SOURCE_PREFIX ?=
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_DESIGN := $(SOURCE_PREFIX)design.json
+SYNTH_TOP := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' $(SYNTH_DESIGN))
+SYNTH_FILES := $(addprefix $(SOURCE_PREFIX),$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SYNTH_DESIGN)))
 SYNTH_SDC := constraints/l1pf.sdc
 SYNTH_THREADS ?= 4
 
@@ -23,12 +28,14 @@ SLVT_MAX_PCT := 28
 synth: $(SYNTH_DIR)/vt_mix.rpt
 
 # The stamp changes only when an input's content or the tool's version changes, so the stage
-# is not redone after a checkout that merely touches files.
+# is not redone after a checkout that merely touches files. It is written under the shell's
+# process number, since two builds may check it at once.
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@{ gatesyn --version; sha256sum design.json $(SYNTH_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk; \
-	  echo $(SYNTH_LIBS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; \
+	{ gatesyn --version; sha256sum $(SYNTH_DESIGN) $(SYNTH_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk; \
+	  echo $(SYNTH_LIBS); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: $(SYNTH_TOP) at SS, $(SYNTH_THREADS) threads"
