@@ -1,14 +1,31 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
+# REVISIONS
+# The base revision is built from the checkout into build/. The final revision is built into
+# build/final/ from build/final/src, a copy of the checkout's sources with the patches of
+# eco/final applied. The targets ending in -final below run their namesake on it.
+REVISION ?= base
+ifeq ($(REVISION),final)
+BUILD := build/final
+SOURCE_PREFIX := build/final/src/
+SIGNOFF_CONFIG := signoff/l1pf_final.toml
+ifeq ($(wildcard $(SOURCE_PREFIX)design.json),)
+$(error the final sources are not prepared: run make with a target ending in -final)
+endif
+else
+BUILD := build
+SOURCE_PREFIX :=
 SIGNOFF_CONFIG := signoff/l1pf.toml
+endif
+
 SIGNOFF_THREADS ?= 8
 ASAP7_LEF_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
 PICTURE_LEFS := $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef
 
-.PHONY: all ci ci-function ci-early ci-floorplan ci-equivalence signoff signoff-run own-checks \
-  scan-test clock-report vt-share picture handoff clean
+.PHONY: all ci ci-base ci-final ci-function ci-early ci-floorplan ci-equivalence signoff \
+  signoff-run own-checks scan-test clock-report vt-share picture handoff final-sources clean
 
 all: flow
 
@@ -22,64 +39,162 @@ include tools/handoff.mk
 # The layout starts from the netlist of the current sources.
 $(FLOW_RESULTS)/floorplan.inputs: $(SYNTH_DIR)/$(SYNTH_TOP).v
 
+# FINAL REVISION SOURCES
+# The copy is made again whenever the content of a source or a patch changes. Patches apply in
+# name order and must apply exactly, so a reject stops the build. With no patch in eco/final
+# the copy equals the base sources.
+FINAL_SOURCES := build/final/src
+FINAL_COPIED := rtl tb models design.json
+FINAL_PATCHES := $(sort $(wildcard eco/final/*.patch))
+
+build/final/sources.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $$(find $(FINAL_COPIED) -type f | sort) $(FINAL_PATCHES) scripts/final_design.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The copy's own design.json names its files from inside the copy, for synthesis and the
+# simulators. build/final/design.json names them from the checkout, for the sign-off command.
+build/final/design.json: build/final/sources.sha256
+	rm -rf $(FINAL_SOURCES)
+	mkdir -p $(FINAL_SOURCES)
+	cp -r $(FINAL_COPIED) $(FINAL_SOURCES)/
+	@[ -n "$(FINAL_PATCHES)" ] || echo "final sources: no patch in eco/final, so they equal the base's"
+	@for file in $(FINAL_PATCHES); do \
+	  echo "final sources: $$file"; \
+	  patch -d $(FINAL_SOURCES) -p1 --batch --forward --fuzz=0 --reject-file=- \
+	    --no-backup-if-mismatch -i $(CURDIR)/$$file || exit 1; \
+	done
+	python3 scripts/final_design.py $(FINAL_SOURCES)/design.json $@
+
+final-sources: build/final/design.json
+
+# make flow-final is make flow on the final revision, and so on for each of these targets.
+FINAL_TARGETS := synth flow flow-floorplan flow-place flow-cts flow-route flow-placed-def \
+  ci-function ci-early ci-floorplan ci-equivalence signoff-run own-checks reset-x scan-test \
+  clock-report vt-share picture
+.PHONY: $(addsuffix -final,$(FINAL_TARGETS))
+
+$(addsuffix -final,$(FINAL_TARGETS)): %-final: final-sources
+	@$(MAKE) --no-print-directory REVISION=final $*
+
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-function synth flow-place ci-early ci-floorplan ci-equivalence
+# The two revisions run side by side, each on its own threads. The final revision's layout
+# starts once the base's routed DEF is written, since it takes its floorplan from there, and the
+# base's remaining checks run meanwhile. Each step runs even when an earlier one fails, and the
+# last line counts them.
+CI_BASE_LAYOUT := synth flow-def
+CI_BASE_CHECKS := ci-function ci-early ci-floorplan ci-equivalence
+CI_BASE_FLAGS := FLOW_THREADS=8 SIGNOFF_THREADS=8 SYNTH_THREADS=4 EQ_THREADS=4
+CI_FINAL_SOURCES := final-sources ci-function-final synth-final
+CI_FINAL_LAYOUT := flow-place-final ci-early-final ci-floorplan-final ci-equivalence-final
+CI_FINAL_FLAGS := FLOW_THREADS=6 SIGNOFF_THREADS=6 SYNTH_THREADS=4 EQ_THREADS=2
+CI_BASE_MARK := build/ci/base-layout
+CI_WAIT_S := 3600
+
+# $(1) is the list of steps and $(2) the variables they run with.
+define ci_run
+for step in $(1); do \
+  echo "=== $$step"; \
+  if $(MAKE) --no-print-directory $(2) $$step; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+done
+endef
 
 ci:
-	@passed=0; failed=0; missed=""; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
-	done; \
-	[ -z "$$missed" ] || echo "failed:$$missed"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@rm -rf build/ci
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory ci-base > build/ci/base.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-final > build/ci/final.log 2>&1 & \
+	wait; \
+	cat build/ci/base.log build/ci/final.log; \
+	tail -qn 1 build/ci/base.log build/ci/final.log | awk '{ passed += $$1; failed += $$3 } \
+	  END { printf "%d passed, %d failed\n", passed, failed; exit failed > 0 }'
 
-# Mutants joined once every bench run passed, and coverage at RTL freeze.
+# The mark holds the number of base layout steps that failed.
+ci-base:
+	@passed=0; failed=0; missed=""; \
+	$(call ci_run,$(CI_BASE_LAYOUT),$(CI_BASE_FLAGS)); \
+	mkdir -p $(dir $(CI_BASE_MARK)); echo $$failed > $(CI_BASE_MARK); \
+	$(call ci_run,$(CI_BASE_CHECKS),$(CI_BASE_FLAGS)); \
+	[ -z "$$missed" ] || echo "base revision failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"
+
+ci-final:
+	@passed=0; failed=0; missed=""; \
+	$(call ci_run,$(CI_FINAL_SOURCES),$(CI_FINAL_FLAGS)); \
+	waited=0; \
+	while [ ! -s $(CI_BASE_MARK) ] && [ $$waited -lt $(CI_WAIT_S) ]; do sleep 10; waited=$$((waited + 10)); done; \
+	if [ "$$(cat $(CI_BASE_MARK) 2>/dev/null)" = 0 ]; then \
+	  $(call ci_run,$(CI_FINAL_LAYOUT),$(CI_FINAL_FLAGS)); \
+	else \
+	  for step in $(CI_FINAL_LAYOUT); do \
+	    echo "=== $$step: not run, the base layout is missing"; failed=$$((failed + 1)); missed="$$missed $$step"; \
+	  done; \
+	fi; \
+	[ -z "$$missed" ] || echo "final revision failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"
+
+# Mutants joined once every bench run passed, and coverage at RTL freeze. The final revision's
+# bench is held to its runs alone until its RTL lands.
+ifeq ($(REVISION),final)
+CI_FUNCTION_CHECKS ?= lock,design,bench
+FLOORPLAN_CHECK_FLAGS := --utilization-target 54 --base build/flow/l1pf/final.def
+else
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+FLOORPLAN_CHECK_FLAGS :=
+endif
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_THREADS) \
-	  --out build/signoff/ci-function
+	  --out $(BUILD)/signoff/ci-function
 
 ci-early: flow-place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/placed.def -j $(SIGNOFF_THREADS) \
-	  --out build/signoff/ci-early
+	  --out $(BUILD)/signoff/ci-early
 
-ci-floorplan: flow-place
-	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/placed.def \
-	  --global-def $(FLOW_RESULTS)/3_3_place_gp.def --self-test
+ci-floorplan: flow-place $(FLOW_RESULTS)/2_floorplan.def
+	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/placed.def --global-def $(FLOW_RESULTS)/3_3_place_gp.def \
+	  --floorplan-def $(FLOW_RESULTS)/2_floorplan.def $(FLOORPLAN_CHECK_FLAGS) --self-test
 
 ci-equivalence: flow-place
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FLOW_RESULTS)/placed.v
 
 # SIGN-OFF
-# The whole rebuild from a clean checkout: synthesis, layout to GDS, the command and our own checks.
-signoff: flow signoff-run own-checks
+# The whole rebuild from a clean checkout: synthesis, layout to GDS, the command and our own
+# checks, for the base revision and then the final. Each step runs even when an earlier one
+# fails, and the last line counts them.
+SIGNOFF_STEPS := flow signoff-run own-checks flow-final signoff-run-final own-checks-final
+
+signoff:
+	@passed=0; failed=0; missed=""; \
+	$(call ci_run,$(SIGNOFF_STEPS),); \
+	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 signoff-run: flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
-own-checks: flow-placed-def reset-x scan-test clock-report vt-share
-	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/placed.def --global-def $(FLOW_RESULTS)/3_3_place_gp.def
+own-checks: flow-placed-def $(FLOW_RESULTS)/2_floorplan.def reset-x scan-test clock-report vt-share
+	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/placed.def --global-def $(FLOW_RESULTS)/3_3_place_gp.def \
+	  --floorplan-def $(FLOW_RESULTS)/2_floorplan.def $(FLOORPLAN_CHECK_FLAGS)
 
 # The checks read the routed results as they stand and never start the flow. A missing
 # file fails the check. They run on the three processors given here.
 CHECK_CPUS ?= 0-2
-CLOCK_DIR := build/clocks
+CLOCK_DIR := $(BUILD)/clocks
 
 # The own checks read the layout that sign-off reads, the one after the ECO stage.
-FINAL_RESULTS := $(FLOW_RESULTS)/eco
+ROUTED_RESULTS := $(FLOW_RESULTS)/eco
 
 scan-test:
-	taskset -c $(CHECK_CPUS) python3 scripts/scan_shift_test.py $(FINAL_RESULTS)/6_final.v $(SCAN_TEST_FLAGS)
+	taskset -c $(CHECK_CPUS) python3 scripts/scan_shift_test.py $(ROUTED_RESULTS)/6_final.v \
+	  --work $(BUILD)/scan $(SCAN_TEST_FLAGS)
 
 clock-report:
 	@mkdir -p $(CLOCK_DIR)
 	@for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_RESULTS=$(FINAL_RESULTS) CLOCK_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	  CLOCK_CORNER=$$corner CLOCK_RESULTS=$(ROUTED_RESULTS) CLOCK_SDC=$(FLOW_RESULTS)/6_final.sdc \
 	    taskset -c $(CHECK_CPUS) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/report_clocks.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 & \
 	done; wait; \
@@ -91,7 +206,7 @@ clock-report:
 	exit $$status
 
 vt-share:
-	python3 scripts/vt_share.py $(FINAL_RESULTS)/6_final.v $(VT_SHARE_FLAGS)
+	python3 scripts/vt_share.py $(ROUTED_RESULTS)/6_final.v $(VT_SHARE_FLAGS)
 
 # PICTURE
 FLOW_PICTURE_STAGE ?= placed
