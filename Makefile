@@ -55,7 +55,7 @@ build/final/sources.sha256: FORCE
 # The copy's own design.json names its files from inside the copy, for synthesis and the
 # simulators. build/final/design.json names them from the checkout, for the sign-off command.
 build/final/design.json: build/final/sources.sha256
-	rm -rf $(FINAL_SOURCES)
+	rm -rf $(FINAL_SOURCES) $@
 	mkdir -p $(FINAL_SOURCES)
 	cp -r $(FINAL_COPIED) $(FINAL_SOURCES)/
 	@[ -n "$(FINAL_PATCHES)" ] || echo "final sources: no patch in eco/final, so they equal the base's"
