@@ -268,8 +268,11 @@ A request transfers at a rising ``core_clk`` edge at which both ``valid`` and
 ``ready`` reaches only the output register and the skid register behind it.
 While ``ready`` is low the output register holds, and one more winner can
 still leave the queue into the skid register, because the queue's pop does not
-see ``ready``. After that the queue head stays, and the queue keeps filling and
-drops its oldest candidates when full.
+see ``ready``. One more head then leaves the queue into the filter's S6 stage,
+where it waits for the skid register. After that the queue head stays, and the
+queue keeps filling and drops its oldest candidates when full. A stalled
+channel therefore holds 19 candidates: the output register, the skid register,
+the S6 stage and the 16 queue entries.
 
 Reset at the ports
 ==================
@@ -517,6 +520,14 @@ The two queue counters count candidates, so three can be added in one cycle.
 ``BUFFER_DROPS`` counts cycles, because one cycle can lose several increments in
 one bank.
 
+The coalescing buffer loses counts only when increments for new indexes meet
+a full buffer, and a bank then evicts at most one entry a cycle. After an
+epoch boundary no slot of a bank can give its read until its PC has trained
+once in the new epoch, so a bank with no idle slot drains only by merges until
+then. With 24 PCs a bank at two loads a cycle, the scale run loses counts in
+about 17 cycles of each bank after every boundary and in none later in the
+epoch, and no evaluation of that run changes. Every such cycle is counted.
+
 A read returns the counter's value in one core cycle between the request and
 the acknowledge of its transfer, and the testbench accepts any value in that
 window. An event that has not reached its counter when ``COUNTER_CLEAR`` takes
@@ -595,8 +606,9 @@ order.
    * - coalescing buffer
      - buffer holds six entries
      - the next training slot of a PC without a buffered entry gives its
-       accuracy access to the oldest entry, and that PC's evaluation waits for
-       its next slot
+       accuracy access to the oldest entry, if its allocation entry was
+       written back with the current epoch number and no epoch ends in its S1
+       cycle. Its engines still train.
    * - any table macro
      - read and write of one address in one cycle
      - the macro returns the old data, and the table bypasses its own pending

@@ -560,8 +560,11 @@ and one read a cycle. Writes of one cycle enter in port order, port 0 first. A
 queue that is full drops its oldest entries to make room, and every dropped
 candidate is counted (``QUEUE_DROPS_L1``, ``QUEUE_DROPS_L2``).
 
-The head is read in S5 and leaves the queue when its filter lookup is done and
-the output register can take it, or when it is dropped as a duplicate.
+The head is read in S5 and leaves the queue when its filter lookup is granted,
+into the filter's S6 stage, which holds it until the skid register behind the
+output register is free. A duplicate is dropped there. Under a stall the
+channel holds 19 candidates (*Prefetch requests* in the interface
+specification).
 
 Recent-prefetch filter
 ======================
