@@ -92,6 +92,15 @@ package l1pf_model_pkg;
     int        pc_index;
   } filter_entry_t;
 
+  typedef struct {
+    longint    cycle;
+    int        bank;
+    int        index;
+    bit [63:0] bitmap;
+    bit        kept;
+    bit        rival;            // met another pattern of its cycle at the last free place
+  } pattern_arrival_t;
+
   function automatic bit [23:0] pc_fold(bit [35:0] pc);
     return pc[23:0] ^ {12'b0, pc[35:24]};
   endfunction
@@ -164,6 +173,18 @@ package l1pf_model_pkg;
     int            late_window = 10;
     bit            trace;
 
+    // CREDIT AND PATTERN WRITE QUEUES
+    // Off unless a case turns them on. Each queue holds two, serves one a cycle and drops an
+    // arrival that finds it full. Of two arrivals of one cycle the older load's goes first, and
+    // a case that depends on that order must accept the other one.
+    bit               queue_limits;
+    int               credit_waiting [4];
+    int               pattern_waiting [2];
+    longint           credit_drops;
+    longint           pattern_drops;
+    pattern_arrival_t pattern_log [$];
+    pattern_arrival_t pattern_written [$];   // writes of this cycle, which its own reads do not see
+
     function new(int stream_trackers = 24);
       trackers = stream_trackers;
       tracker = new[trackers];
@@ -229,9 +250,17 @@ package l1pf_model_pkg;
       for (int f = 0; f < 4; f++)
         for (int i = 0; i < 128; i++)
           filter[f][i] = '{default: 0};
+      credit_waiting = '{0, 0, 0, 0};
+      pattern_waiting = '{0, 0};
+      credit_drops = 0;
+      pattern_drops = 0;
+      pattern_log.delete();
+      pattern_written.delete();
     endfunction
 
     function void clear_counters();
+      credit_drops = 0;
+      pattern_drops = 0;
       loads = 0;
       conflict_drops = 0;
       confirmed = 0;
@@ -333,6 +362,13 @@ package l1pf_model_pkg;
       if (!to_l1 && !to_l2)
         return;
       credits_sent++;
+      if (queue_limits) begin
+        if (credit_waiting[line[1:0]] >= 2) begin
+          credit_drops++;
+          return;
+        end
+        credit_waiting[line[1:0]]++;
+      end
       entry = filter[line[1:0]][line[8:2]];
       if (!entry.valid || entry.tag != line[41:9])
         return;
@@ -703,6 +739,27 @@ package l1pf_model_pkg;
     endfunction
 
     // SPATIAL ENGINE
+    function void write_pattern(int bank, int index, bit [63:0] bitmap);
+      pattern_arrival_t arrival = '{now, bank, index, bitmap, 1, 0};
+      if (queue_limits) begin
+        if (pattern_waiting[bank] >= 2) begin
+          arrival.kept = 0;
+          pattern_drops++;
+          foreach (pattern_log[i])
+            if (pattern_log[i].cycle == now && pattern_log[i].bank == bank && pattern_log[i].kept) begin
+              pattern_log[i].rival = 1;
+              arrival.rival = 1;
+            end
+          pattern_log.push_back(arrival);
+          return;
+        end
+        pattern_waiting[bank]++;
+        pattern_log.push_back(arrival);
+      end
+      pattern_written.push_back(arrival);
+      pattern_writes++;
+    endfunction
+
     function bit train_spatial(int bank, int index, bit [47:0] vaddr, bit may_trigger,
                                ref cand_t out [$]);
       bit [35:0] page = vaddr[47:12];
@@ -717,10 +774,8 @@ package l1pf_model_pkg;
         end
       victim = region_victim;
       region_victim = (region_victim + 1) % 16;
-      if (region[victim].valid && region[victim].bitmap != 0) begin
-        pattern[region[victim].pc_bank][region[victim].pc_index] = region[victim].bitmap;
-        pattern_writes++;
-      end
+      if (region[victim].valid && region[victim].bitmap != 0)
+        write_pattern(region[victim].pc_bank, region[victim].pc_index, region[victim].bitmap);
       region[victim] = '{valid: 1, page: page, bitmap: 64'(1) << offset, pc_bank: bank,
                          pc_index: index};
       mask = pattern[bank][index];
@@ -817,6 +872,12 @@ package l1pf_model_pkg;
       load_t slot_loads [$];
       int channels [$];
       now++;
+      for (int f = 0; f < 4; f++)
+        if (credit_waiting[f] > 0)
+          credit_waiting[f]--;
+      for (int b = 0; b < 2; b++)
+        if (pattern_waiting[b] > 0)
+          pattern_waiting[b]--;
       stream_shadow[0] = load0.valid && load1.valid && load0.vaddr[47:12] == load1.vaddr[47:12];
       stream_shadow[1] = 0;
       both[0] = load0;
@@ -861,6 +922,11 @@ package l1pf_model_pkg;
       credit(both[0]);
       credit(both[1]);
       emit(out);
+
+      // A pattern read sees no eviction of its own cycle.
+      foreach (pattern_written[i])
+        pattern[pattern_written[i].bank][pattern_written[i].index] = pattern_written[i].bitmap;
+      pattern_written.delete();
     endfunction
 
   endclass
