@@ -2738,6 +2738,63 @@ module l1pf_tb;
       fail("workload: some channel or engine never produced a request");
   endtask
 
+  // THREE PCS IN ONE BANK: DR-14
+  // The pairs (X, Y) and (Z, Y) take turns for 64 cycles in bank 0. The ld0 of each cycle is not
+  // the bank's last winner, so it wins, and every training event of Y is dropped. All three PCs
+  // stride, so a request for a line of Y would show that Y trained. Y still counts toward the
+  // epoch and still looks up its credit, which in the second half finds a line of X or Z.
+  task automatic conflict_three();
+    bit [35:0] pc_x = make_pc(0, 56, 16'h1A1A);
+    bit [35:0] pc_y = make_pc(0, 57, 16'h2B2B);
+    bit [35:0] pc_z = make_pc(0, 58, 16'h3C3C);
+    bit [47:0] base_x = 48'h0000_6400_0000;
+    bit [47:0] base_y = 48'h0000_6500_0000;
+    bit [47:0] base_z = 48'h0000_6600_0000;
+    int count_x;
+    int count_z;
+    int k_x = 0;
+    int k_z = 0;
+
+    set_ctrl(3'b010);
+    set_threshold(192, 0);
+    drain(20);
+    clear_counters();
+    if (model.last_winner[0] == pc_fold(pc_x))
+      fail("three PCs: X is already the last winner of bank 0, so the case is not exercised");
+    for (int j = 0; j < 64; j++) begin
+      bench_load_t load_y;
+
+      // Y strides for 32 cycles, then demands lines that X and Z prefetched a few steps back.
+      if (j >= 32 && j % 2 == 0)
+        load_y = make_load(pc_y, base_x + 48'(k_x - 3) * 192, KindDemand);
+      else if (j >= 32)
+        load_y = make_load(pc_y, base_z - 48'(k_z - 3) * 320, KindDemand);
+      else
+        load_y = make_load(pc_y, base_y + 48'(j) * 256, KindRaw);
+      if (j % 2 == 0)
+        push(make_load(pc_x, base_x + 48'(k_x++) * 192, KindRaw), load_y);
+      else
+        push(make_load(pc_z, base_z - 48'(k_z++) * 320, KindRaw), load_y);
+    end
+    close_phase("three PCs");
+    count_x = lines_in_range(line_of(base_x), line_of(base_x + 48'(k_x + 10) * 192), 0);
+    count_z = lines_in_range(line_of(base_z - 48'(k_z + 10) * 320), line_of(base_z), 0);
+    $display("three PCs: %0d requests for X, %0d for Z, %0d conflict drops, %0d confirmed", count_x,
+             count_z, model.conflict_drops, model.confirmed);
+    if (model.conflict_drops != 64)
+      fail($sformatf("three PCs: model counts %0d conflicts, expected one a cycle", model.conflict_drops));
+    if (model.stride[0][57].valid && model.stride[0][57].tag == pc_fold(pc_y) >> 8)
+      fail("three PCs: Y trained in the model");
+    if (lines_in_range(line_of(base_y), line_of(base_y + 48'(80) * 256), 0)
+        + lines_in_range(line_of(base_y), line_of(base_y + 48'(80) * 256), 1) != 0)
+      fail("three PCs: a line of Y was requested");
+    if (count_x < 20 || count_z < 20)
+      fail("three PCs: X or Z did not train on its turns");
+    if (model.confirmed < 24)
+      fail("three PCs: the credits of Y confirmed too few lines of X and Z");
+    check_drop_counters("three PCs");
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     model.trace = verbose;
@@ -2747,7 +2804,7 @@ module l1pf_tb;
       "workload": run_workload();
       "latency":  run_latency();
       "stride":   run_stride();
-      "pair":     run_pair();
+      "pair":     begin run_pair(); conflict_three(); end
       "spatial":  run_spatial();
       "blocked":  run_blocked();
       "scale":    run_scale();
