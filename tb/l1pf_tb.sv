@@ -2795,6 +2795,132 @@ module l1pf_tb;
     check_drop_counters("three PCs");
   endtask
 
+  // Waits until the driven loads reach a position in an epoch.
+  task automatic wait_epoch_position(longint epoch, int position);
+    while (model.epochs_total < epoch || (model.epochs_total == epoch && model.epoch_loads < position))
+      @(posedge core_clk);
+  endtask
+
+  // SUSTAINED 48 PCS: DR-6
+  // Twenty-four PCs of each bank load in a fixed turn, one of each bank every cycle and the
+  // channels swapped every other cycle, across six epoch boundaries with no quiet gap, so no slot
+  // of either bank is ever idle. Twelve PCs of each bank stride and use every line they prefetch,
+  // one step later, and the other twelve load at scattered addresses and never trigger. That is
+  // twelve indices with increments in each bank, more than the coalescing buffer holds. Bank 0
+  // strides in even cycles and bank 1 in odd ones, so the two stride generators never meet at
+  // their write port and the L1 channel carries one request a cycle. Striding PC s keeps its lines
+  // in filter bank s mod 4, 21 entries from its neighbours there.
+  task automatic scale_sustained();
+    bit [35:0] pcs [2][24];
+    bit [47:0] bases [2][24];
+    bit        strides [2][24];
+    int        steps [2][24];
+    bit [31:0] scatter = 32'h5EED_0606;
+    int boundaries = 6;
+    int cycles = boundaries * 256 + 160;
+    int striding = 0;
+    longint start;
+    longint drops;
+    longint middle [6];
+    longint late [6];
+    longint previous = 0;
+
+    for (int b = 0; b < 2; b++)
+      for (int p = 0; p < 24; p++) begin
+        int g = 24 * b + p;
+        pcs[b][p] = make_pc(b, 104 + p, 16'hE000 + g);
+        strides[b][p] = p % 2 == b;
+        steps[b][p] = 0;
+        if (strides[b][p]) begin
+          bases[b][p] = 48'h0005_0000_0000 + 48'(g) * 48'h0100_0000
+                        + 48'((striding / 4) * 21 * 4 + striding % 4) * 64;
+          striding++;
+        end else begin
+          bases[b][p] = 48'h0006_0000_0000 + 48'(g) * 48'h0100_0000;
+        end
+      end
+    drain(40);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b010);
+    set_degree(3);
+    set_threshold(192, 13);
+    set_epoch(512);
+
+    // Strides found and first windows sent before the measured epochs. Eight loads confirm four
+    // of seven lines, which leaves every PC unidentified at the first boundary.
+    quiet_boundary();
+    for (int k = 0; k < 8; k++)
+      for (int b = 0; b < 2; b++)
+        for (int p = b; p < 24; p += 2) begin
+          push(make_load(pcs[b][p], bases[b][p] + 48'(steps[b][p]++) * 256, KindDemand), no_load());
+          push_idle(3);
+        end
+    quiet_boundary();
+    drain(2);
+    clear_counters();
+    start = model.epochs_total;
+
+    for (int j = 0; j < cycles; j++) begin
+      bench_load_t lanes [2];
+      for (int b = 0; b < 2; b++) begin
+        int p = (j + 12 * b) % 24;
+        if (strides[b][p]) begin
+          lanes[b] = make_load(pcs[b][p], bases[b][p] + 48'(steps[b][p]++) * 256, KindDemand);
+        end else begin
+          scatter = scatter * 32'd1103515245 + 32'd12345;
+          lanes[b] = make_load(pcs[b][p], bases[b][p] + 48'(scatter[27:10]) * 64, KindRaw);
+        end
+      end
+      if (j % 2 == 0)
+        push(lanes[0], lanes[1]);
+      else
+        push(lanes[1], lanes[0]);
+    end
+    // Reads in the middle and near the end of each epoch show that the buffers lose counts only
+    // in the first turn after a boundary, before every PC has been written back in the epoch.
+    for (int e = 0; e < boundaries; e++) begin
+      wait_epoch_position(start + e, 160);
+      read_counter(RegBufferDrops, middle[e]);
+      wait_epoch_position(start + e, 440);
+      read_counter(RegBufferDrops, late[e]);
+      $display("sustained 48 PCs: epoch %0d, %0d buffer drop cycles in its first part, %0d in the rest",
+               e, middle[e] - previous, late[e] - middle[e]);
+      if (late[e] != middle[e])
+        fail($sformatf("sustained 48 PCs: %0d buffer drop cycles late in epoch %0d", late[e] - middle[e], e));
+      if (middle[e] - previous > 2 * (24 + 8))
+        fail($sformatf("sustained 48 PCs: %0d buffer drop cycles after boundary %0d, more than one a bank in each cycle of the first turn",
+                       middle[e] - previous, e));
+      previous = late[e];
+    end
+    close_phase("sustained 48 PCs");
+    check_drop_counters("sustained 48 PCs");
+    reg_expect(RegStatus, {27'd0, 4'(model.epoch_number), 1'b0}, "sustained 48 PCs STATUS");
+    counter_expect(RegPatternDrops, 0, "sustained 48 PCs PATTERN_DROPS");
+    read_counter(RegBufferDrops, drops);
+    if (drops - previous > 2 * (24 + 8))
+      fail($sformatf("sustained 48 PCs: %0d buffer drop cycles after the last boundary", drops - previous));
+
+    // promotion at every boundary
+    for (int b = 0; b < 2; b++)
+      for (int p = b; p < 24; p += 2) begin
+        longint first_seen [6] = '{-1, -1, -1, -1, -1, -1};
+        bit [41:0] low = line_of(bases[b][p]);
+        bit [41:0] high = line_of(bases[b][p]) + 42'(4 * steps[b][p] + 40);
+        foreach (l2_first_level[line])
+          if (line >= low && line <= high
+              && (first_seen[l2_first_level[line]] < 0
+                  || l2_first_epoch[line] < first_seen[l2_first_level[line]]))
+            first_seen[l2_first_level[line]] = l2_first_epoch[line];
+        for (int level = 1; level <= 5; level++)
+          if (first_seen[level] != start + level)
+            fail($sformatf("sustained 48 PCs: PC %0d/%0d sent its first pf_l2 request at level field %0d in epoch %0d, expected %0d",
+                           b, p, level, first_seen[level] < 0 ? -1 : first_seen[level] - start, level));
+      end
+    $display("sustained 48 PCs: %0d buffer drop cycles, %0d and %0d requests, %0d confirmed, %0d open evaluations",
+             drops, accepted_l1, accepted_l2, model.confirmed, model.ambiguous);
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     model.trace = verbose;
@@ -2807,7 +2933,7 @@ module l1pf_tb;
       "pair":     begin run_pair(); conflict_three(); end
       "spatial":  run_spatial();
       "blocked":  run_blocked();
-      "scale":    run_scale();
+      "scale":    begin run_scale(); scale_sustained(); end
       "credit":   run_credit();
       "reset":    run_reset();
       "regs":     run_regs();
