@@ -2738,6 +2738,185 @@ module l1pf_tb;
       fail("workload: some channel or engine never produced a request");
   endtask
 
+  // CREDIT COLLISIONS AGAINST THE MODEL: DR-11
+  // Owner A of bank 0 issues 65 lines and owner B of bank 1 issues 63, four lines apart and all in
+  // filter bank 0, which they fill between them. A reader then credits two of their lines a cycle
+  // for 64 cycles, A and B in the first cycle and then both lines of A or both of B in turn, so the
+  // free order of two credits in one queue moves no count. The queue takes one credit a cycle, and
+  // the model confirms 33 lines of A and 32 of B. With PB 132 and DB 128 one confirmation more
+  // promotes either owner and one fewer blocks it, so the next load of each owner shows its
+  // confirmed count: one request on pf_l1 at level field 0 and none on pf_l2.
+  task automatic credit_counts();
+    bit [35:0] pc_a = make_pc(0, 120, 16'hD0A0);
+    bit [35:0] pc_b = make_pc(1, 120, 16'hD0B0);
+    bit [35:0] pc_reader = make_pc(1, 121, 16'hD0C0);
+    bit [47:0] base_a = 48'h0003_4000_0000;
+    bit [47:0] base_b = 48'h0003_5000_0000 + 48'(65) * 256;
+    int lines_a = 65;
+    int lines_b = 63;
+    int next_a = 4;
+    int next_b = 4;
+
+    drain(40);
+    clear_expectations();
+    strict = 1;
+    model.queue_limits = 1;
+    set_ctrl(3'b010);
+    set_degree(1);
+    set_threshold(132, 128);
+    set_epoch(1024);
+    quiet_boundary();
+
+    // windows of one line, one owner a cycle
+    for (int k = 0; k < lines_a + 3; k++) begin
+      push(make_load(pc_a, base_a + 48'(k) * 256, KindRaw), no_load());
+      if (k < lines_b + 3)
+        push(no_load(), make_load(pc_b, base_b + 48'(k) * 256, KindRaw));
+      else
+        push_idle(1);
+    end
+    drain(40);
+    if (model.issued_count[0][120][EngineStride] != lines_a
+        || model.issued_count[1][120][EngineStride] != lines_b)
+      fail("credit counts: the owners did not issue their lines in the model");
+
+    set_ctrl(3'b000);
+    clear_counters();
+    push(make_load(pc_reader, base_a + 48'(next_a++) * 256 + 8, KindRaw, 6'b000010),
+         make_load(pc_reader, base_b + 48'(next_b++) * 256 + 16, KindRaw, 6'b000010));
+    for (int j = 1; j < 64; j++)
+      if (j % 2 == 1) begin
+        push(make_load(pc_reader, base_a + 48'(next_a) * 256 + 8, KindRaw, 6'b000010),
+             make_load(pc_reader, base_a + 48'(next_a + 1) * 256 + 16, KindRaw, 6'b000100));
+        next_a += 2;
+      end else begin
+        push(make_load(pc_reader, base_b + 48'(next_b) * 256 + 8, KindRaw, 6'b000100),
+             make_load(pc_reader, base_b + 48'(next_b + 1) * 256 + 16, KindRaw, 6'b000010));
+        next_b += 2;
+      end
+    drain(40);
+    $display("credit counts: %0d and %0d confirmed in the model, %0d dropped",
+             model.confirmed_count[0][120][EngineStride], model.confirmed_count[1][120][EngineStride],
+             model.credit_drops);
+    if (model.confirmed_count[0][120][EngineStride] != 33 || model.confirmed_count[1][120][EngineStride] != 32)
+      fail("credit counts: the model does not hold 33 and 32 confirmations");
+    counter_expect(RegConfirmed, model.confirmed, "credit counts CONFIRMED");
+    counter_expect(RegCreditDrops, model.credit_drops, "credit counts CREDIT_DROPS");
+
+    // the evaluation of each owner
+    set_ctrl(3'b010);
+    quiet_boundary();
+    push_group(make_load(pc_a, base_a + 48'(lines_a + 3) * 256, KindRaw), no_load(), 8);
+    push_group(no_load(), make_load(pc_b, base_b + 48'(lines_b + 3) * 256, KindRaw), 8);
+    close_phase("credit counts");
+    if (model.state_kind(pc_a, EngineStride) != StateUnidentified
+        || model.state_kind(pc_b, EngineStride) != StateUnidentified)
+      fail("credit counts: the model moved an owner, so the counts are not pinned");
+    if (!ever_l1.exists(line_of(base_a + 48'(lines_a + 4) * 256))
+        || !ever_l1.exists(line_of(base_b + 48'(lines_b + 4) * 256)))
+      fail("credit counts: an owner sent no request after its evaluation");
+    model.queue_limits = 0;
+    set_threshold(192, 13);
+  endtask
+
+  // PATTERN WRITE COLLISIONS AGAINST THE MODEL: DR-11
+  // Sixteen owners of bank 1 each leave a region with a pattern of its own. A PC of bank 0 then
+  // opens two new regions a cycle for 64 cycles, which replaces two accumulators a cycle: the
+  // owners' regions in the first eight cycles, into pattern bank 1, and its own one-line regions
+  // after that, into pattern bank 0. A queue holds two patterns and writes one a cycle, so after
+  // the first cycle of each bank one pattern of every pair is dropped. The model names the owners
+  // whose pattern reaches the table, and the pairs that met at the last free place, of which
+  // exactly one does. Each owner then opens a region again, and its requests must be exactly the
+  // lines of its new pattern, or of the one that the table held before when its write was dropped.
+  task automatic pattern_readback();
+    bit [35:0] owner [16];
+    bit [63:0] learned [16];
+    bit [63:0] previous [16];
+    bit [35:0] pc_pair = make_pc(0, 9, 16'h9A9A);
+    bit [47:0] area = 48'h0000_8600_0000;
+    bit        kept [16];
+    bit        rival [16];
+    int        logged = 0;
+    int        present = 0;
+
+    drain(40);
+    clear_expectations();
+    strict = 1;
+    model.queue_limits = 1;
+    set_ctrl(3'b100);
+    set_degree(4);
+    for (int r = 0; r < 16; r++) begin
+      owner[r] = make_pc(1, 80 + r, 16'h8600 + r);
+      learned[r] = (64'(1) << (3 + r)) | (64'(1) << 40) | 64'(1);
+      previous[r] = model.pattern[1][80 + r];
+      push_group(make_load(owner[r], area + 48'(r) * 4096, KindCold), no_load(), 4);
+      push_group(make_load(owner[r], area + 48'(r) * 4096 + 48'(3 + r) * 64, KindCold), no_load(), 4);
+      push_group(make_load(owner[r], area + 48'(r) * 4096 + 40 * 64, KindCold), no_load(), 4);
+    end
+    drain(40);
+    clear_counters();
+    model.pattern_log.delete();
+
+    for (int j = 0; j < 64; j++)
+      push(make_load(pc_pair, area + 48'h10_0000 + 48'(2 * j) * 4096, KindCold),
+           make_load(pc_pair, area + 48'h10_0000 + 48'(2 * j + 1) * 4096, KindCold));
+    close_phase("pattern collisions");
+    counter_expect(RegPatternDrops, model.pattern_drops, "pattern collisions PATTERN_DROPS");
+    foreach (model.pattern_log[i])
+      if (model.pattern_log[i].bank == 1 && model.pattern_log[i].index >= 80
+          && model.pattern_log[i].index < 96) begin
+        int r = model.pattern_log[i].index - 80;
+        logged++;
+        kept[r] = model.pattern_log[i].kept;
+        rival[r] = model.pattern_log[i].rival;
+        if (model.pattern_log[i].bitmap != learned[r])
+          fail($sformatf("pattern collisions: owner %0d evicted with bitmap %h in the model", r,
+                         model.pattern_log[i].bitmap));
+      end
+    if (logged != 16 || model.pattern_drops != 62)
+      fail($sformatf("pattern collisions: the model logged %0d owners and %0d drops, expected 16 and 62",
+                     logged, model.pattern_drops));
+
+    // Every owner opens a region again. The order of a rival pair is free, so the requests are
+    // compared here and the model takes the pattern that each owner showed.
+    strict = 0;
+    for (int r = 0; r < 16; r++)
+      push_group(make_load(owner[r], area + 48'h20_0000 + 48'(r) * 4096, KindCold), no_load(), 8);
+    drain(60);
+    for (int r = 0; r < 16; r += 2) begin
+      bit [63:0] seen [2];
+      bit        took [2];
+      for (int i = 0; i < 2; i++) begin
+        bit [47:0] region = area + 48'h20_0000 + 48'(r + i) * 4096;
+        seen[i] = '0;
+        for (int line = 1; line < 64; line++)
+          if (ever_l1.exists(line_of(region + 48'(line) * 64)))
+            seen[i][line] = 1;
+        took[i] = seen[i] == (learned[r + i] & ~64'(1));
+        if (!took[i] && seen[i] != (previous[r + i] & ~64'(1)))
+          fail($sformatf("pattern collisions: owner %0d requested lines %h, its pattern %h or the old %h",
+                         r + i, seen[i], learned[r + i] & ~64'(1), previous[r + i] & ~64'(1)));
+        model.pattern[1][80 + r + i] = took[i] ? learned[r + i] : previous[r + i];
+        present += int'(took[i]);
+      end
+      if (rival[r] && rival[r + 1]) begin
+        if (took[0] == took[1])
+          fail($sformatf("pattern collisions: owners %0d and %0d both %s their pattern, expected exactly one",
+                         r, r + 1, took[0] ? "kept" : "lost"));
+      end else begin
+        for (int i = 0; i < 2; i++)
+          if (took[i] != kept[r + i])
+            fail($sformatf("pattern collisions: owner %0d %s its pattern, the model %s it", r + i,
+                           took[i] ? "kept" : "lost", kept[r + i] ? "keeps" : "drops"));
+      end
+    end
+    $display("pattern collisions against the model: %0d of 16 patterns read back, %0d pattern drops",
+             present, model.pattern_drops);
+    clear_expectations();
+    model.queue_limits = 0;
+    strict = 1;
+  endtask
+
   // THREE PCS IN ONE BANK: DR-14
   // The pairs (X, Y) and (Z, Y) take turns for 64 cycles in bank 0. The ld0 of each cycle is not
   // the bank's last winner, so it wins, and every training event of Y is dropped. All three PCs
@@ -2931,10 +3110,10 @@ module l1pf_tb;
       "latency":  run_latency();
       "stride":   run_stride();
       "pair":     begin run_pair(); conflict_three(); end
-      "spatial":  run_spatial();
+      "spatial":  begin run_spatial(); pattern_readback(); end
       "blocked":  run_blocked();
       "scale":    begin run_scale(); scale_sustained(); end
-      "credit":   run_credit();
+      "credit":   begin run_credit(); credit_counts(); end
       "reset":    run_reset();
       "regs":     run_regs();
       "stream":   run_stream();
