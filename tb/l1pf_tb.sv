@@ -2917,6 +2917,352 @@ module l1pf_tb;
     strict = 1;
   endtask
 
+  // DROP COUNTERS AT THEIR LARGEST RATES: DR-12
+  // CONFLICT_DROPS (one a cycle), CREDIT_DROPS and PATTERN_DROPS (one a cycle, the most that two
+  // loads can cause) are driven by the DR-14 and DR-11 cases. The cases below drive the others.
+  task automatic drop_rates();
+    drain(40);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b111);
+    set_threshold(255, 0);
+    set_epoch(1024);
+    queue_drops_l1();
+    queue_drops_l2();
+    set_threshold(255, 0);
+    set_epoch(1024);
+    busy_drop_rate();
+    buffer_drop_rate();
+    set_threshold(192, 13);
+    set_degree(3);
+  endtask
+
+  // Candidates that the model has made for one channel since the list was last cleared.
+  function automatic int candidates_made(int channel);
+    int count = 0;
+    foreach (model.generated[c])
+      if (model.generated[c].channel == channel)
+        count++;
+    return count;
+  endfunction
+
+  // THREE WRITES A CYCLE INTO A FULL L1 QUEUE
+  // U strides three lines at a time inside one page, so each of its loads triggers the stream
+  // engine (offset c) and the stride engine (c strides). R opens a region whose pattern lists ten
+  // more lines. At degree 10 with every PC unidentified, the three engines each write one L1
+  // candidate in each of ten cycles. PB 255 and DB 0 keep every PC unidentified. With pf_l1_ready
+  // low, G first fills the output register, its skid register and the sixteen queue entries.
+  // After the stall the two held requests leave first, then the sixteen newest candidates.
+  task automatic queue_drops_l1();
+    bit [35:0] pc_u = make_pc(0, 122, 16'hF001);
+    bit [35:0] pc_r = make_pc(1, 122, 16'hF002);
+    bit [35:0] pc_g = make_pc(1, 123, 16'hF003);
+    bit [35:0] pc_f = make_pc(0, 123, 16'hF004);
+    bit [47:0] page_u = 48'h0007_1000_1000;
+    bit [47:0] region_r = 48'h0007_2000_2000;
+    bit [47:0] base_g = 48'h0007_3000_3000;
+    longint    drops_before;
+    longint    drops_after;
+    longint    release_cycle;
+    int        filled;
+    int        written;
+    int        start;
+    bit [41:0] expected [$];
+    cand_t     made [$];
+
+    set_degree(10);
+    if (model.pattern[0][122] != 0 || model.pattern[1][123] != 0)
+      fail("queue drops: U or G has a pattern, so its region would trigger");
+
+    // R learns lines 0, 2, ..., 22 of a region, which sixteen regions of F then replace.
+    for (int offset = 0; offset <= 22; offset += 2)
+      push_group(make_load(pc_r, region_r + 48'(offset) * 64, KindRaw), no_load(), 4);
+    for (int r = 0; r < 16; r++)
+      push_group(make_load(pc_f, region_r + 48'h10_0000 + 48'(r) * 4096 + 5 * 64, KindRaw),
+                 no_load(), 4);
+
+    // U and G find their strides with ready high, full windows included
+    for (int k = 0; k < 4; k++)
+      push_group(make_load(pc_u, page_u + 48'(3 * k) * 64, KindRaw), no_load(), 14);
+    for (int k = 0; k < 4; k++)
+      push_group(no_load(), make_load(pc_g, base_g + 48'(k) * 320, KindRaw), 14);
+    close_phase("queue drops setup");
+    if (model.pattern[1][122] != 64'h0000_0000_0055_5555)
+      fail($sformatf("queue drops: R learned pattern %h in the model", model.pattern[1][122]));
+
+    // G writes twenty candidates behind a held output register, two more than the output
+    // register, its skid register and the sixteen entries hold.
+    strict = 0;
+    model.generated.delete();
+    start = l1_order.size();
+    ready_force_low = 1;
+    core_cycles(2);
+    for (int k = 4; k < 24; k++)
+      push(no_load(), make_load(pc_g, base_g + 48'(k) * 320, KindRaw));
+    drain(30);
+    filled = candidates_made(1);
+    read_counter(RegQueueDropsL1, drops_before);
+    if (filled != 20 || drops_before != 2)
+      fail($sformatf("queue drops: %0d candidates and %0d drops while filling, expected 20 and 2",
+                     filled, drops_before));
+
+    // ten cycles of three writes
+    push(make_load(pc_u, page_u + 12 * 64, KindRaw),
+         make_load(pc_r, region_r + 48'h20_0000, KindRaw));
+    for (int k = 5; k < 14; k++)
+      push(make_load(pc_u, page_u + 48'(3 * k) * 64, KindRaw), no_load());
+    drain(30);
+    written = candidates_made(1) - filled;
+    read_counter(RegQueueDropsL1, drops_after);
+    $display("queue drops L1: %0d candidates in ten cycles, QUEUE_DROPS_L1 advanced by %0d",
+             written, drops_after - drops_before);
+    if (written != 30)
+      fail($sformatf("queue drops: the model wrote %0d L1 candidates in ten cycles, expected 30", written));
+    if (drops_after - drops_before != written)
+      fail($sformatf("queue drops: QUEUE_DROPS_L1 advanced by %0d for %0d candidates into a full queue",
+                     drops_after - drops_before, written));
+
+    // The held pair leaves first, then the sixteen newest candidates in port order.
+    foreach (model.generated[c])
+      if (model.generated[c].channel == 1)
+        made.push_back(model.generated[c]);
+    expected.push_back(made[0].line);
+    expected.push_back(made[1].line);
+    for (int i = made.size() - 16; i < made.size(); i++)
+      expected.push_back(made[i].line);
+    release_cycle = cycle;
+    ready_force_low = 0;
+    drain(60);
+    begin
+      int first_wrong = -1;
+      for (int i = 0; i < expected.size() || start + i < l1_order.size(); i++)
+        if (first_wrong < 0 && (i >= expected.size() || start + i >= l1_order.size()
+                                || l1_order[start + i] != expected[i]))
+          first_wrong = i;
+      if (first_wrong >= 0)
+        fail($sformatf("queue drops: after the stall released in cycle %0d, pf_l1 carried %0d requests, expected %0d (the two held, then the sixteen newest), first difference at request %0d: line %h, expected %h",
+                       release_cycle, l1_order.size() - start, expected.size(), first_wrong,
+                       start + first_wrong < l1_order.size() ? l1_order[start + first_wrong] : 42'h0,
+                       first_wrong < expected.size() ? expected[first_wrong] : 42'h0));
+    end
+    counter_expect(RegIssuedL1, accepted_l1, "queue drops ISSUED_L1");
+
+    // R sets the rest of its pattern in the region it opened, so that region writes the same
+    // pattern back when it is replaced.
+    for (int offset = 2; offset <= 22; offset += 2)
+      push_group(no_load(), make_load(pc_r, region_r + 48'h20_0000 + 48'(offset) * 64, KindRaw), 4);
+    drain(40);
+    clear_expectations();
+    strict = 1;
+  endtask
+
+  // THREE WRITES A CYCLE INTO A FULL L2 QUEUE
+  // PB 0 promotes every engine that issued in an epoch, so seven short epochs take the stream and
+  // stride engines of W, the stride engine of G and the spatial engine of R to level 4. At degree 1 each trigger of
+  // W then writes an L1 and an L2 candidate on each of ports 0 and 1, and R's region lists one L1
+  // line and then five L2 lines, one a cycle. With both ready inputs low and both queues full, the
+  // L2 queue takes three writes in each of those five cycles. W opens a page of its own in every
+  // epoch, and R sets every line of its pattern in each region it opens, so that an evicted region
+  // writes the same pattern back.
+  task automatic queue_drops_l2();
+    bit [35:0] pc_w = make_pc(0, 125, 16'hF007);
+    bit [35:0] pc_r = make_pc(1, 122, 16'hF002);
+    bit [35:0] pc_g = make_pc(1, 126, 16'hF008);
+    bit [47:0] page_w = 48'h0007_6000_6000;
+    bit [47:0] region_r = 48'h0007_2000_2000 + 48'h40_0000;
+    bit [47:0] base_g = 48'h0007_7000_7000;
+    int        step_g = 0;
+    longint    l1_before;
+    longint    l1_after;
+    longint    l2_before;
+    longint    l2_after;
+    int        l1_filled;
+    int        l2_filled;
+
+    set_ctrl(3'b111);
+    set_degree(1);
+    set_threshold(0, 0);
+    set_epoch(64);
+    for (int epoch = 0; epoch < 7; epoch++) begin
+      quiet_boundary();
+      for (int k = 0; k < 4; k++) begin
+        push(make_load(pc_w, page_w + 48'(epoch) * 48'h8000 + 48'(3 * k) * 64, KindRaw), no_load());
+        push_idle(8);
+      end
+      for (int offset = 0; offset <= 22; offset += 2) begin
+        push(no_load(), make_load(pc_r, region_r + 48'(epoch) * 48'h8000 + 48'(offset) * 64, KindRaw));
+        push_idle(8);
+      end
+      for (int k = 0; k < 3; k++) begin
+        push(no_load(), make_load(pc_g, base_g + 48'(step_g++) * 320, KindRaw));
+        push_idle(8);
+      end
+    end
+    close_phase("L2 queue drops setup");
+    if (model.state_level(pc_w, EngineStream) != 4 || model.state_level(pc_w, EngineStride) != 4
+        || model.state_level(pc_r, EngineSpatial) != 4 || model.state_level(pc_g, EngineStride) != 4
+        || model.state_kind(pc_r, EngineSpatial) != StateAggressive)
+      fail("L2 queue drops: the model did not take the engines to level 4");
+
+    // G fills both queues behind held output registers
+    strict = 0;
+    model.generated.delete();
+    ready_force_low = 1;
+    core_cycles(2);
+    for (int k = 0; k < 20; k++)
+      push(no_load(), make_load(pc_g, base_g + 48'(step_g++) * 320, KindRaw));
+    drain(30);
+    l1_filled = candidates_made(1);
+    l2_filled = candidates_made(2);
+    read_counter(RegQueueDropsL1, l1_before);
+    read_counter(RegQueueDropsL2, l2_before);
+    if (l1_filled < 20 || l2_filled < 20)
+      fail($sformatf("L2 queue drops: %0d and %0d candidates while filling, expected 20 or more each",
+                     l1_filled, l2_filled));
+
+    // five cycles of three L2 writes
+    push(make_load(pc_w, page_w + 48'(6) * 48'h8000 + 12 * 64, KindRaw),
+         make_load(pc_r, region_r + 48'(7) * 48'h8000, KindRaw));
+    for (int k = 5; k < 10; k++)
+      push(make_load(pc_w, page_w + 48'(6) * 48'h8000 + 48'(3 * k) * 64, KindRaw), no_load());
+    drain(30);
+    read_counter(RegQueueDropsL1, l1_after);
+    read_counter(RegQueueDropsL2, l2_after);
+    $display("queue drops L2: %0d L2 and %0d L1 candidates in six cycles, QUEUE_DROPS_L2 advanced by %0d and QUEUE_DROPS_L1 by %0d",
+             candidates_made(2) - l2_filled, candidates_made(1) - l1_filled, l2_after - l2_before,
+             l1_after - l1_before);
+    if (candidates_made(2) - l2_filled != 17 || candidates_made(1) - l1_filled != 13)
+      fail($sformatf("L2 queue drops: the model wrote %0d L2 and %0d L1 candidates, expected 17 and 13",
+                     candidates_made(2) - l2_filled, candidates_made(1) - l1_filled));
+    if (l2_after - l2_before != candidates_made(2) - l2_filled)
+      fail($sformatf("L2 queue drops: QUEUE_DROPS_L2 advanced by %0d for %0d candidates into a full queue",
+                     l2_after - l2_before, candidates_made(2) - l2_filled));
+    if (l1_after - l1_before != candidates_made(1) - l1_filled)
+      fail($sformatf("L2 queue drops: QUEUE_DROPS_L1 advanced by %0d for %0d candidates into a full queue",
+                     l1_after - l1_before, candidates_made(1) - l1_filled));
+    ready_force_low = 0;
+    drain(60);
+    counter_expect(RegIssuedL1, accepted_l1, "L2 queue drops ISSUED_L1");
+    counter_expect(RegIssuedL2, accepted_l2, "L2 queue drops ISSUED_L2");
+    clear_expectations();
+    strict = 1;
+  endtask
+
+  // FOUR BUSY DROPS A CYCLE
+  // V0 on channel 0 in bank 0 and V1 on channel 1 in bank 1 stride three lines at a time in pages
+  // of their own, with stream and stride enabled at degree 10. The third load of each opens a full
+  // stream window and the fourth a full stride window, ten steps each. The two generators of each
+  // engine share a write port, so both windows take about twenty cycles, and the loads of the
+  // next cycles find all four generators busy. The loads stop while every window still has more
+  // steps left than the cycles it waited, so no drop depends on the free port order.
+  task automatic busy_drop_rate();
+    bit [35:0] pc_v [2];
+    bit [47:0] page_v [2];
+    longint    drops;
+
+    pc_v[0] = make_pc(0, 124, 16'hF005);
+    pc_v[1] = make_pc(1, 124, 16'hF006);
+    page_v[0] = 48'h0007_4000_4000;
+    page_v[1] = 48'h0007_5000_5000;
+    set_ctrl(3'b011);
+    set_degree(10);
+    drain(40);
+    clear_counters();
+    for (int k = 0; k < 11; k++)
+      push(make_load(pc_v[0], page_v[0] + 48'(3 * k) * 64, KindRaw),
+           make_load(pc_v[1], page_v[1] + 48'(3 * k) * 64, KindRaw));
+    push_idle(40);
+    drain(40);
+    read_counter(RegBusyDrops, drops);
+    $display("busy drops: BUSY_DROPS %0d, model %0d with %0d open", drops, model.busy_drops,
+             model.busy_unsure);
+    if (model.busy_drops != 30 || model.busy_unsure != 0)
+      fail($sformatf("busy drops: the model counts %0d drops and %0d open ones, expected 30 and 0",
+                     model.busy_drops, model.busy_unsure));
+    if (drops != model.busy_drops)
+      fail($sformatf("busy drops: BUSY_DROPS reads %0d, model %0d", drops, model.busy_drops));
+    clear_expectations();
+  endtask
+
+  // TWO BUFFER LOSSES A CYCLE
+  // Owners each issue one line and go idle. In a fresh epoch, readers that have not trained in it
+  // credit one owner line a cycle in each bank, each credit for another index. No slot is idle and
+  // none is current, so no entry leaves the buffers: in each bank the first eight credits take the
+  // free entries and each later one finds the buffer full. Sixteen credits a bank give eight cycles
+  // with a loss in each bank, two counts a cycle. Then two readers of bank 0 credit two owners of
+  // bank 0 in each cycle and conflict. After four cycles both credits of every cycle are lost, one
+  // by eviction and one for want of an entry, and each such cycle counts once.
+  task automatic buffer_drop_rate();
+    bit [35:0] owner [3][16];
+    bit [47:0] line_address [3][16];
+    bit [35:0] reader [3][26];
+    longint    drops;
+
+    for (int group = 0; group < 3; group++)
+      for (int i = 0; i < 16; i++) begin
+        int bank = group == 1 ? 1 : 0;
+        owner[group][i] = make_pc(bank, 16 * (group == 2) + i, 16'hB000 + 16'(32 * group + i));
+        line_address[group][i] = 48'h0008_0000_0000 + 48'(16 * group + i) * 48'h10_0000
+                                  + 48'(4 * i + (group == 2 ? 2 + i % 2 : group)) * 64 + 4 * 256;
+      end
+    for (int group = 0; group < 3; group++)
+      for (int i = 0; i < 26; i++)
+        reader[group][i] = make_pc(group == 1 ? 1 : 0, (group == 2 ? 58 : 32) + i,
+                                   16'hB800 + 16'(32 * group + i));
+
+    // each owner issues the line of its one-line window
+    set_ctrl(3'b010);
+    set_degree(1);
+    quiet_boundary();
+    for (int k = 0; k < 4; k++)
+      for (int group = 0; group < 3; group++)
+        for (int i = 0; i < 16; i++) begin
+          push(make_load(owner[group][i], line_address[group][i] - 48'(4 - k) * 256, KindRaw), no_load());
+          push_idle(1);
+        end
+    close_phase("buffer drops setup");
+    for (int group = 0; group < 3; group++)
+      for (int i = 0; i < 16; i++)
+        if (!ever_l1.exists(line_of(line_address[group][i])))
+          fail($sformatf("buffer drops: owner %0d of group %0d issued no line", i, group));
+
+    // one credit a cycle in each bank
+    set_ctrl(3'b000);
+    quiet_boundary();
+    clear_counters();
+    for (int j = 0; j < 16; j++)
+      push(make_load(reader[0][j], line_address[0][j] + 8, KindRaw, 6'b000010),
+           make_load(reader[1][j], line_address[1][j] + 8, KindRaw, 6'b000010));
+    for (int j = 16; j < 26; j++)
+      push(make_load(reader[0][j], 48'h0008_F000_0000 + 48'(j) * 4096, KindRaw),
+           make_load(reader[1][j], 48'h0008_F100_0000 + 48'(j) * 4096, KindRaw));
+    drain(40);
+    read_counter(RegBufferDrops, drops);
+    $display("buffer drops in both banks: BUFFER_DROPS %0d, CONFIRMED %0d", drops, model.confirmed);
+    if (drops != 16)
+      fail($sformatf("buffer drops: BUFFER_DROPS reads %0d after eight cycles of a loss in each bank, expected 16",
+                     drops));
+    counter_expect(RegConfirmed, model.confirmed, "buffer drops CONFIRMED");
+
+    // two credits a cycle in bank 0
+    quiet_boundary();
+    clear_counters();
+    for (int j = 0; j < 8; j++)
+      push(make_load(reader[2][2 * j], line_address[2][2 * j] + 8, KindRaw, 6'b000010),
+           make_load(reader[2][2 * j + 1], line_address[2][2 * j + 1] + 8, KindRaw, 6'b000010));
+    for (int j = 16; j < 26; j++)
+      push(make_load(reader[2][j], 48'h0008_F200_0000 + 48'(j) * 4096, KindRaw), no_load());
+    drain(40);
+    read_counter(RegBufferDrops, drops);
+    $display("buffer drops in one bank: BUFFER_DROPS %0d, CONFIRMED %0d", drops, model.confirmed);
+    if (drops != 4)
+      fail($sformatf("buffer drops: BUFFER_DROPS reads %0d after four cycles that lose two increments in bank 0, expected 4",
+                     drops));
+    counter_expect(RegConfirmed, model.confirmed, "buffer drops in one bank CONFIRMED");
+    counter_expect(RegConflictDrops, model.conflict_drops, "buffer drops in one bank CONFLICT_DROPS");
+    set_ctrl(3'b111);
+  endtask
+
   // THREE PCS IN ONE BANK: DR-14
   // The pairs (X, Y) and (Z, Y) take turns for 64 cycles in bank 0. The ld0 of each cycle is not
   // the bank's last winner, so it wins, and every training event of Y is dropped. All three PCs
@@ -3113,7 +3459,7 @@ module l1pf_tb;
       "spatial":  begin run_spatial(); pattern_readback(); end
       "blocked":  run_blocked();
       "scale":    begin run_scale(); scale_sustained(); end
-      "credit":   begin run_credit(); credit_counts(); end
+      "credit":   begin run_credit(); credit_counts(); drop_rates(); end
       "reset":    run_reset();
       "regs":     run_regs();
       "stream":   run_stream();
