@@ -2738,6 +2738,714 @@ module l1pf_tb;
       fail("workload: some channel or engine never produced a request");
   endtask
 
+  // CREDIT COLLISIONS AGAINST THE MODEL: DR-11
+  // Owner A of bank 0 issues 65 lines and owner B of bank 1 issues 63, four lines apart and all in
+  // filter bank 0, which they fill between them. A reader then credits two of their lines a cycle
+  // for 64 cycles, A and B in the first cycle and then both lines of A or both of B in turn, so the
+  // free order of two credits in one queue moves no count. The queue takes one credit a cycle, and
+  // the model confirms 33 lines of A and 32 of B. With PB 132 and DB 128 one confirmation more
+  // promotes either owner and one fewer blocks it, so the next load of each owner shows its
+  // confirmed count: one request on pf_l1 at level field 0 and none on pf_l2.
+  task automatic credit_counts();
+    bit [35:0] pc_a = make_pc(0, 120, 16'hD0A0);
+    bit [35:0] pc_b = make_pc(1, 120, 16'hD0B0);
+    bit [35:0] pc_reader = make_pc(1, 121, 16'hD0C0);
+    bit [47:0] base_a = 48'h0003_4000_0000;
+    bit [47:0] base_b = 48'h0003_5000_0000 + 48'(65) * 256;
+    int lines_a = 65;
+    int lines_b = 63;
+    int next_a = 4;
+    int next_b = 4;
+
+    drain(40);
+    clear_expectations();
+    strict = 1;
+    model.queue_limits = 1;
+    set_ctrl(3'b010);
+    set_degree(1);
+    set_threshold(132, 128);
+    set_epoch(1024);
+    quiet_boundary();
+
+    // windows of one line, one owner a cycle
+    for (int k = 0; k < lines_a + 3; k++) begin
+      push(make_load(pc_a, base_a + 48'(k) * 256, KindRaw), no_load());
+      if (k < lines_b + 3)
+        push(no_load(), make_load(pc_b, base_b + 48'(k) * 256, KindRaw));
+      else
+        push_idle(1);
+    end
+    drain(40);
+    if (model.issued_count[0][120][EngineStride] != lines_a
+        || model.issued_count[1][120][EngineStride] != lines_b)
+      fail("credit counts: the owners did not issue their lines in the model");
+
+    set_ctrl(3'b000);
+    clear_counters();
+    push(make_load(pc_reader, base_a + 48'(next_a++) * 256 + 8, KindRaw, 6'b000010),
+         make_load(pc_reader, base_b + 48'(next_b++) * 256 + 16, KindRaw, 6'b000010));
+    for (int j = 1; j < 64; j++)
+      if (j % 2 == 1) begin
+        push(make_load(pc_reader, base_a + 48'(next_a) * 256 + 8, KindRaw, 6'b000010),
+             make_load(pc_reader, base_a + 48'(next_a + 1) * 256 + 16, KindRaw, 6'b000100));
+        next_a += 2;
+      end else begin
+        push(make_load(pc_reader, base_b + 48'(next_b) * 256 + 8, KindRaw, 6'b000100),
+             make_load(pc_reader, base_b + 48'(next_b + 1) * 256 + 16, KindRaw, 6'b000010));
+        next_b += 2;
+      end
+    drain(40);
+    $display("credit counts: %0d and %0d confirmed in the model, %0d dropped",
+             model.confirmed_count[0][120][EngineStride], model.confirmed_count[1][120][EngineStride],
+             model.credit_drops);
+    if (model.confirmed_count[0][120][EngineStride] != 33 || model.confirmed_count[1][120][EngineStride] != 32)
+      fail("credit counts: the model does not hold 33 and 32 confirmations");
+    counter_expect(RegConfirmed, model.confirmed, "credit counts CONFIRMED");
+    counter_expect(RegCreditDrops, model.credit_drops, "credit counts CREDIT_DROPS");
+
+    // the evaluation of each owner
+    set_ctrl(3'b010);
+    quiet_boundary();
+    push_group(make_load(pc_a, base_a + 48'(lines_a + 3) * 256, KindRaw), no_load(), 8);
+    push_group(no_load(), make_load(pc_b, base_b + 48'(lines_b + 3) * 256, KindRaw), 8);
+    close_phase("credit counts");
+    if (model.state_kind(pc_a, EngineStride) != StateUnidentified
+        || model.state_kind(pc_b, EngineStride) != StateUnidentified)
+      fail("credit counts: the model moved an owner, so the counts are not pinned");
+    if (!ever_l1.exists(line_of(base_a + 48'(lines_a + 4) * 256))
+        || !ever_l1.exists(line_of(base_b + 48'(lines_b + 4) * 256)))
+      fail("credit counts: an owner sent no request after its evaluation");
+    model.queue_limits = 0;
+    set_threshold(192, 13);
+  endtask
+
+  // PATTERN WRITE COLLISIONS AGAINST THE MODEL: DR-11
+  // Sixteen owners of bank 1 each leave a region with a pattern of its own. A PC of bank 0 then
+  // opens two new regions a cycle for 64 cycles, which replaces two accumulators a cycle: the
+  // owners' regions in the first eight cycles, into pattern bank 1, and its own one-line regions
+  // after that, into pattern bank 0. A queue holds two patterns and writes one a cycle, so after
+  // the first cycle of each bank one pattern of every pair is dropped. The model names the owners
+  // whose pattern reaches the table, and the pairs that met at the last free place, of which
+  // exactly one does. Each owner then opens a region again, and its requests must be exactly the
+  // lines of its new pattern, or of the one that the table held before when its write was dropped.
+  task automatic pattern_readback();
+    bit [35:0] owner [16];
+    bit [63:0] learned [16];
+    bit [63:0] previous [16];
+    bit [35:0] pc_pair = make_pc(0, 9, 16'h9A9A);
+    bit [47:0] area = 48'h0000_8600_0000;
+    bit        kept [16];
+    bit        rival [16];
+    int        logged = 0;
+    int        present = 0;
+
+    drain(40);
+    clear_expectations();
+    strict = 1;
+    model.queue_limits = 1;
+    set_ctrl(3'b100);
+    set_degree(4);
+    for (int r = 0; r < 16; r++) begin
+      owner[r] = make_pc(1, 80 + r, 16'h8600 + r);
+      learned[r] = (64'(1) << (3 + r)) | (64'(1) << 40) | 64'(1);
+      previous[r] = model.pattern[1][80 + r];
+      push_group(make_load(owner[r], area + 48'(r) * 4096, KindCold), no_load(), 4);
+      push_group(make_load(owner[r], area + 48'(r) * 4096 + 48'(3 + r) * 64, KindCold), no_load(), 4);
+      push_group(make_load(owner[r], area + 48'(r) * 4096 + 40 * 64, KindCold), no_load(), 4);
+    end
+    drain(40);
+    clear_counters();
+    model.pattern_log.delete();
+
+    for (int j = 0; j < 64; j++)
+      push(make_load(pc_pair, area + 48'h10_0000 + 48'(2 * j) * 4096, KindCold),
+           make_load(pc_pair, area + 48'h10_0000 + 48'(2 * j + 1) * 4096, KindCold));
+    close_phase("pattern collisions");
+    counter_expect(RegPatternDrops, model.pattern_drops, "pattern collisions PATTERN_DROPS");
+    foreach (model.pattern_log[i])
+      if (model.pattern_log[i].bank == 1 && model.pattern_log[i].index >= 80
+          && model.pattern_log[i].index < 96) begin
+        int r = model.pattern_log[i].index - 80;
+        logged++;
+        kept[r] = model.pattern_log[i].kept;
+        rival[r] = model.pattern_log[i].rival;
+        if (model.pattern_log[i].bitmap != learned[r])
+          fail($sformatf("pattern collisions: owner %0d evicted with bitmap %h in the model", r,
+                         model.pattern_log[i].bitmap));
+      end
+    if (logged != 16 || model.pattern_drops != 62)
+      fail($sformatf("pattern collisions: the model logged %0d owners and %0d drops, expected 16 and 62",
+                     logged, model.pattern_drops));
+
+    // Every owner opens a region again. The order of a rival pair is free, so the requests are
+    // compared here and the model takes the pattern that each owner showed.
+    strict = 0;
+    for (int r = 0; r < 16; r++)
+      push_group(make_load(owner[r], area + 48'h20_0000 + 48'(r) * 4096, KindCold), no_load(), 8);
+    drain(60);
+    for (int r = 0; r < 16; r += 2) begin
+      bit [63:0] seen [2];
+      bit        took [2];
+      for (int i = 0; i < 2; i++) begin
+        bit [47:0] region = area + 48'h20_0000 + 48'(r + i) * 4096;
+        seen[i] = '0;
+        for (int line = 1; line < 64; line++)
+          if (ever_l1.exists(line_of(region + 48'(line) * 64)))
+            seen[i][line] = 1;
+        took[i] = seen[i] == (learned[r + i] & ~64'(1));
+        if (!took[i] && seen[i] != (previous[r + i] & ~64'(1)))
+          fail($sformatf("pattern collisions: owner %0d requested lines %h, its pattern %h or the old %h",
+                         r + i, seen[i], learned[r + i] & ~64'(1), previous[r + i] & ~64'(1)));
+        model.pattern[1][80 + r + i] = took[i] ? learned[r + i] : previous[r + i];
+        present += int'(took[i]);
+      end
+      if (rival[r] && rival[r + 1]) begin
+        if (took[0] == took[1])
+          fail($sformatf("pattern collisions: owners %0d and %0d both %s their pattern, expected exactly one",
+                         r, r + 1, took[0] ? "kept" : "lost"));
+      end else begin
+        for (int i = 0; i < 2; i++)
+          if (took[i] != kept[r + i])
+            fail($sformatf("pattern collisions: owner %0d %s its pattern, the model %s it", r + i,
+                           took[i] ? "kept" : "lost", kept[r + i] ? "keeps" : "drops"));
+      end
+    end
+    $display("pattern collisions against the model: %0d of 16 patterns read back, %0d pattern drops",
+             present, model.pattern_drops);
+    clear_expectations();
+    model.queue_limits = 0;
+    strict = 1;
+  endtask
+
+  // DROP COUNTERS AT THEIR LARGEST RATES: DR-12
+  // CONFLICT_DROPS (one a cycle), CREDIT_DROPS and PATTERN_DROPS (one a cycle, the most that two
+  // loads can cause) are driven by the DR-14 and DR-11 cases. The cases below drive the others.
+  task automatic drop_rates();
+    drain(40);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b111);
+    set_threshold(255, 0);
+    set_epoch(1024);
+    queue_drops_l1();
+    queue_drops_l2();
+    set_threshold(255, 0);
+    set_epoch(1024);
+    busy_drop_rate();
+    buffer_drop_rate();
+    set_threshold(192, 13);
+    set_degree(3);
+  endtask
+
+  // Candidates that the model has made for one channel since the list was last cleared.
+  function automatic int candidates_made(int channel);
+    int count = 0;
+    foreach (model.generated[c])
+      if (model.generated[c].channel == channel)
+        count++;
+    return count;
+  endfunction
+
+  // THREE WRITES A CYCLE INTO A FULL L1 QUEUE
+  // U strides three lines at a time inside one page, so each of its loads triggers the stream
+  // engine (offset c) and the stride engine (c strides). R opens a region whose pattern lists ten
+  // more lines. At degree 10 with every PC unidentified, the three engines each write one L1
+  // candidate in each of ten cycles. PB 255 and DB 0 keep every PC unidentified. With pf_l1_ready
+  // low, G first fills the output register, its skid register and the sixteen queue entries.
+  // After the stall the two held requests leave first, then the sixteen newest candidates.
+  task automatic queue_drops_l1();
+    bit [35:0] pc_u = make_pc(0, 122, 16'hF001);
+    bit [35:0] pc_r = make_pc(1, 122, 16'hF002);
+    bit [35:0] pc_g = make_pc(1, 123, 16'hF003);
+    bit [35:0] pc_f = make_pc(0, 123, 16'hF004);
+    bit [47:0] page_u = 48'h0007_1000_1000;
+    bit [47:0] region_r = 48'h0007_2000_2000;
+    bit [47:0] base_g = 48'h0007_3000_3000;
+    longint    drops_before;
+    longint    drops_after;
+    longint    release_cycle;
+    int        filled;
+    int        written;
+    int        start;
+    bit [41:0] expected [$];
+    cand_t     made [$];
+
+    set_degree(10);
+    if (model.pattern[0][122] != 0 || model.pattern[1][123] != 0)
+      fail("queue drops: U or G has a pattern, so its region would trigger");
+
+    // R learns lines 0, 2, ..., 22 of a region, which sixteen regions of F then replace.
+    for (int offset = 0; offset <= 22; offset += 2)
+      push_group(make_load(pc_r, region_r + 48'(offset) * 64, KindRaw), no_load(), 4);
+    for (int r = 0; r < 16; r++)
+      push_group(make_load(pc_f, region_r + 48'h10_0000 + 48'(r) * 4096 + 5 * 64, KindRaw),
+                 no_load(), 4);
+
+    // U and G find their strides with ready high, full windows included
+    for (int k = 0; k < 4; k++)
+      push_group(make_load(pc_u, page_u + 48'(3 * k) * 64, KindRaw), no_load(), 14);
+    for (int k = 0; k < 4; k++)
+      push_group(no_load(), make_load(pc_g, base_g + 48'(k) * 320, KindRaw), 14);
+    close_phase("queue drops setup");
+    if (model.pattern[1][122] != 64'h0000_0000_0055_5555)
+      fail($sformatf("queue drops: R learned pattern %h in the model", model.pattern[1][122]));
+
+    // G writes twenty candidates behind a held output register, two more than the output
+    // register, its skid register and the sixteen entries hold.
+    strict = 0;
+    model.generated.delete();
+    start = l1_order.size();
+    ready_force_low = 1;
+    core_cycles(2);
+    for (int k = 4; k < 24; k++)
+      push(no_load(), make_load(pc_g, base_g + 48'(k) * 320, KindRaw));
+    drain(30);
+    filled = candidates_made(1);
+    read_counter(RegQueueDropsL1, drops_before);
+    if (filled != 20 || drops_before != 2)
+      fail($sformatf("queue drops: %0d candidates and %0d drops while filling, expected 20 and 2",
+                     filled, drops_before));
+
+    // ten cycles of three writes
+    push(make_load(pc_u, page_u + 12 * 64, KindRaw),
+         make_load(pc_r, region_r + 48'h20_0000, KindRaw));
+    for (int k = 5; k < 14; k++)
+      push(make_load(pc_u, page_u + 48'(3 * k) * 64, KindRaw), no_load());
+    drain(30);
+    written = candidates_made(1) - filled;
+    read_counter(RegQueueDropsL1, drops_after);
+    $display("queue drops L1: %0d candidates in ten cycles, QUEUE_DROPS_L1 advanced by %0d",
+             written, drops_after - drops_before);
+    if (written != 30)
+      fail($sformatf("queue drops: the model wrote %0d L1 candidates in ten cycles, expected 30", written));
+    if (drops_after - drops_before != written)
+      fail($sformatf("queue drops: QUEUE_DROPS_L1 advanced by %0d for %0d candidates into a full queue",
+                     drops_after - drops_before, written));
+
+    // The held pair leaves first, then the sixteen newest candidates in port order.
+    foreach (model.generated[c])
+      if (model.generated[c].channel == 1)
+        made.push_back(model.generated[c]);
+    expected.push_back(made[0].line);
+    expected.push_back(made[1].line);
+    for (int i = made.size() - 16; i < made.size(); i++)
+      expected.push_back(made[i].line);
+    release_cycle = cycle;
+    ready_force_low = 0;
+    drain(60);
+    begin
+      int first_wrong = -1;
+      for (int i = 0; i < expected.size() || start + i < l1_order.size(); i++)
+        if (first_wrong < 0 && (i >= expected.size() || start + i >= l1_order.size()
+                                || l1_order[start + i] != expected[i]))
+          first_wrong = i;
+      if (first_wrong >= 0)
+        fail($sformatf("queue drops: after the stall released in cycle %0d, pf_l1 carried %0d requests, expected %0d (the two held, then the sixteen newest), first difference at request %0d: line %h, expected %h",
+                       release_cycle, l1_order.size() - start, expected.size(), first_wrong,
+                       start + first_wrong < l1_order.size() ? l1_order[start + first_wrong] : 42'h0,
+                       first_wrong < expected.size() ? expected[first_wrong] : 42'h0));
+    end
+    counter_expect(RegIssuedL1, accepted_l1, "queue drops ISSUED_L1");
+
+    // R sets the rest of its pattern in the region it opened, so that region writes the same
+    // pattern back when it is replaced.
+    for (int offset = 2; offset <= 22; offset += 2)
+      push_group(no_load(), make_load(pc_r, region_r + 48'h20_0000 + 48'(offset) * 64, KindRaw), 4);
+    drain(40);
+    clear_expectations();
+    strict = 1;
+  endtask
+
+  // THREE WRITES A CYCLE INTO A FULL L2 QUEUE
+  // PB 0 promotes every engine that issued in an epoch, so seven short epochs take the stream and
+  // stride engines of W, the stride engine of G and the spatial engine of R to level 4. At degree 1 each trigger of
+  // W then writes an L1 and an L2 candidate on each of ports 0 and 1, and R's region lists one L1
+  // line and then five L2 lines, one a cycle. With both ready inputs low and both queues full, the
+  // L2 queue takes three writes in each of those five cycles. W opens a page of its own in every
+  // epoch, and R sets every line of its pattern in each region it opens, so that an evicted region
+  // writes the same pattern back.
+  task automatic queue_drops_l2();
+    bit [35:0] pc_w = make_pc(0, 125, 16'hF007);
+    bit [35:0] pc_r = make_pc(1, 122, 16'hF002);
+    bit [35:0] pc_g = make_pc(1, 126, 16'hF008);
+    bit [47:0] page_w = 48'h0007_6000_6000;
+    bit [47:0] region_r = 48'h0007_2000_2000 + 48'h40_0000;
+    bit [47:0] base_g = 48'h0007_7000_7000;
+    int        step_g = 0;
+    longint    l1_before;
+    longint    l1_after;
+    longint    l2_before;
+    longint    l2_after;
+    int        l1_filled;
+    int        l2_filled;
+
+    set_ctrl(3'b111);
+    set_degree(1);
+    set_threshold(0, 0);
+    set_epoch(64);
+    for (int epoch = 0; epoch < 7; epoch++) begin
+      quiet_boundary();
+      for (int k = 0; k < 4; k++) begin
+        push(make_load(pc_w, page_w + 48'(epoch) * 48'h8000 + 48'(3 * k) * 64, KindRaw), no_load());
+        push_idle(8);
+      end
+      for (int offset = 0; offset <= 22; offset += 2) begin
+        push(no_load(), make_load(pc_r, region_r + 48'(epoch) * 48'h8000 + 48'(offset) * 64, KindRaw));
+        push_idle(8);
+      end
+      for (int k = 0; k < 3; k++) begin
+        push(no_load(), make_load(pc_g, base_g + 48'(step_g++) * 320, KindRaw));
+        push_idle(8);
+      end
+    end
+    close_phase("L2 queue drops setup");
+    if (model.state_level(pc_w, EngineStream) != 4 || model.state_level(pc_w, EngineStride) != 4
+        || model.state_level(pc_r, EngineSpatial) != 4 || model.state_level(pc_g, EngineStride) != 4
+        || model.state_kind(pc_r, EngineSpatial) != StateAggressive)
+      fail("L2 queue drops: the model did not take the engines to level 4");
+
+    // G fills both queues behind held output registers
+    strict = 0;
+    model.generated.delete();
+    ready_force_low = 1;
+    core_cycles(2);
+    for (int k = 0; k < 20; k++)
+      push(no_load(), make_load(pc_g, base_g + 48'(step_g++) * 320, KindRaw));
+    drain(30);
+    l1_filled = candidates_made(1);
+    l2_filled = candidates_made(2);
+    read_counter(RegQueueDropsL1, l1_before);
+    read_counter(RegQueueDropsL2, l2_before);
+    if (l1_filled < 20 || l2_filled < 20)
+      fail($sformatf("L2 queue drops: %0d and %0d candidates while filling, expected 20 or more each",
+                     l1_filled, l2_filled));
+
+    // five cycles of three L2 writes
+    push(make_load(pc_w, page_w + 48'(6) * 48'h8000 + 12 * 64, KindRaw),
+         make_load(pc_r, region_r + 48'(7) * 48'h8000, KindRaw));
+    for (int k = 5; k < 10; k++)
+      push(make_load(pc_w, page_w + 48'(6) * 48'h8000 + 48'(3 * k) * 64, KindRaw), no_load());
+    drain(30);
+    read_counter(RegQueueDropsL1, l1_after);
+    read_counter(RegQueueDropsL2, l2_after);
+    $display("queue drops L2: %0d L2 and %0d L1 candidates in six cycles, QUEUE_DROPS_L2 advanced by %0d and QUEUE_DROPS_L1 by %0d",
+             candidates_made(2) - l2_filled, candidates_made(1) - l1_filled, l2_after - l2_before,
+             l1_after - l1_before);
+    if (candidates_made(2) - l2_filled != 17 || candidates_made(1) - l1_filled != 13)
+      fail($sformatf("L2 queue drops: the model wrote %0d L2 and %0d L1 candidates, expected 17 and 13",
+                     candidates_made(2) - l2_filled, candidates_made(1) - l1_filled));
+    if (l2_after - l2_before != candidates_made(2) - l2_filled)
+      fail($sformatf("L2 queue drops: QUEUE_DROPS_L2 advanced by %0d for %0d candidates into a full queue",
+                     l2_after - l2_before, candidates_made(2) - l2_filled));
+    if (l1_after - l1_before != candidates_made(1) - l1_filled)
+      fail($sformatf("L2 queue drops: QUEUE_DROPS_L1 advanced by %0d for %0d candidates into a full queue",
+                     l1_after - l1_before, candidates_made(1) - l1_filled));
+    ready_force_low = 0;
+    drain(60);
+    counter_expect(RegIssuedL1, accepted_l1, "L2 queue drops ISSUED_L1");
+    counter_expect(RegIssuedL2, accepted_l2, "L2 queue drops ISSUED_L2");
+    clear_expectations();
+    strict = 1;
+  endtask
+
+  // FOUR BUSY DROPS A CYCLE
+  // V0 on channel 0 in bank 0 and V1 on channel 1 in bank 1 stride three lines at a time in pages
+  // of their own, with stream and stride enabled at degree 10. The third load of each opens a full
+  // stream window and the fourth a full stride window, ten steps each. The two generators of each
+  // engine share a write port, so both windows take about twenty cycles, and the loads of the
+  // next cycles find all four generators busy. The loads stop while every window still has more
+  // steps left than the cycles it waited, so no drop depends on the free port order.
+  task automatic busy_drop_rate();
+    bit [35:0] pc_v [2];
+    bit [47:0] page_v [2];
+    longint    drops;
+
+    pc_v[0] = make_pc(0, 124, 16'hF005);
+    pc_v[1] = make_pc(1, 124, 16'hF006);
+    page_v[0] = 48'h0007_4000_4000;
+    page_v[1] = 48'h0007_5000_5000;
+    set_ctrl(3'b011);
+    set_degree(10);
+    drain(40);
+    clear_counters();
+    for (int k = 0; k < 11; k++)
+      push(make_load(pc_v[0], page_v[0] + 48'(3 * k) * 64, KindRaw),
+           make_load(pc_v[1], page_v[1] + 48'(3 * k) * 64, KindRaw));
+    push_idle(40);
+    drain(40);
+    read_counter(RegBusyDrops, drops);
+    $display("busy drops: BUSY_DROPS %0d, model %0d with %0d open", drops, model.busy_drops,
+             model.busy_unsure);
+    if (model.busy_drops != 30 || model.busy_unsure != 0)
+      fail($sformatf("busy drops: the model counts %0d drops and %0d open ones, expected 30 and 0",
+                     model.busy_drops, model.busy_unsure));
+    if (drops != model.busy_drops)
+      fail($sformatf("busy drops: BUSY_DROPS reads %0d, model %0d", drops, model.busy_drops));
+    clear_expectations();
+  endtask
+
+  // TWO BUFFER LOSSES A CYCLE
+  // Owners each issue one line and go idle. In a fresh epoch, readers that have not trained in it
+  // credit one owner line a cycle in each bank, each credit for another index. No slot is idle and
+  // none is current, so no entry leaves the buffers: in each bank the first eight credits take the
+  // free entries and each later one finds the buffer full. Sixteen credits a bank give eight cycles
+  // with a loss in each bank, two counts a cycle. Then two readers of bank 0 credit two owners of
+  // bank 0 in each cycle and conflict. After four cycles both credits of every cycle are lost, one
+  // by eviction and one for want of an entry, and each such cycle counts once.
+  task automatic buffer_drop_rate();
+    bit [35:0] owner [3][16];
+    bit [47:0] line_address [3][16];
+    bit [35:0] reader [3][26];
+    longint    drops;
+
+    for (int group = 0; group < 3; group++)
+      for (int i = 0; i < 16; i++) begin
+        int bank = group == 1 ? 1 : 0;
+        owner[group][i] = make_pc(bank, 16 * (group == 2) + i, 16'hB000 + 16'(32 * group + i));
+        line_address[group][i] = 48'h0008_0000_0000 + 48'(16 * group + i) * 48'h10_0000
+                                  + 48'(4 * i + (group == 2 ? 2 + i % 2 : group)) * 64 + 4 * 256;
+      end
+    for (int group = 0; group < 3; group++)
+      for (int i = 0; i < 26; i++)
+        reader[group][i] = make_pc(group == 1 ? 1 : 0, (group == 2 ? 58 : 32) + i,
+                                   16'hB800 + 16'(32 * group + i));
+
+    // each owner issues the line of its one-line window
+    set_ctrl(3'b010);
+    set_degree(1);
+    quiet_boundary();
+    for (int k = 0; k < 4; k++)
+      for (int group = 0; group < 3; group++)
+        for (int i = 0; i < 16; i++) begin
+          push(make_load(owner[group][i], line_address[group][i] - 48'(4 - k) * 256, KindRaw), no_load());
+          push_idle(1);
+        end
+    close_phase("buffer drops setup");
+    for (int group = 0; group < 3; group++)
+      for (int i = 0; i < 16; i++)
+        if (!ever_l1.exists(line_of(line_address[group][i])))
+          fail($sformatf("buffer drops: owner %0d of group %0d issued no line", i, group));
+
+    // one credit a cycle in each bank
+    set_ctrl(3'b000);
+    quiet_boundary();
+    clear_counters();
+    for (int j = 0; j < 16; j++)
+      push(make_load(reader[0][j], line_address[0][j] + 8, KindRaw, 6'b000010),
+           make_load(reader[1][j], line_address[1][j] + 8, KindRaw, 6'b000010));
+    for (int j = 16; j < 26; j++)
+      push(make_load(reader[0][j], 48'h0008_F000_0000 + 48'(j) * 4096, KindRaw),
+           make_load(reader[1][j], 48'h0008_F100_0000 + 48'(j) * 4096, KindRaw));
+    drain(40);
+    read_counter(RegBufferDrops, drops);
+    $display("buffer drops in both banks: BUFFER_DROPS %0d, CONFIRMED %0d", drops, model.confirmed);
+    if (drops != 16)
+      fail($sformatf("buffer drops: BUFFER_DROPS reads %0d after eight cycles of a loss in each bank, expected 16",
+                     drops));
+    counter_expect(RegConfirmed, model.confirmed, "buffer drops CONFIRMED");
+
+    // two credits a cycle in bank 0
+    quiet_boundary();
+    clear_counters();
+    for (int j = 0; j < 8; j++)
+      push(make_load(reader[2][2 * j], line_address[2][2 * j] + 8, KindRaw, 6'b000010),
+           make_load(reader[2][2 * j + 1], line_address[2][2 * j + 1] + 8, KindRaw, 6'b000010));
+    for (int j = 16; j < 26; j++)
+      push(make_load(reader[2][j], 48'h0008_F200_0000 + 48'(j) * 4096, KindRaw), no_load());
+    drain(40);
+    read_counter(RegBufferDrops, drops);
+    $display("buffer drops in one bank: BUFFER_DROPS %0d, CONFIRMED %0d", drops, model.confirmed);
+    if (drops != 4)
+      fail($sformatf("buffer drops: BUFFER_DROPS reads %0d after four cycles that lose two increments in bank 0, expected 4",
+                     drops));
+    counter_expect(RegConfirmed, model.confirmed, "buffer drops in one bank CONFIRMED");
+    counter_expect(RegConflictDrops, model.conflict_drops, "buffer drops in one bank CONFLICT_DROPS");
+    set_ctrl(3'b111);
+  endtask
+
+  // THREE PCS IN ONE BANK: DR-14
+  // The pairs (X, Y) and (Z, Y) take turns for 64 cycles in bank 0. The ld0 of each cycle is not
+  // the bank's last winner, so it wins, and every training event of Y is dropped. All three PCs
+  // stride, so a request for a line of Y would show that Y trained. Y still counts toward the
+  // epoch and still looks up its credit, which in the second half finds a line of X or Z.
+  task automatic conflict_three();
+    bit [35:0] pc_x = make_pc(0, 56, 16'h1A1A);
+    bit [35:0] pc_y = make_pc(0, 57, 16'h2B2B);
+    bit [35:0] pc_z = make_pc(0, 58, 16'h3C3C);
+    bit [47:0] base_x = 48'h0000_6400_0000;
+    bit [47:0] base_y = 48'h0000_6500_0000;
+    bit [47:0] base_z = 48'h0000_6600_0000;
+    int count_x;
+    int count_z;
+    int k_x = 0;
+    int k_z = 0;
+
+    set_ctrl(3'b010);
+    set_threshold(192, 0);
+    drain(20);
+    clear_counters();
+    if (model.last_winner[0] == pc_fold(pc_x))
+      fail("three PCs: X is already the last winner of bank 0, so the case is not exercised");
+    for (int j = 0; j < 64; j++) begin
+      bench_load_t load_y;
+
+      // Y strides for 32 cycles, then demands lines that X and Z prefetched a few steps back.
+      if (j >= 32 && j % 2 == 0)
+        load_y = make_load(pc_y, base_x + 48'(k_x - 3) * 192, KindDemand);
+      else if (j >= 32)
+        load_y = make_load(pc_y, base_z - 48'(k_z - 3) * 320, KindDemand);
+      else
+        load_y = make_load(pc_y, base_y + 48'(j) * 256, KindRaw);
+      if (j % 2 == 0)
+        push(make_load(pc_x, base_x + 48'(k_x++) * 192, KindRaw), load_y);
+      else
+        push(make_load(pc_z, base_z - 48'(k_z++) * 320, KindRaw), load_y);
+    end
+    close_phase("three PCs");
+    count_x = lines_in_range(line_of(base_x), line_of(base_x + 48'(k_x + 10) * 192), 0);
+    count_z = lines_in_range(line_of(base_z - 48'(k_z + 10) * 320), line_of(base_z), 0);
+    $display("three PCs: %0d requests for X, %0d for Z, %0d conflict drops, %0d confirmed", count_x,
+             count_z, model.conflict_drops, model.confirmed);
+    if (model.conflict_drops != 64)
+      fail($sformatf("three PCs: model counts %0d conflicts, expected one a cycle", model.conflict_drops));
+    if (model.stride[0][57].valid && model.stride[0][57].tag == pc_fold(pc_y) >> 8)
+      fail("three PCs: Y trained in the model");
+    if (lines_in_range(line_of(base_y), line_of(base_y + 48'(80) * 256), 0)
+        + lines_in_range(line_of(base_y), line_of(base_y + 48'(80) * 256), 1) != 0)
+      fail("three PCs: a line of Y was requested");
+    if (count_x < 20 || count_z < 20)
+      fail("three PCs: X or Z did not train on its turns");
+    if (model.confirmed < 24)
+      fail("three PCs: the credits of Y confirmed too few lines of X and Z");
+    check_drop_counters("three PCs");
+  endtask
+
+  // Waits until the driven loads reach a position in an epoch.
+  task automatic wait_epoch_position(longint epoch, int position);
+    while (model.epochs_total < epoch || (model.epochs_total == epoch && model.epoch_loads < position))
+      @(posedge core_clk);
+  endtask
+
+  // SUSTAINED 48 PCS: DR-6
+  // Twenty-four PCs of each bank load in a fixed turn, one of each bank every cycle and the
+  // channels swapped every other cycle, across six epoch boundaries with no quiet gap, so no slot
+  // of either bank is ever idle. Twelve PCs of each bank stride and use every line they prefetch,
+  // one step later, and the other twelve load at scattered addresses and never trigger. That is
+  // twelve indices with increments in each bank, more than the coalescing buffer holds. Bank 0
+  // strides in even cycles and bank 1 in odd ones, so the two stride generators never meet at
+  // their write port and the L1 channel carries one request a cycle. Striding PC s keeps its lines
+  // in filter bank s mod 4, 21 entries from its neighbours there.
+  task automatic scale_sustained();
+    bit [35:0] pcs [2][24];
+    bit [47:0] bases [2][24];
+    bit        strides [2][24];
+    int        steps [2][24];
+    bit [31:0] scatter = 32'h5EED_0606;
+    int boundaries = 6;
+    int cycles = boundaries * 256 + 160;
+    int striding = 0;
+    longint start;
+    longint drops;
+    longint middle [6];
+    longint late [6];
+    longint previous = 0;
+
+    for (int b = 0; b < 2; b++)
+      for (int p = 0; p < 24; p++) begin
+        int g = 24 * b + p;
+        pcs[b][p] = make_pc(b, 104 + p, 16'hE000 + g);
+        strides[b][p] = p % 2 == b;
+        steps[b][p] = 0;
+        if (strides[b][p]) begin
+          bases[b][p] = 48'h0005_0000_0000 + 48'(g) * 48'h0100_0000
+                        + 48'((striding / 4) * 21 * 4 + striding % 4) * 64;
+          striding++;
+        end else begin
+          bases[b][p] = 48'h0006_0000_0000 + 48'(g) * 48'h0100_0000;
+        end
+      end
+    drain(40);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b010);
+    set_degree(3);
+    set_threshold(192, 13);
+    set_epoch(512);
+
+    // Strides found and first windows sent before the measured epochs. Eight loads confirm four
+    // of seven lines, which leaves every PC unidentified at the first boundary.
+    quiet_boundary();
+    for (int k = 0; k < 8; k++)
+      for (int b = 0; b < 2; b++)
+        for (int p = b; p < 24; p += 2) begin
+          push(make_load(pcs[b][p], bases[b][p] + 48'(steps[b][p]++) * 256, KindDemand), no_load());
+          push_idle(3);
+        end
+    quiet_boundary();
+    drain(2);
+    clear_counters();
+    start = model.epochs_total;
+
+    for (int j = 0; j < cycles; j++) begin
+      bench_load_t lanes [2];
+      for (int b = 0; b < 2; b++) begin
+        int p = (j + 12 * b) % 24;
+        if (strides[b][p]) begin
+          lanes[b] = make_load(pcs[b][p], bases[b][p] + 48'(steps[b][p]++) * 256, KindDemand);
+        end else begin
+          scatter = scatter * 32'd1103515245 + 32'd12345;
+          lanes[b] = make_load(pcs[b][p], bases[b][p] + 48'(scatter[27:10]) * 64, KindRaw);
+        end
+      end
+      if (j % 2 == 0)
+        push(lanes[0], lanes[1]);
+      else
+        push(lanes[1], lanes[0]);
+    end
+    // Reads in the middle and near the end of each epoch show that the buffers lose counts only
+    // in the first turn after a boundary, before every PC has been written back in the epoch.
+    for (int e = 0; e < boundaries; e++) begin
+      wait_epoch_position(start + e, 160);
+      read_counter(RegBufferDrops, middle[e]);
+      wait_epoch_position(start + e, 440);
+      read_counter(RegBufferDrops, late[e]);
+      $display("sustained 48 PCs: epoch %0d, %0d buffer drop cycles in its first part, %0d in the rest",
+               e, middle[e] - previous, late[e] - middle[e]);
+      if (late[e] != middle[e])
+        fail($sformatf("sustained 48 PCs: %0d buffer drop cycles late in epoch %0d", late[e] - middle[e], e));
+      if (middle[e] - previous > 2 * (24 + 8))
+        fail($sformatf("sustained 48 PCs: %0d buffer drop cycles after boundary %0d, more than one a bank in each cycle of the first turn",
+                       middle[e] - previous, e));
+      previous = late[e];
+    end
+    close_phase("sustained 48 PCs");
+    check_drop_counters("sustained 48 PCs");
+    reg_expect(RegStatus, {27'd0, 4'(model.epoch_number), 1'b0}, "sustained 48 PCs STATUS");
+    counter_expect(RegPatternDrops, 0, "sustained 48 PCs PATTERN_DROPS");
+    read_counter(RegBufferDrops, drops);
+    if (drops - previous > 2 * (24 + 8))
+      fail($sformatf("sustained 48 PCs: %0d buffer drop cycles after the last boundary", drops - previous));
+
+    // promotion at every boundary
+    for (int b = 0; b < 2; b++)
+      for (int p = b; p < 24; p += 2) begin
+        longint first_seen [6] = '{-1, -1, -1, -1, -1, -1};
+        bit [41:0] low = line_of(bases[b][p]);
+        bit [41:0] high = line_of(bases[b][p]) + 42'(4 * steps[b][p] + 40);
+        foreach (l2_first_level[line])
+          if (line >= low && line <= high
+              && (first_seen[l2_first_level[line]] < 0
+                  || l2_first_epoch[line] < first_seen[l2_first_level[line]]))
+            first_seen[l2_first_level[line]] = l2_first_epoch[line];
+        for (int level = 1; level <= 5; level++)
+          if (first_seen[level] != start + level)
+            fail($sformatf("sustained 48 PCs: PC %0d/%0d sent its first pf_l2 request at level field %0d in epoch %0d, expected %0d",
+                           b, p, level, first_seen[level] < 0 ? -1 : first_seen[level] - start, level));
+      end
+    $display("sustained 48 PCs: %0d buffer drop cycles, %0d and %0d requests, %0d confirmed, %0d open evaluations",
+             drops, accepted_l1, accepted_l2, model.confirmed, model.ambiguous);
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     model.trace = verbose;
@@ -2747,11 +3455,11 @@ module l1pf_tb;
       "workload": run_workload();
       "latency":  run_latency();
       "stride":   run_stride();
-      "pair":     run_pair();
-      "spatial":  run_spatial();
+      "pair":     begin run_pair(); conflict_three(); end
+      "spatial":  begin run_spatial(); pattern_readback(); end
       "blocked":  run_blocked();
-      "scale":    run_scale();
-      "credit":   run_credit();
+      "scale":    begin run_scale(); scale_sustained(); end
+      "credit":   begin run_credit(); credit_counts(); drop_rates(); end
       "reset":    run_reset();
       "regs":     run_regs();
       "stream":   run_stream();
