@@ -16,7 +16,8 @@ DR-24 concerns the final revision. DR-25 to DR-28 each have a directed test
 or assertion, which was run on the frozen RTL first. DR-26, DR-27 and DR-28
 failed there and were fixed in the RTL. DR-29 to DR-44 came from the review
 of the final revision's specification, which worked its cases by hand from
-the requirements and the specification alone.
+the requirements and the specification alone. DR-45 came from a directed case
+of the bench.
 
 An entry is closed when the named test or run exists, passes and checks what
 the entry names. Where a run checks less, the entry stays open and its status
@@ -118,12 +119,16 @@ Findings
        entry, still trains, and its evaluation waits for the PC's next slot.
      - That workload at 2.0 loads a cycle. The counters equal the reference
        model and ``BUFFER_DROPS`` stays 0.
-     - open. The scale run passes with two loads every cycle inside each
-       epoch, ``BUFFER_DROPS`` at 0 and all 16 strided PCs at level 4, but it
-       leaves a quiet gap before every epoch boundary that drains the
-       coalescing buffers. DR-27 showed that the fix alone can stop every
-       evaluation, and its case runs a full buffer across boundaries. Equal
-       counters with no drop are not shown there.
+     - closed with the loss specified. In the scale run 48 PCs (24 a bank)
+       load two a cycle across six epoch boundaries with no quiet gap, and
+       twelve PCs of each bank stride and use their prefetches. Every request
+       matches the model, each striding PC reaches each level in the epoch
+       that its promotion opens, and the counters and ``STATUS`` equal the
+       model. ``BUFFER_DROPS`` is not 0: about 17 cycles of each bank lose
+       counts after every boundary, before the PCs' first slots of the epoch
+       can give their reads, and none later. The interface specification
+       states that loss and its cause (*Performance counters*). The case fails
+       with the forced drain removed.
    * - DR-7
      - high
      - Final revision with c = 4, level 4 and distance 7. m = 9 + 7 = 16 wraps
@@ -180,10 +185,15 @@ Findings
        counted.
      - Directed cases that force each collision every cycle for 64 cycles.
        Confirmed counts and pattern read-back match the model.
-     - open. The credit run checks that confirmed and dropped credits add up to
-       the model's count, not the confirmed count itself. The spatial run bounds
-       the pattern read-back (at least 8 of 16, every loss counted) but does not
-       compare it with the model.
+     - closed by the credit and spatial runs. Two credits a cycle into one
+       filter bank for 64 cycles give two owners 33 and 32 confirmations in
+       the model, with PB and DB set so that one confirmation more or fewer
+       changes their next level, and both owners' requests show the model's
+       level. ``CONFIRMED`` and ``CREDIT_DROPS`` equal the model. Two pattern
+       replacements a cycle into one pattern bank for 64 cycles: every owner's
+       revisit requests exactly the pattern that the model keeps, and
+       ``PATTERN_DROPS`` equals the model. Both parts fail with a one-entry
+       queue.
    * - DR-12
      - medium
      - The L1 queue is full and ``pf_l1_ready`` is low. The stream, stride and
@@ -200,10 +210,16 @@ Findings
      - L1 queue full with ready low and three writes in each cycle of a
        directed run. ``QUEUE_DROPS_L1`` advances by exactly three a cycle. The
        same for each other drop counter at its largest rate.
-     - open. The credit run's long stall checks only that issued, dropped and
-       duplicate candidates add up. No run writes three candidates a cycle into
-       a full L1 queue, and the other drop counters are not driven at their
-       largest rates.
+     - open. The credit run writes three L1 candidates a cycle into a full
+       queue for ten cycles and three L2 candidates a cycle for five, and
+       ``QUEUE_DROPS_L1`` and ``QUEUE_DROPS_L2`` advance by exactly three a
+       cycle. ``BUSY_DROPS`` is driven at four a cycle and ``BUFFER_DROPS`` at
+       two, and ``CONFLICT_DROPS``, ``CREDIT_DROPS`` and ``PATTERN_DROPS`` at
+       one a cycle. Every advance equals the model, and each case fails with
+       a one-bit count. The run still fails on the stall capacity (DR-45).
+       The largest increments in the counter table for ``CREDIT_DROPS``,
+       ``PATTERN_DROPS`` (2) and ``BUSY_DROPS`` (7) cannot be reached by the
+       specification's own rules, which allow 1, 1 and 6.
    * - DR-13
      - medium
      - A slot evaluates in S2 in the last cycle of epoch 7, blocks its stride
@@ -232,7 +248,11 @@ Findings
        limitation in *Observations and conflicts*.
      - The three-PC sequence for 64 cycles against the reference model, with
        every drop of Y counted in ``CONFLICT_DROPS``.
-     - open. No run drives the three-PC sequence.
+     - closed by the pair run. (X, Y) and (Z, Y) run for 64 cycles in bank 0.
+       Every request of X and Z matches the model, no line of Y is
+       requested, the model and ``CONFLICT_DROPS`` both count 64, and Y's
+       credits still confirm the lines of X and Z. The case fails against a
+       model with the winner rule reversed.
    * - DR-15
      - medium
      - The plan's channel widths (west 50 um, accuracy, stride and pattern
@@ -578,6 +598,18 @@ Findings
      - None. The spare bits cannot hold the counts (DR-24). The specification states the departure for the approval of the final revision.
      - None, a document matter.
      - accepted
+
+   * - DR-45
+     - low
+     - The DR-12 case holds ``pf_l1_ready`` low while 20 candidates arrive.
+       The RTL keeps 19 of them (output register, skid register, the
+       filter's S6 stage and 16 queue entries), where the interface
+       specification allowed 18, and ``QUEUE_DROPS_L1`` counts one fewer.
+     - None in the RTL. The S6 hold costs nothing and leaves the queue's drop
+       rule as it was. The specification and the interface specification
+       now state a capacity of 19 under a stall.
+     - The credit run's stall case with the capacity of 19.
+     - open until the case follows the corrected specification
 
 Checked and found sound
 =======================
