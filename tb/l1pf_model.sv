@@ -16,6 +16,11 @@ package l1pf_model_pkg;
   localparam int StateAggressive = 1;
   localparam int StateBlocked = 2;
 
+  // STALLED CHANNEL
+  localparam int QueueEntries = 16;
+  localparam int HeldAheadOfQueue = 3;     // output register, skid register, filter S6
+  localparam int StallCapacity = HeldAheadOfQueue + QueueEntries;
+
   typedef struct {
     bit        valid;
     bit [47:0] vaddr;
@@ -618,6 +623,19 @@ package l1pf_model_pkg;
       filter_entry_t entry = filter[cand.line[1:0]][cand.line[8:2]];
       bit hit = entry.valid && entry.tag == cand.line[41:9];
       return hit && (cand.channel == 2 || !entry.l2_only);
+    endfunction
+
+    // Lines that one channel sends after a long stall, in order. Every candidate made for it
+    // since the list was cleared counts, duplicates included.
+    function void stall_survivors(int channel, ref bit [41:0] lines [$]);
+      cand_t made [$];
+      lines.delete();
+      foreach (generated[c])
+        if (generated[c].channel == channel)
+          made.push_back(generated[c]);
+      foreach (made[c])
+        if (c < HeldAheadOfQueue || c >= made.size() - QueueEntries)
+          lines.push_back(made[c].line);
     endfunction
 
     // Two generators share each queue write port and alternate on every grant.

@@ -2951,8 +2951,9 @@ module l1pf_tb;
   // engine (offset c) and the stride engine (c strides). R opens a region whose pattern lists ten
   // more lines. At degree 10 with every PC unidentified, the three engines each write one L1
   // candidate in each of ten cycles. PB 255 and DB 0 keep every PC unidentified. With pf_l1_ready
-  // low, G first fills the output register, its skid register and the sixteen queue entries.
-  // After the stall the two held requests leave first, then the sixteen newest candidates.
+  // low, G first fills the output register, its skid register, the filter's S6 stage and the
+  // sixteen queue entries. After the stall the three held requests leave first, then the sixteen
+  // newest candidates.
   task automatic queue_drops_l1();
     bit [35:0] pc_u = make_pc(0, 122, 16'hF001);
     bit [35:0] pc_r = make_pc(1, 122, 16'hF002);
@@ -2968,7 +2969,6 @@ module l1pf_tb;
     int        written;
     int        start;
     bit [41:0] expected [$];
-    cand_t     made [$];
 
     set_degree(10);
     if (model.pattern[0][122] != 0 || model.pattern[1][123] != 0)
@@ -2990,8 +2990,7 @@ module l1pf_tb;
     if (model.pattern[1][122] != 64'h0000_0000_0055_5555)
       fail($sformatf("queue drops: R learned pattern %h in the model", model.pattern[1][122]));
 
-    // G writes twenty candidates behind a held output register, two more than the output
-    // register, its skid register and the sixteen entries hold.
+    // G writes twenty candidates behind a held output register, one more than the channel holds.
     strict = 0;
     model.generated.delete();
     start = l1_order.size();
@@ -3002,9 +3001,9 @@ module l1pf_tb;
     drain(30);
     filled = candidates_made(1);
     read_counter(RegQueueDropsL1, drops_before);
-    if (filled != 20 || drops_before != 2)
-      fail($sformatf("queue drops: %0d candidates and %0d drops while filling, expected 20 and 2",
-                     filled, drops_before));
+    if (filled != 20 || drops_before != filled - StallCapacity)
+      fail($sformatf("queue drops: %0d candidates and %0d drops while filling, expected 20 and %0d",
+                     filled, drops_before, 20 - StallCapacity));
 
     // ten cycles of three writes
     push(make_load(pc_u, page_u + 12 * 64, KindRaw),
@@ -3022,14 +3021,8 @@ module l1pf_tb;
       fail($sformatf("queue drops: QUEUE_DROPS_L1 advanced by %0d for %0d candidates into a full queue",
                      drops_after - drops_before, written));
 
-    // The held pair leaves first, then the sixteen newest candidates in port order.
-    foreach (model.generated[c])
-      if (model.generated[c].channel == 1)
-        made.push_back(model.generated[c]);
-    expected.push_back(made[0].line);
-    expected.push_back(made[1].line);
-    for (int i = made.size() - 16; i < made.size(); i++)
-      expected.push_back(made[i].line);
+    // The held three leave first, then the sixteen newest candidates in port order.
+    model.stall_survivors(1, expected);
     release_cycle = cycle;
     ready_force_low = 0;
     drain(60);
@@ -3040,7 +3033,7 @@ module l1pf_tb;
                                 || l1_order[start + i] != expected[i]))
           first_wrong = i;
       if (first_wrong >= 0)
-        fail($sformatf("queue drops: after the stall released in cycle %0d, pf_l1 carried %0d requests, expected %0d (the two held, then the sixteen newest), first difference at request %0d: line %h, expected %h",
+        fail($sformatf("queue drops: after the stall released in cycle %0d, pf_l1 carried %0d requests, expected %0d (the three held, then the sixteen newest), first difference at request %0d: line %h, expected %h",
                        release_cycle, l1_order.size() - start, expected.size(), first_wrong,
                        start + first_wrong < l1_order.size() ? l1_order[start + first_wrong] : 42'h0,
                        first_wrong < expected.size() ? expected[first_wrong] : 42'h0));
@@ -3072,6 +3065,8 @@ module l1pf_tb;
     bit [47:0] region_r = 48'h0007_2000_2000 + 48'h40_0000;
     bit [47:0] base_g = 48'h0007_7000_7000;
     int        step_g = 0;
+    longint    l1_start;
+    longint    l2_start;
     longint    l1_before;
     longint    l1_after;
     longint    l2_before;
@@ -3104,7 +3099,9 @@ module l1pf_tb;
         || model.state_kind(pc_r, EngineSpatial) != StateAggressive)
       fail("L2 queue drops: the model did not take the engines to level 4");
 
-    // G fills both queues behind held output registers
+    // G fills both channels behind held output registers
+    read_counter(RegQueueDropsL1, l1_start);
+    read_counter(RegQueueDropsL2, l2_start);
     strict = 0;
     model.generated.delete();
     ready_force_low = 1;
@@ -3116,9 +3113,14 @@ module l1pf_tb;
     l2_filled = candidates_made(2);
     read_counter(RegQueueDropsL1, l1_before);
     read_counter(RegQueueDropsL2, l2_before);
-    if (l1_filled < 20 || l2_filled < 20)
-      fail($sformatf("L2 queue drops: %0d and %0d candidates while filling, expected 20 or more each",
-                     l1_filled, l2_filled));
+    if (l1_filled <= StallCapacity || l2_filled <= StallCapacity)
+      fail($sformatf("L2 queue drops: %0d and %0d candidates while filling, expected %0d or more each",
+                     l1_filled, l2_filled, StallCapacity + 1));
+    if (l1_before - l1_start != l1_filled - StallCapacity
+        || l2_before - l2_start != l2_filled - StallCapacity)
+      fail($sformatf("L2 queue drops: %0d and %0d drops while filling, expected %0d and %0d",
+                     l1_before - l1_start, l2_before - l2_start, l1_filled - StallCapacity,
+                     l2_filled - StallCapacity));
 
     // five cycles of three L2 writes
     push(make_load(pc_w, page_w + 48'(6) * 48'h8000 + 12 * 64, KindRaw),
