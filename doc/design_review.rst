@@ -210,14 +210,16 @@ Findings
      - L1 queue full with ready low and three writes in each cycle of a
        directed run. ``QUEUE_DROPS_L1`` advances by exactly three a cycle. The
        same for each other drop counter at its largest rate.
-     - open. The credit run writes three L1 candidates a cycle into a full
-       queue for ten cycles and three L2 candidates a cycle for five, and
-       ``QUEUE_DROPS_L1`` and ``QUEUE_DROPS_L2`` advance by exactly three a
-       cycle. ``BUSY_DROPS`` is driven at four a cycle and ``BUFFER_DROPS`` at
+     - closed by the credit run. It writes three L1 candidates a cycle into
+       a full queue for ten cycles and three L2 candidates a cycle for five,
+       and ``QUEUE_DROPS_L1`` and ``QUEUE_DROPS_L2`` advance by exactly the
+       number written (30 and 15), checked over the whole stretch rather
+       than cycle by cycle. ``BUSY_DROPS`` is driven at four a cycle and ``BUFFER_DROPS`` at
        two, and ``CONFLICT_DROPS``, ``CREDIT_DROPS`` and ``PATTERN_DROPS`` at
        one a cycle. Every advance equals the model, and each case fails with
-       a one-bit count. The run still fails on the stall capacity (DR-45).
-       The largest increments in the counter table for ``CREDIT_DROPS``,
+       a one-bit count. A stall of 20 candidates drops exactly one and lets
+       the three held and the sixteen newest through in order (DR-45). The
+       largest increments in the counter table for ``CREDIT_DROPS``,
        ``PATTERN_DROPS`` (2) and ``BUSY_DROPS`` (7) cannot be reached by the
        specification's own rules, which allow 1, 1 and 6.
    * - DR-13
@@ -609,7 +611,8 @@ Findings
        rule as it was. The specification and the interface specification
        now state a capacity of 19 under a stall.
      - The credit run's stall case with the capacity of 19.
-     - open until the case follows the corrected specification
+     - closed by the credit run. The case fails with the capacity of 18 in
+       the model, and on an RTL copy whose S6 stage waits for room.
 
 Checked and found sound
 =======================
