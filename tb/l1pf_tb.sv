@@ -2738,6 +2738,126 @@ module l1pf_tb;
       fail("workload: some channel or engine never produced a request");
   endtask
 
+  // FABRIC RESET WITH THE ACKNOWLEDGE HIGH: DR-21
+  // A read of DEGREE or a write to it meets a fabric reset of one to three cycles, asserted at
+  // each fabric edge of the transfer and up to three cycles after it has ended, so some resets
+  // find the core's acknowledge still high. The first access after the release reads THRESHOLD.
+  // Its address phase comes either at the third fabric edge after the release, the first at which
+  // the slave is out of reset, with HREADY held high by another slave's data phase, or as soon as
+  // hreadyout is high. Either way it must end OKAY with the value of THRESHOLD.
+  int        third_edge_reads = 0;
+
+  task automatic reset_with_acknowledge();
+    bit [31:0] expected = 32'h2A81;
+    int cases = 0;
+
+    reg_write(RegThreshold, expected);
+    for (int write = 0; write < 2; write++)
+      for (int length = 1; length <= 3; length++)
+        for (int early = 0; early < 2; early++) begin
+          // cut inside the transfer, until a cut point falls after its end
+          for (int offset = 0; offset < 16; offset++) begin
+            string name = $sformatf("%s cut at %0d by a %0d-cycle fabric reset", write ? "write" : "read",
+                                    offset, length);
+            bit [31:0] data;
+            int outcome;
+            reg_write(RegDegree, 5);
+            bus_transfer(write, RegDegree, 7, 3'b010, data, outcome, offset, 1);
+            if (outcome == BusOkay)
+              break;
+            if (outcome != BusCut)
+              fail($sformatf("%s: outcome %0d", name, outcome));
+            repeat (length - 1)
+              @(posedge fabric_clk);
+            #0.6 fabric_rst_n = 1;
+            first_access_after(!cut_after_end, early, expected, name);
+            cases++;
+          end
+
+          // reset after the transfer has ended OKAY
+          for (int delay = 0; delay < 4; delay++) begin
+            string name = $sformatf("%s followed after %0d cycles by a %0d-cycle fabric reset",
+                                    write ? "write" : "read", delay, length);
+            bit [31:0] data;
+            int outcome;
+            reg_write(RegDegree, 5);
+            bus_transfer(write, RegDegree, 7, 3'b010, data, outcome);
+            if (outcome != BusOkay || (!write && data !== 5))
+              fail($sformatf("%s: the transfer gave outcome %0d, data %h", name, outcome, data));
+            repeat (delay)
+              @(posedge fabric_clk);
+            #0.3 fabric_rst_n = 0;
+            repeat (length)
+              @(posedge fabric_clk);
+            #0.6 fabric_rst_n = 1;
+            first_access_after(0, early, expected, name);
+            cases++;
+          end
+        end
+    $display("acknowledge at a fabric reset: %0d cases, %0d read at the third edge", cases,
+             third_edge_reads);
+    reg_expect(RegThreshold, expected, "THRESHOLD after the fabric resets");
+  endtask
+
+  // The release has just been made, clear of an edge. A data phase that the reset cut ends with
+  // ERROR before the bus can move on, and the read follows it.
+  task automatic first_access_after(bit pending, bit early, bit [31:0] expected, string name);
+    bit [31:0] data;
+    int outcome;
+    if (pending) begin
+      cut_phase_end(RegDegree, name);
+      early = 0;
+    end
+    if (early) begin
+      third_edge_read(RegThreshold, expected, name);
+    end else begin
+      bus_transfer(0, RegThreshold, 0, 3'b010, data, outcome, -1, 1, 1);
+      if (outcome != BusOkay || data !== expected)
+        fail($sformatf("%s: the first read after the release gave outcome %0d, THRESHOLD %h", name,
+                       outcome, data));
+    end
+  endtask
+
+  // The release was just made, clear of an edge. Another slave's data phase holds HREADY high,
+  // so the address phase of this read completes at the third fabric edge.
+  task automatic third_edge_read(bit [11:0] address, bit [31:0] expected, string name);
+    bit ended = 0;
+    third_edge_reads++;
+    foreign_phase <= 1;
+    repeat (2) begin
+      @(posedge fabric_clk);
+      #0.3;
+    end
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= address;
+    ahb_hwrite <= 0;
+    ahb_hsize <= 3'b010;
+    @(posedge fabric_clk);
+    #0.3;
+    foreign_phase <= 0;
+    bus_idle();
+    for (int waited = 0; waited < 20 && !ended; waited++) begin
+      @(posedge fabric_clk);
+      #0.05;
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        fail($sformatf("%s: hreadyout %b hresp %b", name, ahb_hreadyout, ahb_hresp));
+        ended = 1;
+      end else if (ahb_hresp) begin
+        fail({name, ": the read at the third edge ended with ERROR"});
+        @(posedge fabric_clk);
+        ended = 1;
+      end else if (ahb_hreadyout) begin
+        if (ahb_hrdata !== expected)
+          fail($sformatf("%s: the read at the third edge returned %h, expected %h", name,
+                         ahb_hrdata, expected));
+        ended = 1;
+      end
+    end
+    if (!ended)
+      fail({name, ": no response within 20 fabric cycles"});
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     model.trace = verbose;
@@ -2752,7 +2872,7 @@ module l1pf_tb;
       "blocked":  run_blocked();
       "scale":    run_scale();
       "credit":   run_credit();
-      "reset":    run_reset();
+      "reset":    begin run_reset(); reset_with_acknowledge(); end
       "regs":     run_regs();
       "stream":   run_stream();
       "accuracy": run_accuracy();
