@@ -2738,6 +2738,60 @@ module l1pf_tb;
       fail("workload: some channel or engine never produced a request");
   endtask
 
+  // PORT LOG
+  // Edges counted from the start of a log, with the transfers on both channels and the first
+  // load of each line at the west pins.
+  bit        port_log_on = 0;
+  longint    port_edge;
+  longint    l1_edges [$];
+  longint    l2_edges [$];
+  longint    l1_accept [bit [41:0]];
+  longint    l2_accept [bit [41:0]];
+  int        l2_level [bit [41:0]];
+  longint    first_load [bit [41:0]];
+
+  task automatic log_ports();
+    while (port_log_on) begin
+      @(posedge core_clk);
+      port_edge++;
+      if (pf_l1_valid === 1'b1 && pf_l1_ready === 1'b1) begin
+        l1_edges.push_back(port_edge);
+        if (!l1_accept.exists(pf_l1_req[47:6]))
+          l1_accept[pf_l1_req[47:6]] = port_edge;
+      end
+      if (pf_l2_valid === 1'b1 && pf_l2_ready === 1'b1) begin
+        l2_edges.push_back(port_edge);
+        if (!l2_accept.exists(pf_l2_req[47:6])) begin
+          l2_accept[pf_l2_req[47:6]] = port_edge;
+          l2_level[pf_l2_req[47:6]] = pf_l2_req[3:1];
+        end
+      end
+      if (ld0_valid === 1'b1 && !first_load.exists(ld0_vaddr[47:6]))
+        first_load[ld0_vaddr[47:6]] = port_edge;
+      if (ld1_valid === 1'b1 && !first_load.exists(ld1_vaddr[47:6]))
+        first_load[ld1_vaddr[47:6]] = port_edge;
+    end
+  endtask
+
+  task automatic start_port_log();
+    port_edge = 0;
+    l1_edges.delete();
+    l2_edges.delete();
+    l1_accept.delete();
+    l2_accept.delete();
+    l2_level.delete();
+    first_load.delete();
+    port_log_on = 1;
+    fork
+      log_ports();
+    join_none
+  endtask
+
+  task automatic stop_port_log();
+    port_log_on = 0;
+    @(posedge core_clk);
+  endtask
+
   // FABRIC RESET WITH THE ACKNOWLEDGE HIGH: DR-21
   // A read of DEGREE or a write to it meets a fabric reset of one to three cycles, asserted at
   // each fabric edge of the transfer and up to three cycles after it has ended, so some resets
@@ -2858,6 +2912,76 @@ module l1pf_tb;
       fail({name, ": no response within 20 fabric cycles"});
   endtask
 
+  // COUNTER_CLEAR AMONG PAIRED TRANSFERS
+  // A promoted stride PC loads one line a cycle, so both request channels carry a request in
+  // every cycle, and a COUNTER_CLEAR lands among them. Every event up to the cycle in which the
+  // clear takes effect is lost and every later one counted, so the two transfers of one cycle
+  // share their fate. ISSUED_L1 and ISSUED_L2 must both count the transfers after one common
+  // cycle, and the case holds only if that cycle falls where both channels transfer.
+  task automatic clear_with_transfers();
+    bit [35:0] pc = make_pc(1, 20, 16'h9A01);
+    bit [47:0] base = 48'h0000_F000_0000;
+    longint issued_l1;
+    longint issued_l2;
+    int clear_edge = -1;
+    int found = 0;
+
+    drain(20);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b010);
+    set_degree(3);
+    set_threshold(0, 0);
+    set_epoch(256);
+    clear_counters();
+
+    // PB 0 promotes the PC at its first evaluation
+    quiet_boundary();
+    for (int k = 0; k < 6; k++)
+      push_group(make_load(pc, base + 48'(k) * 64, KindRaw), no_load(), 4);
+    quiet_boundary();
+    drain(2);
+
+    start_port_log();
+    for (int k = 6; k < 126; k++)
+      push(make_load(pc, base + 48'(k) * 64, KindRaw), no_load());
+    core_cycles(40);
+    reg_write(RegCounterClear, 1);
+    close_phase("clear among transfers");
+    stop_port_log();
+    read_counter(RegIssuedL1, issued_l1);
+    read_counter(RegIssuedL2, issued_l2);
+
+    // cycles after which the counts fit both logs
+    for (int edge_index = 0; edge_index <= port_edge; edge_index++) begin
+      int after_l1 = 0;
+      int after_l2 = 0;
+      foreach (l1_edges[i])
+        after_l1 += int'(l1_edges[i] > edge_index);
+      foreach (l2_edges[i])
+        after_l2 += int'(l2_edges[i] > edge_index);
+      if (after_l1 == issued_l1 && after_l2 == issued_l2) begin
+        found++;
+        clear_edge = edge_index;
+      end
+    end
+    $display("clear among transfers: ISSUED_L1 %0d and ISSUED_L2 %0d of %0d and %0d, %0d common clear cycles",
+             issued_l1, issued_l2, l1_edges.size(), l2_edges.size(), found);
+    if (found == 0)
+      fail("clear among transfers: ISSUED_L1 and ISSUED_L2 lost the transfers of different cycles");
+    else begin
+      int paired = 0;
+      foreach (l1_edges[i])
+        if (l1_edges[i] >= clear_edge - 2 && l1_edges[i] <= clear_edge + 2)
+          foreach (l2_edges[j])
+            paired += int'(l2_edges[j] == l1_edges[i]);
+      if (paired != 5)
+        fail("clear among transfers: the clear did not fall among paired transfers, so the case is not exercised");
+    end
+    set_threshold(192, 13);
+    drain(20);
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     model.trace = verbose;
@@ -2873,7 +2997,7 @@ module l1pf_tb;
       "scale":    run_scale();
       "credit":   run_credit();
       "reset":    begin run_reset(); reset_with_acknowledge(); end
-      "regs":     run_regs();
+      "regs":     begin run_regs(); clear_with_transfers(); end
       "stream":   run_stream();
       "accuracy": run_accuracy();
       default:    fail({"unknown test ", test_name});
