@@ -2982,6 +2982,190 @@ module l1pf_tb;
     drain(20);
   endtask
 
+  // EIGHT-BYTE LOADS AT TWO A CYCLE: DR-20
+  // A stream PC walks two pages with 8-byte loads, two a cycle, so both loads of a cycle share a
+  // line. A line that was requested on pf_l1 before its first load is in flight, and every load of
+  // it reports inflight_hit. Any other line misses, and every load of it reports a miss. Each pass
+  // has its own PC and stays inside one epoch, so the request level does not change:
+  //   0  reference, the status on the first load of each line only, degree 3
+  //   1  every load credits, degree 3
+  //   2  every load credits, degree 4, so the L1 candidate needs the filter bank of its trigger
+  //   3  every load credits, degree 3, at aggressive level 4
+  // Passes 0 to 2 check every request against the model. In pass 3 the L2 heads wait behind the
+  // credit lookups for longer than the model follows, so it checks that every L1 candidate of the
+  // model was requested and only prints DUPLICATES and QUEUE_DROPS_L2. Every pass checks CONFIRMED
+  // against the model and CREDIT_DROPS against the credit queues of the specification.
+  task automatic narrow_pairs();
+    int base_delay = -1;
+    bit [5:0] line_status [bit [41:0]];
+    int queue [4];
+    int busy_run [4];
+    int longest_busy;
+    int credits;
+    int loads;
+    longint predicted_drops;
+    longint drops;
+    longint confirmed;
+    longint duplicates;
+    longint busy;
+    longint queue_l2;
+    int generated_from;
+    int delay_count [2];
+    int delay_low [2];
+    int delay_high [2];
+    longint delay_sum [2];
+
+    for (int pass = 0; pass < 4; pass++) begin
+      bit [35:0] pc = make_pc(0, 14 + pass, 16'h8C01 + pass);
+      bit [47:0] area = 48'h0000_EA00_0000 + 48'(pass) * 48'h0010_0000;
+      int degree = pass == 2 ? 4 : 3;
+      string name = $sformatf("8-byte pairs %0d", pass);
+      line_status.delete();
+      queue = '{0, 0, 0, 0};
+      busy_run = '{0, 0, 0, 0};
+      longest_busy = 0;
+      credits = 0;
+      loads = 0;
+      predicted_drops = 0;
+      delay_count = '{0, 0};
+      delay_low = '{1000, 1000};
+      delay_high = '{0, 0};
+      delay_sum = '{0, 0};
+
+      drain(20);
+      clear_expectations();
+      strict = 1;
+      set_ctrl(3'b001);
+      set_degree(degree);
+
+      // an accurate stream of one load a line across eight short epochs
+      if (pass == 3) begin
+        set_epoch(64);
+        for (int line = 0; line < 128; line++)
+          push_group(make_load(pc, 48'h0000_EB00_0000 + 48'(line) * 64, KindDemand), no_load(), 4);
+        close_phase({name, " training"});
+        if (model.state_level(pc, EngineStream) != 4)
+          fail({name, ": the stream did not reach level 4, so the case is not exercised"});
+      end
+      set_epoch(1024);
+      quiet_boundary();
+      drain(2);
+      clear_counters();
+      strict = pass < 3;
+      generated_from = model.generated.size();
+      start_port_log();
+
+      // Each cycle is pushed one or two cycles before it is driven, so its status follows the
+      // requests accepted so far.
+      for (int line = 0; line < 120; line++)
+        for (int pair = 0; pair < 4; pair++) begin
+          bit [47:0] address = area + 48'(line) * 64 + 48'(pair) * 16;
+          bit [41:0] line_address = line_of(address);
+          bit [5:0] status [2];
+          int bank = line_address[1:0];
+          while (drive_queue.size() > 1)
+            @(posedge core_clk);
+          if (pair == 0) begin
+            line_status[line_address] = '0;
+            if (ever_l1.exists(line_address))
+              line_status[line_address][StatusInflightHit] = 1;
+            else
+              line_status[line_address][StatusMiss] = 1;
+          end
+          status[0] = pass > 0 || pair == 0 ? line_status[line_address] : '0;
+          status[1] = pass > 0 ? line_status[line_address] : '0;
+          push(make_load(pc, address, KindRaw, status[0]), make_load(pc, address + 8, KindRaw, status[1]));
+          loads += 2;
+
+          // credit queues: served first, then the cycle's credits enter
+          for (int b = 0; b < 4; b++) begin
+            if (queue[b] > 0) begin
+              queue[b]--;
+              busy_run[b]++;
+              if (busy_run[b] > longest_busy)
+                longest_busy = busy_run[b];
+            end else begin
+              busy_run[b] = 0;
+            end
+          end
+          for (int lane = 0; lane < 2; lane++)
+            if (status[lane] != 0) begin
+              credits++;
+              if (queue[bank] < 2)
+                queue[bank]++;
+              else
+                predicted_drops++;
+            end
+        end
+      if (pass < 3) begin
+        close_phase(name);
+      end else begin
+        drain(60);
+        for (int i = generated_from; i < model.generated.size(); i++)
+          if (model.generated[i].channel == 1 && !model.generated[i].optional
+              && !ever_l1.exists(model.generated[i].line))
+            fail($sformatf("%s: line %h never appeared on pf_l1", name, model.generated[i].line));
+      end
+      stop_port_log();
+
+      check_common_counters(name);
+      counter_expect(RegConfirmed, model.confirmed, {name, " CONFIRMED"});
+      counter_expect(RegCreditDrops, predicted_drops, {name, " CREDIT_DROPS"});
+      counter_expect(RegQueueDropsL1, 0, {name, " QUEUE_DROPS_L1"});
+      read_counter(RegQueueDropsL2, queue_l2);
+      read_counter(RegDuplicates, duplicates);
+      if (pass < 3 && queue_l2 != 0)
+        fail($sformatf("%s: QUEUE_DROPS_L2 reads %0d", name, queue_l2));
+      if (pass < 3 && (duplicates < model.duplicates
+                       || duplicates > model.duplicates + model.duplicates_unsure))
+        fail($sformatf("%s: DUPLICATES reads %0d, model %0d to %0d", name, duplicates,
+                       model.duplicates, model.duplicates + model.duplicates_unsure));
+      read_counter(RegBusyDrops, busy);
+      if (busy < model.busy_drops || busy > model.busy_drops + model.busy_unsure)
+        fail($sformatf("%s: BUSY_DROPS reads %0d, model %0d to %0d", name, busy, model.busy_drops,
+                       model.busy_drops + model.busy_unsure));
+      read_counter(RegConfirmed, confirmed);
+      read_counter(RegCreditDrops, drops);
+      if (pass > 0 && predicted_drops == 0)
+        fail({name, ": no credit queue overflowed, so the case is not exercised"});
+
+      // cycles from the first load of the trigger line to the transfer, on each channel
+      foreach (l1_accept[target])
+        if (first_load.exists(target - 42'(degree)) && target[5:0] >= 6'(degree + 3)) begin
+          int delay = int'(l1_accept[target] - first_load[target - 42'(degree)]);
+          delay_count[0]++;
+          delay_sum[0] += delay;
+          delay_low[0] = delay < delay_low[0] ? delay : delay_low[0];
+          delay_high[0] = delay > delay_high[0] ? delay : delay_high[0];
+        end
+      foreach (l2_accept[target]) begin
+        bit [41:0] trigger = target - 42'(degree + l2_level[target]);
+        if (first_load.exists(trigger) && trigger[41:6] == target[41:6] && trigger[5:0] >= 3) begin
+          int delay = int'(l2_accept[target] - first_load[trigger]);
+          delay_count[1]++;
+          delay_sum[1] += delay;
+          delay_low[1] = delay < delay_low[1] ? delay : delay_low[1];
+          delay_high[1] = delay > delay_high[1] ? delay : delay_high[1];
+        end
+      end
+      if (pass == 0)
+        base_delay = delay_low[0];
+      $display("%s: degree %0d, level field %0d, %0d loads, %0d credits, CONFIRMED %0d (model %0d), CREDIT_DROPS %0d, DUPLICATES %0d, QUEUE_DROPS_L2 %0d, BUSY_DROPS %0d, credit bank busy up to %0d cycles",
+               name, degree, model.level_field(0, 14 + pass, EngineStream), loads, credits, confirmed,
+               model.confirmed, drops, duplicates, queue_l2, busy, longest_busy);
+      for (int channel = 0; channel < 2; channel++)
+        if (delay_count[channel] > 0)
+          $display("%s: %0d pf_l%0d requests took %0d to %0d cycles (mean %0.2f) from the trigger, %0d to %0d over the unshared reference",
+                   name, delay_count[channel], channel + 1, delay_low[channel], delay_high[channel],
+                   real'(delay_sum[channel]) / real'(delay_count[channel]),
+                   delay_low[channel] - base_delay, delay_high[channel] - base_delay);
+      if (delay_count[0] < 80)
+        fail($sformatf("%s: only %0d lines were requested on pf_l1 by an established trigger", name,
+                       delay_count[0]));
+    end
+    set_epoch(256);
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     model.trace = verbose;
@@ -2995,7 +3179,7 @@ module l1pf_tb;
       "spatial":  run_spatial();
       "blocked":  run_blocked();
       "scale":    run_scale();
-      "credit":   run_credit();
+      "credit":   begin run_credit(); narrow_pairs(); end
       "reset":    begin run_reset(); reset_with_acknowledge(); end
       "regs":     begin run_regs(); clear_with_transfers(); end
       "stream":   run_stream();
