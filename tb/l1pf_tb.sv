@@ -3166,6 +3166,79 @@ module l1pf_tb;
     set_epoch(256);
   endtask
 
+  // EIGHT-BYTE STREAMS: DR-22
+  // A load on a tracker's last line leaves the tracker unchanged, so a stream of 8-byte loads
+  // triggers once for each new line. Every trigger makes exactly one L1 candidate, the window of
+  // the first one aside, and the model sees no duplicate and no busy generator, so an extra trigger
+  // in the block shows as a duplicate, a busy drop or a request the model does not make. One
+  // stream runs on each channel, then four at once, two in each bank. Each variant stays inside
+  // one epoch.
+  task automatic narrow_streams();
+    int lines = 30;
+    bit [35:0] pcs [4];
+    bit [47:0] pages [4];
+    pcs[0] = make_pc(0, 64, 16'h6C01);
+    pcs[1] = make_pc(1, 65, 16'h6C02);
+    pcs[2] = make_pc(0, 66, 16'h6C03);
+    pcs[3] = make_pc(1, 67, 16'h6C04);
+
+    drain(20);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b001);
+    set_degree(3);
+    set_epoch(1024);
+    for (int variant = 0; variant < 3; variant++) begin
+      int streams = variant < 2 ? 1 : 4;
+      string name = variant < 2 ? $sformatf("one 8-byte stream on channel %0d", variant)
+                                : "four 8-byte streams";
+      for (int s = 0; s < 4; s++)
+        pages[s] = 48'h0000_8C00_0000 + 48'(variant) * 48'h10_0000 + 48'(s) * 48'h1000;
+      quiet_boundary();
+      drain(2);
+      clear_counters();
+
+      // One load a cycle for a single stream. Four streams take both channels in turns, and the
+      // second stream of each channel starts half a line later, so no two triggers of one
+      // generator come close.
+      if (streams == 1) begin
+        for (int k = 0; k < 8 * lines; k++) begin
+          bench_load_t load = make_load(pcs[variant], pages[variant] + 48'(4 * 64 + 8 * k), KindDemand);
+          if (variant == 0)
+            push(load, no_load());
+          else
+            push(no_load(), load);
+        end
+      end else begin
+        for (int k = 0; k < 8 * lines + 4; k++)
+          for (int half = 0; half < 2; half++) begin
+            bench_load_t lanes [2];
+            for (int lane = 0; lane < 2; lane++) begin
+              int s = 2 * half + lane;
+              int step = half == 0 ? k : k - 4;
+              if (step >= 0 && step < 8 * lines)
+                lanes[lane] = make_load(pcs[s], pages[s] + 48'(4 * 64 + 8 * step), KindDemand);
+              else
+                lanes[lane] = no_load();
+            end
+            push(lanes[0], lanes[1]);
+          end
+      end
+      close_phase(name);
+      check_drop_counters(name);
+      if (model.duplicates != 0 || model.busy_drops != 0)
+        fail($sformatf("%s: the model saw %0d duplicates and %0d busy drops, so a trigger count is not fixed",
+                       name, model.duplicates, model.busy_drops));
+      for (int s = 0; s < 4; s++)
+        if (streams == 4 || s == variant) begin
+          int requested = lines_in_range(line_of(pages[s]), line_of(pages[s]) + 63, 0);
+          if (requested != model.degree + lines - 3)
+            fail($sformatf("%s: stream %0d has %0d lines requested on pf_l1, expected %0d", name, s,
+                           requested, model.degree + lines - 3));
+        end
+    end
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     model.trace = verbose;
@@ -3182,7 +3255,7 @@ module l1pf_tb;
       "credit":   begin run_credit(); narrow_pairs(); end
       "reset":    begin run_reset(); reset_with_acknowledge(); end
       "regs":     begin run_regs(); clear_with_transfers(); end
-      "stream":   run_stream();
+      "stream":   begin run_stream(); narrow_streams(); end
       "accuracy": run_accuracy();
       default:    fail({"unknown test ", test_name});
     endcase
