@@ -3239,6 +3239,224 @@ module l1pf_tb;
     end
   endtask
 
+  // BUFFER AGE ORDER
+  // Owners each issue a two-line window and go idle. In the next epoch a plan of cycles credits
+  // one owner line a cycle, and a new PC trains in every cycle that is not idle. A new PC's first
+  // slot of an epoch keeps its accuracy read, so the buffer drains only in the idle cycles, each
+  // of which writes its oldest entry through. A credit at a full buffer evicts the oldest entry
+  // that is not offered to the slot, and the slot is offered the oldest entry, so the second
+  // oldest goes. Entries are written in separate cycles, which fixes their age order. The plan
+  // lists the owners whose confirmation is evicted. They must end blocked, and every other owner
+  // promoted.
+  localparam int PlanNew = -1;
+  localparam int PlanIdle = -2;
+
+  int        buffer_plan [$];
+
+  function automatic void plan_add(int token, int count);
+    repeat (count)
+      buffer_plan.push_back(token);
+  endfunction
+
+  function automatic void plan_credits(int first, int last);
+    for (int owner = first; owner <= last; owner++)
+      buffer_plan.push_back(owner);
+  endfunction
+
+  task automatic buffer_order(string name, int series, int bank, int plan [$], int lost [$]);
+    int owners = 0;
+    int stride = 256;
+    int fresh = 0;
+    int credits = 0;
+    bit [35:0] owner [$];
+    bit [47:0] base [$];
+    bit expected [$];
+    longint drops;
+
+    foreach (plan[i])
+      if (plan[i] + 1 > owners)
+        owners = plan[i] + 1;
+    for (int i = 0; i < owners; i++) begin
+      owner.push_back(make_pc(bank, 100 + i, 16'hB000 + 32 * series + i));
+      base.push_back(48'h0001_4000_0000 + 48'(series) * 48'h0100_0000 + 48'(i) * 48'h1_0000
+                     + 48'(i) * 48'h440);
+      expected.push_back(1);
+    end
+    foreach (lost[i])
+      expected[lost[i]] = 0;
+
+    set_ctrl(3'b010);
+    set_degree(2);
+    set_threshold(100, 64);
+    set_epoch(256);
+    quiet_boundary();
+    for (int i = 0; i < owners; i++)
+      for (int k = 0; k < 4; k++)
+        push_group(make_load(owner[i], base[i] + 48'(k * stride), KindCold), no_load(), 10);
+    push_idle(30);
+    drain(20);
+    for (int i = 0; i < owners; i++)
+      if (!ever_l1.exists(line_of(base[i] + 48'(4 * stride))))
+        fail($sformatf("%s: owner %0d never issued its window", name, i));
+    clear_counters();
+
+    // New PCs take the indices below the owners', one each.
+    quiet_boundary();
+    foreach (plan[i]) begin
+      bit [35:0] pc_new = make_pc(bank, fresh, 16'hC000 + 128 * series + fresh);
+      bit [47:0] scratch = 48'h0001_3000_0000 + 48'(series) * 48'h10_0000 + 48'(fresh) * 48'h1040;
+      if (plan[i] == PlanIdle) begin
+        push(no_load(), no_load());
+        continue;
+      end
+      fresh++;
+      if (plan[i] == PlanNew) begin
+        push(make_load(pc_new, scratch, KindRaw), no_load());
+      end else begin
+        push(make_load(pc_new, base[plan[i]] + 48'(4 * stride), KindDemand), no_load());
+        credits++;
+      end
+    end
+    if (fresh > 100)
+      fail($sformatf("%s: the plan needs %0d new PCs", name, fresh));
+    push_idle(20);
+    drain(20);
+    read_counter(RegBufferDrops, drops);
+    counter_expect(RegConfirmed, credits, {name, " CONFIRMED"});
+    if (drops != lost.size())
+      fail($sformatf("%s: BUFFER_DROPS reads %0d, expected %0d", name, drops, lost.size()));
+
+    // an owner with its confirmation is promoted, and one without it is blocked
+    quiet_boundary();
+    for (int i = 0; i < owners; i++)
+      push_group(make_load(owner[i], base[i] + 48'(4 * stride), KindCold), no_load(), 10);
+    drain(40);
+    for (int i = 0; i < owners; i++) begin
+      bit near = ever_l1.exists(line_of(base[i] + 48'(6 * stride)));
+      bit far = ever_l2.exists(line_of(base[i] + 48'(7 * stride)));
+      if (near != far)
+        fail($sformatf("%s: owner %0d neither blocked nor promoted (L1 %0d, L2 %0d)", name, i, near, far));
+      else if (far != expected[i])
+        fail($sformatf("%s: owner %0d %s its confirmation", name, i, far ? "kept" : "lost"));
+    end
+  endtask
+
+  // Each plan leaves an entry that was written after most others just behind the oldest one, and
+  // each puts it in another position of the buffer.
+  task automatic buffer_orders();
+    strict = 0;
+    for (int bank = 0; bank < 2; bank++) begin
+      // Four entries, three drained, then eight more. The fourth owner's entry is the oldest and
+      // offered, so the last credit evicts the fifth owner's, the first written after the drain.
+      buffer_plan.delete();
+      plan_credits(0, 3);
+      plan_add(PlanNew, 10);
+      plan_add(PlanIdle, 3);
+      plan_add(PlanNew, 10);
+      plan_credits(4, 11);
+      plan_add(PlanNew, 10);
+      buffer_order($sformatf("buffer order A bank %0d", bank), 6 * bank, bank, buffer_plan, '{4});
+
+      // Eight entries, six drained, six more, one more drained, then one credit into the free
+      // entry and five that each evict the entry behind the oldest. The eighth owner's entry is
+      // then the oldest, and the fourteenth owner's, written after it and before the last six,
+      // is next.
+      buffer_plan.delete();
+      plan_credits(0, 7);
+      plan_add(PlanNew, 10);
+      plan_add(PlanIdle, 6);
+      plan_add(PlanNew, 10);
+      plan_credits(8, 13);
+      plan_add(PlanNew, 10);
+      plan_add(PlanIdle, 1);
+      plan_add(PlanNew, 10);
+      plan_credits(14, 19);
+      plan_add(PlanNew, 10);
+      buffer_order($sformatf("buffer order B bank %0d", bank), 6 * bank + 1, bank, buffer_plan,
+                   '{8, 9, 10, 11, 12});
+
+      // Eight entries, six drained, then eight more, of which the last two evict the two entries
+      // behind the oldest. The tenth owner's entry is then next to the oldest.
+      buffer_plan.delete();
+      plan_credits(0, 7);
+      plan_add(PlanNew, 10);
+      plan_add(PlanIdle, 6);
+      plan_add(PlanNew, 10);
+      plan_credits(8, 15);
+      plan_add(PlanNew, 10);
+      buffer_order($sformatf("buffer order C bank %0d", bank), 6 * bank + 2, bank, buffer_plan, '{7, 8});
+
+      buffer_pairs(6 * bank + 3, bank);
+    end
+  endtask
+
+  // TWO CONFIRMATIONS OF ONE PC IN ONE CYCLE
+  // An owner issues four lines, one in each filter bank. Two of them are confirmed in one cycle
+  // and a third in the next, every pair of filter banks in turn, all into a buffer that holds no
+  // entry of the owner. The owner reads 3 of 4, below PB at 200/256, and must stay unidentified.
+  task automatic buffer_pairs(int series, int bank);
+    int first [6] = '{0, 0, 0, 1, 1, 2};
+    int second [6] = '{1, 2, 3, 2, 3, 3};
+    int third [6] = '{2, 1, 1, 0, 0, 0};
+    bit [35:0] owner [6];
+    bit [47:0] base [6];
+    int fresh = 0;
+    longint drops;
+
+    for (int i = 0; i < 6; i++) begin
+      owner[i] = make_pc(bank, 100 + i, 16'hB800 + 8 * series + i);
+      base[i] = 48'h0001_6000_0000 + 48'(series) * 48'h0100_0000 + 48'(i) * 48'h1_0000
+                + 48'(i) * 48'h400;
+    end
+    set_ctrl(3'b010);
+    set_degree(4);
+    set_threshold(200, 0);
+    set_epoch(256);
+    quiet_boundary();
+    for (int i = 0; i < 6; i++)
+      for (int k = 0; k < 4; k++)
+        push_group(make_load(owner[i], base[i] + 48'(k) * 64, KindCold), no_load(), 10);
+    push_idle(30);
+    drain(20);
+    for (int i = 0; i < 6; i++)
+      if (!ever_l1.exists(line_of(base[i] + 7 * 64)))
+        fail($sformatf("buffer pairs %0d: owner %0d never issued its window", series, i));
+    clear_counters();
+
+    // Line k of the window (4 to 7) falls in filter bank k - 4.
+    quiet_boundary();
+    for (int i = 0; i < 6; i++) begin
+      bit [35:0] pc_pair = make_pc(bank, 2 * i, 16'hC800 + 16 * series + i);
+      bit [35:0] pc_next = make_pc(bank, 2 * i + 1, 16'hC800 + 16 * series + i);
+      push(make_load(pc_pair, base[i] + 48'(4 + first[i]) * 64, KindDemand),
+           make_load(pc_pair, base[i] + 48'(4 + second[i]) * 64, KindDemand));
+      push(make_load(pc_next, base[i] + 48'(4 + third[i]) * 64, KindDemand), no_load());
+      for (int j = 0; j < 6; j++)
+        push(make_load(make_pc(bank, 20 + fresh, 16'hCC00 + 64 * series + fresh),
+                       48'h0001_5000_0000 + 48'(series) * 48'h10_0000 + 48'(fresh++) * 48'h1040,
+                       KindRaw), no_load());
+    end
+    push_idle(20);
+    drain(20);
+    read_counter(RegBufferDrops, drops);
+    counter_expect(RegConfirmed, 18, $sformatf("buffer pairs %0d CONFIRMED", series));
+    if (drops != 0)
+      fail($sformatf("buffer pairs %0d: BUFFER_DROPS reads %0d, expected 0", series, drops));
+
+    quiet_boundary();
+    for (int i = 0; i < 6; i++)
+      push_group(make_load(owner[i], base[i] + 48'(4) * 64, KindCold), no_load(), 10);
+    drain(40);
+    for (int i = 0; i < 6; i++) begin
+      if (!ever_l1.exists(line_of(base[i] + 8 * 64)))
+        fail($sformatf("buffer pairs %0d: owner %0d did not train after the evaluation", series, i));
+      if (ever_l2.exists(line_of(base[i] + 9 * 64)))
+        fail($sformatf("buffer pairs %0d: owner %0d confirmed in filter banks %0d and %0d in one cycle was promoted on more than 3 of 4",
+                       series, i, first[i], second[i]));
+    end
+    set_threshold(192, 13);
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     model.trace = verbose;
@@ -3256,7 +3474,7 @@ module l1pf_tb;
       "reset":    begin run_reset(); reset_with_acknowledge(); end
       "regs":     begin run_regs(); clear_with_transfers(); end
       "stream":   begin run_stream(); narrow_streams(); end
-      "accuracy": run_accuracy();
+      "accuracy": begin run_accuracy(); buffer_orders(); end
       default:    fail({"unknown test ", test_name});
     endcase
     finish_run();
