@@ -3448,6 +3448,725 @@ module l1pf_tb;
              drops, accepted_l1, accepted_l2, model.confirmed, model.ambiguous);
   endtask
 
+  // PORT LOG
+  // Edges counted from the start of a log, with the transfers on both channels and the first
+  // load of each line at the west pins.
+  bit        port_log_on = 0;
+  longint    port_edge;
+  longint    l1_edges [$];
+  longint    l2_edges [$];
+  longint    l1_accept [bit [41:0]];
+  longint    l2_accept [bit [41:0]];
+  int        l2_level [bit [41:0]];
+  longint    first_load [bit [41:0]];
+
+  task automatic log_ports();
+    while (port_log_on) begin
+      @(posedge core_clk);
+      port_edge++;
+      if (pf_l1_valid === 1'b1 && pf_l1_ready === 1'b1) begin
+        l1_edges.push_back(port_edge);
+        if (!l1_accept.exists(pf_l1_req[47:6]))
+          l1_accept[pf_l1_req[47:6]] = port_edge;
+      end
+      if (pf_l2_valid === 1'b1 && pf_l2_ready === 1'b1) begin
+        l2_edges.push_back(port_edge);
+        if (!l2_accept.exists(pf_l2_req[47:6])) begin
+          l2_accept[pf_l2_req[47:6]] = port_edge;
+          l2_level[pf_l2_req[47:6]] = pf_l2_req[3:1];
+        end
+      end
+      if (ld0_valid === 1'b1 && !first_load.exists(ld0_vaddr[47:6]))
+        first_load[ld0_vaddr[47:6]] = port_edge;
+      if (ld1_valid === 1'b1 && !first_load.exists(ld1_vaddr[47:6]))
+        first_load[ld1_vaddr[47:6]] = port_edge;
+    end
+  endtask
+
+  task automatic start_port_log();
+    port_edge = 0;
+    l1_edges.delete();
+    l2_edges.delete();
+    l1_accept.delete();
+    l2_accept.delete();
+    l2_level.delete();
+    first_load.delete();
+    port_log_on = 1;
+    fork
+      log_ports();
+    join_none
+  endtask
+
+  task automatic stop_port_log();
+    port_log_on = 0;
+    @(posedge core_clk);
+  endtask
+
+  // FABRIC RESET WITH THE ACKNOWLEDGE HIGH: DR-21
+  // A read of DEGREE or a write to it meets a fabric reset of one to three cycles, asserted at
+  // each fabric edge of the transfer and up to three cycles after it has ended, so some resets
+  // find the core's acknowledge still high. The first access after the release reads THRESHOLD.
+  // Its address phase comes either at the third fabric edge after the release, the first at which
+  // the slave is out of reset, with HREADY held high by another slave's data phase, or as soon as
+  // hreadyout is high. Either way it must end OKAY with the value of THRESHOLD.
+  int        third_edge_reads = 0;
+
+  task automatic reset_with_acknowledge();
+    bit [31:0] expected = 32'h2A81;
+    int cases = 0;
+
+    reg_write(RegThreshold, expected);
+    for (int write = 0; write < 2; write++)
+      for (int length = 1; length <= 3; length++)
+        for (int early = 0; early < 2; early++) begin
+          // cut inside the transfer, until a cut point falls after its end
+          for (int offset = 0; offset < 16; offset++) begin
+            string name = $sformatf("%s cut at %0d by a %0d-cycle fabric reset", write ? "write" : "read",
+                                    offset, length);
+            bit [31:0] data;
+            int outcome;
+            reg_write(RegDegree, 5);
+            bus_transfer(write, RegDegree, 7, 3'b010, data, outcome, offset, 1);
+            if (outcome == BusOkay)
+              break;
+            if (outcome != BusCut)
+              fail($sformatf("%s: outcome %0d", name, outcome));
+            repeat (length - 1)
+              @(posedge fabric_clk);
+            #0.6 fabric_rst_n = 1;
+            first_access_after(!cut_after_end, early, expected, name);
+            cases++;
+          end
+
+          // reset after the transfer has ended OKAY
+          for (int delay = 0; delay < 4; delay++) begin
+            string name = $sformatf("%s followed after %0d cycles by a %0d-cycle fabric reset",
+                                    write ? "write" : "read", delay, length);
+            bit [31:0] data;
+            int outcome;
+            reg_write(RegDegree, 5);
+            bus_transfer(write, RegDegree, 7, 3'b010, data, outcome);
+            if (outcome != BusOkay || (!write && data !== 5))
+              fail($sformatf("%s: the transfer gave outcome %0d, data %h", name, outcome, data));
+            repeat (delay)
+              @(posedge fabric_clk);
+            #0.3 fabric_rst_n = 0;
+            repeat (length)
+              @(posedge fabric_clk);
+            #0.6 fabric_rst_n = 1;
+            first_access_after(0, early, expected, name);
+            cases++;
+          end
+        end
+    $display("acknowledge at a fabric reset: %0d cases, %0d read at the third edge", cases,
+             third_edge_reads);
+    reg_expect(RegThreshold, expected, "THRESHOLD after the fabric resets");
+  endtask
+
+  // The release has just been made, clear of an edge. A data phase that the reset cut ends with
+  // ERROR before the bus can move on, and the read follows it.
+  task automatic first_access_after(bit pending, bit early, bit [31:0] expected, string name);
+    bit [31:0] data;
+    int outcome;
+    if (pending) begin
+      cut_phase_end(RegDegree, name);
+      early = 0;
+    end
+    if (early) begin
+      third_edge_read(RegThreshold, expected, name);
+    end else begin
+      bus_transfer(0, RegThreshold, 0, 3'b010, data, outcome, -1, 1, 1);
+      if (outcome != BusOkay || data !== expected)
+        fail($sformatf("%s: the first read after the release gave outcome %0d, THRESHOLD %h", name,
+                       outcome, data));
+    end
+  endtask
+
+  // The release was just made, clear of an edge. Another slave's data phase holds HREADY high,
+  // so the address phase of this read completes at the third fabric edge.
+  task automatic third_edge_read(bit [11:0] address, bit [31:0] expected, string name);
+    bit ended = 0;
+    third_edge_reads++;
+    foreign_phase <= 1;
+    repeat (2) begin
+      @(posedge fabric_clk);
+      #0.3;
+    end
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr <= address;
+    ahb_hwrite <= 0;
+    ahb_hsize <= 3'b010;
+    @(posedge fabric_clk);
+    #0.3;
+    foreign_phase <= 0;
+    bus_idle();
+    for (int waited = 0; waited < 20 && !ended; waited++) begin
+      @(posedge fabric_clk);
+      #0.05;
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        fail($sformatf("%s: hreadyout %b hresp %b", name, ahb_hreadyout, ahb_hresp));
+        ended = 1;
+      end else if (ahb_hresp) begin
+        fail({name, ": the read at the third edge ended with ERROR"});
+        @(posedge fabric_clk);
+        ended = 1;
+      end else if (ahb_hreadyout) begin
+        if (ahb_hrdata !== expected)
+          fail($sformatf("%s: the read at the third edge returned %h, expected %h", name,
+                         ahb_hrdata, expected));
+        ended = 1;
+      end
+    end
+    if (!ended)
+      fail({name, ": no response within 20 fabric cycles"});
+  endtask
+
+  // COUNTER_CLEAR AMONG PAIRED TRANSFERS
+  // A promoted stride PC loads one line a cycle, so both request channels carry a request in
+  // every cycle, and a COUNTER_CLEAR lands among them. Every event up to the cycle in which the
+  // clear takes effect is lost and every later one counted, so the two transfers of one cycle
+  // share their fate. ISSUED_L1 and ISSUED_L2 must both count the transfers after one common
+  // cycle, and the case holds only if that cycle falls where both channels transfer.
+  task automatic clear_with_transfers();
+    bit [35:0] pc = make_pc(1, 20, 16'h9A01);
+    bit [47:0] base = 48'h0000_F000_0000;
+    longint issued_l1;
+    longint issued_l2;
+    int clear_edge = -1;
+    int found = 0;
+
+    drain(20);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b010);
+    set_degree(3);
+    set_threshold(0, 0);
+    set_epoch(256);
+    clear_counters();
+
+    // PB 0 promotes the PC at its first evaluation
+    quiet_boundary();
+    for (int k = 0; k < 6; k++)
+      push_group(make_load(pc, base + 48'(k) * 64, KindRaw), no_load(), 4);
+    quiet_boundary();
+    drain(2);
+
+    start_port_log();
+    for (int k = 6; k < 126; k++)
+      push(make_load(pc, base + 48'(k) * 64, KindRaw), no_load());
+    core_cycles(40);
+    reg_write(RegCounterClear, 1);
+    close_phase("clear among transfers");
+    stop_port_log();
+    read_counter(RegIssuedL1, issued_l1);
+    read_counter(RegIssuedL2, issued_l2);
+
+    // cycles after which the counts fit both logs
+    for (int edge_index = 0; edge_index <= port_edge; edge_index++) begin
+      int after_l1 = 0;
+      int after_l2 = 0;
+      foreach (l1_edges[i])
+        after_l1 += int'(l1_edges[i] > edge_index);
+      foreach (l2_edges[i])
+        after_l2 += int'(l2_edges[i] > edge_index);
+      if (after_l1 == issued_l1 && after_l2 == issued_l2) begin
+        found++;
+        clear_edge = edge_index;
+      end
+    end
+    $display("clear among transfers: ISSUED_L1 %0d and ISSUED_L2 %0d of %0d and %0d, %0d common clear cycles",
+             issued_l1, issued_l2, l1_edges.size(), l2_edges.size(), found);
+    if (found == 0)
+      fail("clear among transfers: ISSUED_L1 and ISSUED_L2 lost the transfers of different cycles");
+    else begin
+      int paired = 0;
+      foreach (l1_edges[i])
+        if (l1_edges[i] >= clear_edge - 2 && l1_edges[i] <= clear_edge + 2)
+          foreach (l2_edges[j])
+            paired += int'(l2_edges[j] == l1_edges[i]);
+      if (paired != 5)
+        fail("clear among transfers: the clear did not fall among paired transfers, so the case is not exercised");
+    end
+    set_threshold(192, 13);
+    drain(20);
+  endtask
+
+  // EIGHT-BYTE LOADS AT TWO A CYCLE: DR-20
+  // A stream PC walks two pages with 8-byte loads, two a cycle, so both loads of a cycle share a
+  // line. A line that was requested on pf_l1 before its first load is in flight, and every load of
+  // it reports inflight_hit. Any other line misses, and every load of it reports a miss. Each pass
+  // has its own PC and stays inside one epoch, so the request level does not change:
+  //   0  reference, the status on the first load of each line only, degree 3
+  //   1  every load credits, degree 3
+  //   2  every load credits, degree 4, so the L1 candidate needs the filter bank of its trigger
+  //   3  every load credits, degree 3, at aggressive level 4
+  // Passes 0 to 2 check every request against the model. In pass 3 the L2 heads wait behind the
+  // credit lookups for longer than the model follows, so it checks that every L1 candidate of the
+  // model was requested and only prints DUPLICATES and QUEUE_DROPS_L2. Every pass checks CONFIRMED
+  // against the model and CREDIT_DROPS against the credit queues of the specification.
+  task automatic narrow_pairs();
+    int base_delay = -1;
+    bit [5:0] line_status [bit [41:0]];
+    int queue [4];
+    int busy_run [4];
+    int longest_busy;
+    int credits;
+    int loads;
+    longint predicted_drops;
+    longint drops;
+    longint confirmed;
+    longint duplicates;
+    longint busy;
+    longint queue_l2;
+    int generated_from;
+    int delay_count [2];
+    int delay_low [2];
+    int delay_high [2];
+    longint delay_sum [2];
+
+    for (int pass = 0; pass < 4; pass++) begin
+      bit [35:0] pc = make_pc(0, 14 + pass, 16'h8C01 + pass);
+      bit [47:0] area = 48'h0000_EA00_0000 + 48'(pass) * 48'h0010_0000;
+      int degree = pass == 2 ? 4 : 3;
+      string name = $sformatf("8-byte pairs %0d", pass);
+      line_status.delete();
+      queue = '{0, 0, 0, 0};
+      busy_run = '{0, 0, 0, 0};
+      longest_busy = 0;
+      credits = 0;
+      loads = 0;
+      predicted_drops = 0;
+      delay_count = '{0, 0};
+      delay_low = '{1000, 1000};
+      delay_high = '{0, 0};
+      delay_sum = '{0, 0};
+
+      drain(20);
+      clear_expectations();
+      strict = 1;
+      set_ctrl(3'b001);
+      set_degree(degree);
+
+      // an accurate stream of one load a line across eight short epochs
+      if (pass == 3) begin
+        set_epoch(64);
+        for (int line = 0; line < 128; line++)
+          push_group(make_load(pc, 48'h0000_EB00_0000 + 48'(line) * 64, KindDemand), no_load(), 4);
+        close_phase({name, " training"});
+        if (model.state_level(pc, EngineStream) != 4)
+          fail({name, ": the stream did not reach level 4, so the case is not exercised"});
+      end
+      set_epoch(1024);
+      quiet_boundary();
+      drain(2);
+      clear_counters();
+      strict = pass < 3;
+      generated_from = model.generated.size();
+      start_port_log();
+
+      // Each cycle is pushed one or two cycles before it is driven, so its status follows the
+      // requests accepted so far.
+      for (int line = 0; line < 120; line++)
+        for (int pair = 0; pair < 4; pair++) begin
+          bit [47:0] address = area + 48'(line) * 64 + 48'(pair) * 16;
+          bit [41:0] line_address = line_of(address);
+          bit [5:0] status [2];
+          int bank = line_address[1:0];
+          while (drive_queue.size() > 1)
+            @(posedge core_clk);
+          if (pair == 0) begin
+            line_status[line_address] = '0;
+            if (ever_l1.exists(line_address))
+              line_status[line_address][StatusInflightHit] = 1;
+            else
+              line_status[line_address][StatusMiss] = 1;
+          end
+          status[0] = pass > 0 || pair == 0 ? line_status[line_address] : '0;
+          status[1] = pass > 0 ? line_status[line_address] : '0;
+          push(make_load(pc, address, KindRaw, status[0]), make_load(pc, address + 8, KindRaw, status[1]));
+          loads += 2;
+
+          // credit queues: served first, then the cycle's credits enter
+          for (int b = 0; b < 4; b++) begin
+            if (queue[b] > 0) begin
+              queue[b]--;
+              busy_run[b]++;
+              if (busy_run[b] > longest_busy)
+                longest_busy = busy_run[b];
+            end else begin
+              busy_run[b] = 0;
+            end
+          end
+          for (int lane = 0; lane < 2; lane++)
+            if (status[lane] != 0) begin
+              credits++;
+              if (queue[bank] < 2)
+                queue[bank]++;
+              else
+                predicted_drops++;
+            end
+        end
+      if (pass < 3) begin
+        close_phase(name);
+      end else begin
+        drain(60);
+        for (int i = generated_from; i < model.generated.size(); i++)
+          if (model.generated[i].channel == 1 && !model.generated[i].optional
+              && !ever_l1.exists(model.generated[i].line))
+            fail($sformatf("%s: line %h never appeared on pf_l1", name, model.generated[i].line));
+      end
+      stop_port_log();
+
+      check_common_counters(name);
+      counter_expect(RegConfirmed, model.confirmed, {name, " CONFIRMED"});
+      counter_expect(RegCreditDrops, predicted_drops, {name, " CREDIT_DROPS"});
+      counter_expect(RegQueueDropsL1, 0, {name, " QUEUE_DROPS_L1"});
+      read_counter(RegQueueDropsL2, queue_l2);
+      read_counter(RegDuplicates, duplicates);
+      if (pass < 3 && queue_l2 != 0)
+        fail($sformatf("%s: QUEUE_DROPS_L2 reads %0d", name, queue_l2));
+      if (pass < 3 && (duplicates < model.duplicates
+                       || duplicates > model.duplicates + model.duplicates_unsure))
+        fail($sformatf("%s: DUPLICATES reads %0d, model %0d to %0d", name, duplicates,
+                       model.duplicates, model.duplicates + model.duplicates_unsure));
+      read_counter(RegBusyDrops, busy);
+      if (busy < model.busy_drops || busy > model.busy_drops + model.busy_unsure)
+        fail($sformatf("%s: BUSY_DROPS reads %0d, model %0d to %0d", name, busy, model.busy_drops,
+                       model.busy_drops + model.busy_unsure));
+      read_counter(RegConfirmed, confirmed);
+      read_counter(RegCreditDrops, drops);
+      if (pass > 0 && predicted_drops == 0)
+        fail({name, ": no credit queue overflowed, so the case is not exercised"});
+
+      // cycles from the first load of the trigger line to the transfer, on each channel
+      foreach (l1_accept[target])
+        if (first_load.exists(target - 42'(degree)) && target[5:0] >= 6'(degree + 3)) begin
+          int delay = int'(l1_accept[target] - first_load[target - 42'(degree)]);
+          delay_count[0]++;
+          delay_sum[0] += delay;
+          delay_low[0] = delay < delay_low[0] ? delay : delay_low[0];
+          delay_high[0] = delay > delay_high[0] ? delay : delay_high[0];
+        end
+      foreach (l2_accept[target]) begin
+        bit [41:0] trigger = target - 42'(degree + l2_level[target]);
+        if (first_load.exists(trigger) && trigger[41:6] == target[41:6] && trigger[5:0] >= 3) begin
+          int delay = int'(l2_accept[target] - first_load[trigger]);
+          delay_count[1]++;
+          delay_sum[1] += delay;
+          delay_low[1] = delay < delay_low[1] ? delay : delay_low[1];
+          delay_high[1] = delay > delay_high[1] ? delay : delay_high[1];
+        end
+      end
+      if (pass == 0)
+        base_delay = delay_low[0];
+      $display("%s: degree %0d, level field %0d, %0d loads, %0d credits, CONFIRMED %0d (model %0d), CREDIT_DROPS %0d, DUPLICATES %0d, QUEUE_DROPS_L2 %0d, BUSY_DROPS %0d, credit bank busy up to %0d cycles",
+               name, degree, model.level_field(0, 14 + pass, EngineStream), loads, credits, confirmed,
+               model.confirmed, drops, duplicates, queue_l2, busy, longest_busy);
+      for (int channel = 0; channel < 2; channel++)
+        if (delay_count[channel] > 0)
+          $display("%s: %0d pf_l%0d requests took %0d to %0d cycles (mean %0.2f) from the trigger, %0d to %0d over the unshared reference",
+                   name, delay_count[channel], channel + 1, delay_low[channel], delay_high[channel],
+                   real'(delay_sum[channel]) / real'(delay_count[channel]),
+                   delay_low[channel] - base_delay, delay_high[channel] - base_delay);
+      if (delay_count[0] < 80)
+        fail($sformatf("%s: only %0d lines were requested on pf_l1 by an established trigger", name,
+                       delay_count[0]));
+    end
+    set_epoch(256);
+  endtask
+
+  // EIGHT-BYTE STREAMS: DR-22
+  // A load on a tracker's last line leaves the tracker unchanged, so a stream of 8-byte loads
+  // triggers once for each new line. Every trigger makes exactly one L1 candidate, the window of
+  // the first one aside, and the model sees no duplicate and no busy generator, so an extra trigger
+  // in the block shows as a duplicate, a busy drop or a request the model does not make. One
+  // stream runs on each channel, then four at once, two in each bank. Each variant stays inside
+  // one epoch.
+  task automatic narrow_streams();
+    int lines = 30;
+    bit [35:0] pcs [4];
+    bit [47:0] pages [4];
+    pcs[0] = make_pc(0, 64, 16'h6C01);
+    pcs[1] = make_pc(1, 65, 16'h6C02);
+    pcs[2] = make_pc(0, 66, 16'h6C03);
+    pcs[3] = make_pc(1, 67, 16'h6C04);
+
+    drain(20);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b001);
+    set_degree(3);
+    set_epoch(1024);
+    for (int variant = 0; variant < 3; variant++) begin
+      int streams = variant < 2 ? 1 : 4;
+      string name = variant < 2 ? $sformatf("one 8-byte stream on channel %0d", variant)
+                                : "four 8-byte streams";
+      for (int s = 0; s < 4; s++)
+        pages[s] = 48'h0000_8C00_0000 + 48'(variant) * 48'h10_0000 + 48'(s) * 48'h1000;
+      quiet_boundary();
+      drain(2);
+      clear_counters();
+
+      // One load a cycle for a single stream. Four streams take both channels in turns, and the
+      // second stream of each channel starts half a line later, so no two triggers of one
+      // generator come close.
+      if (streams == 1) begin
+        for (int k = 0; k < 8 * lines; k++) begin
+          bench_load_t load = make_load(pcs[variant], pages[variant] + 48'(4 * 64 + 8 * k), KindDemand);
+          if (variant == 0)
+            push(load, no_load());
+          else
+            push(no_load(), load);
+        end
+      end else begin
+        for (int k = 0; k < 8 * lines + 4; k++)
+          for (int half = 0; half < 2; half++) begin
+            bench_load_t lanes [2];
+            for (int lane = 0; lane < 2; lane++) begin
+              int s = 2 * half + lane;
+              int step = half == 0 ? k : k - 4;
+              if (step >= 0 && step < 8 * lines)
+                lanes[lane] = make_load(pcs[s], pages[s] + 48'(4 * 64 + 8 * step), KindDemand);
+              else
+                lanes[lane] = no_load();
+            end
+            push(lanes[0], lanes[1]);
+          end
+      end
+      close_phase(name);
+      check_drop_counters(name);
+      if (model.duplicates != 0 || model.busy_drops != 0)
+        fail($sformatf("%s: the model saw %0d duplicates and %0d busy drops, so a trigger count is not fixed",
+                       name, model.duplicates, model.busy_drops));
+      for (int s = 0; s < 4; s++)
+        if (streams == 4 || s == variant) begin
+          int requested = lines_in_range(line_of(pages[s]), line_of(pages[s]) + 63, 0);
+          if (requested != model.degree + lines - 3)
+            fail($sformatf("%s: stream %0d has %0d lines requested on pf_l1, expected %0d", name, s,
+                           requested, model.degree + lines - 3));
+        end
+    end
+  endtask
+
+  // BUFFER AGE ORDER
+  // Owners each issue a two-line window and go idle. In the next epoch a plan of cycles credits
+  // one owner line a cycle, and a new PC trains in every cycle that is not idle. A new PC's first
+  // slot of an epoch keeps its accuracy read, so the buffer drains only in the idle cycles, each
+  // of which writes its oldest entry through. A credit at a full buffer evicts the oldest entry
+  // that is not offered to the slot, and the slot is offered the oldest entry, so the second
+  // oldest goes. Entries are written in separate cycles, which fixes their age order. The plan
+  // lists the owners whose confirmation is evicted. They must end blocked, and every other owner
+  // promoted.
+  localparam int PlanNew = -1;
+  localparam int PlanIdle = -2;
+
+  int        buffer_plan [$];
+
+  function automatic void plan_add(int token, int count);
+    repeat (count)
+      buffer_plan.push_back(token);
+  endfunction
+
+  function automatic void plan_credits(int first, int last);
+    for (int owner = first; owner <= last; owner++)
+      buffer_plan.push_back(owner);
+  endfunction
+
+  task automatic buffer_order(string name, int series, int bank, int plan [$], int lost [$]);
+    int owners = 0;
+    int stride = 256;
+    int fresh = 0;
+    int credits = 0;
+    bit [35:0] owner [$];
+    bit [47:0] base [$];
+    bit expected [$];
+    longint drops;
+
+    foreach (plan[i])
+      if (plan[i] + 1 > owners)
+        owners = plan[i] + 1;
+    for (int i = 0; i < owners; i++) begin
+      owner.push_back(make_pc(bank, 100 + i, 16'hB000 + 32 * series + i));
+      base.push_back(48'h0001_4000_0000 + 48'(series) * 48'h0100_0000 + 48'(i) * 48'h1_0000
+                     + 48'(i) * 48'h440);
+      expected.push_back(1);
+    end
+    foreach (lost[i])
+      expected[lost[i]] = 0;
+
+    set_ctrl(3'b010);
+    set_degree(2);
+    set_threshold(100, 64);
+    set_epoch(256);
+    quiet_boundary();
+    for (int i = 0; i < owners; i++)
+      for (int k = 0; k < 4; k++)
+        push_group(make_load(owner[i], base[i] + 48'(k * stride), KindCold), no_load(), 10);
+    push_idle(30);
+    drain(20);
+    for (int i = 0; i < owners; i++)
+      if (!ever_l1.exists(line_of(base[i] + 48'(4 * stride))))
+        fail($sformatf("%s: owner %0d never issued its window", name, i));
+    clear_counters();
+
+    // New PCs take the indices below the owners', one each.
+    quiet_boundary();
+    foreach (plan[i]) begin
+      bit [35:0] pc_new = make_pc(bank, fresh, 16'hC000 + 128 * series + fresh);
+      bit [47:0] scratch = 48'h0001_3000_0000 + 48'(series) * 48'h10_0000 + 48'(fresh) * 48'h1040;
+      if (plan[i] == PlanIdle) begin
+        push(no_load(), no_load());
+        continue;
+      end
+      fresh++;
+      if (plan[i] == PlanNew) begin
+        push(make_load(pc_new, scratch, KindRaw), no_load());
+      end else begin
+        push(make_load(pc_new, base[plan[i]] + 48'(4 * stride), KindDemand), no_load());
+        credits++;
+      end
+    end
+    if (fresh > 100)
+      fail($sformatf("%s: the plan needs %0d new PCs", name, fresh));
+    push_idle(20);
+    drain(20);
+    read_counter(RegBufferDrops, drops);
+    counter_expect(RegConfirmed, credits, {name, " CONFIRMED"});
+    if (drops != lost.size())
+      fail($sformatf("%s: BUFFER_DROPS reads %0d, expected %0d", name, drops, lost.size()));
+
+    // an owner with its confirmation is promoted, and one without it is blocked
+    quiet_boundary();
+    for (int i = 0; i < owners; i++)
+      push_group(make_load(owner[i], base[i] + 48'(4 * stride), KindCold), no_load(), 10);
+    drain(40);
+    for (int i = 0; i < owners; i++) begin
+      bit near = ever_l1.exists(line_of(base[i] + 48'(6 * stride)));
+      bit far = ever_l2.exists(line_of(base[i] + 48'(7 * stride)));
+      if (near != far)
+        fail($sformatf("%s: owner %0d neither blocked nor promoted (L1 %0d, L2 %0d)", name, i, near, far));
+      else if (far != expected[i])
+        fail($sformatf("%s: owner %0d %s its confirmation", name, i, far ? "kept" : "lost"));
+    end
+  endtask
+
+  // Each plan leaves an entry that was written after most others just behind the oldest one, and
+  // each puts it in another position of the buffer.
+  task automatic buffer_orders();
+    strict = 0;
+    for (int bank = 0; bank < 2; bank++) begin
+      // Four entries, three drained, then eight more. The fourth owner's entry is the oldest and
+      // offered, so the last credit evicts the fifth owner's, the first written after the drain.
+      buffer_plan.delete();
+      plan_credits(0, 3);
+      plan_add(PlanNew, 10);
+      plan_add(PlanIdle, 3);
+      plan_add(PlanNew, 10);
+      plan_credits(4, 11);
+      plan_add(PlanNew, 10);
+      buffer_order($sformatf("buffer order A bank %0d", bank), 6 * bank, bank, buffer_plan, '{4});
+
+      // Eight entries, six drained, six more, one more drained, then one credit into the free
+      // entry and five that each evict the entry behind the oldest. The eighth owner's entry is
+      // then the oldest, and the fourteenth owner's, written after it and before the last six,
+      // is next.
+      buffer_plan.delete();
+      plan_credits(0, 7);
+      plan_add(PlanNew, 10);
+      plan_add(PlanIdle, 6);
+      plan_add(PlanNew, 10);
+      plan_credits(8, 13);
+      plan_add(PlanNew, 10);
+      plan_add(PlanIdle, 1);
+      plan_add(PlanNew, 10);
+      plan_credits(14, 19);
+      plan_add(PlanNew, 10);
+      buffer_order($sformatf("buffer order B bank %0d", bank), 6 * bank + 1, bank, buffer_plan,
+                   '{8, 9, 10, 11, 12});
+
+      // Eight entries, six drained, then eight more, of which the last two evict the two entries
+      // behind the oldest. The tenth owner's entry is then next to the oldest.
+      buffer_plan.delete();
+      plan_credits(0, 7);
+      plan_add(PlanNew, 10);
+      plan_add(PlanIdle, 6);
+      plan_add(PlanNew, 10);
+      plan_credits(8, 15);
+      plan_add(PlanNew, 10);
+      buffer_order($sformatf("buffer order C bank %0d", bank), 6 * bank + 2, bank, buffer_plan, '{7, 8});
+
+      buffer_pairs(6 * bank + 3, bank);
+    end
+  endtask
+
+  // TWO CONFIRMATIONS OF ONE PC IN ONE CYCLE
+  // An owner issues four lines, one in each filter bank. Two of them are confirmed in one cycle
+  // and a third in the next, every pair of filter banks in turn, all into a buffer that holds no
+  // entry of the owner. The owner reads 3 of 4, below PB at 200/256, and must stay unidentified.
+  task automatic buffer_pairs(int series, int bank);
+    int first [6] = '{0, 0, 0, 1, 1, 2};
+    int second [6] = '{1, 2, 3, 2, 3, 3};
+    int third [6] = '{2, 1, 1, 0, 0, 0};
+    bit [35:0] owner [6];
+    bit [47:0] base [6];
+    int fresh = 0;
+    longint drops;
+
+    for (int i = 0; i < 6; i++) begin
+      owner[i] = make_pc(bank, 100 + i, 16'hB800 + 8 * series + i);
+      base[i] = 48'h0001_6000_0000 + 48'(series) * 48'h0100_0000 + 48'(i) * 48'h1_0000
+                + 48'(i) * 48'h400;
+    end
+    set_ctrl(3'b010);
+    set_degree(4);
+    set_threshold(200, 0);
+    set_epoch(256);
+    quiet_boundary();
+    for (int i = 0; i < 6; i++)
+      for (int k = 0; k < 4; k++)
+        push_group(make_load(owner[i], base[i] + 48'(k) * 64, KindCold), no_load(), 10);
+    push_idle(30);
+    drain(20);
+    for (int i = 0; i < 6; i++)
+      if (!ever_l1.exists(line_of(base[i] + 7 * 64)))
+        fail($sformatf("buffer pairs %0d: owner %0d never issued its window", series, i));
+    clear_counters();
+
+    // Line k of the window (4 to 7) falls in filter bank k - 4.
+    quiet_boundary();
+    for (int i = 0; i < 6; i++) begin
+      bit [35:0] pc_pair = make_pc(bank, 2 * i, 16'hC800 + 16 * series + i);
+      bit [35:0] pc_next = make_pc(bank, 2 * i + 1, 16'hC800 + 16 * series + i);
+      push(make_load(pc_pair, base[i] + 48'(4 + first[i]) * 64, KindDemand),
+           make_load(pc_pair, base[i] + 48'(4 + second[i]) * 64, KindDemand));
+      push(make_load(pc_next, base[i] + 48'(4 + third[i]) * 64, KindDemand), no_load());
+      for (int j = 0; j < 6; j++)
+        push(make_load(make_pc(bank, 20 + fresh, 16'hCC00 + 64 * series + fresh),
+                       48'h0001_5000_0000 + 48'(series) * 48'h10_0000 + 48'(fresh++) * 48'h1040,
+                       KindRaw), no_load());
+    end
+    push_idle(20);
+    drain(20);
+    read_counter(RegBufferDrops, drops);
+    counter_expect(RegConfirmed, 18, $sformatf("buffer pairs %0d CONFIRMED", series));
+    if (drops != 0)
+      fail($sformatf("buffer pairs %0d: BUFFER_DROPS reads %0d, expected 0", series, drops));
+
+    quiet_boundary();
+    for (int i = 0; i < 6; i++)
+      push_group(make_load(owner[i], base[i] + 48'(4) * 64, KindCold), no_load(), 10);
+    drain(40);
+    for (int i = 0; i < 6; i++) begin
+      if (!ever_l1.exists(line_of(base[i] + 8 * 64)))
+        fail($sformatf("buffer pairs %0d: owner %0d did not train after the evaluation", series, i));
+      if (ever_l2.exists(line_of(base[i] + 9 * 64)))
+        fail($sformatf("buffer pairs %0d: owner %0d confirmed in filter banks %0d and %0d in one cycle was promoted on more than 3 of 4",
+                       series, i, first[i], second[i]));
+    end
+    set_threshold(192, 13);
+  endtask
+
   initial begin
     $timeformat(-9, 1, " ns", 0);
     model.trace = verbose;
@@ -3461,11 +4180,11 @@ module l1pf_tb;
       "spatial":  begin run_spatial(); pattern_readback(); end
       "blocked":  run_blocked();
       "scale":    begin run_scale(); scale_sustained(); end
-      "credit":   begin run_credit(); credit_counts(); drop_rates(); end
-      "reset":    run_reset();
-      "regs":     run_regs();
-      "stream":   run_stream();
-      "accuracy": run_accuracy();
+      "credit":   begin run_credit(); credit_counts(); drop_rates(); narrow_pairs(); end
+      "reset":    begin run_reset(); reset_with_acknowledge(); end
+      "regs":     begin run_regs(); clear_with_transfers(); end
+      "stream":   begin run_stream(); narrow_streams(); end
+      "accuracy": begin run_accuracy(); buffer_orders(); end
       default:    fail({"unknown test ", test_name});
     endcase
     finish_run();
