@@ -324,10 +324,20 @@ Findings
        up to five cycles. No useful credit is lost, because each line's first
        lookup enters an empty queue.
      - Proposed: merge the two credits of one cycle that share a line into
-       one lookup that carries both kinds. Not yet adopted.
+       one lookup that carries both kinds. Not adopted, because the run below
+       loses no confirmation and delays requests by at most two cycles at L1.
+       The interface specification states that ``CREDIT_DROPS`` counts such
+       repeated credits.
      - Directed 8-byte streaming loop. ``CREDIT_DROPS`` stays 0 and the
        confirmed counts match the model.
-     - open. The proposal is not adopted and no run exists.
+     - closed by the credit run. Four passes of 960 loads, at degree 3 and 4
+       and at level 4, are compared with the model. ``CONFIRMED`` equals the
+       model (110) in every pass, and ``CREDIT_DROPS`` is 360 for 120 lines,
+       exactly what the credit queues give. L1 requests wait 0 (degree 3) or
+       2 (degree 4) cycles more than with one credit a line, and L2 requests
+       at level 4 wait 2 more on average and up to 11 behind a page's first
+       window, with no queue drop or duplicate. The case fails with a
+       one-entry credit queue (480 drops).
 
    * - DR-21
      - medium
@@ -345,9 +355,12 @@ Findings
      - Fabric reset of one to three cycles while the acknowledge is high,
        followed by a read of another register in the first cycle after the
        reset ends. The read returns that register's value.
-     - open. After a cut transfer the reset run reads the same register
-       (``DEGREE``) a cycle or more later, so stale read data would match. The
-       immediate read of another register is missing.
+     - closed by the reset run. Reads and writes of ``DEGREE`` are cut by
+       fabric resets of one to three cycles at every fabric edge and up to
+       three cycles after they end, including resets while the acknowledge
+       is still high. The first read of ``THRESHOLD``, at the third edge after
+       the release or as soon as ``ahb_hreadyout`` rises, returns its value
+       with OKAY. With the acknowledge synchronizer reset low the case fails.
 
    * - DR-22
      - medium
@@ -364,8 +377,11 @@ Findings
        away restarts it (*Stream engine* in the specification).
      - Directed 8-byte streams, one and four at a time. One stream trigger
        for each new line of each stream, and the requests match the model.
-     - open. No run drives 8-byte streams, because the stream loads of the scale
-       and workload runs step a whole line.
+     - closed by the stream run. One 8-byte stream on each channel and four at
+       once, 30 lines each, match the model request by request, with
+       ``DUPLICATES`` and ``BUSY_DROPS`` at 0 and one L1 request for each new
+       line after a stream's first window. With a trigger allowed on the
+       tracker's last line the run reads 193 duplicates and 6 busy drops.
 
    * - DR-23
      - low

@@ -493,7 +493,8 @@ to the counters, so a counter changes one or two cycles after its event.
      - 2
    * - 0x058
      - ``CREDIT_DROPS``
-     - credits dropped at a full credit queue
+     - credits dropped at a full credit queue, repeated credits of one line
+       included
      - 2
    * - 0x05C
      - ``PATTERN_DROPS``
@@ -517,6 +518,10 @@ to the counters, so a counter changes one or two cycles after its event.
      - 4
 
 The two queue counters count candidates, so three can be added in one cycle.
+Loads of 8 bytes at two a cycle through a missing stream credit each line up to
+eight times, and the credit queues then drop about three of those credits a
+line. Only the first credit of a line can find its entry, so these drops lose
+no confirmation, but they show in ``CREDIT_DROPS``.
 ``BUFFER_DROPS`` counts cycles, because one cycle can lose several increments in
 one bank.
 
@@ -530,8 +535,10 @@ epoch, and no evaluation of that run changes. Every such cycle is counted.
 
 A read returns the counter's value in one core cycle between the request and
 the acknowledge of its transfer, and the testbench accepts any value in that
-window. An event that has not reached its counter when ``COUNTER_CLEAR`` takes
-effect is not counted.
+window. ``COUNTER_CLEAR`` takes effect in one core cycle for every counter, so
+events of one cycle, such as transfers on both channels, are all counted or
+all cleared. An event that has not reached its counter when ``COUNTER_CLEAR``
+takes effect is not counted.
 
 Shared resources
 ================
