@@ -179,3 +179,13 @@ view with a 10% derate, so every slack here is an estimate.
      - 0 (router)
      - 10,311
      - R16 reserves and supply feed on the base
+   * - R18
+     - 768bb69 (layout of R16)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +22.6 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 1 edge
+     - 0
+     - 10,311
+     - R18 base closure
