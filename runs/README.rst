@@ -189,3 +189,13 @@ view with a 10% derate, so every slack here is an estimate.
      - 0
      - 10,311
      - R18 base closure
+   * - R17
+     - bf737ee (final revision)
+     - routed, timing only
+     - +4.1 at placement, +14.5 (flow), +26.3 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 1 edge
+     - 0 (router)
+     - 14,752 with macros
+     - R17 first layout of the final revision
