@@ -1244,6 +1244,12 @@ that differ are these:
   each evaluation. A promotion near PB can come out differently in any run
   where counts pass 63, because the counts are weighted toward the end of the
   epoch.
+- In the DR-11 credit case owner A issues 65 lines, which the 6-bit counts
+  halve to 33, and its 33 confirmations then reach PB, so A is promoted where
+  the base leaves it unidentified. Owner B stays between PB and DB.
+- The steady-bank case of the accuracy run keeps distance control off, since
+  an entry with a distance keeps its read and would never drain the buffer
+  there.
 - The registers at 0x018 and 0x01C are no longer reserved.
 
 The latency and rate figures of the latency and workload runs are unchanged.
