@@ -23,11 +23,13 @@ An entry is closed when the named test or run exists, passes and checks what
 the entry names. Where a run checks less, the entry stays open and its status
 says what is missing.
 
-Every run of the testbench passes in Verilator and in the simulator at commit
-62b8d1a. The workload run prints ``loads_per_cycle 2.000`` and the latency run
-``latency_cycles 7``. In sign-off run R14 at that commit, the coverage check
+Every run of the base testbench passes in Verilator and in the simulator at commit
+768bb69. The workload run prints ``loads_per_cycle 2.000`` and the latency run
+``latency_cycles 7``. In sign-off run R18 at that commit, the coverage check
 measured 99.7% of lines and 98.4% of branches over all runs, and the mutant
-check caught 27 of 30 mutants over all modules and 15 of 20 in control logic.
+check caught 28 of 30 mutants over all modules and 20 of 20 in control logic.
+The final revision's bench, which the patch of ``eco/final`` makes from the
+base's, is run by sign-off run R19.
 
 Findings
 ========
@@ -139,9 +141,11 @@ Findings
      - Final-revision bench at c = 4 and c = 10, level 4, distance 0 to 7 in
        each engine, against the model. The base placement timing report shows
        the S4 slack.
-     - open. The stride run checks the base clamp at degree 10. Placement run R9
-       keeps the S4 reserve (see *Sizes and margins* in the specification). No
-       final-revision bench exists yet.
+     - closed by the final bench. The stride, stream and spatial runs promote
+       each engine to level 4 at c = 4 and c = 10 and raise its distance one
+       step an epoch from 0 to 7 and once more at 7, against the model and the
+       far end of the last trigger. The case fails with m wrapping at 16. The
+       base keeps the clamp at degree 10, and R16 and R17 give the S4 slack.
    * - DR-8
      - medium
      - The core acknowledges a read, and a core reset clears the read data
@@ -303,7 +307,8 @@ Findings
      - None in the base. The final revision's accuracy entry is laid out in
        DR-24 and goes through this review again before its RTL.
      - Review of the final drop, then the DR-7 bench.
-     - open until the final drop is reviewed
+     - closed. The final revision's specification was reviewed (DR-29 to
+       DR-44), and the in-flight counts are those of DR-24.
    * - DR-19
      - low
      - After a core reset, software reads ``STATUS`` to wait for clearing.
@@ -412,9 +417,11 @@ Findings
      - Final-revision bench: one engine with more than 60 in-flight hits in an
        epoch at a 50% threshold raises its distance, and a late engine beside a
        timely one of the same PC leaves the timely one's distance alone.
-     - open, not built yet. The layout and the halving rule are in the
-       specification and the two cases in its list for the final bench. The
-       final revision has not been started.
+     - closed by the final bench. In the credit run one engine with more
+       than 60 in-flight hits in an epoch at RT = 128 raises its distance, and
+       a timely stride engine stays at distance 0 beside a late stream engine
+       of the same PC. The cases fail with one in-flight count shared by the
+       engines and with the in-flight count not halved.
 
    * - DR-25
      - medium
@@ -508,35 +515,45 @@ Findings
      - A slot's S2 falls in the last cycle of an epoch and its write-back in the next. If the write-back set the written-back flag, the PC's next slot would give its accuracy read while it is due.
      - None in the RTL, which sets the flag only when the write-back stores the current epoch number. The specification now says so (*Accuracy counters*).
      - A bank at six buffered entries, an epoch end in a slot's S2 and the PC back two cycles later: that slot evaluates.
-     - open: directed case in the final bench
+     - open. No directed case puts an epoch end in the S2 cycle of a slot
+       with six buffered entries.
 
    * - DR-30
      - high
      - Final revision. A slot that gives its read triggers with distance 0. At distance 7, degree 3 and slots that alternate between keeping and giving, every other line of a raised stride stream is never requested.
      - An entry whose distance is not 0 keeps its read, recorded by one flop an entry (*Final revision*, distance rule).
      - A bank held at six buffered entries with a PC at distance 7: every L1 request stays d + c lines ahead.
-     - open: final bench
+     - closed by the accuracy run of the final bench. A PC at distance 7 in
+       a bank held at six buffered entries requests every L1 line d + c ahead.
+       The case fails on an RTL copy whose forced drain ignores the keep-read
+       flag.
 
    * - DR-31
      - high
      - Final revision. Halving the stored counts before adding a merged buffer entry weighs the entry double, saturation after the halving flips promotions, and a halving can take the issued count to 0, so DR-25's PC would no longer be promoted.
      - The increments are added first, all three sums are shifted together, and a count that was not zero stays at least 1.
      - Halving with a merged buffer entry, and a confirmed ceiling with an issued count of 1.
-     - open: final bench
+     - closed by the scale run of the final bench, with a merged buffer
+       entry and a confirmed ceiling at an issued count of 1. The cases fail
+       with the stored counts halved before the add and with a halving that
+       can reach 0.
 
    * - DR-32
      - medium
      - Final revision. The halvings weigh the counts toward the end of the epoch: 61 in-flight and then 31 timely confirmations read F = 30, C = 60 and do not raise at RT = 128, although 66% were in flight.
      - None. The specification states the weighting and defines the DR-24 raise case with every confirmation in flight and the accuracy at or above PB.
      - Both orders of the 61 and 31 confirmations.
-     - open: final bench
+     - closed by the scale run of the final bench, which takes 61 in-flight
+       and 31 timely confirmations in both orders against the model.
 
    * - DR-33
      - medium
      - Final revision. With the stored distance at 7 and DMAX lowered to 3, four lowers (6, 5, 4, 3) leave the applied distance at 3.
      - A lower starts from the applied distance, min(d, DMAX).
      - Lowered DMAX, then one epoch below PB: the offsets move in by one line.
-     - open: final bench
+     - closed by the stride run of the final bench, which lowers DMAX in the
+       middle of an epoch and then lowers from the applied distance. The case
+       fails with a lower from the stored distance.
 
    * - DR-34
      - medium
@@ -551,28 +568,33 @@ Findings
      - Final revision. The share of in-flight hits counts the L2-entry credits of demand misses among the confirmations. A spatial engine at level 2 with every L1 line in flight and every L2 line used reads 3 in 6 and never raises at RT = 128.
      - None. The entry has no room for a fourth count. The specification states the consequence and that a lower RT raises such an engine. This departs from the requirements' share of demand hits and stands for the approval of the final revision.
      - A directed spatial case at level 2 that raises at a lower RT.
-     - accepted, with the case in the final bench
+     - accepted, with the spatial run of the final bench showing a level-2
+       engine that does not raise at RT = 128 and raises at a lower RT.
 
    * - DR-36
      - medium
      - Final revision. The distance rule acts on the base's two worst paths (+21.3 ps and +17.9 ps routed in R16). One more logic level there fails at the slow corner.
      - Raise and lower flags and both candidate distances are registered in S2, and S3 only selects (*Pipeline and timing*).
      - Placed timing of the final netlist, reported by path group.
-     - open: final layout
+     - closed by R17. The final netlist places at +4.1 ps at the slow corner,
+       with the evaluation groups at +4.1 ps (counts), +54.4 ps (promotion),
+       +29.0 ps (block) and +39.5 ps (raise), and signs off at +26.3 ps.
 
    * - DR-37
      - medium
      - Final revision. The stated 56% did not follow from the figures. 8% more logic is about 52.7% at the floorplan and 57.4% routed, and the zones that take the new logic had little headroom.
      - The specification derives the figures and names the zones. The floorplan check reports each zone after global placement.
      - Floorplan check on the final netlist.
-     - open: final layout
+     - closed by the floorplan check of R17: 53.8% at the floorplan, 57.7%
+       routed, and every zone at or below 52.3% after placement.
 
    * - DR-38
      - medium
      - Final revision. A spatial skip can remove every marked line. A raised distance with short patterns then requests nothing, issues nothing and could never be lowered.
      - A trigger with an empty skip emits nothing and frees its generator, and an epoch with no issue lowers the distance.
      - A spatial trigger with an empty skip, and the lower that follows.
-     - open: final bench
+     - closed by the spatial run of the final bench. The case fails when the
+       generator stays busy after an empty skip.
 
    * - DR-39
      - low
@@ -594,21 +616,24 @@ Findings
      - *Configuration changes* named the degree and level of queued candidates, not the final revision's distance and skip.
      - The interface specification now names them.
      - A DISTANCE write in the middle of a window in the final bench.
-     - open: final bench
+     - open. The bench writes ``DISTANCE`` in the middle of an epoch, not in
+       the middle of a window.
 
    * - DR-42
      - low
      - The list of what a core reset clears left out the buffers, queues, generators and registered increments.
      - The specification lists them.
      - Core reset in mid-traffic with a full buffer (reset run).
-     - open: final bench
+     - open. No case resets the core with a full buffer and checks that no
+       increment from before the reset lands.
 
    * - DR-43
      - low
      - Final revision. The text on the raise gap named the wrong earlier trigger for levels above 0 and left out the line that the L2 far end passes over.
      - Corrected (*Window with a distance*).
      - Window checks across a raise at levels 1 and 4 in the final bench.
-     - open: final bench
+     - open. The stride run allows one line without an L1 request for each
+       raise, but does not check the gap at levels 1 and 4 line by line.
 
    * - DR-44
      - low

@@ -1101,7 +1101,7 @@ evaluation reads are weighted toward the end of the epoch. The share of
 in-flight hits that they give is exact only for a uniform mix. For example,
 61 in-flight confirmations and then 31 timely ones in one epoch read as
 F = 30 and C = 60, which does not raise at RT = 128, and the reverse order
-reads as F = 45 and C = 60, which does.
+reads as F = 44 and C = 60, which does.
 
 Distance rule
 -------------
