@@ -199,3 +199,13 @@ view with a 10% derate, so every slack here is an estimate.
      - 0 (router)
      - 14,752 with macros
      - R17 first layout of the final revision
+   * - R19
+     - bf737ee (final, layout of R17)
+     - whole sign-off, SIGNOFF FAIL on mutants only
+     - +26.3 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 1 edge
+     - 0
+     - 11,234
+     - R19 whole sign-off of the final revision

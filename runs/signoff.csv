@@ -14,3 +14,18 @@ l1pf,setup_slack_ns,0.022552
 l1pf,synth_cells,59813
 l1pf,timed_endpoints,47718
 l1pf,wire_length_um,544560
+l1pf_final,bench_latency_cycles,7
+l1pf_final,bench_loads_per_cycle,2
+l1pf_final,cell_area_um2,11233.9
+l1pf_final,core_area_um2,25560.1
+l1pf_final,die_area_um2,27043.6
+l1pf_final,excepted_endpoints,360
+l1pf_final,exceptions,8
+l1pf_final,hold_slack_ns,0.011541
+l1pf_final,max_delays_ns,1.111
+l1pf_final,period_ns,1.111
+l1pf_final,power_mw,91.9915
+l1pf_final,setup_slack_ns,0.026268
+l1pf_final,synth_cells,67414
+l1pf_final,timed_endpoints,50646
+l1pf_final,wire_length_um,580490
