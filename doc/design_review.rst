@@ -515,8 +515,15 @@ Findings
      - A slot's S2 falls in the last cycle of an epoch and its write-back in the next. If the write-back set the written-back flag, the PC's next slot would give its accuracy read while it is due.
      - None in the RTL, which sets the flag only when the write-back stores the current epoch number. The specification now says so (*Accuracy counters*).
      - A bank at six buffered entries, an epoch end in a slot's S2 and the PC back two cycles later: that slot evaluates.
-     - open. No directed case puts an epoch end in the S2 cycle of a slot
-       with six buffered entries.
+     - closed by the accuracy run of the final bench. With six entries
+       buffered, an epoch end in the S2 cycle of a PC's last slot and the PC
+       back two to four cycles later, the returning slot evaluates and
+       promotes the PC as the model does. The case fails, at three and four
+       cycles, on an RTL copy that sets the written-back flag at every
+       write-back. At two cycles no fault of the flag can show, because that
+       slot reads the flag before the write-back. The case showed that a slot
+       sees the flag of a slot three cycles ahead, not two, and *Pipeline and
+       timing* of the final revision now says three.
 
    * - DR-30
      - high
@@ -561,7 +568,11 @@ Findings
      - None in the RTL, which sets age 1 only for a boundary into a multiple of 8. The specification now says so.
      - A slot's write-back after a boundary that is not into a multiple of 8,
        the PC blocked and back two epochs later: two epochs are counted down.
-     - open. The blocked run covers boundaries into a multiple of 8 only.
+     - closed by the blocked run of the final bench. A block whose
+       write-back follows a boundary into an epoch numbered 7 mod 8 counts
+       two epochs down across the next multiple of 8 and ends only at the
+       eighth epoch, as the model does. The case fails on an RTL copy that
+       sets age 1 after any boundary.
 
    * - DR-35
      - medium
@@ -602,7 +613,11 @@ Findings
      - None in the RTL. Increments merge into the write-back of their own index, as the specification now says.
      - A credit for a PC timed to the S3 cycle of its slot that gave its read.
        The PC's next evaluation matches the model.
-     - open. No case times a credit to such a slot.
+     - closed by the credit run of the final bench. A confirmation timed
+       from three cycles before to one cycle after the load of a slot that
+       gave its read reaches its own PC, whose next evaluation promotes it as
+       the model does. The case fails on an RTL copy that merges such a
+       confirmation into the written-back index.
 
    * - DR-40
      - low
@@ -616,24 +631,39 @@ Findings
      - *Configuration changes* named the degree and level of queued candidates, not the final revision's distance and skip.
      - The interface specification now names them.
      - A DISTANCE write in the middle of a window in the final bench.
-     - open. The bench writes ``DISTANCE`` in the middle of an epoch, not in
-       the middle of a window.
+     - closed by the stride run of the final bench. A ``DISTANCE`` write
+       (DMAX to 0) that lands in the middle of a whole window leaves every
+       line of the window at its trigger's distance, as the model does. The
+       case fails on an RTL copy whose generator drops its window at a
+       ``DISTANCE`` write. A generator that took the new distance part-way
+       through a window was not tried as a fault.
 
    * - DR-42
      - low
      - The list of what a core reset clears left out the buffers, queues, generators and registered increments.
      - The specification lists them.
      - Core reset in mid-traffic with a full buffer (reset run).
-     - open. No case resets the core with a full buffer and checks that no
-       increment from before the reset lands.
+     - closed by the reset run of the final bench. A core reset in
+       mid-traffic with eight buffered entries lets no request through and no
+       increment from before the reset land, and the PC is then promoted from
+       clear counts as in the model. The case fails on an RTL copy whose
+       buffer valid bits survive the reset. A missing reset of the registered
+       increments alone cannot show, because the filter, itself in reset,
+       rewrites them in the next cycle. Queues and generators are covered by
+       the check that no request appears, which was not tried with a fault.
 
    * - DR-43
      - low
      - Final revision. The text on the raise gap named the wrong earlier trigger for levels above 0 and left out the line that the L2 far end passes over.
      - Corrected (*Window with a distance*).
      - Window checks across a raise at levels 1 and 4 in the final bench.
-     - open. The stride run allows one line without an L1 request for each
-       raise, but does not check the gap at levels 1 and 4 line by line.
+     - closed by the stride run of the final bench, which checks every line
+       near both far ends across a raise at levels 1 and 4 against the window
+       rule and the model. The case fails on an RTL copy that sends the whole
+       window at a raise. It showed that the L2 far end passes over two lines
+       where the raise comes with a promotion, which it always does below
+       level 4, and that a later trigger than the next requests them into
+       L1. *Window with a distance* was corrected.
 
    * - DR-44
      - low

@@ -1188,8 +1188,12 @@ A raise moves both far ends of an established window out by one step. The
 L1 far end passes over offset d + c + 1 of the trigger before, which is not
 requested into L1 by any trigger. At aggressive level m it was requested into
 L2 by the trigger m + 1 steps earlier, and an unidentified engine does not
-request it at all. The L2 far end passes over one line too, which the
-following trigger then requests into L1 only. A lower moves the far ends in,
+request it at all. The L2 far end passes over one line too, and two where
+the raise comes with a promotion, as it always does below level 4 because
+both need the confirmations at or above PB. No trigger requests these lines
+into L2. Each is requested into L1 alone, by the later trigger whose L1 far
+end reaches it: at level 4 the fourth trigger after the raise, and at level 1
+the first and second. A lower moves the far ends in,
 so the next trigger asks for lines that have been requested already, which
 the filter drops when it still holds them. Each change has these effects once,
 like the promotion gap of DR-17.
@@ -1219,7 +1223,7 @@ candidate distances and the compares are formed, and ``DEAD`` in S3, as in the
 base. A write that lands between a slot's S2 and S3 therefore acts from the
 next slot. The keep-read flag of an entry is read in S1 and written at the end
 of S3, like the written-back flag, so a slot sees the write-backs of slots at
-least two cycles ahead of it.
+least three cycles ahead of it.
 
 The latency stays 7 cycles and the rate 2.0 loads a cycle. The placed timing
 of the final netlist is reported for these groups separately, as in *Sizes
