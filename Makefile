@@ -136,13 +136,11 @@ ci-final:
 	[ -z "$$missed" ] || echo "final revision failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"
 
-# Mutants joined once every bench run passed, and coverage at RTL freeze. The final revision's
-# bench is held to its runs alone until its RTL lands.
+# Mutants joined once every bench run passed, and coverage at RTL freeze, in both revisions.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ifeq ($(REVISION),final)
-CI_FUNCTION_CHECKS ?= lock,design,bench
 FLOORPLAN_CHECK_FLAGS := --utilization-target 54 --base build/flow/l1pf/final.def
 else
-CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 FLOORPLAN_CHECK_FLAGS :=
 endif
 
