@@ -29,7 +29,9 @@ Every run of the base testbench passes in Verilator and in the simulator at comm
 measured 99.7% of lines and 98.4% of branches over all runs, and the mutant
 check caught 28 of 30 mutants over all modules and 20 of 20 in control logic.
 The final revision's bench, which the patch of ``eco/final`` makes from the
-base's, is run by sign-off run R19.
+base's, passes every run in sign-off run R22 at commit cdabee6, where the
+coverage check measured 99.5% of lines and 98.1% of branches and the mutant
+check caught 28 of 30 mutants over all modules and 20 of 20 in control logic.
 
 Findings
 ========

@@ -209,3 +209,33 @@ view with a 10% derate, so every slack here is an estimate.
      - 0
      - 11,234
      - R19 whole sign-off of the final revision
+   * - R20
+     - e7401cc (base, layout of R16)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +22.6 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 1 edge
+     - 0
+     - 10,311
+     - R20 to R22 release 1.0
+   * - R21
+     - 5ee61e3 (final bench)
+     - bench, coverage and mutants only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - as R19
+     - R20 to R22 release 1.0
+   * - R22
+     - cdabee6 (final, layout of R17)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +26.3 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 1 edge
+     - 0
+     - 11,234
+     - R20 to R22 release 1.0
