@@ -412,7 +412,19 @@ module l1pf_filter
     end
   end
 
+  // One process writes each increment record: the valid bits take the reset, the payload
+  // does not.
   always_ff @(posedge clk) begin
+    for (int ch = 0; ch < 2; ch++) begin
+      issued[ch].pc_bank <= s6_candidate[ch].pc_bank;
+      issued[ch].pc_index <= s6_candidate[ch].pc_index;
+      issued[ch].engine <= s6_candidate[ch].engine;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      confirmed[b].pc_bank <= confirm_entry[b].pc_bank;
+      confirmed[b].pc_index <= confirm_entry[b].pc_index;
+      confirmed[b].engine <= confirm_entry[b].engine;
+    end
     if (!rst_n) begin
       for (int ch = 0; ch < 2; ch++) begin
         issued[ch].valid <= 1'b0;
@@ -431,19 +443,6 @@ module l1pf_filter
       end
       duplicate_drop <= dropped;
       credit_drop <= credit_lost_count;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int ch = 0; ch < 2; ch++) begin
-      issued[ch].pc_bank <= s6_candidate[ch].pc_bank;
-      issued[ch].pc_index <= s6_candidate[ch].pc_index;
-      issued[ch].engine <= s6_candidate[ch].engine;
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      confirmed[b].pc_bank <= confirm_entry[b].pc_bank;
-      confirmed[b].pc_index <= confirm_entry[b].pc_index;
-      confirmed[b].engine <= confirm_entry[b].engine;
     end
   end
 

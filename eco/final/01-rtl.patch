@@ -305,7 +305,7 @@ index 1dd1c41..98244e4 100644
  
  endmodule
 diff --git a/rtl/l1pf_filter.sv b/rtl/l1pf_filter.sv
-index 92ca2c1..e5a0b40 100644
+index 083f800..e5ab52a 100644
 --- a/rtl/l1pf_filter.sv
 +++ b/rtl/l1pf_filter.sv
 @@ -20,6 +20,7 @@ module l1pf_filter
@@ -365,14 +365,14 @@ index 92ca2c1..e5a0b40 100644
  
      assign inserted = '{pc_index: s6_candidate[s6_channel].pc_index, pc_bank: s6_candidate[s6_channel].pc_bank,
                          engine: s6_candidate[s6_channel].engine, level: s6_channel, valid: 1'b1, tag: s6_tag};
-@@ -445,6 +451,7 @@ module l1pf_filter
+@@ -425,6 +431,7 @@ module l1pf_filter
        confirmed[b].pc_index <= confirm_entry[b].pc_index;
        confirmed[b].engine <= confirm_entry[b].engine;
      end
 +    confirmed_inflight <= confirm_inflight;
-   end
- 
- endmodule
+     if (!rst_n) begin
+       for (int ch = 0; ch < 2; ch++) begin
+         issued[ch].valid <= 1'b0;
 diff --git a/rtl/l1pf_obs_stage.sv b/rtl/l1pf_obs_stage.sv
 index 33fc3cf..c227340 100644
 --- a/rtl/l1pf_obs_stage.sv
