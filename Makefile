@@ -13,6 +13,13 @@ SIGNOFF_CONFIG := signoff/l1pf_final.toml
 ifeq ($(wildcard $(SOURCE_PREFIX)design.json),)
 $(error the final sources are not prepared: run make with a target ending in -final)
 endif
+else ifeq ($(REVISION),final_eco1)
+BUILD := build/final_eco1
+SOURCE_PREFIX := build/final_eco1/src/
+SIGNOFF_CONFIG := signoff/l1pf_final_eco1.toml
+ifeq ($(wildcard $(SOURCE_PREFIX)design.json),)
+$(error the ECO sources are not prepared: run make with a target ending in -eco1)
+endif
 else
 BUILD := build
 SOURCE_PREFIX :=
@@ -69,6 +76,37 @@ build/final/design.json: build/final/sources.sha256
 	python3 scripts/final_design.py $(FINAL_SOURCES)/design.json $@
 
 final-sources: build/final/design.json
+
+# ECO SOURCES
+# The first functional ECO of the final revision: the final sources with the patches of
+# eco/final_eco1 applied after those of eco/final, in build/final_eco1/src.
+ECO1_SOURCES := build/final_eco1/src
+ECO1_PATCHES := $(FINAL_PATCHES) $(sort $(wildcard eco/final_eco1/*.patch))
+
+build/final_eco1/sources.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $$(find $(FINAL_COPIED) -type f | sort) $(ECO1_PATCHES) scripts/final_design.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/final_eco1/design.json: build/final_eco1/sources.sha256
+	rm -rf $(ECO1_SOURCES) $@
+	mkdir -p $(ECO1_SOURCES)
+	cp -r $(FINAL_COPIED) $(ECO1_SOURCES)/
+	@for file in $(ECO1_PATCHES); do \
+	  echo "ECO sources: $$file"; \
+	  patch -d $(ECO1_SOURCES) -p1 --batch --forward --fuzz=0 --reject-file=- \
+	    --no-backup-if-mismatch -i $(CURDIR)/$$file || exit 1; \
+	done
+	python3 scripts/final_design.py $(ECO1_SOURCES)/design.json $@
+
+eco1-sources: build/final_eco1/design.json
+
+# make synth-eco1 is make synth on the ECO's sources, and so on for each of these targets.
+ECO1_TARGETS := synth ci-function
+.PHONY: eco1-sources $(addsuffix -eco1,$(ECO1_TARGETS))
+
+$(addsuffix -eco1,$(ECO1_TARGETS)): %-eco1: eco1-sources
+	@$(MAKE) --no-print-directory REVISION=final_eco1 $*
 
 # make flow-final is make flow on the final revision, and so on for each of these targets.
 FINAL_TARGETS := synth flow flow-floorplan flow-place flow-cts flow-route flow-placed-def \
