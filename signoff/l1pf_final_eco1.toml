@@ -10,8 +10,9 @@ synth = "build/final_eco1/synth/l1pf.v"
 def = "build/final_eco1/flow/l1pf/final.def"
 gds = "build/final_eco1/flow/l1pf/final.gds"
 
-# The start is the final revision's routed database after its timing ECO, as make builds it.
+# The start is the final revision's routed layout after its timing ECO, as make builds it, read
+# as DEF because sign-off reads no router database.
 [frozen]
-start = "build/final/flow/l1pf/eco/6_final.odb"
+start = "build/final/flow/l1pf/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
