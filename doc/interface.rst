@@ -579,6 +579,20 @@ order.
    * - any generator
      - trigger while the generator is busy
      - trigger dropped, counted in ``BUSY_DROPS``
+   * - any generator
+     - after the final revision's first ECO, a trigger whose slot raised
+       the distance or promoted the engine, while the generator is busy
+     - trigger and its whole window dropped, counted once in
+       ``BUSY_DROPS``. The next trigger emits far ends only.
+   * - stride or stream generator
+     - triggers that arrive while it emits a whole window
+     - each dropped and counted in ``BUSY_DROPS``. Their far-end lines are
+       not requested later (*Full window after a raise or a promotion* in
+       the specification).
+   * - filter entry
+     - a line of a whole window that the filter still holds
+     - dropped and counted in ``DUPLICATES``. An L1 candidate for a line
+       held as L2-only is issued as an upgrade.
    * - queue write port
      - two generators of one engine hold a candidate in one cycle
      - they take turns in every such cycle, and the loser holds its candidate

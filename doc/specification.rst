@@ -1196,7 +1196,9 @@ end reaches it: at level 4 the fourth trigger after the raise, and at level 1
 the first and second. A lower moves the far ends in,
 so the next trigger asks for lines that have been requested already, which
 the filter drops when it still holds them. Each change has these effects once,
-like the promotion gap of DR-17.
+like the promotion gap of DR-17. The first ECO of the final revision sends
+the whole window after a raise or a promotion instead (`Full window after a
+raise or a promotion`_).
 
 Pipeline and timing
 -------------------
@@ -1257,6 +1259,84 @@ that differ are these:
 - The registers at 0x018 and 0x01C are no longer reserved.
 
 The latency and rate figures of the latency and workload runs are unchanged.
+
+Full window after a raise or a promotion
+----------------------------------------
+
+The final revision's first functional ECO closes the gaps of `Window with a
+distance`_. A trigger whose slot raised its engine's distance, or promoted the
+engine to the next aggressive level, carries ``full_window`` and emits its
+whole window, nearest first, as the trigger of a newly identified entry does.
+Everything else stays as in the final revision. The change is made on the
+final revision's routed layout and adds no register.
+
+A slot widens an engine when its own evaluation does one of these:
+
+- raises the distance. The raise row of `Distance rule`_ applies and the
+  stored distance d is below DMAX, so the new distance d + 1 is above the old.
+- promotes the engine from aggressive level m to m + 1, with m below 4.
+
+A slot that does not evaluate widens nothing, whether its entry is not due,
+it gave its accuracy read to the coalescing buffer or its tag missed. These
+outcomes leave the flag clear, because no far end moves out:
+
+- a distance at DMAX or at 7, which the raise row keeps
+- a stored distance above a lowered DMAX, which the raise row sets to DMAX.
+  That lowers the stored value and leaves the applied distance alone.
+- an engine at aggressive level 4
+- a move from unidentified to aggressive level 0. Its L2 window is new, and
+  its one line is the far end that the trigger requests anyway.
+- a lower, a block, a return from blocked, and a return to unidentified by
+  the dead counter
+
+A raise and a promotion in one slot give one flag, and the window is the one
+at the new level and distance. The rule reads the evaluation only, so a
+blocked engine can be widened, but it fires no trigger. An engine that
+returns from blocked to unidentified in a slot that also raises its distance
+emits its whole L1 window at its first trigger.
+
+The flag belongs to the triggers that the slot's own loads fire for that
+engine, the stride trigger of the slot and the stream triggers that carry its
+PC. The next slot of the PC emits far ends again.
+
+A stride or stream trigger with the flag emits offsets d + 1 to d + c into L1
+and d + c + 1 to d + c + m + 1 into L2, or only the L1 offsets when the engine
+is unidentified, nearest first, one L1 and one L2 candidate a cycle. Its
+generator is busy for max(c, m + 1) cycles, or c when unidentified, and sets
+``first`` on the candidates of its first cycle. The stream window still stops
+at the page boundary. The largest window (c = 10, m = 4, d = 7) takes 10
+cycles and reaches offset 22.
+
+The spatial engine is unchanged and takes no flag. Its walk already emits the
+whole list at every trigger, the first c marked lines beyond the skip into L1
+and the next m + 1 into L2, so a raise or a promotion gives it no gap to
+close.
+
+The window then meets the final revision's rules:
+
+- Its nearer lines were requested by earlier triggers. Those that the filter
+  still holds are dropped and counted in ``DUPLICATES``, and an L1 line held
+  as L2-only is upgraded. The lines that the raise or promotion passed over
+  are requested, into L1 and L2 as the new window places them.
+- A flagged trigger that finds its generator busy is dropped and counted in
+  ``BUSY_DROPS``, like any trigger. The flag is not passed on, so the gaps
+  stay as in the final revision.
+- While the window is emitted, triggers that arrive at the generator are
+  dropped and counted in ``BUSY_DROPS``, as after a newly identified entry.
+  No later trigger requests a dropped trigger's far-end lines at the level
+  that it would have given them, so an engine that triggers every cycle
+  trades the raise gap for up to max(c, m + 1) - 1 lines at each far end.
+  Triggers that find the generator free leave no gap.
+- A full candidate queue drops its oldest entries to make room, each
+  counted in ``QUEUE_DROPS_L1`` or ``QUEUE_DROPS_L2``. A window writes up to
+  max(c, m + 1) cycles of candidates and can push older ones out.
+- A lower moves the far ends in as in the final revision, and gives no
+  window.
+
+The flag is formed in S3 from registered values, the evaluation's promote and
+raise conditions, the stored state and distance and the raised distance, and
+is ORed into the trigger's ``full_window`` ahead of the generator load. We
+estimated about 15 cells a bank and 4 at the triggers, and no register.
 
 Bench cases
 -----------
