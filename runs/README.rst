@@ -6,6 +6,10 @@ corner with 35 ps of setup uncertainty and 5% derate. Before the clock tree the 
 and the parasitics are estimated from placement. Register file timing rests on its typical-only
 view with a 10% derate, so every slack here is an estimate.
 
+The excerpts in ``runs/excerpts`` are the verdict lines of the sign-off reports. Their paths are
+written relative to the project, with ``build/`` where the report named the build folder's
+location on the machine that ran it.
+
 .. list-table::
    :header-rows: 1
 
