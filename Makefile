@@ -215,7 +215,8 @@ signoff-run: flow
 
 own-checks: flow-placed-def $(FLOW_RESULTS)/2_floorplan.def reset-x scan-test clock-report vt-share
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/placed.def --global-def $(FLOW_RESULTS)/3_3_place_gp.def \
-	  --floorplan-def $(FLOW_RESULTS)/2_floorplan.def $(FLOORPLAN_CHECK_FLAGS)
+	  --floorplan-def $(FLOW_RESULTS)/2_floorplan.def --routed-def $(ROUTED_RESULTS)/6_final.def \
+	  $(FLOORPLAN_CHECK_FLAGS)
 
 # The checks read the routed results as they stand and never start the flow. A missing
 # file fails the check. They run on the three processors given here.

@@ -471,10 +471,13 @@ def run(args, design):
         "asap7sc7p5t_28_SL_1x_220121a.lef", MACRO + ".lef")]
     sizes, classes = read_lef_sizes(lefs)
     core = core_box(design)
-    check_utilization(check, design, sizes, classes, core, args.utilization_target, "utilization")
+    check_utilization(check, design, sizes, classes, core, args.utilization_target, "utilization placed")
     if args.floorplan_def:
         check_utilization(check, read_def(args.floorplan_def), sizes, classes, core, args.utilization_target,
                           "utilization at the floorplan")
+    if args.routed_def:
+        check_utilization(check, read_def(args.routed_def), sizes, classes, core, args.utilization_target,
+                          "utilization routed")
     if args.base_design:
         check_base(check, design, args.base_design)
     columns = macro_columns(check, design, sizes)
@@ -495,6 +498,7 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--global-def", help="DEF after global placement, for zone densities")
     parser.add_argument("--floorplan-def", help="DEF after the floorplan, for its utilization")
+    parser.add_argument("--routed-def", help="routed DEF, for its utilization")
     parser.add_argument("--utilization-target", type=float, default=UTILIZATION_TARGET,
                         help="utilization of the core in percent")
     parser.add_argument("--base", help="routed DEF of the base revision, whose macros, pins and grid must stay")
