@@ -17,7 +17,9 @@ or assertion, which was run on the frozen RTL first. DR-26, DR-27 and DR-28
 failed there and were fixed in the RTL. DR-29 to DR-44 came from the review
 of the final revision's specification, which worked its cases by hand from
 the requirements and the specification alone. DR-45 came from a directed case
-of the bench.
+of the bench. DR-46 to DR-53 came from the review of the specification's text
+on the final revision's first functional ECO, by the same method, before its
+RTL.
 
 An entry is closed when the named test or run exists, passes and checks what
 the entry names. Where a run checks less, the entry stays open and its status
@@ -686,6 +688,82 @@ Findings
      - The credit run's stall case with the capacity of 19.
      - closed by the credit run. The case fails with the capacity of 18 in
        the model, and on an RTL copy whose S6 stage waits for room.
+
+   * - DR-46
+     - medium
+     - ECO 1. A stream PC widens in a slot whose load falls on its
+       tracker's last line, so the slot fires no stream trigger. The next
+       slot emits far ends only, and the lines passed over stay unrequested.
+       The same holds on a second tracker of the PC and where another PC's
+       younger load takes the tracker's update.
+     - None in the design: the flag has no register. The specification no
+       longer claims that every gap closes and lists these cases.
+     - A stream case in the ECO bench whose widening slot hits the
+       tracker's last line, compared with the model.
+     - open
+   * - DR-47
+     - medium
+     - ECO 1. With stored d = 3 and DMAX = 2, a write of DMAX = 3 moves the
+       far ends out at the next trigger with no raise and so no flag.
+     - None in the design. The specification states it, as for a
+       ``DEGREE`` write in the base.
+     - A case in the ECO bench that raises DMAX over a stored distance and
+       checks far ends only.
+     - open
+   * - DR-48
+     - medium
+     - ECO 1. A flagged stride window at c = 10 shares the write port with
+       the other bank's stride generator and takes about 20 cycles, so more
+       than max(c, m + 1) - 1 triggers are dropped.
+     - The specification gives the busy time with the lost port turns and
+       no longer bounds the loss by max(c, m + 1) - 1.
+     - A flagged window at c = 10 beside a stride trigger of the other bank
+       every cycle, compared with the model.
+     - open
+   * - DR-49
+     - medium
+     - ECO 1. After a raise at level 4 (c = 4, d = 0 to 1) the window's first
+       two cycles are duplicates, so its first issued request leaves in cycle
+       9 and no issued request carries ``first``.
+     - None in the design, since the customer asked for the nearest line
+       first. The specification states it. The 7-cycle latency of a
+       trigger's first candidate, measured by the latency run, is unchanged.
+     - The latency run of the ECO bench, and its duplicate case.
+     - open
+   * - DR-50
+     - medium
+     - ECO 1. An engine returns from blocked and raises in a slot with no
+       trigger. "At its first trigger" could mean the next slot's trigger,
+       which would need a stored flag.
+     - The specification says the slot's own trigger.
+     - A case in the ECO bench with no trigger in the widening slot.
+     - open
+   * - DR-51
+     - medium
+     - ECO 1. A flagged stream window at line 58 (d = 3, c = 4) emits two
+       lines and meets the page boundary. The busy time was not given.
+     - The specification states that a cut window keeps the generator busy
+       only while it emits, and that an empty one loads nothing.
+     - A flagged stream window cut at the page boundary, followed by a
+       trigger on the same channel, compared with the model.
+     - open
+   * - DR-52
+     - low
+     - ECO 1. With I = 0, C = 2 and F = 2 the raw raise and promote compares
+       are both true while the engine lowers. The text formed the flag from
+       those compares.
+     - The specification forms the flag from the evaluation's outcome.
+     - An evaluation with no issue and counted confirmations, which must
+       give no flag.
+     - open
+   * - DR-53
+     - low
+     - ECO 1. "Promoted to the next aggressive level" could include
+       unidentified to level 0, and the pointer in *Window with a distance*
+       read as covering every later trigger.
+     - Reworded.
+     - None, a document matter.
+     - closed
 
 Checked and found sound
 =======================

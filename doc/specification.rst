@@ -1197,8 +1197,8 @@ the first and second. A lower moves the far ends in,
 so the next trigger asks for lines that have been requested already, which
 the filter drops when it still holds them. Each change has these effects once,
 like the promotion gap of DR-17. The first ECO of the final revision sends
-the whole window after a raise or a promotion instead (`Full window after a
-raise or a promotion`_).
+the whole window at the stride or stream trigger of the slot that raises or
+promotes (`Full window after a raise or a promotion`_).
 
 Pipeline and timing
 -------------------
@@ -1264,9 +1264,10 @@ Full window after a raise or a promotion
 ----------------------------------------
 
 The final revision's first functional ECO closes the gaps of `Window with a
-distance`_. A trigger whose slot raised its engine's distance, or promoted the
-engine to the next aggressive level, carries ``full_window`` and emits its
-whole window, nearest first, as the trigger of a newly identified entry does.
+distance`_ at the triggers of the slot that moves the far ends out. A trigger
+whose slot raised its engine's distance, or promoted the engine from one
+aggressive level to the next, carries ``full_window`` and emits its whole
+window, nearest first, as the trigger of a newly identified entry does.
 Everything else stays as in the final revision. The change is made on the
 final revision's routed layout and adds no register.
 
@@ -1293,19 +1294,35 @@ A raise and a promotion in one slot give one flag, and the window is the one
 at the new level and distance. The rule reads the evaluation only, so a
 blocked engine can be widened, but it fires no trigger. An engine that
 returns from blocked to unidentified in a slot that also raises its distance
-emits its whole L1 window at its first trigger.
+emits its whole L1 window if the slot's own load fires a trigger for it.
 
 The flag belongs to the triggers that the slot's own loads fire for that
 engine, the stride trigger of the slot and the stream triggers that carry its
-PC. The next slot of the PC emits far ends again.
+PC. The next slot of the PC emits far ends again, so a flag that finds no
+trigger is lost. A stride slot that fires no trigger had a confidence below 2,
+and its next trigger carries ``full_window`` anyway. A stream PC keeps the
+gaps of `Window with a distance`_ on every tracker that the widening slot does
+not trigger: where the slot's load falls on a tracker's last line, where the
+PC trains trackers in more than one page, and where a younger load of another
+PC takes the tracker's update in the same cycle, so that the trigger carries
+the other PC.
+
+Far ends also move out without an evaluation, and then no trigger is flagged.
+A ``DISTANCE`` write that raises DMAX above the applied distance, or enables
+distance control of an engine whose stored distance is above 0, moves them out
+at the next trigger, as a ``DEGREE`` write that raises c does in the base. The
+lines passed over then stay as in the final revision.
 
 A stride or stream trigger with the flag emits offsets d + 1 to d + c into L1
 and d + c + 1 to d + c + m + 1 into L2, or only the L1 offsets when the engine
 is unidentified, nearest first, one L1 and one L2 candidate a cycle. Its
-generator is busy for max(c, m + 1) cycles, or c when unidentified, and sets
-``first`` on the candidates of its first cycle. The stream window still stops
-at the page boundary. The largest window (c = 10, m = 4, d = 7) takes 10
-cycles and reaches offset 22.
+generator is busy for max(c, m + 1) cycles, or c when unidentified, and for
+each further cycle in which it holds a candidate that lost the shared write
+port (`Generators`_). It sets ``first`` on the candidates of its first cycle.
+The stream window still stops at the page boundary. A window cut there keeps
+its generator busy only for the cycles in which it emits, and a window with no
+line left loads nothing, as for a newly identified entry. The largest window
+(c = 10, m = 4, d = 7) takes 10 cycles and reaches offset 22.
 
 The spatial engine is unchanged and takes no flag. Its walk already emits the
 whole list at every trigger, the first c marked lines beyond the skip into L1
@@ -1323,19 +1340,28 @@ The window then meets the final revision's rules:
   stay as in the final revision.
 - While the window is emitted, triggers that arrive at the generator are
   dropped and counted in ``BUSY_DROPS``, as after a newly identified entry.
-  No later trigger requests a dropped trigger's far-end lines at the level
-  that it would have given them, so an engine that triggers every cycle
-  trades the raise gap for up to max(c, m + 1) - 1 lines at each far end.
-  Triggers that find the generator free leave no gap.
+  These include the triggers of other PCs that share the generator. No later
+  trigger requests a dropped trigger's far-end lines at the level that it
+  would have given them, so an engine that triggers every cycle trades the
+  raise gap for max(c, m + 1) - 1 lines at each far end, and more where the
+  window loses write-port turns. Triggers that find the generator free leave
+  no gap.
+- The window's first-cycle candidates, which carry ``first``, are its nearest
+  lines and have mostly been requested already, so the filter often drops
+  them. The first request that the window issues then leaves in the cycle of
+  its first new line, up to cycle 6 + max(c, m + 1) after the load, and
+  carries no ``first``. The latency of 7 cycles is that of a trigger's first
+  candidate, as in the latency run, and is unchanged.
 - A full candidate queue drops its oldest entries to make room, each
   counted in ``QUEUE_DROPS_L1`` or ``QUEUE_DROPS_L2``. A window writes up to
   max(c, m + 1) cycles of candidates and can push older ones out.
 - A lower moves the far ends in as in the final revision, and gives no
   window.
 
-The flag is formed in S3 from registered values, the evaluation's promote and
-raise conditions, the stored state and distance and the raised distance, and
-is ORed into the trigger's ``full_window`` ahead of the generator load. We
+The flag is formed in S3 from registered values and the evaluation's outcome,
+a promotion taken from a level below 4 or the raise row taken with a raised
+distance above the stored one, and is ORed into the trigger's
+``full_window`` ahead of the generator load. We
 estimated about 15 cells a bank and 4 at the triggers, and no register.
 
 Bench cases
