@@ -10,11 +10,13 @@ FLOW_ECO = $(FLOW_RESULTS)/eco
 
 # REVISIONS
 # The final revision adds settings of its own to the base's and takes its floorplan from the
-# base's routed layout.
+# base's routed layout. FLOW_BASE_STAGE=2_floorplan takes it from the base's floorplan database
+# instead, which holds the same outline, rows, pins, register files, keep-outs and grid.
 ifeq ($(REVISION),final)
 FLOW_CONFIG := $(CURDIR)/flow/config_final.mk
 FLOW_SETTINGS := flow/config.mk flow/config_final.mk
-FLOW_BASE_DEF := build/flow/l1pf/final.def
+FLOW_BASE_STAGE ?= final
+FLOW_BASE_DEF := build/flow/l1pf/$(FLOW_BASE_STAGE).def
 FLOW_BASE_FLOORPLAN := $(FLOW_RESULTS)/base_floorplan.def
 FLOW_FLOORPLAN_INPUTS := $(FLOW_BASE_FLOORPLAN) flow/final_supply.tcl flow/final_macros.tcl \
   flow/final_grid.tcl
@@ -40,7 +42,7 @@ ORFS_ECO = $(call ORFS_IN,$(FLOW_ECO)) FLOW_VARIANT=eco \
   L1PF_ECO_INPUT=$(abspath $(FLOW_RESULTS))/6_final.odb
 
 .PHONY: flow flow-floorplan flow-place flow-cts flow-route flow-finish flow-eco flow-def flow-gds \
-  flow-placed-def FORCE
+  flow-placed-def flow-floorplan-def FORCE
 
 flow: flow-finish flow-eco flow-def flow-gds
 
@@ -111,12 +113,13 @@ flow-from-%:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flow-$(FLOW_UNTIL)
 
 # BASE FLOORPLAN OF THE FINAL REVISION
-# The base flow is run first, up to the routed DEF that sign-off reads. Its outline, rows,
-# pins, register files, keep-outs and supply grid are kept in base_floorplan.def, from which the
-# final floorplan starts. The grid step of the final flow then only connects the new cells.
+# The base flow is run first, up to the routed DEF that sign-off reads, or only up to its
+# floorplan. Its outline, rows, pins, register files, keep-outs and supply grid are kept in
+# base_floorplan.def, from which the final floorplan starts. The grid step of the final flow
+# then only connects the new cells.
 ifeq ($(REVISION),final)
 $(FLOW_BASE_DEF): FORCE
-	@$(MAKE) --no-print-directory REVISION=base flow-def
+	@$(MAKE) --no-print-directory REVISION=base $@
 
 $(eval $(call flow_stamp,base,$(FLOW_BASE_DEF) flow/base_floorplan.tcl))
 
@@ -143,6 +146,8 @@ $(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
 	  || { tail -20 $(FLOW_WORK)/write_def_$*.log; exit 1; }
 
 flow-placed-def: $(FLOW_RESULTS)/placed.def $(FLOW_RESULTS)/3_3_place_gp.def
+
+flow-floorplan-def: $(FLOW_RESULTS)/2_floorplan.def
 
 $(FLOW_RESULTS)/placed.def: $(FLOW_RESULTS)/3_place.def
 	cp $< $@
