@@ -118,66 +118,118 @@ $(addsuffix -final,$(FINAL_TARGETS)): %-final: final-sources
 	@$(MAKE) --no-print-directory REVISION=final $*
 
 # CONTINUOUS INTEGRATION
-# The two revisions run side by side, each on its own threads. The final revision's layout
-# starts once the base's routed DEF is written, since it takes its floorplan from there, and the
-# base's remaining checks run meanwhile. Each step runs even when an earlier one fails, and the
-# last line counts them.
-CI_BASE_LAYOUT := synth flow-def
-CI_BASE_CHECKS := ci-function ci-early ci-floorplan ci-equivalence
-CI_BASE_FLAGS := FLOW_THREADS=8 SIGNOFF_THREADS=8 SYNTH_THREADS=4 EQ_THREADS=4
-CI_FINAL_SOURCES := final-sources ci-function-final synth-final
-CI_FINAL_LAYOUT := flow-place-final ci-early-final ci-floorplan-final ci-equivalence-final
-CI_FINAL_FLAGS := FLOW_THREADS=6 SIGNOFF_THREADS=6 SYNTH_THREADS=4 EQ_THREADS=2
-CI_BASE_MARK := build/ci/base-layout
-CI_WAIT_S := 3600
+# Five lanes run side by side on the fifteen threads of the CI machine, and every step is given
+# its thread counts, so that a run repeats.
+#
+#   lane            steps                                                          threads
+#   base            synth, floorplan, placement, early check, floorplan check,     3
+#                   equivalence of the placed netlist
+#   final           the same for the final revision                                3
+#   base-function   lock, design, bench, coverage, mutants                         5
+#   final-function  lock, design, bench                                            2
+#   eco1-function   lock, design, bench on the sources of eco/final_eco1           2
+#
+# The final floorplan is read from the base's floorplan DEF, which holds the outline, pins,
+# register files, rows, keep-outs and grid of the routed base, so the base is not routed here
+# and the final layout waits only for the base floorplan. The floorplan check of the final
+# revision compares with that DEF, and make signoff still compares with the routed base.
+#
+# The final bench takes 25 to 30 minutes to build in the simulator, most of it on one thread,
+# and sets the length of CI. The final revision's coverage and mutants would each build it once
+# more, so they run only in make signoff. Each build of the final or ECO bench peaks at about
+# 12 GB while compiling. Both source copies are made before the lanes start, since two lanes
+# read the final one. Each step runs even when an earlier one fails, and the last line counts
+# them.
+CI_LANES := base final base-function final-function eco1-function
+CI_SOURCES := final-sources eco1-sources
+CI_BASE_FLOORPLAN := synth flow-floorplan-def
+CI_BASE_CHECKS := flow-place ci-early ci-floorplan ci-equivalence
+CI_BASE_FLAGS := SYNTH_THREADS=3 FLOW_THREADS=3 SIGNOFF_THREADS=3 EQ_THREADS=3
+CI_FINAL_SYNTH := synth
+CI_FINAL_CHECKS := flow-place ci-early ci-floorplan ci-equivalence
+CI_FINAL_FLAGS := REVISION=final FLOW_BASE_STAGE=2_floorplan SYNTH_THREADS=3 FLOW_THREADS=3 \
+  SIGNOFF_THREADS=3 EQ_THREADS=3
+CI_BASE_FUNCTION_FLAGS := SIGNOFF_THREADS=5 CI_FUNCTION_CHECKS=lock,design,bench,coverage,mutants
+CI_FINAL_FUNCTION_FLAGS := REVISION=final SIGNOFF_THREADS=2 CI_FUNCTION_CHECKS=lock,design,bench
+CI_ECO1_FUNCTION_FLAGS := REVISION=final_eco1 SIGNOFF_THREADS=2 CI_FUNCTION_CHECKS=lock,design,bench
+CI_BASE_MARK := build/ci/base-floorplan
+CI_WAIT_S := 1800
+
+.PHONY: ci-sources $(addprefix ci-,$(CI_LANES))
 
 # $(1) is the list of steps and $(2) the variables they run with.
 define ci_run
 for step in $(1); do \
-  echo "=== $$step"; \
-  if $(MAKE) --no-print-directory $(2) $$step; then passed=$$((passed + 1)); \
-  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+  echo "=== $$step$(if $(strip $(2)), $(strip $(2)))"; \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $(2) $$step; then passed=$$((passed + 1)); result=passed; \
+  else failed=$$((failed + 1)); missed="$$missed $$step"; result=failed; fi; \
+  echo "=== $$step $$result in $$(($$(date +%s) - start)) s"; \
 done
 endef
+
+define ci_count
+[ -z "$$missed" ] || echo "$@ failed:$$missed"; \
+echo "$$passed passed, $$failed failed"
+endef
+
+CI_LOGS := $(addprefix build/ci/,$(addsuffix .log,sources $(CI_LANES)))
 
 ci:
 	@rm -rf build/ci
 	@mkdir -p build/ci
-	@$(MAKE) --no-print-directory ci-base > build/ci/base.log 2>&1 & \
-	$(MAKE) --no-print-directory ci-final > build/ci/final.log 2>&1 & \
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-sources > build/ci/sources.log 2>&1; \
+	for lane in $(CI_LANES); do \
+	  $(MAKE) --no-print-directory ci-$$lane > build/ci/$$lane.log 2>&1 & \
+	done; \
 	wait; \
-	cat build/ci/base.log build/ci/final.log; \
-	tail -qn 1 build/ci/base.log build/ci/final.log | awk '{ passed += $$1; failed += $$3 } \
+	cat $(CI_LOGS); \
+	echo "=== ci took $$(($$(date +%s) - start)) s"; \
+	for log in $(CI_LOGS); do tail -n 1 $$log 2>/dev/null || echo "$$log is missing"; done | \
+	awk '/^[0-9]+ passed, [0-9]+ failed$$/ { passed += $$1; failed += $$3; next } { failed++ } \
 	  END { printf "%d passed, %d failed\n", passed, failed; exit failed > 0 }'
 
-# The mark holds the number of base layout steps that failed.
+ci-sources:
+	@passed=0; failed=0; missed=""; \
+	$(call ci_run,$(CI_SOURCES),); \
+	$(ci_count)
+
+# The mark holds the number of base floorplan steps that failed.
 ci-base:
 	@passed=0; failed=0; missed=""; \
-	$(call ci_run,$(CI_BASE_LAYOUT),$(CI_BASE_FLAGS)); \
+	$(call ci_run,$(CI_BASE_FLOORPLAN),$(CI_BASE_FLAGS)); \
 	mkdir -p $(dir $(CI_BASE_MARK)); echo $$failed > $(CI_BASE_MARK); \
 	$(call ci_run,$(CI_BASE_CHECKS),$(CI_BASE_FLAGS)); \
-	[ -z "$$missed" ] || echo "base revision failed:$$missed"; \
-	echo "$$passed passed, $$failed failed"
+	$(ci_count)
 
 ci-final:
 	@passed=0; failed=0; missed=""; \
-	$(call ci_run,$(CI_FINAL_SOURCES),$(CI_FINAL_FLAGS)); \
+	$(call ci_run,$(CI_FINAL_SYNTH),$(CI_FINAL_FLAGS)); \
 	waited=0; \
-	while [ ! -s $(CI_BASE_MARK) ] && [ $$waited -lt $(CI_WAIT_S) ]; do sleep 10; waited=$$((waited + 10)); done; \
+	while [ ! -s $(CI_BASE_MARK) ] && [ $$waited -lt $(CI_WAIT_S) ]; do sleep 5; waited=$$((waited + 5)); done; \
 	if [ "$$(cat $(CI_BASE_MARK) 2>/dev/null)" = 0 ]; then \
-	  $(call ci_run,$(CI_FINAL_LAYOUT),$(CI_FINAL_FLAGS)); \
+	  $(call ci_run,$(CI_FINAL_CHECKS),$(CI_FINAL_FLAGS)); \
 	else \
-	  for step in $(CI_FINAL_LAYOUT); do \
-	    echo "=== $$step: not run, the base layout is missing"; failed=$$((failed + 1)); missed="$$missed $$step"; \
+	  for step in $(CI_FINAL_CHECKS); do \
+	    echo "=== $$step: not run, the base floorplan is missing"; failed=$$((failed + 1)); missed="$$missed $$step"; \
 	  done; \
 	fi; \
-	[ -z "$$missed" ] || echo "final revision failed:$$missed"; \
-	echo "$$passed passed, $$failed failed"
+	$(ci_count)
 
-# Mutants joined once every bench run passed, and coverage at RTL freeze, in both revisions.
+ci-base-function: CI_FUNCTION_FLAGS = $(CI_BASE_FUNCTION_FLAGS)
+ci-final-function: CI_FUNCTION_FLAGS = $(CI_FINAL_FUNCTION_FLAGS)
+ci-eco1-function: CI_FUNCTION_FLAGS = $(CI_ECO1_FUNCTION_FLAGS)
+ci-base-function ci-final-function ci-eco1-function:
+	@passed=0; failed=0; missed=""; \
+	$(call ci_run,ci-function,$(CI_FUNCTION_FLAGS)); \
+	$(ci_count)
+
+# Mutants joined once every bench run passed, and coverage at RTL freeze.
+# The final revision's floorplan check compares with the base DEF that its floorplan came from.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ifeq ($(REVISION),final)
-FLOORPLAN_CHECK_FLAGS := --utilization-target 54 --base build/flow/l1pf/final.def
+FLOORPLAN_CHECK_FLAGS := --utilization-target 54 --base $(FLOW_BASE_DEF)
 else
 FLOORPLAN_CHECK_FLAGS :=
 endif
