@@ -134,8 +134,8 @@ $(addsuffix -final,$(FINAL_TARGETS)): %-final: final-sources
 # and the final layout waits only for the base floorplan. The floorplan check of the final
 # revision compares with that DEF, and make signoff still compares with the routed base.
 #
-# The final bench takes 25 to 30 minutes to build in the simulator, most of it on one thread,
-# and sets the length of CI. The final revision's coverage and mutants would each build it once
+# The final bench takes 18 to 29 minutes to build in the simulator, most of it on one thread and
+# the more the busier the machine, and sets the length of CI. The final revision's coverage and mutants would each build it once
 # more, so they run only in make signoff. Each build of the final or ECO bench peaks at about
 # 12 GB while compiling. Both source copies are made before the lanes start, since two lanes
 # read the final one. Each step runs even when an earlier one fails, and the last line counts
