@@ -329,7 +329,7 @@ index 5058182..8aa1a1c 100644
  
    endclass
 diff --git a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
-index f94a4d2..b584306 100644
+index f94a4d2..1d6c52d 100644
 --- a/tb/l1pf_tb.sv
 +++ b/tb/l1pf_tb.sv
 @@ -271,8 +271,9 @@ module l1pf_tb;
@@ -356,7 +356,7 @@ index f94a4d2..b584306 100644
        if (channel == 1 || !entry.l2_only)
          entry.l2_only = 0;
        entry.cycle = cycle;
-@@ -1047,92 +1053,251 @@ module l1pf_tb;
+@@ -1047,92 +1053,460 @@ module l1pf_tb;
      lookahead_stride();
      odd_stride_lead();
  
@@ -511,12 +511,10 @@ index f94a4d2..b584306 100644
 +    bit on_l1 [bit [41:0]];
 +    bit on_l2 [bit [41:0]];
 +    int wrong = 0;
- 
-     drain(40);
-     clear_expectations();
-     strict = 1;
--    set_ctrl(3'b010);
--    set_degree(degree);
++
++    drain(40);
++    clear_expectations();
++    strict = 1;
 +    walk_applied.delete();
 +    walk_degree.delete();
 +    walk_field.delete();
@@ -524,13 +522,7 @@ index f94a4d2..b584306 100644
 +    walk_dropped.delete();
 +    set_ctrl(3'(1 << c.engine));
 +    set_degree(c.degree < 3 ? 3 : c.degree);
-     set_threshold(192, 13);
--    set_epoch(64);
--    set_distance(3'b111, 2);
--    for (int epoch = 0; epoch < 8; epoch++) begin
--      if (model.state_kind(pc, EngineStride) == StateAggressive
--          && model.state_level(pc, EngineStride) == level
--          && model.state_distance(pc, EngineStride) == 2)
++    set_threshold(192, 13);
 +    set_epoch(c.engine == EngineStream ? 128 : 64);
 +    set_distance(3'b111, c.held);
 +
@@ -539,9 +531,7 @@ index f94a4d2..b584306 100644
 +      if (model.state_kind(c.pc, c.engine) == StateAggressive
 +          && model.state_level(c.pc, c.engine) == c.level - 1
 +          && model.state_distance(c.pc, c.engine) == c.held)
-         break;
--      first = step;
--      walk_epoch(EngineStride, pc, base, step, KindAllLate, 6);
++        break;
 +      widen_epoch(c, step, KindAllLate);
 +    end
 +
@@ -569,30 +559,8 @@ index f94a4d2..b584306 100644
 +      for (int k = 0; k < 3; k++)
 +        push_group(make_load(pc_blocker, base_blocker + 48'(k) * 256, KindRaw), no_load(), 4);
 +      push(make_load(pc_blocker, base_blocker + 3 * 256, KindRaw), no_load());
-     end
--    expect_level({name, ", the epoch before"}, pc, EngineStride, level + 1);
--    expect_distance({name, ", the epoch before"}, pc, EngineStride, 2);
--    if (step - first < 14)
--      fail($sformatf("%s: the epoch before holds %0d triggers, too few for the check", name,
--                     step - first));
--
-     raised = step;
--    set_distance(3'b111, 3);
--    walk_epoch(EngineStride, pc, base, step, KindAllLate, 6);
--    expect_level({name, ", the raising epoch"}, pc, EngineStride, level < 4 ? level + 2 : 5);
--    expect_distance({name, ", the raising epoch"}, pc, EngineStride, 3);
--    close_phase(name);
--
--    // every line near the far ends
--    for (int n = raised - 2; n <= raised + 12; n++) begin
--      bit [41:0] line = line_of(walk_address(EngineStride, base, n));
--      bit want_l1 = 0;
--      bit want_l2 = 0;
--      for (int j = first; j < step; j++) begin
--        int distance = j < raised ? 2 : 3;
--        int promoted = j < raised ? level : (level < 4 ? level + 1 : 4);
--        want_l1 |= j + distance + degree == n;
--        want_l2 |= j + distance + degree + promoted + 1 == n;
++    end
++    raised = step;
 +    push_trained(make_load(c.pc, walk_address(c.engine, c.base, step++), KindAllLate));
 +    push_idle(c.follow > 0 ? c.follow - 2 : cycles);
 +    walk_groups(c.engine, c.pc, c.base, step, KindAllLate,
@@ -621,31 +589,8 @@ index f94a4d2..b584306 100644
 +                         c.name, n - raised, ever_l1.exists(line), ever_l2.exists(line),
 +                         on_l1.exists(line), on_l2.exists(line)));
 +        wrong++;
-       end
--      if (ever_l1.exists(line) != want_l1 || ever_l2.exists(line) != want_l2)
--        fail($sformatf("%s: line %0d steps from the raising trigger on pf_l1 %0d and pf_l2 %0d, its windows give %0d and %0d",
--                       name, n - raised, ever_l1.exists(line), ever_l2.exists(line), want_l1,
--                       want_l2));
--    end
--
--    // the line that the L1 far end passes over
--    passed = raised + 2 + degree;
--    if (ever_l1.exists(line_of(walk_address(EngineStride, base, passed)))
--        || !ever_l2.exists(line_of(walk_address(EngineStride, base, passed))))
--      fail($sformatf("%s: offset d + c + 1 of the trigger before is not on pf_l2 alone", name));
--
--    // the lines that the L2 far end passes over
--    for (int n = raised + 2 + degree + level + 1; n < raised + 3 + degree + (level < 4 ? level + 1 : 4) + 1;
--         n++) begin
--      bit [41:0] line = line_of(walk_address(EngineStride, base, n));
--      if (ever_l2.exists(line) || !ever_l1.exists(line))
--        fail($sformatf("%s: line %0d steps from the raising trigger, passed over by the L2 far end, is not on pf_l1 alone",
--                       name, n - raised));
--      else
--        $display("%s: the L2 far end passes over line %0d, which the trigger %0d steps after the raising one requests into L1",
--                 name, n - raised, n - 3 - degree - raised);
-     end
--    check_drop_counters(name);
++      end
++    end
 +    read_counter(RegBusyDrops, busy_after);
 +    read_counter(RegDuplicates, duplicates_after);
 +    if (busy_after - busy_before != int'(walk_dropped[raised]) + int'(walk_dropped[raised + 1]))
@@ -672,6 +617,266 @@ index f94a4d2..b584306 100644
 +          field_after: 3, distance_after: 3, flag: 1, busy: 0, follow: 0};
 +    widen_case(c);
 +
++    // a promotion alone, DMAX holding the distance
++    c = '{name: "promotion at DMAX", engine: EngineStride, pc: make_pc(0, 105, 16'hDA05),
++          base: 48'h000B_0500_0000, degree: 3, level: 3, held: 2, dmax: 2, kind: KindAllLate,
++          field_after: 4, distance_after: 2, flag: 1, busy: 0, follow: 0};
++    widen_case(c);
++
++    // degree 1 and degree 10
++    c = '{name: "raise at degree 1", engine: EngineStride, pc: make_pc(1, 106, 16'hDA06),
++          base: 48'h000B_0600_0000, degree: 1, level: 5, held: 2, dmax: 3, kind: KindAllLate,
++          field_after: 5, distance_after: 3, flag: 1, busy: 0, follow: 0};
++    widen_case(c);
++    c = '{name: "raise to 7 at degree 10", engine: EngineStride, pc: make_pc(0, 107, 16'hDA07),
++          base: 48'h000B_0700_0000, degree: 10, level: 5, held: 6, dmax: 7, kind: KindAllLate,
++          field_after: 5, distance_after: 7, flag: 1, busy: 0, follow: 0};
++    widen_case(c);
++
++    // No flag: saturation at DMAX and at 7, a lower, and unidentified to aggressive 0. The next
++    // trigger follows within the time a whole window would take.
++    c = '{name: "saturation at DMAX", engine: EngineStride, pc: make_pc(1, 108, 16'hDA08),
++          base: 48'h000B_0800_0000, degree: 3, level: 5, held: 2, dmax: 2, kind: KindAllLate,
++          field_after: 5, distance_after: 2, flag: 0, busy: 0, follow: 4};
++    widen_case(c);
++    c = '{name: "saturation at 7", engine: EngineStride, pc: make_pc(0, 109, 16'hDA09),
++          base: 48'h000B_0900_0000, degree: 3, level: 5, held: 7, dmax: 7, kind: KindAllLate,
++          field_after: 5, distance_after: 7, flag: 0, busy: 0, follow: 4};
++    widen_case(c);
++    c = '{name: "lower at level 4", engine: EngineStride, pc: make_pc(1, 110, 16'hDA0A),
++          base: 48'h000B_0A00_0000, degree: 3, level: 5, held: 3, dmax: 3, kind: KindCold,
++          field_after: 5, distance_after: 2, flag: 0, busy: 0, follow: 4};
++    widen_case(c);
++    c = '{name: "unidentified to aggressive 0", engine: EngineStride, pc: make_pc(0, 111, 16'hDA0B),
++          base: 48'h000B_0B00_0000, degree: 3, level: 0, held: 0, dmax: 0, kind: KindAllLate,
++          field_after: 1, distance_after: 0, flag: 0, busy: 0, follow: 2};
++    widen_case(c);
++
++    // busy generator: the flagged trigger is dropped, and the next one is not flagged
++    c = '{name: "raise at a busy generator", engine: EngineStride, pc: make_pc(0, 114, 16'hDA0E),
++          base: 48'h000B_0E00_0000, degree: 3, level: 5, held: 2, dmax: 3, kind: KindAllLate,
++          field_after: 5, distance_after: 3, flag: 1, busy: 1, follow: 0};
++    widen_case(c);
++
++    // the whole window's own busy time drops the trigger that follows
++    c = '{name: "raise with the next trigger in the window", engine: EngineStride,
++          pc: make_pc(1, 115, 16'hDA0F), base: 48'h000B_0F00_0000, degree: 3, level: 5, held: 2,
++          dmax: 3, kind: KindAllLate, field_after: 5, distance_after: 3, flag: 1, busy: 0, follow: 4};
++    widen_case(c);
++    widen_full_queue();
++    set_distance(3'b111, 7);
++    set_threshold(192, 13);
++    set_epoch(256);
++    set_degree(3);
++  endtask
++
++  // FLAGGED WINDOW INTO A FULL L1 QUEUE
++  // Two new stride PCs of bank 1 emit their whole windows of ten lines behind a held pf_l1, and
++  // then the raising slot of a bank 0 PC at degree 10 adds its ten. Of the thirty candidates the
++  // eleven oldest behind the three held ones are dropped. After the stall the three held lines
++  // leave first, then the newest sixteen that the filter does not drop as duplicates.
++  task automatic widen_full_queue();
++    widen_t c = '{name: "flagged window into a full L1 queue", engine: EngineStride,
++                  pc: make_pc(0, 116, 16'hDA10), base: 48'h000B_1000_0000, degree: 10, level: 5,
++                  held: 2, dmax: 3, kind: KindAllLate, field_after: 5, distance_after: 3, flag: 1,
++                  busy: 0, follow: 0};
++    bit [35:0] filler [2];
++    bit [47:0] filler_base [2];
++    bit [41:0] survivors [$];
++    bit [41:0] expected [$];
++    longint    drops_before;
++    longint    drops_after;
++    int        made;
++    int        start;
++    int        step = 0;
++    int        first_wrong = -1;
+ 
++    filler[0] = make_pc(1, 117, 16'hDA11);
++    filler[1] = make_pc(1, 118, 16'hDA12);
++    filler_base[0] = 48'h000B_1100_0080;
++    filler_base[1] = 48'h000B_1200_00C0;
+     drain(40);
+     clear_expectations();
+     strict = 1;
++    walk_applied.delete();
++    walk_degree.delete();
++    walk_field.delete();
++    walk_whole.delete();
++    walk_dropped.delete();
+     set_ctrl(3'b010);
+-    set_degree(degree);
++    set_degree(c.degree);
+     set_threshold(192, 13);
+     set_epoch(64);
+-    set_distance(3'b111, 2);
+-    for (int epoch = 0; epoch < 8; epoch++) begin
+-      if (model.state_kind(pc, EngineStride) == StateAggressive
+-          && model.state_level(pc, EngineStride) == level
+-          && model.state_distance(pc, EngineStride) == 2)
++    set_distance(3'b111, c.held);
++    for (int epoch = 0; epoch < 9; epoch++) begin
++      if (model.state_kind(c.pc, c.engine) == StateAggressive && model.state_level(c.pc, c.engine) == 4
++          && model.state_distance(c.pc, c.engine) == c.held)
+         break;
+-      first = step;
+-      walk_epoch(EngineStride, pc, base, step, KindAllLate, 6);
++      widen_epoch(c, step, KindAllLate);
+     end
+-    expect_level({name, ", the epoch before"}, pc, EngineStride, level + 1);
+-    expect_distance({name, ", the epoch before"}, pc, EngineStride, 2);
+-    if (step - first < 14)
+-      fail($sformatf("%s: the epoch before holds %0d triggers, too few for the check", name,
+-                     step - first));
++    expect_level({c.name, ", the evaluated epoch"}, c.pc, c.engine, 5);
++    set_distance(3'b111, c.dmax);
++    quiet_boundary();
++    for (int k = 0; k < 3; k++)
++      for (int f = 0; f < 2; f++)
++        push_group(no_load(), make_load(filler[f], filler_base[f] + 48'(k) * 256, KindRaw), 4);
++    drain(20);
++    close_phase({c.name, " setup"});
+ 
+-    raised = step;
++    strict = 0;
++    model.generated.delete();
++    start = l1_order.size();
++    read_counter(RegQueueDropsL1, drops_before);
++    ready_force_low = 1;
++    core_cycles(2);
++    for (int f = 0; f < 2; f++) begin
++      push(no_load(), make_load(filler[f], filler_base[f] + 3 * 256, KindRaw));
++      push_idle(13);
++    end
++    push(make_load(c.pc, walk_address(c.engine, c.base, step++), KindAllLate), no_load());
++    push_idle(14);
++    drain(10);
++    made = candidates_made(1);
++    read_counter(RegQueueDropsL1, drops_after);
++    expect_distance(c.name, c.pc, c.engine, c.distance_after);
++    if (made != 3 * c.degree)
++      fail($sformatf("%s: the model made %0d L1 candidates, the case needs %0d", c.name, made,
++                     3 * c.degree));
++    if (drops_after - drops_before != made - StallCapacity)
++      fail($sformatf("%s: QUEUE_DROPS_L1 advanced by %0d for %0d candidates", c.name,
++                     drops_after - drops_before, made));
++
++    // The filter drops the window's lines that pf_l1 carried before.
++    model.stall_survivors(1, survivors);
++    foreach (survivors[i])
++      if (!ever_l1.exists(survivors[i]))
++        expected.push_back(survivors[i]);
++    ready_force_low = 0;
++    drain(60);
++    for (int i = 0; i < expected.size() || start + i < l1_order.size(); i++)
++      if (first_wrong < 0 && (i >= expected.size() || start + i >= l1_order.size()
++                              || l1_order[start + i] != expected[i]))
++        first_wrong = i;
++    if (first_wrong >= 0)
++      fail($sformatf("%s: pf_l1 carried %0d requests after the stall, expected %0d, first difference at request %0d",
++                     c.name, l1_order.size() - start, expected.size(), first_wrong));
++    $display("%s: %0d L1 candidates, %0d dropped from the queue, %0d requests after the stall",
++             c.name, made, drops_after - drops_before, l1_order.size() - start);
++    counter_expect(RegIssuedL1, accepted_l1, {c.name, " ISSUED_L1"});
++    clear_expectations();
++    strict = 1;
++  endtask
++
++  // SPATIAL RAISE
++  // A spatial trigger emits its whole list whether or not its slot widened the engine, so a raise
++  // from 2 to 3 at level 4 and degree 4 moves only the start of the walk, as in the final
++  // revision: of the region's learned lines 1 to 22, lines 4 to 7 go to pf_l1 and 8 to 12 to
++  // pf_l2.
++  task automatic spatial_raise();
++    bit [35:0] pc = make_pc(0, 113, 16'hD913);
++    bit [47:0] base = 48'h0006_5C00_0000;
++    bit [47:0] region;
++    int step = 0;
++    string name = "spatial raise";
++
++    drain(40);
++    clear_expectations();
++    strict = 1;
++    set_ctrl(3'b100);
++    set_degree(4);
++    set_threshold(192, 13);
++    set_epoch(64);
++    set_distance(3'b111, 2);
++    walk_groups(EngineSpatial, pc, base, step, KindAllLate, 17, 6);
++    for (int epoch = 0; epoch < 8; epoch++)
++      if (model.state_kind(pc, EngineSpatial) != StateAggressive || model.state_level(pc, EngineSpatial) != 4
++          || model.state_distance(pc, EngineSpatial) != 2)
++        walk_epoch(EngineSpatial, pc, base, step, KindAllLate, 6);
++    expect_level({name, ", the epoch before"}, pc, EngineSpatial, 5);
++    expect_distance({name, ", the epoch before"}, pc, EngineSpatial, 2);
+     set_distance(3'b111, 3);
+-    walk_epoch(EngineStride, pc, base, step, KindAllLate, 6);
+-    expect_level({name, ", the raising epoch"}, pc, EngineStride, level < 4 ? level + 2 : 5);
+-    expect_distance({name, ", the raising epoch"}, pc, EngineStride, 3);
++    region = walk_address(EngineSpatial, base, step);
++    walk_epoch(EngineSpatial, pc, base, step, KindAllLate, 6);
++    expect_distance({name, ", the raising slot"}, pc, EngineSpatial, 3);
+     close_phase(name);
+-
+-    // every line near the far ends
+-    for (int n = raised - 2; n <= raised + 12; n++) begin
+-      bit [41:0] line = line_of(walk_address(EngineStride, base, n));
+-      bit want_l1 = 0;
+-      bit want_l2 = 0;
+-      for (int j = first; j < step; j++) begin
+-        int distance = j < raised ? 2 : 3;
+-        int promoted = j < raised ? level : (level < 4 ? level + 1 : 4);
+-        want_l1 |= j + distance + degree == n;
+-        want_l2 |= j + distance + degree + promoted + 1 == n;
+-      end
+-      if (ever_l1.exists(line) != want_l1 || ever_l2.exists(line) != want_l2)
+-        fail($sformatf("%s: line %0d steps from the raising trigger on pf_l1 %0d and pf_l2 %0d, its windows give %0d and %0d",
+-                       name, n - raised, ever_l1.exists(line), ever_l2.exists(line), want_l1,
+-                       want_l2));
+-    end
+-
+-    // the line that the L1 far end passes over
+-    passed = raised + 2 + degree;
+-    if (ever_l1.exists(line_of(walk_address(EngineStride, base, passed)))
+-        || !ever_l2.exists(line_of(walk_address(EngineStride, base, passed))))
+-      fail($sformatf("%s: offset d + c + 1 of the trigger before is not on pf_l2 alone", name));
+-
+-    // the lines that the L2 far end passes over
+-    for (int n = raised + 2 + degree + level + 1; n < raised + 3 + degree + (level < 4 ? level + 1 : 4) + 1;
+-         n++) begin
+-      bit [41:0] line = line_of(walk_address(EngineStride, base, n));
+-      if (ever_l2.exists(line) || !ever_l1.exists(line))
+-        fail($sformatf("%s: line %0d steps from the raising trigger, passed over by the L2 far end, is not on pf_l1 alone",
+-                       name, n - raised));
+-      else
+-        $display("%s: the L2 far end passes over line %0d, which the trigger %0d steps after the raising one requests into L1",
+-                 name, n - raised, n - 3 - degree - raised);
++    for (int line = 1; line < 64; line++) begin
++      bit want_l1 = line >= 4 && line <= 7;
++      bit want_l2 = line >= 8 && line <= 12;
++      if (ever_l1.exists(line_of(region + 48'(line) * 64)) != want_l1
++          || ever_l2.exists(line_of(region + 48'(line) * 64)) != want_l2)
++        fail($sformatf("%s: line %0d of the region on pf_l1 %0d and pf_l2 %0d, the list gives %0d and %0d",
++                       name, line, ever_l1.exists(line_of(region + 48'(line) * 64)),
++                       ever_l2.exists(line_of(region + 48'(line) * 64)), want_l1, want_l2));
+     end
+     check_drop_counters(name);
++    set_distance(3'b111, 7);
++    set_epoch(256);
++  endtask
++
++  // STREAM RAISE
++  // The epoch boundary falls in the middle of a page, so that the first slot of the next epoch
++  // has a stream trigger.
++  task automatic stream_raise();
++    widen_t c;
++    c = '{name: "stream raise at level 4", engine: EngineStream, pc: make_pc(1, 119, 16'hDA13),
++          base: 48'h000B_2000_0000, degree: 3, level: 5, held: 2, dmax: 3, kind: KindAllLate,
++          field_after: 5, distance_after: 3, flag: 1, busy: 0, follow: 0};
++    widen_case(c);
++    c = '{name: "stream saturation at DMAX", engine: EngineStream, pc: make_pc(0, 120, 16'hDA14),
++          base: 48'h000B_3000_0000, degree: 3, level: 5, held: 2, dmax: 2, kind: KindAllLate,
++          field_after: 5, distance_after: 2, flag: 0, busy: 0, follow: 0};
++    widen_case(c);
 +    set_distance(3'b111, 7);
 +    set_threshold(192, 13);
 +    set_epoch(256);
@@ -679,7 +884,7 @@ index f94a4d2..b584306 100644
    endtask
  
    // DISTANCE WRITE IN THE MIDDLE OF A WINDOW
-@@ -1802,8 +1967,12 @@ module l1pf_tb;
+@@ -1802,8 +2176,12 @@ module l1pf_tb;
      longint duplicates;
  
      // a second PC one step behind: its candidates are duplicates or upgrades
@@ -692,7 +897,7 @@ index f94a4d2..b584306 100644
      clear_counters();
      // The follower trails by four cycles, so the filter sees the leader's candidate first.
      // The leader's first loads take no credit, because the credit of its fifth load meets the
-@@ -1817,6 +1986,7 @@ module l1pf_tb;
+@@ -1817,6 +2195,7 @@ module l1pf_tb;
      if (model.duplicates == 0)
        fail("duplicates: the model saw no duplicate, so the case is not exercised");
      check_drop_counters("duplicates");
@@ -700,7 +905,7 @@ index f94a4d2..b584306 100644
  
      // two credits to one filter bank every cycle for 64 cycles
      set_threshold(192, 0);
-@@ -2742,9 +2912,13 @@ module l1pf_tb;
+@@ -2742,9 +3121,13 @@ module l1pf_tb;
      clear_counters();
      start = model.epochs_total;
  
@@ -715,7 +920,7 @@ index f94a4d2..b584306 100644
          scatter = scatter * 32'd1103515245 + 32'd12345;
          push(make_load(pc_spacer, 48'h0000_EF00_0000 + 48'(scatter[27:10]) * 64, KindRaw),
               no_load());
-@@ -3880,6 +4054,9 @@ module l1pf_tb;
+@@ -3880,6 +4263,9 @@ module l1pf_tb;
      set_threshold(192, 13);
      set_epoch(512);
  
@@ -725,7 +930,7 @@ index f94a4d2..b584306 100644
      // Strides found and first windows sent before the measured epochs. Eight loads confirm four
      // of seven lines, which leaves every PC unidentified at the first boundary.
      quiet_boundary();
-@@ -3889,8 +4066,33 @@ module l1pf_tb;
+@@ -3889,8 +4275,33 @@ module l1pf_tb;
            push(make_load(pcs[b][p], bases[b][p] + 48'(steps[b][p]++) * 256, KindDemand), no_load());
            push_idle(3);
          end
@@ -759,7 +964,7 @@ index f94a4d2..b584306 100644
      clear_counters();
      start = model.epochs_total;
  
-@@ -3934,24 +4136,15 @@ module l1pf_tb;
+@@ -3934,24 +4345,15 @@ module l1pf_tb;
      if (drops - previous > 2 * (24 + 8))
        fail($sformatf("sustained 48 PCs: %0d buffer drop cycles after the last boundary", drops - previous));
  
@@ -790,3 +995,21 @@ index f94a4d2..b584306 100644
    endtask
  
    // PORT LOG
+@@ -5197,8 +5599,7 @@ module l1pf_tb;
+     distance_ladder("stream distance at degree 10", EngineStream, 10, make_pc(1, 125, 16'hD825),
+                     48'h0006_3000_0000, step);
+     check_drop_counters("stream distance");
+-    set_epoch(256);
+-    set_degree(3);
++    stream_raise();
+   endtask
+ 
+   task automatic lookahead_spatial();
+@@ -5214,6 +5615,7 @@ module l1pf_tb;
+     check_drop_counters("spatial distance");
+     empty_skip(pc_wide, base_wide, step);
+     spatial_share();
++    spatial_raise();
+     set_epoch(256);
+     set_degree(3);
+   endtask
