@@ -532,6 +532,10 @@ once in the new epoch, so a bank with no idle slot drains only by merges until
 then. With 24 PCs a bank at two loads a cycle, the scale run loses counts in
 about 17 cycles of each bank after every boundary and in none later in the
 epoch, and no evaluation of that run changes. Every such cycle is counted.
+After the final revision's first ECO, whole windows at promotions can add
+losses later in the epoch at that load, because they fill the L2 queue. The
+scale run therefore promotes its PCs at one load a cycle before it measures
+(*Full window after a raise or a promotion* in the specification).
 
 A read returns the counter's value in one core cycle between the request and
 the acknowledge of its transfer, and the testbench accepts any value in that
@@ -589,6 +593,12 @@ order.
      - each dropped and counted in ``BUSY_DROPS``. Their far-end lines are
        not requested later (*Full window after a raise or a promotion* in
        the specification).
+   * - filter bank
+     - an L2 candidate and a later L1 candidate of the same line or filter
+       slot, waiting in their queues
+     - the L1 head is served first, so the L2 candidate can find the line
+       already held at L1 and be dropped as a duplicate, or find its slot
+       taken by the other line
    * - filter entry
      - a line of a whole window that the filter still holds
      - dropped and counted in ``DUPLICATES``. An L1 candidate for a line

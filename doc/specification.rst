@@ -1364,6 +1364,44 @@ distance above the stored one, and is ORed into the trigger's
 ``full_window`` ahead of the generator load. We
 estimated about 15 cells a bank and 4 at the triggers, and no register.
 
+At degree 1 a raise still leaves one line in L2 only. The whole window of the
+raising trigger starts at offset d + 2 of its base, so the line at offset
+d + 1, which the L1 far end passes over, was requested into L2 by an earlier
+trigger and is not requested into L1. At degree 2 and above every line that
+the far ends pass over is requested.
+
+Outcome changes against the final revision
+------------------------------------------
+
+The ECO's bench runs every run of the final bench against the model with the
+new rule. These outcomes differ:
+
+- The raise-gap cases of the stride run (DR-43) found lines passed over at a
+  raise. After the ECO those lines are requested, and the cases check every
+  line of their walks against the new windows.
+- Whole windows at promotions can overload the L2 queue, which takes one
+  candidate a cycle. In the scale run's sustained case (48 PCs at two loads a
+  cycle) the windows of the promoting slots left a backlog that did not
+  drain, with 667 L2 candidates dropped in six epochs against none in the
+  final revision, and buffer losses late in two epochs. The case now promotes
+  its PCs at one load a cycle before the measured epochs, with distance
+  control off, so that the claim on its buffer losses in the interface
+  specification (*Performance counters*) holds for it.
+- In the accuracy run's steady-bank case sixteen PCs of one bank promote in
+  back-to-back slots. Each whole window dropped the next PCs' triggers at the
+  bank's one stride generator, the L2 queue dropped 32 candidates and the
+  buffers lost counts in 328 cycles against 82. Five spacer loads now follow
+  each PC load in the first turn of an epoch.
+- In the credit run's duplicates case the follower's widened L2 lines meet
+  the leader's L1 far ends in one filter bank, and which PC owns a line then
+  depends on how long the L2 queue waits. The case runs with distance
+  control off.
+- A line's L2 request can now leave well after its L1 request, and a credit
+  between them makes it a new insert. The workload run's check of repeated
+  requests allows it.
+
+The latency of 7 cycles and the rate of 2.0 loads a cycle are unchanged.
+
 Bench cases
 -----------
 
@@ -1387,3 +1425,16 @@ The final bench adds these cases to every base run:
 - a spatial trigger whose skip leaves no marked line
 - the reset values, reads and writes of ``LOOKAHEAD`` and ``DISTANCE``, and an
   access to each in the first cycle after each reset ends
+
+The ECO's bench adds these cases, each against the model and, for stride and
+stream, line by line against the windows of the rule:
+
+- a raise in each engine, the spatial one with a list equal to the final
+  revision's
+- a raise with a promotion, and a promotion alone at DMAX
+- raises at degree 1 and at degree 10 (distance 6 to 7, offset 22)
+- saturation at DMAX and at 7, a lower, and unidentified to aggressive 0,
+  none of which is flagged
+- a flagged trigger at a busy generator, a trigger inside a flagged window,
+  and a flagged window into a full L1 queue
+- duplicates and the upgrade of an L2-only line inside a whole window
