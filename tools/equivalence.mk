@@ -2,7 +2,7 @@
 EQ_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
 EQ_THREADS ?= 4
 EQ_WALL_S ?= 600
-EQ_DIR ?= $(if $(filter final,$(REVISION)),final/eqcheck,eqcheck)
+EQ_DIR ?= $(if $(filter final final_eco1,$(REVISION)),$(REVISION)/eqcheck,eqcheck)
 EQ_SCAN_OUTPUTS := scan_out
 EQ_LIB_LIST := $(shell echo $(SYNTH_LIBS) | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")
 

@@ -11,7 +11,10 @@ FLOW_ECO = $(FLOW_RESULTS)/eco
 # REVISIONS
 # The final revision adds settings of its own to the base's and takes its floorplan from the
 # base's routed layout.
-ifeq ($(REVISION),final)
+ifeq ($(REVISION),final_eco1)
+FLOW_CONFIG := $(CURDIR)/flow/config_final.mk
+FLOW_SETTINGS := flow/config.mk flow/config_final.mk
+else ifeq ($(REVISION),final)
 FLOW_CONFIG := $(CURDIR)/flow/config_final.mk
 FLOW_SETTINGS := flow/config.mk flow/config_final.mk
 FLOW_BASE_DEF := build/flow/l1pf/final.def
@@ -36,13 +39,22 @@ ORFS_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(abspath $(FLOW_SDC)) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST))
 ORFS = $(call ORFS_IN,$(FLOW_RESULTS))
+ifeq ($(REVISION),final_eco1)
+ORFS_ECO = $(call ORFS_IN,$(FLOW_ECO)) FLOW_VARIANT=eco \
+  L1PF_ECO_INPUT=$(abspath $(FLOW_ECO1_START)) L1PF_ECO_PATCH=$(abspath $(FLOW_ECO1_PATCH))
+else
 ORFS_ECO = $(call ORFS_IN,$(FLOW_ECO)) FLOW_VARIANT=eco \
   L1PF_ECO_INPUT=$(abspath $(FLOW_RESULTS))/6_final.odb
+endif
 
 .PHONY: flow flow-floorplan flow-place flow-cts flow-route flow-finish flow-eco flow-def flow-gds \
   flow-placed-def FORCE
 
+ifeq ($(REVISION),final_eco1)
+flow: flow-eco flow-def flow-gds
+else
 flow: flow-finish flow-eco flow-def flow-gds
+endif
 
 # INPUT STAMPS
 # A stamp is rewritten only when the content of a stage's inputs changes, so a checkout
@@ -172,11 +184,13 @@ $(FLOW_RESULTS)/final.gds: $(FLOW_ECO)/6_final.gds
 # GDS. The final.def and final.gds that sign-off reads are copied from it.
 flow-eco: $(FLOW_ECO)/6_final.def $(FLOW_ECO)/6_final.gds
 
+ifneq ($(REVISION),final_eco1)
 $(FLOW_ECO)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/eco.inputs
 	rm -rf $(FLOW_ECO)
 	mkdir -p $(FLOW_ECO)
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
 	test -s $@
+endif
 
 $(FLOW_ECO)/6_final.def: $(FLOW_ECO)/6_1_fill.odb
 	$(ORFS_ECO) do-6_report
@@ -184,3 +198,19 @@ $(FLOW_ECO)/6_final.def: $(FLOW_ECO)/6_1_fill.odb
 $(FLOW_ECO)/6_final.gds: $(FLOW_ECO)/6_final.def
 	$(ORFS_ECO) do-gds
 
+
+# FUNCTIONAL ECO
+# The first functional ECO of the final revision starts from the final revision's routed
+# database after its timing ECO and lays nothing out again. flow/eco1.tcl applies the logic
+# patch, places only the new cells, routes the changed nets and fills, in a variant of its
+# own (build/final_eco1/flow/l1pf/eco), which then gets the flow's final report and GDS like
+# the timing ECO.
+ifeq ($(REVISION),final_eco1)
+$(eval $(call flow_stamp,eco1,$(FLOW_SETTINGS) flow/eco1.tcl $(FLOW_ECO1_PATCH)))
+
+$(FLOW_ECO)/6_1_fill.odb: $(FLOW_ECO1_START) $(FLOW_RESULTS)/eco1.inputs
+	rm -rf $(FLOW_ECO)
+	mkdir -p $(FLOW_ECO)
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/eco1.tcl) RUN_LOG_NAME_STEM=6_0_eco1
+	test -s $@
+endif
