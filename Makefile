@@ -17,6 +17,10 @@ else ifeq ($(REVISION),final_eco1)
 BUILD := build/final_eco1
 SOURCE_PREFIX := build/final_eco1/src/
 SIGNOFF_CONFIG := signoff/l1pf_final_eco1.toml
+FLOW_ECO1_START := build/final/flow/l1pf/eco/6_final.odb
+FLOW_ECO1_START_NETLIST := build/final/flow/l1pf/eco/6_final.v
+FLOW_ECO1_START_DEF := build/final/flow/l1pf/final.def
+FLOW_ECO1_PATCH := $(BUILD)/flow/l1pf/patch.tcl
 ifeq ($(wildcard $(SOURCE_PREFIX)design.json),)
 $(error the ECO sources are not prepared: run make with a target ending in -eco1)
 endif
@@ -102,7 +106,8 @@ build/final_eco1/design.json: build/final_eco1/sources.sha256
 eco1-sources: build/final_eco1/design.json
 
 # make synth-eco1 is make synth on the ECO's sources, and so on for each of these targets.
-ECO1_TARGETS := synth ci-function
+# make flow-eco1 runs only the ECO stage on the final revision's routed database.
+ECO1_TARGETS := synth ci-function flow signoff-run own-checks
 .PHONY: eco1-sources $(addsuffix -eco1,$(ECO1_TARGETS))
 
 $(addsuffix -eco1,$(ECO1_TARGETS)): %-eco1: eco1-sources
@@ -201,7 +206,8 @@ ci-equivalence: flow-place
 # The whole rebuild from a clean checkout: synthesis, layout to GDS, the command and our own
 # checks, for the base revision and then the final. Each step runs even when an earlier one
 # fails, and the last line counts them.
-SIGNOFF_STEPS := flow signoff-run own-checks flow-final signoff-run-final own-checks-final
+SIGNOFF_STEPS := flow signoff-run own-checks flow-final signoff-run-final own-checks-final \
+  flow-eco1 signoff-run-eco1 own-checks-eco1
 
 signoff:
 	@passed=0; failed=0; missed=""; \
@@ -213,9 +219,17 @@ signoff:
 signoff-run: flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 
+ifeq ($(REVISION),final_eco1)
+# The ECO places cells but lays nothing out again, so its own routed DEF is checked against the
+# targets, with the zone densities of the final revision's global placement, which it keeps.
+own-checks: flow reset-x scan-test clock-report vt-share
+	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/final.def --global-def build/final/flow/l1pf/3_3_place_gp.def \
+	  --floorplan-def build/final/flow/l1pf/2_floorplan.def --utilization-target 54 --base build/flow/l1pf/final.def
+else
 own-checks: flow-placed-def $(FLOW_RESULTS)/2_floorplan.def reset-x scan-test clock-report vt-share
 	python3 scripts/check_floorplan.py $(FLOW_RESULTS)/placed.def --global-def $(FLOW_RESULTS)/3_3_place_gp.def \
 	  --floorplan-def $(FLOW_RESULTS)/2_floorplan.def $(FLOORPLAN_CHECK_FLAGS)
+endif
 
 # The checks read the routed results as they stand and never start the flow. A missing
 # file fails the check. They run on the three processors given here.
@@ -224,6 +238,11 @@ CLOCK_DIR := $(BUILD)/clocks
 
 # The own checks read the layout that sign-off reads, the one after the ECO stage.
 ROUTED_RESULTS := $(FLOW_RESULTS)/eco
+ifeq ($(REVISION),final_eco1)
+ROUTED_SDC := $(ROUTED_RESULTS)/6_1_fill.sdc
+else
+ROUTED_SDC := $(FLOW_RESULTS)/6_final.sdc
+endif
 
 scan-test:
 	taskset -c $(CHECK_CPUS) python3 scripts/scan_shift_test.py $(ROUTED_RESULTS)/6_final.v \
@@ -232,7 +251,7 @@ scan-test:
 clock-report:
 	@mkdir -p $(CLOCK_DIR)
 	@for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_RESULTS=$(ROUTED_RESULTS) CLOCK_SDC=$(FLOW_RESULTS)/6_final.sdc \
+	  CLOCK_CORNER=$$corner CLOCK_RESULTS=$(ROUTED_RESULTS) CLOCK_SDC=$(ROUTED_SDC) \
 	    taskset -c $(CHECK_CPUS) \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/report_clocks.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 & \
 	done; wait; \
@@ -245,6 +264,24 @@ clock-report:
 
 vt-share:
 	python3 scripts/vt_share.py $(ROUTED_RESULTS)/6_final.v $(VT_SHARE_FLAGS)
+
+# FUNCTIONAL ECO PATCH
+# The logic patch of the ECO is derived from the ECO's synthesized netlist and the netlist of
+# the start database. It is derived again whenever either netlist or the script changes.
+ifeq ($(REVISION),final_eco1)
+$(eval $(call flow_stamp,patch,$(FLOW_NETLIST) $(FLOW_ECO1_START_NETLIST) $(FLOW_ECO1_START_DEF) \
+  scripts/functional_patch.py))
+
+$(FLOW_RESULTS)/patch.inputs: $(SYNTH_DIR)/$(SYNTH_TOP).v
+
+$(FLOW_ECO1_PATCH): $(FLOW_RESULTS)/patch.inputs
+	python3 scripts/functional_patch.py $(FLOW_ECO1_START_NETLIST) $(FLOW_NETLIST) --liberty $(SYNTH_LIBS) \
+	  --def $(FLOW_ECO1_START_DEF) --prefix eco1_ --tcl $@ --removed $(FLOW_RESULTS)/patch_removed.txt \
+	  > $(FLOW_RESULTS)/patch.log 2>&1 || { tail -20 $(FLOW_RESULTS)/patch.log; exit 1; }
+	@grep -E "^(endpoints|substitution|patch|check):" $(FLOW_RESULTS)/patch.log
+
+$(FLOW_RESULTS)/eco1.inputs: $(FLOW_ECO1_PATCH)
+endif
 
 # PICTURE
 FLOW_PICTURE_STAGE ?= placed

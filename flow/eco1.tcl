@@ -1,0 +1,310 @@
+# LIBRARIES
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $library
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+
+# DESIGN
+read_db $::env(L1PF_ECO_INPUT)
+set block [ord::get_db_block]
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# PARASITICS
+# One extraction serves both corners, as in the timing ECO.
+proc extract_routed {tag} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/6_0_eco1_$tag.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_slack {tag} {
+  set file $::env(REPORTS_DIR)/6_0_eco1_$tag.rpt
+  foreach corner {slow fast} {
+    puts [format "eco1 %s %s: setup %.2f ps (total %.2f), hold %.2f ps (total %.2f)" $tag $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    report_checks -path_delay max -corner $corner -group_path_count 5 -endpoint_path_count 1 \
+      -format end >> $file
+    report_checks -path_delay min -corner $corner -group_path_count 5 -endpoint_path_count 1 \
+      -format end >> $file
+  }
+  puts "eco1 $tag: [sta::endpoint_violation_count min] hold and [sta::endpoint_violation_count max] setup endpoints fail"
+}
+
+# Worst paths through the new cells, at both corners.
+proc report_patch_paths {tag cells} {
+  set file $::env(REPORTS_DIR)/6_0_eco1_${tag}_patch.rpt
+  set worst_setup 1e9
+  set worst_hold 1e9
+  set pins [get_pins -of_objects [get_cells $cells] -filter "direction == output"]
+  foreach corner {slow fast} {
+    report_checks -through $pins -path_delay max -corner $corner -group_path_count 3 \
+      -endpoint_path_count 1 >> $file
+    report_checks -through $pins -path_delay min -corner $corner -group_path_count 3 \
+      -endpoint_path_count 1 >> $file
+    set setup [get_property [lindex [find_timing_paths -through $pins -path_delay max -corner $corner] 0] slack]
+    set hold [get_property [lindex [find_timing_paths -through $pins -path_delay min -corner $corner] 0] slack]
+    puts [format "eco1 %s %s through the new cells: setup %.2f ps, hold %.2f ps" $tag $corner $setup $hold]
+    set worst_setup [expr {min($worst_setup, $setup)}]
+    set worst_hold [expr {min($worst_hold, $hold)}]
+  }
+  return [list $worst_setup $worst_hold]
+}
+
+# Reports of an earlier run would be appended to.
+file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/6_0_eco1_*]
+
+extract_routed before
+set ::clock_tree_built 1
+read_sdc $::env(L1PF_SDC_FILE)
+set_propagated_clock [all_clocks]
+report_slack before
+
+# START SNAPSHOT
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+}
+
+set masters_before [dict create]
+set placed_before [dict create]
+set fill_before [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set masters_before $name [[$inst getMaster] getName]
+  dict set placed_before $name [$inst getLocation]
+  if {[[$inst getMaster] isFiller]} {
+    dict set fill_before $name [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# LOGIC PATCH
+# Fill is taken out everywhere and put back after routing. Fill in a gap that the patch leaves
+# as it was comes back with the same name, master and place.
+remove_fillers
+global_route -start_incremental
+source $::env(L1PF_ECO_PATCH)
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters_before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+set removed [lmap name [dict keys $masters_before] {
+  if {[$block findInst $name] ne "NULL" || [dict exists $fill_before $name]} {
+    continue
+  }
+  set name
+}]
+puts "eco1: patch adds [llength $added] cells and removes [llength $removed]"
+
+# PLACEMENT OF NEW CELLS
+# Each new cell starts at the mean of the cells it connects to. Cells that connect only to
+# other new cells wait for those, so the loop runs until every one has a place.
+set unplaced $added
+while {[llength $unplaced] > 0} {
+  set waiting {}
+  foreach inst $unplaced {
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE"} {
+          set box [$cell getBBox]
+          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+          incr count
+        }
+      }
+    }
+    if {$count == 0} {
+      lappend waiting $inst
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
+      [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $waiting] == [llength $unplaced]} {
+    utl::error FLW 771 "eco1: [llength $waiting] new cells connect to no placed cell"
+  }
+  set unplaced $waiting
+}
+
+# Every start cell is locked, so that the legalizer moves only the new ones.
+proc place_new_cells {} {
+  global block masters_before placed_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set moved 0
+  foreach inst $locked {
+    if {[$inst getLocation] ne [dict get $placed_before [$inst getName]]} {
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    utl::error FLW 772 "eco1: $moved start cells have moved"
+  }
+}
+
+place_new_cells
+foreach inst $added {
+  set box [$inst getBBox]
+  puts "eco1 placed [$inst getName] [[$inst getMaster] getName] at [$box xMin] [$box yMin]"
+}
+
+# WIRES TO REDO
+# A net is rerouted where its pins changed or it reaches a new cell. Its old wire is
+# removed, or the router keeps the stale branches.
+proc redo_wires {} {
+  global block masters_before pins_before
+  set rerouted [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set name [$net getName]
+    set redo [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {![dict exists $masters_before [[$iterm getInst] getName]]} {
+        set redo 1
+      }
+    }
+    if {$redo} {
+      dict set rerouted $name $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  return $rerouted
+}
+
+set rerouted [redo_wires]
+puts "eco1: [llength $added] cells added, [llength $removed] removed, [dict size $rerouted] nets rerouted"
+
+# GLOBAL ROUTE
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco1_congestion.rpt
+estimate_parasitics -global_routing
+report_slack global_route
+set patch_slack [report_patch_paths global_route [lmap inst $added {$inst getName}]]
+
+# REPAIR OF THE CHANGED PATHS
+# Start cells are held by dont_touch, so a path that fails through the patch is mended by
+# sizing and buffering the new cells alone.
+if {[lindex $patch_slack 0] < 0 || [lindex $patch_slack 1] < 0} {
+  set start_cells [lmap inst [$block getInsts] {
+    if {![dict exists $masters_before [$inst getName]]} {
+      continue
+    }
+    $inst getName
+  }]
+  set_dont_touch [get_cells $start_cells]
+  global_route -start_incremental
+  if {[lindex $patch_slack 0] < 0} {
+    repair_timing -setup -setup_margin 0 -verbose
+  }
+  if {[lindex $patch_slack 1] < 0} {
+    repair_timing -hold -hold_margin $::env(L1PF_ECO_HOLD_MARGIN) -verbose
+  }
+  place_new_cells
+  set rerouted [redo_wires]
+  set added [lmap inst [$block getInsts] {
+    if {[dict exists $masters_before [$inst getName]]} {
+      continue
+    }
+    set inst
+  }]
+  puts "eco1: after repair [llength $added] cells added, [dict size $rerouted] nets rerouted"
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_slack repair
+  report_patch_paths repair [lmap inst $added {$inst getName}]
+  unset_dont_touch [get_cells $start_cells]
+}
+
+# No start cell may have changed its master.
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+if {$resized > 0} {
+  utl::error FLW 773 "eco1: $resized start cells were resized"
+}
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas
+
+# FILL AND SUPPLY
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Fill that differs from the start's is a removed start cell for the frozen comparison.
+set fill_changed {}
+dict for {name before} $fill_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [list [[$inst getMaster] getName] [$inst getLocation]] ne $before} {
+    lappend fill_changed $name
+  }
+}
+set list_file [open $::env(REPORTS_DIR)/6_0_eco1_removed.txt w]
+foreach name [concat $removed $fill_changed] {
+  puts $list_file $name
+}
+close $list_file
+set list_file [open $::env(REPORTS_DIR)/6_0_eco1_added.txt w]
+foreach inst $added {
+  puts $list_file [$inst getName]
+}
+close $list_file
+puts "eco1: [llength $fill_changed] fill cells differ from the start"
+
+# RESULT
+extract_routed after
+report_slack after
+report_patch_paths after [lmap inst $added {$inst getName}]
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
