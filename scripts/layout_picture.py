@@ -15,6 +15,7 @@ UNITS = [
 ]
 LOGIC = (215, 215, 215)
 MACRO = (40, 40, 40)
+HIGHLIGHT = (0, 0, 0)
 SKIPPED = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -61,9 +62,13 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--highlight", help="file of cell names, one a line, drawn on top in black (an ECO's new cells)")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
+    highlight = set()
+    if args.highlight:
+        highlight = {line.split()[0].replace("\\", "") for line in open(args.highlight) if line.strip()}
     units, die, components = read_def(args.def_file)
     if die is None or not components:
         raise SystemExit("no die area or no placed components in " + args.def_file)
@@ -80,7 +85,7 @@ def main():
 
     # GATES, THEN REGISTERS, THEN MACROS
     # Synthesis renames most gates, so only registers, which keep their names, show their unit.
-    layers = ([], [], [])
+    layers = ([], [], [], [])
     missing = set()
     for name, master, x, y, orient in components:
         if master.startswith(SKIPPED):
@@ -93,6 +98,11 @@ def main():
             w, h = h, w
         if master.startswith("fakeregfile"):
             layers[2].append((x, y, w, h, MACRO))
+            continue
+        if name in highlight:
+            # A new cell is drawn at least four pixels wide, so that single gates show.
+            grow = 2.0 / scale
+            layers[3].append((x - grow, y - grow, w + 2 * grow, h + 2 * grow, HIGHLIGHT))
             continue
         colour = next((c for prefix, c in UNITS if name.startswith(prefix)), None)
         layers[0 if colour is None else 1].append((x, y, w, h, colour or LOGIC))
