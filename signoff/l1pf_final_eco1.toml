@@ -16,3 +16,15 @@ gds = "build/final_eco1/flow/l1pf/final.gds"
 start = "build/final/flow/l1pf/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
+except = ["_099373_", "_099390_", "remap10392"]
+reason = "the old drivers of three stream window nets, which the logic patch replaces and which drive nothing after it"
+
+# Size of the change, estimated from the derived patch before the layout run (56 cells added,
+# 123 start and new nets touched by it).
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "nets_rerouted"
+max = 150
