@@ -729,13 +729,22 @@ def main():
         for key in list(patch.by_signature):
             patch.by_signature[key] = [n for n in patch.by_signature[key] if n not in touched or
                                        any(n == old for old, _, _, _ in accepted)]
+        functional = fan_in(start, cells, [start_points[p] for p in new_points])
         for old, net, inverted, count in accepted:
             driver = start.driver[old][0]
             target = patch.realize(net, locations.get(driver))
             if inverted:
                 target = patch.invert(target)
             print(f"substitution: {old} takes new net {net}{' inverted' if inverted else ''}, mending {count} endpoints")
+            # Sinks that reach no compared endpoint, such as the scan input of the next flop
+            # in a chain or a hold buffer in front of it, keep the start net.
             for name, pin in start.sinks[old]:
+                master, pins = start.insts[name]
+                if cells[master]["sequential"]:
+                    if (name, pin) not in new_points:
+                        continue
+                elif not any(pins[o] in functional for o in cells[master]["outputs"] if o in pins):
+                    continue
                 changed[(name, pin)] = (old, target)
         remaining = {point: changed_points[point] for point in pending}
     else:
