@@ -98,8 +98,9 @@ def read_def(path):
         if not match:
             continue
         name = match.group(1).replace("\\", "")
+        # Routing points of a routed DEF, such as ( * 114525 ), have the same form.
         connections = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", entry)
-                       if not re.match(r"^-?\d", inst)]
+                       if not re.match(r"^-?\d", inst) and not re.match(r"^-?\d", pin)]
         design["nets"][name] = connections
         for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", entry):
             design["wired_layers"][layer].add(name)
