@@ -239,3 +239,13 @@ view with a 10% derate, so every slack here is an estimate.
      - 0
      - 11,234
      - R20 to R22 release 1.0
+   * - R25
+     - 0e773ac (final ECO 1, on the layout of R22)
+     - ECO stage to GDS, sign-off checks of the ECO
+     - +26.3 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - none new (incremental)
+     - 0 (router)
+     - 11,240
+     - R25 first functional ECO of the final revision
