@@ -227,8 +227,9 @@ report_slack global_route
 set patch_slack [report_patch_paths global_route [lmap inst $added {$inst getName}]]
 
 # REPAIR OF THE CHANGED PATHS
-# Start cells are held by dont_touch, so a path that fails through the patch is mended by
-# sizing and buffering the new cells alone.
+# Start cells are held by dont_touch, so a path that fails through the patch is mended on the
+# new cells alone. Buffers add to the cells that the ECO's goal counts, so sizing, swaps and
+# remapping go first, and buffers only mend what they leave.
 if {[lindex $patch_slack 0] < 0 || [lindex $patch_slack 1] < 0} {
   set start_cells [lmap inst [$block getInsts] {
     if {![dict exists $masters_before [$inst getName]]} {
@@ -239,7 +240,10 @@ if {[lindex $patch_slack 0] < 0 || [lindex $patch_slack 1] < 0} {
   set_dont_touch [get_cells $start_cells]
   global_route -start_incremental
   if {[lindex $patch_slack 0] < 0} {
-    repair_timing -setup -setup_margin 0 -verbose
+    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -verbose
+    if {[worst_slack -max] < 0} {
+      repair_timing -setup -setup_margin 0 -skip_gate_cloning -verbose
+    }
   }
   if {[lindex $patch_slack 1] < 0} {
     repair_timing -hold -hold_margin $::env(L1PF_ECO_HOLD_MARGIN) -verbose

@@ -1,4 +1,4 @@
-R24 bench of the first functional ECO
+R25 bench of the first functional ECO
 =====================================
 
 The first functional ECO of the final revision gives a trigger the whole window of its engine

@@ -1,4 +1,4 @@
-R25 first functional ECO of the final revision
+R26 first functional ECO of the final revision
 ==============================================
 
 The ECO gives each training bank a ``widened`` flag per engine in S3, set when the slot raises
@@ -7,7 +7,7 @@ stride triggers. The RTL change is the patch in ``eco/final_eco1``. ``make flow-
 to the final revision's routed database after its timing ECO (R22's layout), places only new
 cells and routes only the changed nets. Nothing of the final layout is built again.
 
-.. image:: images/r25-eco1-cells.png
+.. image:: images/r26-eco1-cells.png
    :width: 500
 
 The new cells are drawn in black. They sit beside the stride banks between the first two macro
