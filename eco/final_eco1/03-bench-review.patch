@@ -1,0 +1,313 @@
+Final revision, first functional ECO: directed cases for the review of the full window (a raise on a tracker's last line, a DMAX write over a stored distance, a window beside a busy write port, a window of duplicates, a window cut at the page boundary, a lower with no issue).
+
+diff --git a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
+index 1d6c52d..3e09973 100644
+--- a/tb/l1pf_tb.sv
++++ b/tb/l1pf_tb.sv
+@@ -1055,6 +1055,8 @@ module l1pf_tb;
+ 
+     widen_cases();
+     distance_write_in_window();
++    dmax_write_far_ends();
++    flagged_window_shared_port();
+   endtask
+ 
+   // WIDENED WINDOWS
+@@ -1565,6 +1567,278 @@ module l1pf_tb;
+     set_degree(3);
+   endtask
+ 
++  // FULL WINDOW REVIEW CASES
++  // Each case first walks its PC to aggressive level 4 at the distance given, with DMAX holding
++  // it there, in epochs of late hits.
++  task automatic review_start(int engine, bit [35:0] pc, bit [47:0] base, int degree, int held,
++                              inout int step);
++    drain(40);
++    clear_expectations();
++    clear_counters();
++    strict = 1;
++    set_ctrl(3'(1 << engine));
++    set_degree(degree);
++    set_threshold(192, 13);
++    set_epoch(engine == EngineStream ? 128 : 64);
++    set_distance(3'b111, held);
++    for (int epoch = 0; epoch < 10; epoch++) begin
++      if (model.state_kind(pc, engine) == StateAggressive && model.state_level(pc, engine) == 4
++          && model.state_distance(pc, engine) == held)
++        break;
++      walk_epoch(engine, pc, base, step, KindAllLate, degree > 5 ? 12 : 6);
++    end
++    expect_level("review walk", pc, engine, 5);
++    expect_distance("review walk", pc, engine, held);
++  endtask
++
++  task automatic review_finish(string name);
++    close_phase(name);
++    check_drop_counters(name);
++    set_distance(3'b111, 7);
++    set_threshold(192, 13);
++    set_epoch(256);
++    set_degree(3);
++  endtask
++
++  // DR-47: DMAX RAISED OVER A STORED DISTANCE
++  // The stored distance is 3 and DMAX drops to 2 and back to 3 within one epoch, so no slot
++  // evaluates between the writes. The far ends move out by one line at the next trigger, and
++  // no trigger is flagged. At c = 3 and m = 4 the trigger after the write passes over L1 offset
++  // 5 of the last trigger at distance 2, which stays L2-only, and L2 offset 10, which stays
++  // unrequested.
++  task automatic dmax_write_far_ends();
++    bit [35:0] pc = make_pc(1, 100, 16'hDD01);
++    bit [47:0] base = 48'h000D_0100_0000;
++    string name = "DMAX raised over a stored distance";
++    int step = 0;
++    int last;
++    review_start(EngineStride, pc, base, 3, 3, step);
++    set_epoch(256);
++    quiet_boundary();
++    walk_groups(EngineStride, pc, base, step, KindAllLate, 3, 6);
++    drain(20);
++    set_distance(3'b111, 2);
++    walk_groups(EngineStride, pc, base, step, KindAllLate, 6, 6);
++    drain(20);
++    last = step - 1;
++    set_distance(3'b111, 3);
++    walk_groups(EngineStride, pc, base, step, KindAllLate, 6, 6);
++    drain(20);
++    expect_distance(name, pc, EngineStride, 3);
++    if (ever_l1.exists(line_of(walk_address(EngineStride, base, last + 6))))
++      fail($sformatf("%s: L1 offset 6 of the last trigger at distance 2 appeared on pf_l1", name));
++    if (!ever_l2.exists(line_of(walk_address(EngineStride, base, last + 6))))
++      fail($sformatf("%s: L1 offset 6 of the last trigger at distance 2 never appeared on pf_l2", name));
++    if (ever_l2.exists(line_of(walk_address(EngineStride, base, last + 11))))
++      fail($sformatf("%s: offset 11 of the last trigger at distance 2 appeared on pf_l2", name));
++    review_finish(name);
++  endtask
++
++  // DR-48: FLAGGED WINDOW BESIDE THE OTHER BANK'S STRIDE GENERATOR
++  // A bank 0 PC at c = 10 and level 4 raises its distance from 2 to 3, while a new bank 1 PC
++  // loads every cycle with a steady stride, so its generator holds a candidate for the shared L1
++  // write port in nearly every cycle. The window then takes about twice its ten cycles, and the
++  // triggers of both PCs that arrive meanwhile are dropped. The lines of the other PC sit in
++  // another filter bank, so that the window's L2 lookups do not wait behind its L1 lookups.
++  task automatic flagged_window_shared_port();
++    bit [35:0] pc = make_pc(0, 105, 16'hDD06);
++    bit [35:0] pc_other = make_pc(1, 106, 16'hDD07);
++    bit [47:0] base = 48'h000D_0600_0000;
++    bit [47:0] base_other = 48'h000D_0700_0040;
++    string name = "flagged window beside a trigger every cycle";
++    int step = 0;
++    int window_start;
++    longint busy_before;
++    longint busy_after;
++    longint model_before;
++    review_start(EngineStride, pc, base, 10, 2, step);
++    set_distance(3'b111, 3);
++    set_epoch(256);
++    quiet_boundary();
++    for (int k = 0; k < 4; k++)
++      push_group(no_load(), make_load(pc_other, base_other + 48'(k) * 256, KindRaw), 12);
++    drain(20);
++    read_counter(RegBusyDrops, busy_before);
++    model_before = model.busy_drops;
++    window_start = step;
++    for (int k = 0; k < 32; k++) begin
++      bench_load_t own = no_load();
++      if (k % 4 == 0 && k < 16)
++        own = make_load(pc, walk_address(EngineStride, base, step++), KindAllLate);
++      push(own, make_load(pc_other, base_other + 48'(k + 4) * 256, KindRaw));
++    end
++    push_idle(20);
++    drain(20);
++    read_counter(RegBusyDrops, busy_after);
++    expect_distance(name, pc, EngineStride, 3);
++    for (int k = 4; k <= 13; k++)
++      if (!ever_l1.exists(line_of(walk_address(EngineStride, base, window_start + k))))
++        fail($sformatf("%s: L1 offset %0d of the window never appeared on pf_l1", name, k));
++    $display("%s: BUSY_DROPS advanced by %0d, model %0d to %0d", name, busy_after - busy_before,
++             model.busy_drops - model_before, model.busy_drops + model.busy_unsure - model_before);
++    if (busy_after - busy_before <= 9)
++      fail($sformatf("%s: BUSY_DROPS advanced by %0d, the shared port gives more than 9", name,
++                     busy_after - busy_before));
++    review_finish(name);
++  endtask
++
++  // DR-49: FLAGGED WINDOW OF DUPLICATES
++  // A raise from 0 to 1 at level 4 and c = 4 gives the window offsets 2 to 5 into L1 and 6 to 10
++  // into L2. Its first two cycles hold lines that earlier far ends requested, so the filter drops
++  // them, and the first request leaves with the upgrade of offset 4 in cycle 9. L2 offset 8 is a
++  // duplicate too. The model checks that no request of the window carries first.
++  task automatic flagged_window_duplicates();
++    bit [35:0] pc = make_pc(0, 101, 16'hDD02);
++    bit [47:0] base = 48'h000D_0200_0000;
++    string name = "flagged window of duplicates";
++    int step = 0;
++    int latency;
++    longint duplicates_before;
++    longint duplicates_after;
++    review_start(EngineStride, pc, base, 4, 0, step);
++    set_distance(3'b111, 1);
++    quiet_boundary();
++    drain(20);
++    read_counter(RegDuplicates, duplicates_before);
++    first_request_cycle = -1;
++    push(make_load(pc, walk_address(EngineStride, base, step++), KindAllLate), no_load());
++    drain(30);
++    latency = int'(first_request_cycle - 1 - last_drive_cycle);
++    read_counter(RegDuplicates, duplicates_after);
++    expect_distance(name, pc, EngineStride, 1);
++    $display("%s: first request in cycle %0d, %0d duplicates", name, latency,
++             duplicates_after - duplicates_before);
++    if (first_request_cycle < 0 || latency != 9)
++      fail($sformatf("%s: first request in cycle %0d, the window gives 9", name, latency));
++    if (duplicates_after - duplicates_before != 5)
++      fail($sformatf("%s: DUPLICATES advanced by %0d, the window gives 5", name,
++                     duplicates_after - duplicates_before));
++    walk_groups(EngineStride, pc, base, step, KindAllLate, 4, 6);
++    drain(20);
++    review_finish(name);
++  endtask
++
++  // DR-46: STREAM RAISE ON A TRACKER'S LAST LINE
++  // The PC trains a tracker in page B up to line 10 and then one in page A up to line 62. The
++  // raising slot loads line 63 of page A, which fires no trigger, and the next load goes to
++  // line 11 of page B. That trigger emits its far ends only, so with c = 3 and m = 4 line 16 of
++  // page B stays L2-only and line 21 is not requested into L2.
++  task automatic stream_last_line_raise();
++    bit [35:0] pc = make_pc(1, 102, 16'hDD03);
++    bit [47:0] base = 48'h000D_0300_0000;
++    bit [47:0] page_b;
++    bit [47:0] page_a;
++    string name = "stream raise on a tracker's last line";
++    int step = 0;
++    int line;
++    review_start(EngineStream, pc, base, 3, 2, step);
++    page_b = walk_address(EngineStream, base, step);
++    page_a = page_b + 48'h1000;
++    quiet_boundary();
++    line = 0;
++    walk_groups(EngineStream, pc, page_b, line, KindAllLate, 11, 6);
++    line = 0;
++    walk_groups(EngineStream, pc, page_a, line, KindAllLate, 63, 6);
++    drain(20);
++    set_distance(3'b111, 3);
++    quiet_boundary();
++    push_trained(make_load(pc, page_a + 63 * 64, KindAllLate));
++    line = 11;
++    walk_groups(EngineStream, pc, page_b, line, KindAllLate, 10, 6);
++    drain(20);
++    expect_distance(name, pc, EngineStream, 3);
++    if (ever_l1.exists(line_of(page_b + 16 * 64)))
++      fail($sformatf("%s: line 16 of page B appeared on pf_l1", name));
++    if (ever_l2.exists(line_of(page_b + 21 * 64)))
++      fail($sformatf("%s: line 21 of page B appeared on pf_l2", name));
++    review_finish(name);
++  endtask
++
++  // DR-51: FLAGGED STREAM WINDOW CUT AT THE PAGE BOUNDARY
++  // At c = 4 the raising slot loads line 58 of its page, so its window at distance 3 holds lines
++  // 62 and 63 and ends after two cycles. The loads of lines 59 and 60, two and three cycles
++  // later, reach a free generator and are not counted in BUSY_DROPS.
++  task automatic stream_cut_window();
++    bit [35:0] pc = make_pc(0, 103, 16'hDD04);
++    bit [47:0] base = 48'h000D_0400_0000;
++    bit [47:0] page;
++    string name = "flagged stream window cut at the page boundary";
++    int step = 0;
++    int line = 0;
++    longint busy_before;
++    longint busy_after;
++    review_start(EngineStream, pc, base, 4, 2, step);
++    page = walk_address(EngineStream, base, step);
++    quiet_boundary();
++    walk_groups(EngineStream, pc, page, line, KindAllLate, 58, 6);
++    drain(20);
++    set_distance(3'b111, 3);
++    read_counter(RegBusyDrops, busy_before);
++    quiet_boundary();
++    push(make_load(pc, page + 58 * 64, KindAllLate), no_load());
++    push_idle(1);
++    push(make_load(pc, page + 59 * 64, KindAllLate), no_load());
++    push(make_load(pc, page + 60 * 64, KindAllLate), no_load());
++    push_idle(12);
++    line = 61;
++    walk_groups(EngineStream, pc, page, line, KindAllLate, 3, 6);
++    drain(20);
++    read_counter(RegBusyDrops, busy_after);
++    expect_distance(name, pc, EngineStream, 3);
++    if (busy_after != busy_before)
++      fail($sformatf("%s: BUSY_DROPS advanced by %0d, the cut window gives 0", name,
++                     busy_after - busy_before));
++    review_finish(name);
++  endtask
++
++  // DR-52: LOWER AFTER AN EPOCH WITH NO ISSUE
++  // The PC trains page B up to line 10 and page A up to line 58, so that lines 59 to 63 of page
++  // A were requested into L1. The next epoch loads only those five lines, whose windows lie past
++  // the page, so it counts confirmations and in-flight hits and no issue. With DMAX raised to 3
++  // its evaluation lowers the distance in the slot of line 11 of page B, which emits far ends
++  // only. The load of line 12 follows two cycles later and finds its generator free.
++  task automatic no_issue_lower();
++    bit [35:0] pc = make_pc(1, 104, 16'hDD05);
++    bit [47:0] base = 48'h000D_0500_0000;
++    bit [47:0] page_b;
++    bit [47:0] page_a;
++    string name = "lower after an epoch with no issue";
++    int step = 0;
++    int line;
++    int stored;
++    longint busy_before;
++    longint busy_after;
++    review_start(EngineStream, pc, base, 3, 2, step);
++    page_b = walk_address(EngineStream, base, step);
++    page_a = page_b + 48'h1000;
++    quiet_boundary();
++    line = 0;
++    walk_groups(EngineStream, pc, page_b, line, KindAllLate, 11, 6);
++    line = 0;
++    walk_groups(EngineStream, pc, page_a, line, KindAllLate, 59, 6);
++    drain(20);
++    quiet_boundary();
++    line = 59;
++    walk_groups(EngineStream, pc, page_a, line, KindAllLate, 5, 6);
++    drain(20);
++    stored = model.state_distance(pc, EngineStream);
++    set_distance(3'b111, 3);
++    read_counter(RegBusyDrops, busy_before);
++    quiet_boundary();
++    push(make_load(pc, page_b + 11 * 64, KindAllLate), no_load());
++    push_idle(1);
++    push(make_load(pc, page_b + 12 * 64, KindAllLate), no_load());
++    push_idle(12);
++    drain(20);
++    read_counter(RegBusyDrops, busy_after);
++    $display("%s: distance %0d to %0d", name, stored, model.state_distance(pc, EngineStream));
++    expect_distance(name, pc, EngineStream, stored > 0 ? stored - 1 : 0);
++    if (busy_after != busy_before)
++      fail($sformatf("%s: BUSY_DROPS advanced by %0d, far ends only give 0", name,
++                     busy_after - busy_before));
++    review_finish(name);
++  endtask
++
+   // LATENCY
+   task automatic run_latency();
+     bit [35:0] pc [2];
+@@ -5600,6 +5874,9 @@ module l1pf_tb;
+                     48'h0006_3000_0000, step);
+     check_drop_counters("stream distance");
+     stream_raise();
++    stream_last_line_raise();
++    stream_cut_window();
++    no_issue_lower();
+   endtask
+ 
+   task automatic lookahead_spatial();
+@@ -6003,7 +6280,7 @@ module l1pf_tb;
+     strict = 1;
+     case (test_name)
+       "workload": run_workload();
+-      "latency":  run_latency();
++      "latency":  begin run_latency(); flagged_window_duplicates(); end
+       "stride":   run_stride();
+       "pair":     begin run_pair(); conflict_three(); end
+       "spatial":  begin run_spatial(); pattern_readback(); end
