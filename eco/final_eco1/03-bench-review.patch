@@ -1,7 +1,7 @@
-Final revision, first functional ECO: directed cases for the review of the full window (a raise on a tracker's last line, a DMAX write over a stored distance, a window beside a busy write port, a window of duplicates, a window cut at the page boundary, a lower with no issue).
+Final revision, first functional ECO: directed cases for the review of the full window (a raise on a tracker's last line, a DMAX write over a stored distance, a window beside a busy write port, a window of duplicates, a window cut at the page boundary, a lower with no issue, a return from blocked with a raise and no trigger).
 
 diff --git a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
-index 1d6c52d..3e09973 100644
+index 1d6c52d..697a6cc 100644
 --- a/tb/l1pf_tb.sv
 +++ b/tb/l1pf_tb.sv
 @@ -1055,6 +1055,8 @@ module l1pf_tb;
@@ -13,7 +13,7 @@ index 1d6c52d..3e09973 100644
    endtask
  
    // WIDENED WINDOWS
-@@ -1565,6 +1567,278 @@ module l1pf_tb;
+@@ -1565,6 +1567,344 @@ module l1pf_tb;
      set_degree(3);
    endtask
  
@@ -241,6 +241,72 @@ index 1d6c52d..3e09973 100644
 +    review_finish(name);
 +  endtask
 +
++  // DR-50: RETURN FROM BLOCKED WITH A RAISE AND NO TRIGGER
++  // A new stream PC walks page P with cold loads, so the first slot of the next epoch blocks it
++  // for one epoch. The far end of the walk's last load is held in the L1 queue until after that
++  // slot, so it is the one issue of the blocked epoch, which then confirms it and the line before
++  // it in flight on channel 1. The slot that returns the engine to unidentified also raises its
++  // distance from 0 to 1, and it loads line 0 of a new page, which fires nothing. The next load,
++  // line k + 1 of page P on channel 0, is not flagged, so line k + 4 stays unrequested.
++  task automatic blocked_return_raise();
++    bit [35:0] pc = make_pc(0, 107, 16'hDD08);
++    bit [47:0] page = 48'h000D_0800_0000;
++    bit [47:0] other = 48'h000D_0900_0000;
++    string name = "return from blocked with a raise and no trigger";
++    int line = 0;
++    int last = 20;
++    drain(40);
++    clear_expectations();
++    clear_counters();
++    strict = 1;
++    set_ctrl(3'b001);
++    set_degree(3);
++    set_threshold(192, 13);
++    set_epoch(128);
++    set_distance(3'b111, 7);
++    set_dead(150, 1);
++
++    // the cold epoch
++    quiet_boundary();
++    walk_groups(EngineStream, pc, page, line, KindCold, last, 6);
++    drain(20);
++    push_noise(loads_ahead_to_boundary() - 3);
++    push_idle(2);
++    ready_force_low = 1;
++    push(make_load(pc, page + 48'(last) * 64, KindCold), no_load());
++    push_idle(2);
++    push(noise_load(), noise_load());
++
++    // the blocking slot and the blocked epoch on channel 1
++    push(no_load(), make_load(pc, page + 48'(last + 1) * 64, KindAllLate));
++    drain(12);
++    ready_force_low = 0;
++    push_idle(8);
++    push(no_load(), make_load(pc, page + 48'(last + 2) * 64, KindAllLate));
++    push_idle(2);
++    push(no_load(), make_load(pc, page + 48'(last + 3) * 64, KindAllLate));
++    push_idle(10);
++    drain(20);
++    if (model.state_kind(pc, EngineStream) != StateBlocked)
++      fail($sformatf("%s: the model did not block the engine", name));
++
++    // the returning slot and the next trigger
++    quiet_boundary();
++    push(make_load(pc, other, KindRaw), no_load());
++    push_idle(2);
++    push(make_load(pc, page + 48'(last + 1) * 64, KindRaw), no_load());
++    push_idle(12);
++    drain(20);
++    expect_level(name, pc, EngineStream, 0);
++    expect_distance(name, pc, EngineStream, 1);
++    if (ever_l1.exists(line_of(page + 48'(last + 4) * 64)))
++      fail($sformatf("%s: line %0d of page P appeared on pf_l1", name, last + 4));
++    if (!ever_l1.exists(line_of(page + 48'(last + 5) * 64)))
++      fail($sformatf("%s: line %0d of page P never appeared on pf_l1", name, last + 5));
++    set_dead(150, 8);
++    review_finish(name);
++  endtask
++
 +  // DR-52: LOWER AFTER AN EPOCH WITH NO ISSUE
 +  // The PC trains page B up to line 10 and page A up to line 58, so that lines 59 to 63 of page
 +  // A were requested into L1. The next epoch loads only those five lines, whose windows lie past
@@ -292,17 +358,18 @@ index 1d6c52d..3e09973 100644
    // LATENCY
    task automatic run_latency();
      bit [35:0] pc [2];
-@@ -5600,6 +5874,9 @@ module l1pf_tb;
+@@ -5600,6 +5940,10 @@ module l1pf_tb;
                      48'h0006_3000_0000, step);
      check_drop_counters("stream distance");
      stream_raise();
 +    stream_last_line_raise();
 +    stream_cut_window();
 +    no_issue_lower();
++    blocked_return_raise();
    endtask
  
    task automatic lookahead_spatial();
-@@ -6003,7 +6280,7 @@ module l1pf_tb;
+@@ -6003,7 +6347,7 @@ module l1pf_tb;
      strict = 1;
      case (test_name)
        "workload": run_workload();
