@@ -742,11 +742,16 @@ Findings
      - medium
      - ECO 1. A flagged stream window at line 58 (d = 3, c = 4) emits two
        lines and meets the page boundary. The busy time was not given.
-     - The specification states that a cut window keeps the generator busy
-       only while it emits, and that an empty one loads nothing.
-     - A flagged stream window cut at the page boundary, followed by a
-       trigger on the same channel, compared with the model.
-     - open
+     - The specification gives the busy time of a cut window. It first said
+       that the generator is busy only while it emits. The case showed that
+       the stream generator, unchanged since the base, stays busy one cycle
+       after its last line in the page, and the specification now says so.
+     - A flagged stream window cut at the page boundary, followed by loads
+       two and three cycles later (stream run).
+     - closed by the stream run of the ECO bench, whose direct check counts
+       one busy drop. The model leaves that cycle open rather than holding
+       it. The case fails on an RTL copy that keeps the cut window busy for
+       max(c, m + 1) cycles.
    * - DR-52
      - low
      - ECO 1. With I = 0, C = 2 and F = 2 the raw raise and promote compares

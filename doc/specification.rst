@@ -1320,8 +1320,8 @@ generator is busy for max(c, m + 1) cycles, or c when unidentified, and for
 each further cycle in which it holds a candidate that lost the shared write
 port (`Generators`_). It sets ``first`` on the candidates of its first cycle.
 The stream window still stops at the page boundary. A window cut there keeps
-its generator busy only for the cycles in which it emits, and a window with no
-line left loads nothing, as for a newly identified entry. The largest window
+its generator busy for one more cycle after its last line in the page, in
+which it emits nothing, as in the base and the final revision (DR-51). The largest window
 (c = 10, m = 4, d = 7) takes 10 cycles and reaches offset 22.
 
 The spatial engine is unchanged and takes no flag. Its walk already emits the

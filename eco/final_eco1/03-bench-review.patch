@@ -1,7 +1,48 @@
-Final revision, first functional ECO: directed cases for the review of the full window (a raise on a tracker's last line, a DMAX write over a stored distance, a window beside a busy write port, a window of duplicates, a window cut at the page boundary, a lower with no issue, a return from blocked with a raise and no trigger).
 
+diff --git a/tb/l1pf_model.sv b/tb/l1pf_model.sv
+index 8aa1a1c..68b8beb 100644
+--- a/tb/l1pf_model.sv
++++ b/tb/l1pf_model.sv
+@@ -896,6 +896,21 @@ package l1pf_model_pkg;
+       if (load_generator(generator, l1, l2, either) || l1.size() + l2.size() == 0) begin
+         foreach (extra[i])
+           offer(extra[i], out);
++
++        // The stream generator stays busy one cycle after a whole window that the page
++        // boundary cut, which the model leaves open (DR-51).
++        if (engine == EngineStream && whole[0] && steps[0] > 0) begin
++          int in_page = 0;
++          foreach (reach[i])
++            if (reach[i] > distances[0])
++              in_page++;
++          if (in_page < degree + levels[0]) begin
++            if (open_until[generator] < now || now + steps[0] - 1 < open_from[generator])
++              open_from[generator] = now + steps[0] - 1;
++            if (now + steps[0] + 2 > open_until[generator])
++              open_until[generator] = now + steps[0] + 2;
++          end
++        end
+         if (used[1] && steps[0] != steps[1]) begin
+           longint earliest = now + (steps[0] < steps[1] ? steps[0] : steps[1]) - 1;
+           longint latest = now + (steps[0] > steps[1] ? steps[0] : steps[1]) + 1;
+@@ -927,8 +942,14 @@ package l1pf_model_pkg;
+       bit loose;
+       bit spatial = generator == 2 || generator == 3;
+       bit open_span = now >= open_from[generator] && now <= open_until[generator];
+-      if (steps == 0 && !spatial)
++
++      // A trigger with no line inside its page loads nothing, but the DUT may count it as a
++      // busy drop where the generator may still be busy.
++      if (steps == 0 && !spatial) begin
++        if (open_span || steps_left(generator) > 0)
++          busy_unsure++;
+         return 0;
++      end
+       loose = (last_emit[generator] == now - 1 && last_multi[generator]) || loose_window
+               || open_span;
+       if (open_span && now + steps + 1 > open_until[generator])
 diff --git a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
-index 1d6c52d..697a6cc 100644
+index 1d6c52d..4fbebd9 100644
 --- a/tb/l1pf_tb.sv
 +++ b/tb/l1pf_tb.sv
 @@ -1055,6 +1055,8 @@ module l1pf_tb;
@@ -13,7 +54,7 @@ index 1d6c52d..697a6cc 100644
    endtask
  
    // WIDENED WINDOWS
-@@ -1565,6 +1567,344 @@ module l1pf_tb;
+@@ -1565,6 +1567,345 @@ module l1pf_tb;
      set_degree(3);
    endtask
  
@@ -206,8 +247,9 @@ index 1d6c52d..697a6cc 100644
 +
 +  // DR-51: FLAGGED STREAM WINDOW CUT AT THE PAGE BOUNDARY
 +  // At c = 4 the raising slot loads line 58 of its page, so its window at distance 3 holds lines
-+  // 62 and 63 and ends after two cycles. The loads of lines 59 and 60, two and three cycles
-+  // later, reach a free generator and are not counted in BUSY_DROPS.
++  // 62 and 63. The generator stays busy one cycle after line 63, so the load of line 59, two
++  // cycles later, is dropped and counted in BUSY_DROPS, and the load of line 60 is not. The
++  // model frees the generator after line 63, so only this check holds the extra cycle.
 +  task automatic stream_cut_window();
 +    bit [35:0] pc = make_pc(0, 103, 16'hDD04);
 +    bit [47:0] base = 48'h000D_0400_0000;
@@ -235,8 +277,8 @@ index 1d6c52d..697a6cc 100644
 +    drain(20);
 +    read_counter(RegBusyDrops, busy_after);
 +    expect_distance(name, pc, EngineStream, 3);
-+    if (busy_after != busy_before)
-+      fail($sformatf("%s: BUSY_DROPS advanced by %0d, the cut window gives 0", name,
++    if (busy_after != busy_before + 1)
++      fail($sformatf("%s: BUSY_DROPS advanced by %0d, the cut window gives 1", name,
 +                     busy_after - busy_before));
 +    review_finish(name);
 +  endtask
@@ -358,7 +400,7 @@ index 1d6c52d..697a6cc 100644
    // LATENCY
    task automatic run_latency();
      bit [35:0] pc [2];
-@@ -5600,6 +5940,10 @@ module l1pf_tb;
+@@ -5600,6 +5941,10 @@ module l1pf_tb;
                      48'h0006_3000_0000, step);
      check_drop_counters("stream distance");
      stream_raise();
@@ -369,7 +411,7 @@ index 1d6c52d..697a6cc 100644
    endtask
  
    task automatic lookahead_spatial();
-@@ -6003,7 +6347,7 @@ module l1pf_tb;
+@@ -6003,7 +6348,7 @@ module l1pf_tb;
      strict = 1;
      case (test_name)
        "workload": run_workload();
