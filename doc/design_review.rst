@@ -698,18 +698,23 @@ Findings
        younger load takes the tracker's update.
      - None in the design: the flag has no register. The specification no
        longer claims that every gap closes and lists these cases.
-     - A stream case in the ECO bench whose widening slot hits the
-       tracker's last line, compared with the model.
-     - open
+     - Stream run of the ECO bench: a raise on a tracker's last line.
+     - closed by the stream run. The raising slot loads line 63 of page A and
+       the next load falls on the PC's tracker of page B, whose passed-over
+       lines never reach L1 or L2. It fails on an RTL copy that holds the flag
+       into the next slot. A younger load of another PC that takes the
+       tracker's update is not covered.
    * - DR-47
      - medium
      - ECO 1. With stored d = 3 and DMAX = 2, a write of DMAX = 3 moves the
        far ends out at the next trigger with no raise and so no flag.
      - None in the design. The specification states it, as for a
        ``DEGREE`` write in the base.
-     - A case in the ECO bench that raises DMAX over a stored distance and
-       checks far ends only.
-     - open
+     - Stride run of the ECO bench: DMAX raised over a stored distance.
+     - closed by the stride run. With a stored distance of 3, DMAX written 2
+       and then 3 leaves the passed-over lines as in the final revision. It
+       fails on an RTL copy that flags a trigger after a ``DISTANCE``
+       write.
    * - DR-48
      - medium
      - ECO 1. A flagged stride window at c = 10 shares the write port with
@@ -717,9 +722,13 @@ Findings
        than max(c, m + 1) - 1 triggers are dropped.
      - The specification gives the busy time with the lost port turns and
        no longer bounds the loss by max(c, m + 1) - 1.
-     - A flagged window at c = 10 beside a stride trigger of the other bank
-       every cycle, compared with the model.
-     - open
+     - Stride run of the ECO bench: a flagged window beside a trigger every
+       cycle.
+     - closed by the stride run. At c = 10 every L1 line of the window
+       appears and BUSY_DROPS advances by 13, more than 9. It fails on an RTL
+       copy whose stride generator finishes without its port turn. The
+       model's range of busy drops there is wide (2 to 34), so the direct
+       check is the sharp one.
    * - DR-49
      - medium
      - ECO 1. After a raise at level 4 (c = 4, d = 0 to 1) the window's first
@@ -728,16 +737,26 @@ Findings
      - None in the design, since the customer asked for the nearest line
        first. The specification states it. The 7-cycle latency of a
        trigger's first candidate, measured by the latency run, is unchanged.
-     - The latency run of the ECO bench, and its duplicate case.
-     - open
+     - Latency run of the ECO bench: its 7 cycles, and a flagged window of
+       duplicates.
+     - closed by the latency run. The latency stays 7 cycles. In the case the
+       first request leaves in cycle 9, DUPLICATES advances by 5, and the
+       model compares ``first`` on every request. It fails on an RTL copy
+       that sets ``first`` on every candidate of a window. A fault that moves
+       ``first`` to the first issued request cannot be written in the
+       generator.
    * - DR-50
      - medium
      - ECO 1. An engine returns from blocked and raises in a slot with no
        trigger. "At its first trigger" could mean the next slot's trigger,
        which would need a stored flag.
      - The specification says the slot's own trigger.
-     - A case in the ECO bench with no trigger in the widening slot.
-     - open
+     - Stream run of the ECO bench: a return from blocked with a raise and no
+       trigger.
+     - closed by the stream run. The next trigger emits far ends only. It
+       fails on an RTL copy that holds the flag into the next slot. The case
+       holds ``pf_l1_ready`` low so that the blocked epoch issues one line,
+       which the raise needs.
    * - DR-51
      - medium
      - ECO 1. A flagged stream window at line 58 (d = 3, c = 4) emits two
@@ -758,9 +777,11 @@ Findings
        are both true while the engine lowers. The text formed the flag from
        those compares.
      - The specification forms the flag from the evaluation's outcome.
-     - An evaluation with no issue and counted confirmations, which must
-       give no flag.
-     - open
+     - Stream run of the ECO bench: a lower after an epoch with no issue.
+     - closed by the stream run. The next load finds the generator free. It
+       fails on an RTL copy that forms the flag from the raw compares. The
+       lowered window's lines are all duplicates, so the fault shows only in
+       BUSY_DROPS.
    * - DR-53
      - low
      - ECO 1. "Promoted to the next aggressive level" could include
