@@ -243,13 +243,43 @@ location on the machine that ran it.
      - 0
      - 11,234
      - R20 to R22 release 1.0
-   * - R25
-     - 0e773ac (final ECO 1, on the layout of R22)
-     - ECO stage to GDS, sign-off checks of the ECO
+   * - R23
+     - 946aaa5 (base, filter fix, layout of R16)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +22.6 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 1 edge
+     - 0
+     - 10,311
+     - R23 and R24 release 1.1
+   * - R24
+     - 80a23ff (final, filter fix, layout of R17)
+     - whole sign-off with the release bars, SIGNOFF PASS
      - +26.3 (sign-off, SS)
      - 0
      - +11.5 (sign-off, FF)
-     - none new (incremental)
+     - 1 edge
+     - 0
+     - 11,234
+     - R23 and R24 release 1.1
+   * - R25
+     - 711f71f (ECO 1 bench)
+     - bench, coverage and mutants only
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - as R22
+     - R25 bench of the first functional ECO
+   * - R26
+     - eaa6e95 (ECO 1 stage on the layout of R17)
+     - ECO stage to GDS, partial sign-off
+     - +20.5 through the new cells (router, SS)
+     - 0
+     - +12.1 (router, FF)
+     - incremental, none
      - 0 (router)
-     - 11,240
-     - R25 first functional ECO of the final revision
+     - 11,239
+     - R26 first functional ECO of the final revision

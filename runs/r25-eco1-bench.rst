@@ -145,6 +145,22 @@ A second run with ``--only bench,coverage,mutants`` on the same patch passed eve
 The two survivors are those of the final revision: the ``COUNTER_CLEAR`` decode during table
 clearing and the age written by table clearing, which no port can observe.
 
+Review cases
+------------
+
+The review of the specification's new text (DR-46 to DR-53) added a case for each of DR-46
+to DR-52, as a third patch of the bench (``eco/final_eco1/03-bench-review.patch``) that only
+adds tasks and one call each in the stride, latency and stream runs. The design review names
+each case and the fault copy that it fails on. The cases ran in the four-state simulator; their
+first run in Verilator is the bench check of R27.
+
+The DR-51 case, a flagged stream window cut at the page boundary, failed on the ECO's RTL:
+``BUSY_DROPS`` advanced by 1 where the text allowed none. The stream generator finishes a cut
+window one cycle after its last line in the page, when its position has left the page, and it
+has done so since the base. The specification was corrected to that behaviour, the case now
+counts that one drop, and the model leaves the cycle open instead of holding it, so the
+direct check is the one that pins it. Every run of the ECO bench then passed in the simulator.
+
 Not checked
 -----------
 
@@ -152,3 +168,12 @@ Not checked
   entries open, so a fault that loses such an L2 request is not seen there.
 - A trigger that the model drops but the DUT may have loaded inside an open span is only
   offered as open lines, and the triggers after it are not followed exactly.
+- The model does not hold the extra busy cycle of a stream window cut at the page boundary, and
+  it allows a busy drop for a trigger with no line in its page wherever the generator may be
+  busy. Only the DR-51 case checks that cycle exactly.
+- In a first form of the DR-48 case both PCs' lines fell into one filter bank, and the RTL
+  issued a window's L2 lines well after the model (one of them 44 cycles later) and dropped one
+  as a duplicate of an L1 request that had gone out first. The case was moved to two filter
+  banks. The model does not hold the wait of an L2 head behind L1 lookups of the same bank,
+  and this difference was not settled.
+- Of DR-46, the younger load of another PC that takes the tracker's update is not covered.

@@ -88,46 +88,63 @@ At global route the worst path through the new cells failed setup by 90 ps, from
 
 The failing paths are the ten stream positions and run through the patch alone, so the start
 cells were held with ``set_dont_touch`` and the repair worked on the new cells and their nets.
-It inserted 10 buffers and rebuilt the flag and its inverter as two cells, which left
-+19.7 ps through the new cells at global route. Detailed routing reached 0 violations in four iterations, and the antenna check found
-none.
+Detailed routing reached 0 violations, and the antenna check found none. The goals of 60 cells
+added and 150 nets rerouted, the estimate made from the derived patch before the layout run,
+were missed, so the repair was tried three ways:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Repair of the new cells
+     - Cells added
+     - Nets rerouted
+     - Setup through the new cells, SS, router extraction
+   * - sizing and buffering (first layout)
+     - 66
+     - 158
+     - +22.5 ps
+   * - sizing, swaps and remapping only
+     - 56
+     - not signed
+     - -17.8 ps, six endpoints
+   * - sizing, swaps and remapping, then buffers for what is left (kept)
+     - 65
+     - 153
+     - +20.5 ps
+
+The kept stage sizes first and buffers only what is left, 9 buffers. The late start net
+``_099372_`` sets the floor: the flag that follows it must reach ten position adders, and no
+size of the two new gates makes up the 131 ps they add. Both goals are missed by that margin and
+stand in ``signoff/pending`` with their cause. The specification's own estimate, made before
+the RTL, was about 34 cells (15 a bank and 4 at the triggers), without the inverters that the
+reused nets need and without repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (kept stage)
      - Start (R22 layout)
      - After the ECO
-   * - setup, SS, sign-off extraction
-     - +26.3 ps
-     - +26.3 ps
-   * - hold, FF, sign-off extraction
-     - +11.5 ps
-     - +11.5 ps
    * - setup, SS, router extraction
      - +14.5 ps
      - +14.5 ps
    * - hold, FF, router extraction
      - +12.1 ps
-     - +11.8 ps
+     - +12.1 ps
    * - worst path through the new cells, SS and FF
      - 
-     - setup +22.5 ps, hold +31.7 ps
-   * - cells added, removed, resized, moved
+     - setup +20.5 ps, hold +31.8 ps
+   * - cells added, removed, resized, moved (sign-off's frozen check)
      - 
-     - 66, 3, 0, 0
-   * - nets rerouted
+     - 65, 3, 0, 0
+   * - nets rerouted (sign-off's frozen check)
      - 
-     - 158
+     - 153
    * - router violations
      - 0
      - 0
 
-The estimate made from the patch before the layout run was 60 cells added and 150 nets
-rerouted, and these stand as the configuration's goals. The run added 66 cells, because of the
-ten repair buffers, and the sign-off command counts 158 rerouted nets against the stage's own
-count of 145, since the router also re-wired some neighbours. Both goals are missed and stand
-in ``signoff/pending``.
+The sign-off figures of the kept layout are those of R27.
 
 Scan chains
 -----------
@@ -184,28 +201,20 @@ fixed layout.
 Own checks
 ----------
 
-``make own-checks-eco1`` passes the four-state reset simulation, the scan shift through all eight
-chains, the clock report at both corners and the SLVT share (5.67%). The floorplan check reads
-the ECO's routed DEF with the final revision's global placement, because the ECO places cells
-but runs no placement of its own. It first stopped on routing points that it read as
-connections, which is fixed. It now passes utilization (57.7%), the base macros, pins and grid,
-the macro columns and the zone densities, but fails chain tracing:
-
-::
-
-  FAIL chain tracing: chain 0 after 546 flops (0 successors); chain 1 after 189 flops ...
-  FAIL chain coverage: 4670 of 12096 scan flops on a chain
-
-The final revision's own routed DEF fails in exactly the same way, so the cause is the check,
-which stops where a flop output also feeds a repair buffer, and not the ECO. It stands in
-``signoff/pending``.
+``make own-checks-eco1`` passes on the kept layout at commit 0b54b88: the four-state reset
+simulation, the scan shift through all eight chains of 1,512 flops, the clock report (register
+skew 38.8 ps at SS and 27.9 ps at FF, as in the final revision) and the SLVT share (5.67%). The
+floorplan check reads the ECO's routed DEF with the final revision's global placement, because
+the ECO places cells but runs no placement of its own. It passes utilization (57.7% routed),
+the base macros, pins and grid, the macro columns, the zone densities and the scan chains.
+Its chain tracing first stopped on every routed layout, the final revision's too, where repair
+had put an inverter pair on a scan path, and it now follows inverters as it follows buffers
+(commit c22b162).
 
 Not checked
 -----------
 
 - The DRC deck ran on a sample of 58 windows, and nothing makes it cover the new cells.
-- The stage was run on the draft RTL patch. If the reviewed patch differs, the derivation and
-  the three names under ``except`` must be made again.
 - The patch is proven by the equivalence checks, not by the simulation inside the script, which
   only screens it. A change that random and witness stimulus both miss would be copied as a
   cone of its own or left out, and only the equivalence checks would show it.
