@@ -34,6 +34,11 @@ The final revision's bench, which the patch of ``eco/final`` makes from the
 base's, passes every run in sign-off run R22 at commit cdabee6, where the
 coverage check measured 99.5% of lines and 98.1% of branches and the mutant
 check caught 28 of 30 mutants over all modules and 20 of 20 in control logic.
+The ECO's bench, which the patches of ``eco/final_eco1`` make from the final
+revision's, passed every run with coverage of 99.5% of lines and 98.1% of
+branches and 28 of 30 mutants over all modules and 20 of 20 in control logic in
+R25, before the review cases were added. With them, every run passes in the
+four-state simulator at commit 3bef56b.
 
 Findings
 ========

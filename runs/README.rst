@@ -283,3 +283,14 @@ location on the machine that ran it.
      - 0 (router)
      - 11,239
      - R26 first functional ECO of the final revision
+   * - R27
+     - 3bef56b (ECO 1, layout of R26)
+     - whole sign-off with ``--record``, stopped with the session before the function checks
+       ended
+     - +26.3 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - incremental, none
+     - 0
+     - 11,239
+     - R27 whole sign-off run of the first functional ECO
