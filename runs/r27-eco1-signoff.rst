@@ -25,7 +25,7 @@ top edge.
   PASS  drc          3 of 3      PASS  coverage     3 of 3
           note: frozen placement: frozen.except allows 3 changes
 
-The run had not ended when the session closed, about 110 minutes in, and was stopped with it.
+The run had not ended when the session closed, more than 100 minutes in, and was stopped with it.
 It had passed the 23 checks above, with antenna and rebuilt not applicable. Each build of the
 ECO's bench in Verilator spends about 37 minutes in its one-thread conversion and 10 in its
 compile, and the run makes six of them (bench, coverage, mutants, activity and the two
