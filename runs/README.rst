@@ -285,8 +285,8 @@ location on the machine that ran it.
      - R26 first functional ECO of the final revision
    * - R27
      - 3bef56b (ECO 1, layout of R26)
-     - whole sign-off with ``--record``, stopped with the session before its bench, mutants,
-       gate-level, power and drop checks ended
+     - whole sign-off with ``--record``, 25 checks passed, stopped with the session before its
+       mutants, power and drop checks ended
      - +26.3 (sign-off, SS)
      - 0
      - +11.5 (sign-off, FF)
