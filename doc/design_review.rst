@@ -38,7 +38,8 @@ The ECO's bench, which the patches of ``eco/final_eco1`` make from the final
 revision's, passed every run with coverage of 99.5% of lines and 98.1% of
 branches and 28 of 30 mutants over all modules and 20 of 20 in control logic in
 R25, before the review cases were added. With them, every run passes in the
-four-state simulator at commit 3bef56b.
+four-state simulator at commit 3bef56b, and in Verilator in the bench check of
+R27.
 
 Findings
 ========

@@ -152,7 +152,7 @@ The review of the specification's new text (DR-46 to DR-53) added a case for eac
 to DR-52, as a third patch of the bench (``eco/final_eco1/03-bench-review.patch``) that only
 adds tasks and one call each in the stride, latency and stream runs. The design review names
 each case and the fault copy that it fails on. The cases ran in the four-state simulator; their
-first run in Verilator is the bench check of R27.
+first run in Verilator, the bench check of R27, passed.
 
 The DR-51 case, a flagged stream window cut at the page boundary, failed on the ECO's RTL:
 ``BUSY_DROPS`` advanced by 1 where the text allowed none. The stream generator finishes a cut
