@@ -320,17 +320,20 @@ vt-share:
 	python3 scripts/vt_share.py $(ROUTED_RESULTS)/6_final.v $(VT_SHARE_FLAGS)
 
 # FUNCTIONAL ECO PATCH
+# The patch's gates are mapped again only from masters that the layout may use.
+PATCH_DONT_USE := $(shell sed -n 's/^override DONT_USE_CELLS = //p' flow/config.mk)
 # The logic patch of the ECO is derived from the ECO's synthesized netlist and the netlist of
 # the start database. It is derived again whenever either netlist or the script changes.
 ifeq ($(REVISION),final_eco1)
 $(eval $(call flow_stamp,patch,$(FLOW_NETLIST) $(FLOW_ECO1_START_NETLIST) $(FLOW_ECO1_START_DEF) \
-  scripts/functional_patch.py))
+  scripts/functional_patch.py flow/config.mk))
 
 $(FLOW_RESULTS)/patch.inputs: $(SYNTH_DIR)/$(SYNTH_TOP).v
 
 $(FLOW_ECO1_PATCH): $(FLOW_RESULTS)/patch.inputs
 	python3 scripts/functional_patch.py $(FLOW_ECO1_START_NETLIST) $(FLOW_NETLIST) --liberty $(SYNTH_LIBS) \
 	  --def $(FLOW_ECO1_START_DEF) --prefix eco1_ --tcl $@ --removed $(FLOW_RESULTS)/patch_removed.txt \
+	  --dont-use "$(PATCH_DONT_USE)" \
 	  > $(FLOW_RESULTS)/patch.log 2>&1 || { tail -20 $(FLOW_RESULTS)/patch.log; exit 1; }
 	@grep -E "^(endpoints|substitution|patch|check):" $(FLOW_RESULTS)/patch.log
 

@@ -2,10 +2,12 @@
 import argparse
 import gzip
 import hashlib
+import itertools
 import re
 import sys
 import zlib
 from collections import Counter, defaultdict
+from fnmatch import fnmatch
 
 import numpy as np
 
@@ -617,6 +619,242 @@ def sweep(insts, cells, outputs, seeds):
     return removed
 
 
+# LOCAL REMAPPING OF THE PATCH
+# The patch copies the resynthesized gates as they are. A copied gate can then carry the same
+# start net on two pins, take a start net only through a new inverter, or drive a target only
+# through one, where the start layout has one gate. The pass below maps each such gate again
+# from the library by its truth table: over its distinct inputs, with its output inverter taken
+# in (as the inverting gate of the same inputs, or as the dual gate of the complemented inputs
+# where every complement is at hand), or with an input inverter taken in. Every new gate is
+# checked against the function it replaces, and the patched netlist is simulated after.
+DRIVES = {"x1": 0, "x2": 1, "x3": 2, "x4": 3}
+
+
+def truth_table(cell, pins, order):
+    """Output of a one-output cell over the nets in order, pins mapping cell pins to nets."""
+    count = len(order)
+    index = np.arange(2 ** count, dtype=np.uint64)
+    var = {net: (index >> np.uint64(k)) & np.uint64(1) for k, net in enumerate(order)}
+    env = {pin: var[net] for pin, net in pins.items() if pin in cell["inputs"]}
+    code = cell["code"][cell["outputs"][0]]
+    return tuple(int(v) for v in np.asarray(eval(code, {}, env), dtype=np.uint64) & np.uint64(1))
+
+
+class Matcher:
+    def __init__(self, cells, usable):
+        self.cells = cells
+        self.by_count = defaultdict(list)
+        for name in sorted(usable):
+            cell = cells[name]
+            if cell["sequential"] or len(cell["outputs"]) != 1 or not 1 <= len(cell["inputs"]) <= 6:
+                continue
+            inputs = cell["inputs"]
+            table = truth_table(cell, {p: p for p in inputs}, inputs)
+            self.by_count[len(inputs)].append((name, inputs, table))
+        self.cache = {}
+
+    @staticmethod
+    def rank(name, like):
+        drive = lambda master: (re.search(r"x\d+", master.split("_")[0]) or re.search("", "")).group(0)
+        return (name.rsplit("_", 1)[-1] != like.rsplit("_", 1)[-1], drive(name) != drive(like),
+                DRIVES.get(drive(name), 9), name)
+
+    def match(self, table, count, like):
+        """A usable master and pin order whose output is table over count ordered inputs."""
+        key = (table, count)
+        if key not in self.cache:
+            found = []
+            index = np.arange(2 ** count)
+            for name, inputs, own in self.by_count.get(count, ()):
+                own = np.array(own)
+                for order in itertools.permutations(range(count)):
+                    # Pin order[k] of the master takes input k.
+                    at = np.zeros(2 ** count, dtype=np.int64)
+                    for k, pin in enumerate(order):
+                        at |= ((index >> k) & 1) << pin
+                    if tuple(int(v) for v in own[at]) == table:
+                        found.append((name, [inputs[pin] for pin in order]))
+                        break
+            self.cache[key] = found
+        found = self.cache[key]
+        if not found:
+            return None
+        return min(found, key=lambda item: self.rank(item[0], like))
+
+
+def remap(patch, targets, forbidden, usable):
+    cells = patch.cells
+    matcher = Matcher(cells, usable)
+    counts = Counter()
+
+    def output(inst):
+        master, connection = patch.added[inst]
+        return connection[cells[master]["outputs"][0]]
+
+    def index():
+        driver = {}
+        sinks = defaultdict(list)
+        for inst, (master, connection) in patch.added.items():
+            for pin, net in connection.items():
+                if pin in cells[master]["outputs"]:
+                    driver[net] = inst
+                else:
+                    sinks[net].append((inst, pin))
+        for net in targets:
+            sinks[net].append(("target", net))
+        return driver, sinks
+
+    def inputs_of(inst):
+        master, connection = patch.added[inst]
+        nets = []
+        for pin in cells[master]["inputs"]:
+            if pin in connection and connection[pin] not in nets:
+                nets.append(connection[pin])
+        return nets
+
+    def function(inst, order):
+        master, connection = patch.added[inst]
+        return truth_table(cells[master], connection, order)
+
+    def support(table, order):
+        # Inputs on which the table depends.
+        kept = []
+        for k, net in enumerate(order):
+            step = 1 << k
+            if any(table[i] != table[i ^ step] for i in range(len(table))):
+                kept.append(net)
+        return kept
+
+    def rebuild(inst, table, order, out):
+        """Map inst again for table over order, driving out. Returns False if nothing fits."""
+        master = patch.added[inst][0]
+        kept = support(table, order)
+        if len(kept) < len(order):
+            positions = [order.index(net) for net in kept]
+            table = tuple(table[sum(((i >> j) & 1) << positions[j] for j in range(len(kept)))]
+                          for i in range(2 ** len(kept)))
+            order = kept
+        found = matcher.match(table, len(order), master)
+        if found is None:
+            return False
+        name, pins = found
+        connection = {pin: net for pin, net in zip(pins, order)}
+        connection[cells[name]["outputs"][0]] = out
+        patch.added[inst] = (name, connection)
+        return True
+
+    def is_inverter(inst):
+        master, connection = patch.added[inst]
+        cell = cells[master]
+        return len(cell["inputs"]) == 1 and function(inst, inputs_of(inst)) == (1, 0)
+
+    def start_complement(net):
+        if net in forbidden:
+            return None
+        driver = patch.start.driver.get(net)
+        if driver and driver[0] != "port":
+            master, pins = patch.start.insts[driver[0]]
+            cell = cells[master]
+            if len(cell["inputs"]) == 1 and truth_table(cell, pins, [pins[cell["inputs"][0]]]) == (1, 0):
+                source = pins[cell["inputs"][0]]
+                if source not in forbidden and not patch.start_values.get(source, (0, 0, True))[2]:
+                    return source
+        value = patch.start_values.get(net)
+        if value and not value[2]:
+            found = [n for n in patch.by_signature.get(value[1], ()) if n not in forbidden]
+            if found:
+                return sorted(found)[0]
+        return None
+
+    changed = True
+    while changed:
+        changed = False
+        driver, sinks = index()
+        for inst in sorted(patch.added):
+            if inst not in patch.added:
+                continue
+            driver, sinks = index()
+            master, connection = patch.added[inst]
+            if is_inverter(inst):
+                inner = connection[cells[master]["inputs"][0]]
+                if not sinks[output(inst)]:
+                    continue
+                gate = driver.get(inner)
+                if gate is None or is_inverter(gate) or len(sinks[inner]) != 1:
+                    continue
+                order = inputs_of(gate)
+                table = function(gate, order)
+                out = output(inst)
+                # The dual gate of the complemented inputs, where each complement is at hand.
+                complements, flips = [], []
+                for net in order:
+                    source = driver.get(net)
+                    if source is None:
+                        other = start_complement(net)
+                    elif is_inverter(source):
+                        other = inputs_of(source)[0]
+                    elif len(sinks[net]) == 1:
+                        other = net
+                        flips.append(source)
+                    else:
+                        other = None
+                    if other is None or other in complements:
+                        complements = None
+                        break
+                    complements.append(other)
+                saved = {name: patch.added[name] for name in [gate] + flips}
+                if complements is not None:
+                    dual = tuple(1 - table[(2 ** len(order) - 1) ^ i] for i in range(len(table)))
+                    done = rebuild(gate, dual, complements, out)
+                    for flip in flips:
+                        if not done:
+                            break
+                        inner_order = inputs_of(flip)
+                        inverse = tuple(1 - v for v in function(flip, inner_order))
+                        done = rebuild(flip, inverse, inner_order, output(flip))
+                    if done:
+                        counts["dual"] += 1
+                    else:
+                        patch.added.update(saved)
+                else:
+                    done = False
+                if not done:
+                    done = rebuild(gate, tuple(1 - v for v in table), order, out)
+                    if done:
+                        counts["inverting"] += 1
+                if done:
+                    del patch.added[inst]
+                    patch.new_nets = [net for net in patch.new_nets if net != inner]
+                    changed = True
+                continue
+            order = inputs_of(inst)
+            table = function(inst, order)
+            pins_used = [p for p in cells[master]["inputs"] if p in connection]
+            # An input inverter of a start net with no other sink.
+            for position, net in enumerate(order):
+                source = driver.get(net)
+                if source is None or not is_inverter(source) or len(sinks[net]) != 1:
+                    continue
+                inner = inputs_of(source)[0]
+                if inner in order:
+                    continue
+                absorbed = tuple(table[i ^ (1 << position)] for i in range(len(table)))
+                new_order = order[:position] + [inner] + order[position + 1:]
+                if rebuild(inst, absorbed, new_order, output(inst)):
+                    counts["input"] += 1
+                    changed = True
+                    break
+            else:
+                # A gate that carries one net on two pins, or does not depend on a pin.
+                if len(order) < len(pins_used) or len(support(table, order)) < len(order):
+                    before = patch.added[inst]
+                    if rebuild(inst, table, order, output(inst)) and patch.added[inst][0] != before[0]:
+                        counts["smaller"] += 1
+                        changed = True
+    # Inverters left without a sink go with the sweep.
+    return counts
+
+
 def tcl_name(name):
     return "{" + name + "}"
 
@@ -676,6 +914,9 @@ def main():
     parser.add_argument("--no-substitute", dest="substitute", action="store_false",
                         help="copy every changed cone from its endpoint")
     parser.add_argument("--rounds", type=int, default=ROUNDS, help="rounds of stimulus")
+    parser.add_argument("--no-remap", dest="remap", action="store_false",
+                        help="keep the copied gates as the resynthesized netlist has them")
+    parser.add_argument("--dont-use", default="", help="masters the remapping may not use, as patterns in one string")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -753,6 +994,14 @@ def main():
         target = patch.realize(net, locations.get(inst))
         changed[(inst, pin)] = (start_points[(inst, pin)], target)
 
+    if args.remap:
+        usable = [m for m in cells if not any(fnmatch(m, p) for p in args.dont_use.split())]
+        forbidden = {old for old, _ in changed.values()}
+        counts = remap(patch, [target for _, target in changed.values()], forbidden, usable)
+        print(f"remap: {counts['smaller']} gates on fewer pins, {counts['inverting']} output inverters taken into "
+              f"an inverting gate, {counts['dual']} into the dual gate of complemented inputs, "
+              f"{counts['input']} input inverters taken in")
+
     # Cells of either netlist that no longer drive anything are swept, recursively.
     patched = {name: (master, dict(pins)) for name, (master, pins) in start.insts.items()}
     for inst, (master, connection) in patch.added.items():
@@ -777,6 +1026,12 @@ def main():
                 dead_nets.append(net)
     dead_nets = sorted(set(dead_nets))
 
+    added_nets = set(patch.new_nets)
+    patch.reused = {net for _, connection in patch.added.values() for net in connection.values()
+                    if net not in added_nets}
+    patch.inverted = sum(1 for master, connection in patch.added.values()
+                         if len(cells[master]["inputs"]) == 1 and cells[master]["functions"].get("Y", "").strip() in ("(!A)", "!A", "A'")
+                         and connection.get("A") not in added_nets)
     masters = Counter(master for master, _ in patch.added.values())
     print(f"patch: {len(patch.added)} cells added ({patch.inverted} inverters on reused nets), "
           f"{len(removed)} removed, {len(patch.reused)} start nets reused, {len(patch.new_nets)} nets added, "
