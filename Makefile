@@ -131,20 +131,22 @@ $(addsuffix -final,$(FINAL_TARGETS)): %-final: final-sources
 #                   equivalence of the placed netlist
 #   final           the same for the final revision                                3
 #   base-function   lock, design, bench, coverage, mutants                         5
-#   final-function  lock, design, bench                                            2
-#   eco1-function   lock, design, bench on the sources of eco/final_eco1           2
+#   final-function  lock, design                                                   1
+#   eco1-function   lock, design, bench, coverage, mutants on the sources of       3
+#                   eco/final_eco1
 #
 # The final floorplan is read from the base's floorplan DEF, which holds the outline, pins,
 # register files, rows, keep-outs and grid of the routed base, so the base is not routed here
 # and the final layout waits only for the base floorplan. The floorplan check of the final
 # revision compares with that DEF, and make signoff still compares with the routed base.
 #
-# The final bench takes 18 to 29 minutes to build in the simulator, most of it on one thread and
-# the more the busier the machine, and sets the length of CI. The final revision's coverage and mutants would each build it once
-# more, so they run only in make signoff. Each build of the final or ECO bench peaks at about
-# 12 GB while compiling. Both source copies are made before the lanes start, since two lanes
-# read the final one. Each step runs even when an earlier one fails, and the last line counts
-# them.
+# The final revision's released bench starts all its runs from one process, which the simulator
+# takes 17 to 29 minutes to convert, longer than the aim for the whole of CI, so its bench,
+# coverage and mutants run only in make signoff. The ECO bench runs every run of the final
+# bench, on the ECO's sources, with each run in a process of its own; it builds in about five
+# minutes and runs here with its coverage and mutants. Both source copies are made before the
+# lanes start, since two lanes read the final one. Each step runs even when an earlier one
+# fails, and the last line counts them.
 CI_LANES := base final base-function final-function eco1-function
 CI_SOURCES := final-sources eco1-sources
 CI_BASE_FLOORPLAN := synth flow-floorplan-def
@@ -155,8 +157,9 @@ CI_FINAL_CHECKS := flow-place ci-early ci-floorplan ci-equivalence
 CI_FINAL_FLAGS := REVISION=final FLOW_BASE_STAGE=2_floorplan SYNTH_THREADS=3 FLOW_THREADS=3 \
   SIGNOFF_THREADS=3 EQ_THREADS=3
 CI_BASE_FUNCTION_FLAGS := SIGNOFF_THREADS=5 CI_FUNCTION_CHECKS=lock,design,bench,coverage,mutants
-CI_FINAL_FUNCTION_FLAGS := REVISION=final SIGNOFF_THREADS=2 CI_FUNCTION_CHECKS=lock,design,bench
-CI_ECO1_FUNCTION_FLAGS := REVISION=final_eco1 SIGNOFF_THREADS=2 CI_FUNCTION_CHECKS=lock,design,bench
+CI_FINAL_FUNCTION_FLAGS := REVISION=final SIGNOFF_THREADS=1 CI_FUNCTION_CHECKS=lock,design
+CI_ECO1_FUNCTION_FLAGS := REVISION=final_eco1 SIGNOFF_THREADS=3 \
+  CI_FUNCTION_CHECKS=lock,design,bench,coverage,mutants
 CI_BASE_MARK := build/ci/base-floorplan
 CI_WAIT_S := 1800
 
