@@ -1,35 +1,51 @@
-# Hand-off views of each revision, one folder each, from the routed database after the ECO
-# stage. Point HANDOFF_RESULTS_base or HANDOFF_RESULTS_final at other flow results to take
-# the views from there.
+# Hand-off views of each revision and of the final revision's first functional ECO, one folder
+# each, from the routed database after the ECO stage. Point HANDOFF_RESULTS_base,
+# HANDOFF_RESULTS_final or HANDOFF_RESULTS_final_eco1 at other flow results to take the views
+# from there.
 HANDOFF_DIR := build/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift
 HANDOFF_RESULTS_base ?= $(FLOW_RESULTS)
 HANDOFF_RESULTS_final ?= build/final/flow/l1pf
+HANDOFF_RESULTS_final_eco1 ?= build/final_eco1/flow/l1pf
+HANDOFF_REVISIONS := base final final_eco1
 
 handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/l1pf,.odb .def .gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff handoff-base handoff-final handoff-pins
+.PHONY: handoff handoff-base handoff-final handoff-final_eco1 handoff-pins
 
-handoff: handoff-base handoff-final handoff-pins
+handoff: handoff-base handoff-final handoff-final_eco1 handoff-pins
 
 handoff-base: $(call handoff_views,base)
 	ls -l $(HANDOFF_DIR)/base
 
-# The final revision's views are built only from results that its own flow has left.
+# The final revision's and the ECO's views are built only from results that their own flows
+# have left. The pins of each are compared with the base's.
 ifneq ($(wildcard $(HANDOFF_RESULTS_final)/eco/6_final.odb),)
 handoff-final: $(call handoff_views,final)
 	ls -l $(HANDOFF_DIR)/final
-
-handoff-pins: $(HANDOFF_DIR)/base/l1pf.lef $(HANDOFF_DIR)/final/l1pf.lef
-	set -o pipefail; python3 scripts/check_lef_pins.py $^ --self-test | tee $(HANDOFF_DIR)/lef_pins.txt
 else
-handoff-final handoff-pins:
+handoff-final:
 	@echo "$@: the final revision has no results in $(HANDOFF_RESULTS_final)"; exit 1
 endif
+
+ifneq ($(wildcard $(HANDOFF_RESULTS_final_eco1)/eco/6_final.odb),)
+handoff-final_eco1: $(call handoff_views,final_eco1)
+	ls -l $(HANDOFF_DIR)/final_eco1
+else
+handoff-final_eco1:
+	@echo "$@: the ECO has no results in $(HANDOFF_RESULTS_final_eco1)"; exit 1
+endif
+
+handoff-pins: $(HANDOFF_DIR)/base/l1pf.lef $(HANDOFF_DIR)/final/l1pf.lef $(HANDOFF_DIR)/final_eco1/l1pf.lef
+	set -o pipefail; { echo "final against base"; \
+	  python3 scripts/check_lef_pins.py $(HANDOFF_DIR)/base/l1pf.lef $(HANDOFF_DIR)/final/l1pf.lef --self-test && \
+	  echo "ECO against base" && \
+	  python3 scripts/check_lef_pins.py $(HANDOFF_DIR)/base/l1pf.lef $(HANDOFF_DIR)/final_eco1/l1pf.lef; } \
+	  | tee $(HANDOFF_DIR)/lef_pins.txt
 
 # The report step of the ECO stage writes its database and netlist beside the DEF.
 $(FLOW_ECO)/6_final.odb $(FLOW_ECO)/6_final.v: $(FLOW_ECO)/6_final.def ;
@@ -68,6 +84,6 @@ $(HANDOFF_DIR)/$(1)/l1pf_$(2).sdc: $(HANDOFF_RESULTS_$(1))/eco/6_final.odb $(HAN
 	  || { tail -20 $(HANDOFF_LOGS)/$(1)_$(2).log; exit 1; }
 endef
 
-$(foreach revision,base final,$(eval $(call handoff_copies,$(revision))) \
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_copies,$(revision))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(revision),$(corner)))) \
   $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(revision),$(mode)))))
