@@ -294,3 +294,14 @@ location on the machine that ran it.
      - 0
      - 11,239
      - R27 whole sign-off run of the first functional ECO
+   * - R28
+     - 7e9ed0b (ECO 1 stage on the layout of R17, remapped patch)
+     - ECO stage to GDS, whole sign-off with ``--release``, 29 checks passed, record failed for
+       want of the configuration's row in ``runs/signoff.csv``
+     - +27.85 through the new cells (router, SS), +26.3 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - incremental, none
+     - 0
+     - 11,239
+     - R28 first functional ECO with the remapped patch, and its release run
