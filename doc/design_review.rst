@@ -39,7 +39,10 @@ revision's, passed every run with coverage of 99.5% of lines and 98.1% of
 branches and 28 of 30 mutants over all modules and 20 of 20 in control logic in
 R25, before the review cases were added. With them, every run passes in the
 four-state simulator at commit 3bef56b, and in Verilator in the bench check of
-R27.
+R27. With each run in a process of its own (``04-bench-processes.patch``), the
+whole sign-off run R28 at commit 7e9ed0b passes every run of the ECO's bench,
+with coverage of 99.5% of lines and 98.1% of branches and 28 of 30 mutants over
+all modules and 20 of 20 in control logic.
 
 Findings
 ========

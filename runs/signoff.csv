@@ -29,3 +29,18 @@ l1pf_final,setup_slack_ns,0.026268
 l1pf_final,synth_cells,67414
 l1pf_final,timed_endpoints,50646
 l1pf_final,wire_length_um,580490
+l1pf_final_eco1,bench_latency_cycles,7
+l1pf_final_eco1,bench_loads_per_cycle,2
+l1pf_final_eco1,cell_area_um2,11239.1
+l1pf_final_eco1,core_area_um2,25560.1
+l1pf_final_eco1,die_area_um2,27043.6
+l1pf_final_eco1,excepted_endpoints,360
+l1pf_final_eco1,exceptions,8
+l1pf_final_eco1,hold_slack_ns,0.011541
+l1pf_final_eco1,max_delays_ns,1.111
+l1pf_final_eco1,period_ns,1.111
+l1pf_final_eco1,power_mw,92.1197
+l1pf_final_eco1,setup_slack_ns,0.026268
+l1pf_final_eco1,synth_cells,66876
+l1pf_final_eco1,timed_endpoints,50646
+l1pf_final_eco1,wire_length_um,581117
