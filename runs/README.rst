@@ -305,3 +305,23 @@ location on the machine that ran it.
      - 0
      - 11,239
      - R28 first functional ECO with the remapped patch, and its release run
+   * - R29
+     - ae633e8 (ECO 1, layout of R28)
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +26.3 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - incremental, none
+     - 0
+     - 11,239
+     - R29 and R30 sign-off of the first functional ECO
+   * - R30
+     - 0168ad1 (ECO 1, layout of R28)
+     - whole sign-off with the release bars, SIGNOFF PASS
+     - +26.3 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - incremental, none
+     - 0
+     - 11,239
+     - R29 and R30 sign-off of the first functional ECO

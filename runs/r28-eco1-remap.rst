@@ -196,8 +196,8 @@ every check but one:
 
 The release bars compare the main figures with the configuration's rows in
 ``runs/signoff.csv``, which only a run with ``--record`` writes, and the two options cannot be
-combined. The record run and the release run that followed it are R29. The verdict lines of this
-run are in ``runs/excerpts/r28-eco1-release-verdicts.txt``.
+combined. The record run and the release run that followed it are R29 and R30. The verdict
+lines of this run are in ``runs/excerpts/r28-eco1-release-verdicts.txt``.
 
 .. list-table::
    :header-rows: 1
