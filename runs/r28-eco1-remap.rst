@@ -92,6 +92,11 @@ added no cell:
   eco1 after fast: setup 353.47 ps (total 0.00), hold 12.06 ps (total 0.00)
   eco1 after slow through the new cells: setup 27.85 ps, hold 149.36 ps
 
+The stage repeats exactly: with the ECO's flow folder emptied, ``make flow-eco1`` at commit
+5039ea9 derived the same patch and wrote the same routed DEF in 3 minutes 49 seconds (SHA-256
+of ``final.def`` 19d864fe..., of ``patch.tcl`` 813acfe5..., both equal to those of the layout
+that R28 to R30 signed off).
+
 The worst path through the new cells is the one that failed in R26, now through the OA21:
 
 ::
