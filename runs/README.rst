@@ -325,3 +325,33 @@ location on the machine that ran it.
      - 0
      - 11,239
      - R29 and R30 sign-off of the first functional ECO
+   * - R31
+     - 4545d1a (base, rebuilt by ``make signoff`` in a clean clone, the layout of R16)
+     - synthesis and layout to GDS, whole sign-off, SIGNOFF PASS
+     - +22.6 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 1 edge
+     - 0
+     - 10,311
+     - R31 to R33 release 1.1 from a clean checkout
+   * - R32
+     - 4545d1a (final, rebuilt in the same run, the layout of R17)
+     - synthesis and layout to GDS, whole sign-off, SIGNOFF PASS
+     - +26.3 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 1 edge
+     - 0
+     - 11,234
+     - R31 to R33 release 1.1 from a clean checkout
+   * - R33
+     - 4545d1a (ECO 1, rebuilt in the same run, the layout of R28)
+     - ECO stage to GDS, whole sign-off, SIGNOFF PASS
+     - +26.3 (sign-off, SS)
+     - 0
+     - +11.5 (sign-off, FF)
+     - incremental, none
+     - 0
+     - 11,239
+     - R31 to R33 release 1.1 from a clean checkout
