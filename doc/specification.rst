@@ -416,8 +416,13 @@ consecutive cycles therefore allocate one tracker and then update it three
 times.
 
 A tracker is updated or allocated only by a load that trains and whose PC has
-the stream engine enabled in S3. The step is one line (64 B) in the tracker's
-direction, and generated lines stop at the page boundary.
+the stream engine enabled in S3. The victim pointer moves only for an
+allocation that takes effect, and then points at the tracker after the one
+allocated. When both loads of a cycle allocate, the older load takes the
+pointer's tracker and the younger the next one. If only the younger load's
+allocation then takes effect, the pointer moves past both. The step is one
+line (64 B) in the tracker's direction, and generated lines stop at the page
+boundary.
 
 Stride engine
 =============
@@ -519,7 +524,8 @@ accumulator, and its bitmap collects all their lines. Two loads of one cycle tha
 set their lines. Two loads that miss in one page allocate one accumulator with
 the younger load, which also sets the older load's line. When one load's
 allocation would evict the region that the other load hits, only the younger
-load takes effect.
+load takes effect. The victim pointer moves as the stream engine's does: only
+for an allocation that takes effect, to the region after the one allocated.
 
 Each bank sends at most one spatial trigger a cycle, the younger load's first.
 When both loads of a bank open new regions, the older load's trigger is

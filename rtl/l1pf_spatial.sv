@@ -288,11 +288,18 @@ module l1pf_spatial
   logic [ID_W-1:0] target [2];
   logic [1:0]      act;
 
+  // The pointer follows only the allocations that take effect in S3, and
+  // those of the S3 loads are forwarded to this cycle's victims.
+  logic [1:0]      taken;
+  logic [ID_W-1:0] next_victim;
+
+  assign taken = s3_write & s3_allocate;
+  assign next_victim = taken[1] ? s3_target[1] + 1'b1 : (taken[0] ? s3_target[0] + 1'b1 : pointer);
   assign allocate = s2_valid & ~hit;
   assign merge = allocate[0] & allocate[1] & s2_same_page;
   assign allocate_older = allocate[0] & ~merge;
-  assign victim[0] = pointer;
-  assign victim[1] = pointer + ID_W'(allocate_older);
+  assign victim[0] = next_victim;
+  assign victim[1] = next_victim + ID_W'(allocate_older);
   assign target[0] = hit[0] ? hit_id[0] : victim[0];
   assign target[1] = hit[1] ? hit_id[1] : victim[1];
   assign act[1] = s2_valid[1];
@@ -303,7 +310,7 @@ module l1pf_spatial
       pointer <= '0;
       s3_valid <= 2'b00;
     end else begin
-      pointer <= pointer + ID_W'(allocate_older) + ID_W'(allocate[1]);
+      pointer <= next_victim;
       s3_valid <= act;
     end
   end

@@ -188,10 +188,17 @@ module l1pf_stream
   logic [ID_W-1:0] target [2];
   logic [1:0]      act;
 
+  // The pointer follows only the allocations that take effect in S3, and
+  // those of the S3 loads are forwarded to this cycle's victims.
+  logic [1:0]      taken;
+  logic [ID_W-1:0] next_victim;
+
+  assign taken = s3_write & s3_allocate;
+  assign next_victim = taken[1] ? next_id(s3_target[1]) : (taken[0] ? next_id(s3_target[0]) : pointer);
   assign allocate = s2_valid & ~hit;
   assign allocate_older = allocate[0] & ~(allocate[1] & s2_same_page);
-  assign victim[0] = pointer;
-  assign victim[1] = allocate_older ? next_id(pointer) : pointer;
+  assign victim[0] = next_victim;
+  assign victim[1] = allocate_older ? next_id(next_victim) : next_victim;
   assign target[0] = hit[0] ? hit_id[0] : victim[0];
   assign target[1] = hit[1] ? hit_id[1] : victim[1];
   assign act[1] = s2_valid[1];
@@ -202,11 +209,7 @@ module l1pf_stream
       pointer <= '0;
       s3_valid <= 2'b00;
     end else begin
-      if (allocate_older & allocate[1]) begin
-        pointer <= next_id(next_id(pointer));
-      end else if (allocate_older | allocate[1]) begin
-        pointer <= next_id(pointer);
-      end
+      pointer <= next_victim;
       s3_valid <= act;
     end
   end
