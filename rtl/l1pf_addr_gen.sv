@@ -385,7 +385,6 @@ module l1pf_addr_gen
     logic               pc_bank;
     logic [INDEX_W-1:0] pc_index;
     logic               l1_first;
-    logic               l2_first;
 
     assign trigger = spatial_trigger[b];
 
@@ -440,8 +439,10 @@ module l1pf_addr_gen
 
     assign l1_candidate[G] = '{valid: active & (l1_left != 4'd0), line: {page, line_offset}, engine: ENG_SPATIAL,
                                level: level, first: l1_first, pc_bank: pc_bank, pc_index: pc_index};
+    // The walk starts with an L1 line, as the degree is at least 1, so no L2
+    // line is emitted in the first cycle of a walk.
     assign l2_candidate[G] = '{valid: active & (l1_left == 4'd0), line: {page, line_offset}, engine: ENG_SPATIAL,
-                               level: level, first: l2_first, pc_bank: pc_bank, pc_index: pc_index};
+                               level: level, first: 1'b0, pc_bank: pc_bank, pc_index: pc_index};
 
     logic step;
     logic done;
@@ -495,13 +496,11 @@ module l1pf_addr_gen
         l1_left <= cfg.degree;
         l2_left <= trigger.level;
         l1_first <= 1'b1;
-        l2_first <= 1'b1;
       end else begin
         order <= order_rest;
         l1_left <= l1_left - l1_grant[G];
         l2_left <= l2_left - l2_grant[G];
         l1_first <= l1_first & ~l1_grant[G];
-        l2_first <= l2_first & ~l2_grant[G];
       end
     end
   end
