@@ -339,8 +339,8 @@ Findings
        cycle share a line, so one filter bank gets two credit lookups a cycle
        for four cycles. Its credit queue overflows (about three
        ``CREDIT_DROPS`` a line) and the queue heads that need that bank wait
-       up to five cycles. No useful credit is lost, because each line's first
-       lookup enters an empty queue.
+       for the credits, at most one cycle at a time. No useful credit is
+       lost, because each line's first lookup enters an empty queue.
      - Proposed: merge the two credits of one cycle that share a line into
        one lookup that carries both kinds. Not adopted, because the run below
        loses no confirmation and delays requests by at most two cycles at L1.

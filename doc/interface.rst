@@ -613,9 +613,12 @@ order.
        port order (stream, stride, spatial).
    * - filter bank
      - credit lookup and candidate lookups in one bank
-     - credit queue first, then the L1 head, then the L2 head. A head that
-       loses waits, and an L1 head held behind its output register leaves the
-       bank to the L2 head.
+     - credit queue first, then the L1 head, then the L2 head, except in the
+       cycle after a credit took the bank from a waiting head, when the heads
+       go first. A head waits at most one cycle for credits, and a credit that
+       then finds its queue full is dropped and counted in ``CREDIT_DROPS``.
+       A head that loses waits, and an L1 head held behind its output
+       register leaves the bank to the L2 head.
    * - filter entry
      - credit and a winner's insert on one line, winner held behind its
        output register

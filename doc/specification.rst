@@ -640,9 +640,13 @@ queue full is dropped and counted (``CREDIT_DROPS``). A credit enters its queue
 at the end of S1 and is looked up from the queue head one cycle later at the
 earliest. Lookups are served in this order in each bank: the credit queue,
 then the L1 queue head, then the L2 queue head. A head that loses waits for
-the next cycle. The L1 head takes precedence only when it is granted, so an L1
-head that cannot move, because its output register is held, does not block the
-L2 head. Writes still pending in the filter are bypassed into later lookups.
+the next cycle. In the cycle after a credit took the bank while a head that
+could move waited for it, the heads go before the credit queue, so a head
+waits at most one cycle for credits. Under a credit in every cycle the bank
+then serves credits and heads in turn, the credit queue fills, and a credit
+that finds it full is dropped and counted in ``CREDIT_DROPS``. The L1 head
+takes precedence only when it is granted, so an L1 head that cannot move,
+because its output register is held, does not block the L2 head. Writes still pending in the filter are bypassed into later lookups.
 
 A winner updates the filter and sends its issued increment in S6. When it then
 waits behind a held output register, the insert or upgrade and the issued count

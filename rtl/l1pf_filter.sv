@@ -56,8 +56,10 @@ module l1pf_filter
   end
 
   // LOOKUP ARBITRATION (S5)
-  // Queued credits take their bank first. An L1 head that is held behind its
-  // full output register leaves the bank to the L2 head.
+  // Queued credits take their bank first, except in the cycle after a credit
+  // took it from a waiting head, so credits in every cycle cannot starve the
+  // candidates. An L1 head that is held behind its full output register
+  // leaves the bank to the L2 head.
   logic [1:0]       l1_bank;
   logic [1:0]       l2_bank;
   logic [1:0]       slot_open;
@@ -89,9 +91,20 @@ module l1pf_filter
     credit_entry_t queue_next [2];
     logic [1:0]    queue_valid_next;
     logic          serve;
+    logic          wanted;
+    logic          head_turn;                   // a head waited for a credit in the last cycle
 
-    assign serve = queue_valid[0] & ~init_active;
+    assign wanted = (l1_head.valid & slot_open[0] & (l1_bank == 2'(b))) | (l2_head.valid & slot_open[1] & (l2_bank == 2'(b)));
+    assign serve = queue_valid[0] & ~init_active & ~(head_turn & wanted);
     assign credit_busy[b] = serve;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_turn <= 1'b0;
+      end else begin
+        head_turn <= serve & wanted;
+      end
+    end
 
     always_comb begin
       queue_next[0] = serve ? queue[1] : queue[0];
