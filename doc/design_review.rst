@@ -590,10 +590,9 @@ Findings
    * - DR-35
      - medium
      - Final revision. The share of in-flight hits counts the L2-entry credits of demand misses among the confirmations. A spatial engine at level 2 with every L1 line in flight and every L2 line used reads 3 in 6 and never raises at RT = 128.
-     - None. The entry has no room for a fourth count. The specification states the consequence and that a lower RT raises such an engine. This departs from the requirements' share of demand hits and stands for the approval of the final revision.
-     - A directed spatial case at level 2 that raises at a lower RT.
-     - accepted, with the spatial run of the final bench showing a level-2
-       engine that does not raise at RT = 128 and raises at a lower RT.
+     - Each engine keeps a demand hit count H beside its in-flight count F, both 3 bits and halved together, and the raise compares F x 256 with RT x H. The issued and confirmed counts keep their 6 bits, so the accuracy rules are unchanged.
+     - A directed case with every demand hit in flight and the L2 lines of the walk credited by demand misses, whose distance rises at RT = 128.
+     - closed by the repairs run of the final bench.
 
    * - DR-36
      - medium

@@ -434,8 +434,8 @@ them unchanged, and an access during core reset or clearing ends with ERROR.
    * - 0x018
      - ``LOOKAHEAD``
      - RW
-     - [7:0] RT, the in-flight share above which an evaluation raises the
-       distance, in units of 1/256
+     - [7:0] RT, the share of demand hits that were in flight above which an
+       evaluation raises the distance, in units of 1/256
      - 128
    * - 0x01C
      - ``DISTANCE``

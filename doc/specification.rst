@@ -1048,8 +1048,8 @@ Final revision
 
 The final drop adds a 3-bit lookahead distance per PC and engine, held in the
 accuracy entry. The lazy epoch evaluation raises it when the epoch's share
-of in-flight hits exceeds a programmable threshold and lowers it when the
-confirmations fall below PB. The offsets of a window move out by the
+of demand hits on in-flight prefetches exceeds a programmable threshold and
+lowers it when the confirmations fall below PB. The offsets of a window move out by the
 distance, up to 22. The stride and stream generators take the distance when
 they are loaded in S3, so S4 keeps the base's multiply by an offset of at most
 15. The spatial walk starts the distance further out. Two registers are added at
@@ -1062,10 +1062,12 @@ distances take 9 bits, and the 7 left give each engine a 2-bit in-flight count,
 which saturates at 3 and hides the share of an engine with tens of in-flight
 hits an epoch. One count shared by the engines would let a late engine raise
 the distance of a timely one. The final revision therefore lays out each
-engine's 21 bits as below, 63 bits in all. Issued, confirmed and in-flight
-counts are 6 bits, and all three are halved together when any of them would
-pass 63, which keeps both ratios. The thresholds keep their 1/256 units, so the
-evaluation compares are those of the base.
+engine's 21 bits as below, 63 bits in all. Issued and confirmed counts are 6
+bits and are halved together when either would pass 63, which keeps the
+accuracy. The in-flight and demand hit counts, the two terms of the raise
+rule's share, are 3 bits and are halved together down to 7, which keeps the
+share. The thresholds keep their 1/256 units, so the evaluation compares are
+those of the base.
 
 .. list-table:: Accuracy entry in the final revision
    :header-rows: 1
@@ -1077,8 +1079,10 @@ evaluation compares are those of the base.
      - issued count of stream, stride and spatial
    * - [11:6], [32:27], [53:48]
      - confirmed count
-   * - [17:12], [38:33], [59:54]
-     - in-flight hit count
+   * - [14:12], [35:33], [56:54]
+     - in-flight hit count F
+   * - [17:15], [38:36], [59:57]
+     - demand hit count H
    * - [20:18], [41:39], [62:60]
      - distance
    * - [63]
@@ -1088,37 +1092,39 @@ Counts
 ------
 
 Issued and confirmed increments come from the filter as in the base. A
-confirmed increment also carries the ``inflight_hit`` bit of the load that
-made the credit, and one with the bit set adds one to the engine's in-flight
-count as well. A load with both ``pf_hit`` and ``inflight_hit`` counts as in
-flight. Credit queue entries, the registered increments and the coalescing
-buffer carry the in-flight increments beside the confirmed ones, and every
-coalescing buffer entry holds a 6-bit saturating in-flight count for each
-engine. An in-flight increment never comes without its confirmed increment,
-so the in-flight count of an engine never exceeds its confirmed count.
+confirmed increment also carries two bits of the load that made the credit. A
+demand hit (``pf_hit`` or ``inflight_hit``) adds one to the engine's demand hit
+count H, and an ``inflight_hit`` adds one to its in-flight count F as well. A
+credit of a demand miss, which finds an L2 entry, is confirmed but is no
+demand hit. Credit queue entries, the registered increments and the coalescing
+buffer carry both bits beside the confirmed increments, and every coalescing
+buffer entry holds 6-bit saturating in-flight and demand hit counts for each
+engine. Every in-flight increment comes with a demand hit increment, and
+every demand hit with a confirmed one, so F never exceeds H.
 
-A write-back first adds the increments to the three counts of each engine in
-8 bits (at most 63 + 63 + 4). When any of the three sums passes 63, all three
-are shifted right by one, or by two when any passes 127, and a sum that was
-not zero stays at least 1. Every count is then at most 63, the in-flight count
-stays at or below the confirmed count, and a merged buffer entry weighs the
+A write-back first adds the increments to the four counts of each engine in 8
+bits. When the issued or the confirmed sum passes 63, both are shifted right
+by one, or by two when either passes 127. The in-flight and demand hit sums
+(at most 7 + 63 + 4) are shifted right together by the least amount, 0 to 4,
+that leaves both at 7 or less. After either shift a sum that was not zero
+stays at least 1. F stays at or below H, and a merged buffer entry weighs the
 same as increments that came one at a time. This replaces the base's halving
 of the issued count, and the confirmed count no longer saturates alone. An
-evaluation clears the three counts and keeps the distance.
+evaluation clears the four counts and keeps the distance.
 
 Each halving halves the weight of what came before it, so the counts that an
 evaluation reads are weighted toward the end of the epoch. The share of
 in-flight hits that they give is exact only for a uniform mix. For example,
-61 in-flight confirmations and then 31 timely ones in one epoch read as
-F = 30 and C = 60, which does not raise at RT = 128, and the reverse order
-reads as F = 44 and C = 60, which does.
+61 in-flight hits and then 31 timely ones in one epoch, each written back on
+its own, read as F = 1 and H = 4, which does not raise at RT = 128, and the
+reverse order reads as F = 3 and H = 4, which does.
 
 Distance rule
 -------------
 
 Each slot that evaluates (see `Epochs and lazy evaluation`_) also sets each
-engine's distance d from the counts it read, issued I, confirmed C and in
-flight F, after its own state transition and in this order:
+engine's distance d from the counts it read, issued I, confirmed C, in flight
+F and demand hits H, after its own state transition and in this order:
 
 .. list-table::
    :header-rows: 1
@@ -1130,7 +1136,7 @@ flight F, after its own state transition and in this order:
      - 0
    * - I = 0, or C x 256 < PB x I
      - max(min(d, DMAX) - 1, 0)
-   * - F x 256 > RT x C
+   * - F x 256 > RT x H
      - min(d + 1, DMAX)
    * - otherwise
      - d
@@ -1143,19 +1149,15 @@ because a late but inaccurate engine should not reach further ahead. An engine
 that issued nothing since the last evaluation also lowers, so a distance
 whose window no longer reaches any line (a short spatial pattern, a blocked
 engine) comes back in. A lower starts from the applied distance, so a lowered
-DMAX takes effect at once. The raise needs F > 0 and so C > 0. At RT = 0 any
-counted in-flight hit raises, and at RT = 255 a raise needs F = C in the
+DMAX takes effect at once. The raise needs F > 0 and so H > 0. At RT = 0 any
+counted in-flight hit raises, and at RT = 255 a raise needs F = H in the
 counts as read, after any halving. A new entry (tag miss) starts with every
 distance at 0, since its accuracy entry is cleared.
 
-The share is taken over all confirmations, the L2-entry credits of demand
-misses included, because the entry has no room for a fourth count per engine.
-An engine that sends many lines into L2 therefore raises less readily. At
-level 2, degree 3 and every L1 line hit in flight, a spatial engine whose L2
-lines are all used reads a share of 3 in 6 and does not raise at RT = 128. It
-raises at a lower RT. This departs from the requirements' share of demand
-hits and is listed in the design review for the approval of the final
-revision.
+The share is taken over the engine's demand hits alone, so the L2-entry
+credits of demand misses do not dilute it. At level 2, degree 3 and every L1
+line hit in flight, a spatial engine whose L2 lines are all used reads a share
+of 1 and raises at RT = 128.
 
 An evaluation reads the counts that have reached the table. A PC whose first
 slot of an epoch follows closely on a boundary can therefore evaluate on a
@@ -1250,12 +1252,13 @@ entry is re-laid rather than filled into the base's spare bits, because those
 that differ are these:
 
 - An engine whose loads carry ``inflight_hit`` raises its distance at the
-  default RT of 128 once more than half of its confirmations in an epoch were
+  default RT of 128 once more than half of its demand hits in an epoch were
   in flight, and its requests then start further ahead. The base runs that
   report in-flight hits are the workload, stride, blocked, scale, credit,
   reset and accuracy runs.
 - Counts are halved at 63 instead of 255. The confirmed-ceiling case of the
-  scale run (DR-25) reaches the ceiling of 63 and then halves all three counts,
+  scale run (DR-25) reaches the ceiling of 63 and then halves the issued and
+  confirmed counts together,
   keeping a nonzero issued count at 1 or more, so its PC is still promoted at
   each evaluation. A promotion near PB can come out differently in any run
   where counts pass 63, because the counts are weighted toward the end of the
@@ -1428,8 +1431,9 @@ The final bench adds these cases to every base run:
 - confirmations below PB and an epoch with no issue, which lower the distance,
   saturation at 7 and at 0, and a lowered DMAX, which lowers from the applied
   distance
-- the halving of all three counts when any of them would pass 63, with a
-  merged buffer entry, and a confirmed ceiling with an issued count of 1
+- the halving of the issued and confirmed counts when either would pass 63,
+  and of the in-flight and demand hit counts down to 7, with a merged buffer
+  entry, and a confirmed ceiling with an issued count of 1
 - a bank held at six buffered entries with a PC at distance 7, whose every
   L1 request stays d + c lines ahead
 - a spatial trigger whose skip leaves no marked line

@@ -1,18 +1,18 @@
 Final revision: lookahead distance control in the RTL (specification, Final revision).
 
-diff --git a/rtl/l1pf.sv b/rtl/l1pf.sv
-index dd29081..73f584b 100644
+diff -ru a/rtl/l1pf.sv b/rtl/l1pf.sv
 --- a/rtl/l1pf.sv
 +++ b/rtl/l1pf.sv
-@@ -129,6 +129,7 @@ module l1pf
+@@ -129,6 +129,8 @@
  
    increment_t       issued [2];
    increment_t       confirmed [4];
++  logic [3:0]       confirmed_hit;
 +  logic [3:0]       confirmed_inflight;
    alloc_t           alloc_s3 [2];
    logic [1:0]       buffer_drop;
    stride_trigger_t  stride_trigger [2];
-@@ -144,21 +145,22 @@ module l1pf
+@@ -144,21 +146,23 @@
      l1pf_train_bank #(
        .BANK (b)
      ) u_train_bank (
@@ -43,6 +43,7 @@ index dd29081..73f584b 100644
 +      .age_advance        (age_advance),
 +      .issued             (issued),
 +      .confirmed          (confirmed),
++      .confirmed_hit      (confirmed_hit),
 +      .confirmed_inflight (confirmed_inflight),
 +      .fired_s3           ({spatial_fired[b], stride_fired[b], stream_fired[b]}),
 +      .alloc_s3           (alloc_s3[b]),
@@ -50,7 +51,7 @@ index dd29081..73f584b 100644
      );
  
      l1pf_stride_bank #(
-@@ -262,26 +264,27 @@ module l1pf
+@@ -262,26 +266,28 @@
    logic [1:0] credit_drop;
  
    l1pf_filter u_filter (
@@ -92,17 +93,17 @@ index dd29081..73f584b 100644
 +    .pf_l2_ready        (pf_l2_ready),
 +    .issued             (issued),
 +    .confirmed          (confirmed),
++    .confirmed_hit      (confirmed_hit),
 +    .confirmed_inflight (confirmed_inflight),
 +    .duplicate_drop     (duplicate_drop),
 +    .credit_drop        (credit_drop)
    );
  
    // ---------------------------------------------------------------------------
-diff --git a/rtl/l1pf_addr_gen.sv b/rtl/l1pf_addr_gen.sv
-index 78f744c..552a97a 100644
+diff -ru a/rtl/l1pf_addr_gen.sv b/rtl/l1pf_addr_gen.sv
 --- a/rtl/l1pf_addr_gen.sv
 +++ b/rtl/l1pf_addr_gen.sv
-@@ -31,7 +31,7 @@ module l1pf_addr_gen
+@@ -31,7 +31,7 @@
    logic       unused_cfg;
  
    assign unused_cfg = ^{cfg.engine_enable, cfg.promote_threshold, cfg.block_threshold, cfg.epoch_length,
@@ -111,7 +112,7 @@ index 78f744c..552a97a 100644
  
    // STRIDE ARITHMETIC
    // Radix-4 digits of the multiple are kept decoded, one select bit for each
-@@ -155,6 +155,7 @@ module l1pf_addr_gen
+@@ -155,6 +155,7 @@
      logic [6:0]            l2_position;
      logic [MULTIPLE_W-1:0] l1_start;
      logic [MULTIPLE_W-1:0] l2_start;
@@ -119,7 +120,7 @@ index 78f744c..552a97a 100644
      logic [6:0]            l1_start_position;
      logic [6:0]            l2_start_position;
      logic                  l1_inside;
-@@ -178,13 +179,15 @@ module l1pf_addr_gen
+@@ -178,13 +179,15 @@
      assign load = trigger.valid & ~busy;
      assign dropped[G] = trigger.valid & busy;
  
@@ -140,7 +141,7 @@ index 78f744c..552a97a 100644
  
      always_ff @(posedge clk) begin
        if (!rst_n) begin
-@@ -313,6 +316,57 @@ module l1pf_addr_gen
+@@ -313,6 +316,57 @@
  
      assign stride3 = {{2{trigger.stride[STRIDE_W-1]}}, trigger.stride} + {trigger.stride[STRIDE_W-1], trigger.stride, 1'b0};
  
@@ -198,7 +199,7 @@ index 78f744c..552a97a 100644
      logic trigger_clk;
      logic step_clk;
  
-@@ -331,10 +385,10 @@ module l1pf_addr_gen
+@@ -331,10 +385,10 @@
      );
  
      always_ff @(posedge trigger_clk) begin
@@ -213,7 +214,7 @@ index 78f744c..552a97a 100644
        l1_stride <= trigger.stride;
        l1_stride3 <= stride3;
        l2_stride <= trigger.stride;
-@@ -399,9 +453,16 @@ module l1pf_addr_gen
+@@ -398,9 +452,16 @@
      assign below = 63'(reversed >> (7'd64 - {1'b0, trigger.offset}));
      assign above = 63'(trigger.pattern >> ({1'b0, trigger.offset} + 7'd1));
  
@@ -232,7 +233,7 @@ index 78f744c..552a97a 100644
      end
  
      // The lowest set bit is found with a prefix OR of doubling spans and a
-@@ -460,7 +521,7 @@ module l1pf_addr_gen
+@@ -461,7 +522,7 @@
        if (!rst_n) begin
          active <= 1'b0;
        end else begin
@@ -241,11 +242,10 @@ index 78f744c..552a97a 100644
        end
      end
  
-diff --git a/rtl/l1pf_cfg_regs.sv b/rtl/l1pf_cfg_regs.sv
-index afc6446..43b76f6 100644
+diff -ru a/rtl/l1pf_cfg_regs.sv b/rtl/l1pf_cfg_regs.sv
 --- a/rtl/l1pf_cfg_regs.sv
 +++ b/rtl/l1pf_cfg_regs.sv
-@@ -37,6 +37,8 @@ module l1pf_cfg_regs
+@@ -37,6 +37,8 @@
    localparam logic [9:0] WORD_THRESHOLD = 10'h003;
    localparam logic [9:0] WORD_EPOCH     = 10'h004;
    localparam logic [9:0] WORD_DEAD      = 10'h005;
@@ -254,7 +254,7 @@ index afc6446..43b76f6 100644
    localparam logic [9:0] WORD_STATUS    = 10'h008;
    localparam logic [9:0] WORD_CLEAR     = 10'h01F;
  
-@@ -170,6 +172,9 @@ module l1pf_cfg_regs
+@@ -170,6 +172,9 @@
        cfg.epoch_length <= 11'd256;
        cfg.dead_threshold <= 8'd150;
        cfg.blocked_epochs <= 4'd8;
@@ -264,7 +264,7 @@ index afc6446..43b76f6 100644
      end else if (state == DECODE && word_write && !init_active) begin
        case (word)
          WORD_CTRL: begin
-@@ -189,6 +194,13 @@ module l1pf_cfg_regs
+@@ -189,6 +194,13 @@
            cfg.dead_threshold <= word_data[7:0];
            cfg.blocked_epochs <= blocked_write;
          end
@@ -278,7 +278,7 @@ index afc6446..43b76f6 100644
          default: begin
          end
        endcase
-@@ -225,6 +237,12 @@ module l1pf_cfg_regs
+@@ -225,6 +237,12 @@
          WORD_DEAD: begin
            register_value <= {20'd0, cfg.blocked_epochs, cfg.dead_threshold};
          end
@@ -291,11 +291,10 @@ index afc6446..43b76f6 100644
          WORD_STATUS: begin
            register_value <= {27'd0, epoch_number, init_active};
          end
-diff --git a/rtl/l1pf_epoch.sv b/rtl/l1pf_epoch.sv
-index 1dd1c41..98244e4 100644
+diff -ru a/rtl/l1pf_epoch.sv b/rtl/l1pf_epoch.sv
 --- a/rtl/l1pf_epoch.sv
 +++ b/rtl/l1pf_epoch.sv
-@@ -49,6 +49,7 @@ module l1pf_epoch
+@@ -49,6 +49,7 @@
  
    logic unused_cfg;
  
@@ -304,19 +303,19 @@ index 1dd1c41..98244e4 100644
 +                        cfg.raise_threshold, cfg.distance_enable, cfg.distance_max};
  
  endmodule
-diff --git a/rtl/l1pf_filter.sv b/rtl/l1pf_filter.sv
-index 083f800..e5ab52a 100644
+diff -ru a/rtl/l1pf_filter.sv b/rtl/l1pf_filter.sv
 --- a/rtl/l1pf_filter.sv
 +++ b/rtl/l1pf_filter.sv
-@@ -20,6 +20,7 @@ module l1pf_filter
+@@ -20,6 +20,8 @@
    input  logic               pf_l2_ready,
    output increment_t         issued [2],
    output increment_t         confirmed [4],
++  output logic [3:0]         confirmed_hit,      // the credited load hit a prefetch, in flight or not
 +  output logic [3:0]         confirmed_inflight, // the credited load hit an in-flight prefetch
    output logic [1:0]         duplicate_drop,
    output logic [1:0]         credit_drop        // credits dropped, 0 to 2
  );
-@@ -43,6 +44,7 @@ module l1pf_filter
+@@ -43,6 +45,7 @@
      logic [INDEX_W-1:0] index;
      logic               to_l1;
      logic               to_l2;
@@ -324,7 +323,7 @@ index 083f800..e5ab52a 100644
    } credit_entry_t;
  
    // CREDIT INTAKE
-@@ -52,7 +54,7 @@ module l1pf_filter
+@@ -52,7 +55,7 @@
    for (genvar ch = 0; ch < 2; ch++) begin : g_credit_in
      assign credit_arrive[ch] = {BANKS{credit[ch].valid}} & (BANKS'(1) << credit[ch].line[1:0]);
      assign credit_in[ch] = '{tag: credit[ch].line[LINE_W-1:9], index: credit[ch].line[8:2],
@@ -333,15 +332,16 @@ index 083f800..e5ab52a 100644
    end
  
    // LOOKUP ARBITRATION (S5)
-@@ -77,6 +79,7 @@ module l1pf_filter
+@@ -79,6 +82,8 @@
    logic [BANKS-1:0] bank_insert;
    logic [BANKS-1:0] confirm;
    filter_entry_t    confirm_entry [BANKS];
++  logic [BANKS-1:0] confirm_hit;
 +  logic [BANKS-1:0] confirm_inflight;
    logic [1:0]       credit_lost [BANKS];
  
    // Per-channel S6 candidates, driven below.
-@@ -167,6 +170,7 @@ module l1pf_filter
+@@ -180,6 +185,7 @@
      logic [FTAG_W-1:0]  s6_tag;
      logic               s6_to_l1;
      logic               s6_to_l2;
@@ -349,7 +349,7 @@ index 083f800..e5ab52a 100644
      logic               s6_bypass;
  
      always_ff @(posedge clk) begin
-@@ -195,6 +199,7 @@ module l1pf_filter
+@@ -208,6 +214,7 @@
        s6_tag <= read_tag;
        s6_to_l1 <= queue[0].to_l1;
        s6_to_l2 <= queue[0].to_l2;
@@ -357,27 +357,28 @@ index 083f800..e5ab52a 100644
        s6_bypass <= s6_look & (s6_index == read_index);
      end
  
-@@ -257,6 +262,7 @@ module l1pf_filter
+@@ -270,6 +277,8 @@
      assign bank_insert[b] = bank_win[b] & ~upgrade;
      assign confirm[b] = credit_hit;
      assign confirm_entry[b] = stored;
++    assign confirm_hit[b] = s6_to_l1;
 +    assign confirm_inflight[b] = s6_inflight;
  
      assign inserted = '{pc_index: s6_candidate[s6_channel].pc_index, pc_bank: s6_candidate[s6_channel].pc_bank,
                          engine: s6_candidate[s6_channel].engine, level: s6_channel, valid: 1'b1, tag: s6_tag};
-@@ -425,6 +431,7 @@ module l1pf_filter
+@@ -438,6 +447,8 @@
        confirmed[b].pc_index <= confirm_entry[b].pc_index;
        confirmed[b].engine <= confirm_entry[b].engine;
      end
++    confirmed_hit <= confirm_hit;
 +    confirmed_inflight <= confirm_inflight;
      if (!rst_n) begin
        for (int ch = 0; ch < 2; ch++) begin
          issued[ch].valid <= 1'b0;
-diff --git a/rtl/l1pf_obs_stage.sv b/rtl/l1pf_obs_stage.sv
-index 33fc3cf..c227340 100644
+diff -ru a/rtl/l1pf_obs_stage.sv b/rtl/l1pf_obs_stage.sv
 --- a/rtl/l1pf_obs_stage.sv
 +++ b/rtl/l1pf_obs_stage.sv
-@@ -162,6 +162,7 @@ module l1pf_obs_stage
+@@ -162,6 +162,7 @@
        credit[ch].line = vaddr_s0[ch][VA_W-1:6];
        credit[ch].to_l1 = status_s0[ch][ST_PF_HIT] | status_s0[ch][ST_INFLIGHT];
        credit[ch].to_l2 = status_s0[ch][ST_MISS];
@@ -385,11 +386,10 @@ index 33fc3cf..c227340 100644
        credit[ch].valid = trainable[ch] & (credit[ch].to_l1 | credit[ch].to_l2);
      end
    end
-diff --git a/rtl/l1pf_pkg.sv b/rtl/l1pf_pkg.sv
-index 3d217c1..8182183 100644
+diff -ru a/rtl/l1pf_pkg.sv b/rtl/l1pf_pkg.sv
 --- a/rtl/l1pf_pkg.sv
 +++ b/rtl/l1pf_pkg.sv
-@@ -40,6 +40,9 @@ package l1pf_pkg;
+@@ -40,6 +40,9 @@
      logic [10:0] epoch_length;                  // loads an epoch, 64 to 1024
      logic [7:0]  dead_threshold;
      logic [3:0]  blocked_epochs;                // N, 1 to 8
@@ -399,7 +399,7 @@ index 3d217c1..8182183 100644
    } cfg_t;
  
    // ONE OBSERVED LOAD AFTER THE INPUT REGISTER (S1)
-@@ -74,6 +77,9 @@ package l1pf_pkg;
+@@ -74,6 +77,9 @@
      logic [2:0]         level_stream;           // request level field: 0 unidentified, 1 + m aggressive m
      logic [2:0]         level_stride;
      logic [2:0]         level_spatial;
@@ -409,7 +409,7 @@ index 3d217c1..8182183 100644
    } alloc_t;
  
    // GENERATOR TRIGGERS (S3)
-@@ -83,6 +89,7 @@ package l1pf_pkg;
+@@ -83,6 +89,7 @@
      logic [VA_W-1:0]    base;                   // trigger address
      logic [STRIDE_W-1:0] stride;                // signed, bytes
      logic [2:0]         level;
@@ -417,7 +417,7 @@ index 3d217c1..8182183 100644
      logic               pc_bank;
      logic [INDEX_W-1:0] pc_index;
    } stride_trigger_t;
-@@ -93,6 +100,7 @@ package l1pf_pkg;
+@@ -93,6 +100,7 @@
      logic [LINE_W-1:0]  line;                   // trigger line
      logic               descending;
      logic [2:0]         level;
@@ -425,7 +425,7 @@ index 3d217c1..8182183 100644
      logic               pc_bank;
      logic [INDEX_W-1:0] pc_index;
    } stream_trigger_t;
-@@ -102,7 +110,9 @@ package l1pf_pkg;
+@@ -102,7 +110,9 @@
      logic [PAGE_W-1:0]  page;
      logic [5:0]         offset;                 // trigger line within the region
      logic [63:0]        pattern;
@@ -435,7 +435,7 @@ index 3d217c1..8182183 100644
      logic               pc_bank;
      logic [INDEX_W-1:0] pc_index;
    } spatial_trigger_t;
-@@ -132,6 +142,7 @@ package l1pf_pkg;
+@@ -132,6 +142,7 @@
      logic [LINE_W-1:0] line;
      logic              to_l1;                   // pf_hit or inflight_hit: credit an L1 entry
      logic              to_l2;                   // demand miss: credit an L2 entry
@@ -443,11 +443,10 @@ index 3d217c1..8182183 100644
    } credit_t;
  
  endpackage
-diff --git a/rtl/l1pf_spatial.sv b/rtl/l1pf_spatial.sv
-index 289f7a2..a07069d 100644
+diff -ru a/rtl/l1pf_spatial.sv b/rtl/l1pf_spatial.sv
 --- a/rtl/l1pf_spatial.sv
 +++ b/rtl/l1pf_spatial.sv
-@@ -342,6 +342,10 @@ module l1pf_spatial
+@@ -349,6 +349,10 @@
      alloc_t      alloc;
      logic [63:0] pattern;
      logic [63:0] remaining;
@@ -458,7 +457,7 @@ index 289f7a2..a07069d 100644
  
      assign alloc = alloc_s3[s3_bank[ch]];
      assign enabled[ch] = alloc.valid & alloc.enable[ENG_SPATIAL];
-@@ -366,11 +370,20 @@ module l1pf_spatial
+@@ -373,11 +377,20 @@
  
      assign remaining = pattern & ~((ch == 1) ? allocate_bitmap : line_bit[ch]);
      assign fire[ch] = s3_write[ch] & s3_allocate[ch] & (remaining != 64'd0);
@@ -481,11 +480,10 @@ index 289f7a2..a07069d 100644
    end
  
    assign allocate_bitmap = line_bit[1] | ({64{s3_merge & enabled[0]}} & line_bit[0]);
-diff --git a/rtl/l1pf_stream.sv b/rtl/l1pf_stream.sv
-index 5f25902..f4593ee 100644
+diff -ru a/rtl/l1pf_stream.sv b/rtl/l1pf_stream.sv
 --- a/rtl/l1pf_stream.sv
 +++ b/rtl/l1pf_stream.sv
-@@ -293,11 +293,12 @@ module l1pf_stream
+@@ -296,11 +296,12 @@
  
      assign fire = s3_write[ch] & ~same & ~restart & new_confidence[ch][1];
      assign trigger_s3[ch] = '{valid: fire, full_window: new_confidence[ch] == 2'd2, line: s3_line[ch],
@@ -500,11 +498,10 @@ index 5f25902..f4593ee 100644
    end
  
    assign fired_bank_s3[0] = (trigger_s3[0].valid & ~s3_bank[0]) | (trigger_s3[1].valid & ~s3_bank[1]);
-diff --git a/rtl/l1pf_stride_bank.sv b/rtl/l1pf_stride_bank.sv
-index 771eedf..a8c3b7d 100644
+diff -ru a/rtl/l1pf_stride_bank.sv b/rtl/l1pf_stride_bank.sv
 --- a/rtl/l1pf_stride_bank.sv
 +++ b/rtl/l1pf_stride_bank.sv
-@@ -234,11 +234,11 @@ module l1pf_stride_bank
+@@ -234,11 +234,11 @@
      prev_wdata <= wdata_s3;
    end
  
@@ -518,23 +515,24 @@ index 771eedf..a8c3b7d 100644
 +  assign unused_inputs = ^{event_s1.first_channel, event_s1.status0, event_s1.status1, stored_entry[63:59], event_s1.addr0[VA_W-1:STRIDE_W], event_s1.addr1[VA_W-1:STRIDE_W], alloc_s3.valid, alloc_s3.index, alloc_s3.enable[0], alloc_s3.enable[2], alloc_s3.level_stream, alloc_s3.level_spatial, alloc_s3.distance_stream, alloc_s3.distance_spatial};
  
  endmodule
-diff --git a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
-index 3092d52..05264ac 100644
+diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
 --- a/rtl/l1pf_train_bank.sv
 +++ b/rtl/l1pf_train_bank.sv
-@@ -16,6 +16,7 @@ module l1pf_train_bank
+@@ -16,6 +16,8 @@
    input  logic       age_advance,
    input  increment_t issued [2],
    input  increment_t confirmed [4],
++  input  logic [3:0] confirmed_hit,
 +  input  logic [3:0] confirmed_inflight,
    input  logic [2:0] fired_s3,
    output alloc_t     alloc_s3,
    output logic       buffer_drop
-@@ -26,6 +27,74 @@ module l1pf_train_bank
+@@ -26,6 +28,98 @@
    localparam int ENTRIES = 8;
    localparam int COUNT_W = 6;
    localparam int DRAIN_LEVEL = 6;
-+  localparam int FIELD_W = 21;                  // issued, confirmed, in flight and distance of one engine
++  localparam int SHARE_W = 3;
++  localparam int FIELD_W = 21;                  // issued, confirmed, in flight, demand hits and distance of one engine
 +
 +  // Tests count * 256 >= threshold * base, or > when strict, from the sign of
 +  // the difference. The base is recoded in radix 4 against the threshold's
@@ -602,35 +600,63 @@ index 3092d52..05264ac 100644
 +    shifted = sum >> shift;
 +    return COUNT_W'(shifted) | COUNT_W'((sum != 8'd0) & (shifted == 8'd0));
 +  endfunction
++
++  // The in-flight and demand hit sums are at most 7 + 63 + 4, and the
++  // least shift that brings both to 7 or less is taken from their OR.
++  function automatic logic [2:0] share_shift(input logic [7:3] inflight, input logic [7:3] hit);
++    logic [7:3] either;
++    either = inflight | hit;
++    if (either[7] || either[6]) begin
++      return 3'd4;
++    end else if (either[5]) begin
++      return 3'd3;
++    end else if (either[4]) begin
++      return 3'd2;
++    end else if (either[3]) begin
++      return 3'd1;
++    end
++    return 3'd0;
++  endfunction
++
++  function automatic logic [SHARE_W-1:0] scale_share(input logic [7:0] sum, input logic [2:0] shift);
++    logic [7:0] shifted;
++    shifted = sum >> shift;
++    return SHARE_W'(shifted) | SHARE_W'((sum != 8'd0) & (shifted == 8'd0));
++  endfunction
  
    // ---------------------------------------------------------------------------
    // INCREMENT INPUT REGISTER
-@@ -34,6 +103,8 @@ module l1pf_train_bank
+@@ -34,6 +128,10 @@
    logic [INCREMENTS-1:0] inc_valid;
    logic [6:0]            inc_index [INCREMENTS];
    logic [1:0]            inc_engine [INCREMENTS];
++  logic [3:0]            inc_confirmed_hit;
 +  logic [3:0]            inc_confirmed_inflight;
-+  logic [INCREMENTS-1:0] inc_inflight;          // issued increments never carry one
++  logic [INCREMENTS-1:0] inc_hit;               // issued increments never carry one
++  logic [INCREMENTS-1:0] inc_inflight;
    increment_t            inc_in [INCREMENTS];
  
    always_comb begin
-@@ -59,8 +130,11 @@ module l1pf_train_bank
+@@ -59,8 +157,13 @@
        inc_index[k] <= inc_in[k].pc_index;
        inc_engine[k] <= inc_in[k].engine;
      end
++    inc_confirmed_hit <= confirmed_hit;
 +    inc_confirmed_inflight <= confirmed_inflight;
    end
  
++  assign inc_hit = {inc_confirmed_hit, 2'b00};
 +  assign inc_inflight = {inc_confirmed_inflight, 2'b00};
 +
    // ---------------------------------------------------------------------------
    // COALESCING BUFFER STATE
    // ---------------------------------------------------------------------------
-@@ -69,9 +143,11 @@ module l1pf_train_bank
+@@ -69,9 +172,12 @@
    logic [6:0]         buffer_index [ENTRIES];
    logic [COUNT_W-1:0] buffer_issued [ENTRIES][ENGINES];
    logic [COUNT_W-1:0] buffer_confirmed [ENTRIES][ENGINES];
 +  logic [COUNT_W-1:0] buffer_inflight [ENTRIES][ENGINES];
++  logic [COUNT_W-1:0] buffer_hit [ENTRIES][ENGINES];
    logic [ENTRIES-1:0] older_than [ENTRIES];     // older_than[i][j]: entry i was written before entry j
    logic [ENTRIES-1:0] claim_s2;                 // entry merged by the slot now in S2
    logic [127:0]       current;                  // entry written back in this epoch
@@ -638,7 +664,7 @@ index 3092d52..05264ac 100644
  
    // ---------------------------------------------------------------------------
    // S1 ACCURACY READ SELECTION
-@@ -119,9 +195,11 @@ module l1pf_train_bank
+@@ -119,9 +225,11 @@
  
    // A slot whose own PC has a buffered entry merges it instead of serving the oldest one.
    // Only a slot whose entry is already current in this epoch serves the oldest one,
@@ -652,7 +678,7 @@ index 3092d52..05264ac 100644
    assign drain_idle = ~event_s1.valid & ~init_active & (|available);
    assign drain = drain_forced | drain_idle;
  
-@@ -148,6 +226,7 @@ module l1pf_train_bank
+@@ -148,6 +256,7 @@
    logic       alloc_near_prev_s2;               // index matches the write of the cycle before
    logic       acc_near_s3_s2;
    logic       acc_near_prev_s2;
@@ -660,7 +686,7 @@ index 3092d52..05264ac 100644
  
    // S2 and S3 state referenced before it is assigned
    logic       slot_valid_s3;
-@@ -186,6 +265,9 @@ module l1pf_train_bank
+@@ -186,6 +295,9 @@
      alloc_near_prev_s2 <= alloc_write_s3 & (event_s1.index == index_s3);
      acc_near_s3_s2 <= acc_valid_s2 & (acc_index_s1 == acc_index_s2);
      acc_near_prev_s2 <= acc_write_s3 & (acc_index_s1 == acc_index_s3);
@@ -670,7 +696,7 @@ index 3092d52..05264ac 100644
    end
  
    // ---------------------------------------------------------------------------
-@@ -195,7 +277,7 @@ module l1pf_train_bank
+@@ -195,7 +307,7 @@
    logic [63:0] alloc_rdata;
    logic [63:0] alloc_wdata_s3;
    logic [63:0] acc_rdata;
@@ -679,7 +705,7 @@ index 3092d52..05264ac 100644
  
    l1pf_sram_128x64 u_alloc_table (
      .clk   (clk),
-@@ -215,7 +297,7 @@ module l1pf_train_bank
+@@ -215,7 +327,7 @@
      .rdata (acc_rdata),
      .wen   (init_active | acc_write_s3),
      .waddr (init_active ? init_index : acc_index_s3),
@@ -688,11 +714,10 @@ index 3092d52..05264ac 100644
      .wmask ({64{1'b1}})
    );
  
-@@ -277,6 +359,30 @@ module l1pf_train_bank
-     end
+@@ -278,6 +390,30 @@
    end
  
-+  // ---------------------------------------------------------------------------
+   // ---------------------------------------------------------------------------
 +  // ENTRIES HOLDING A DISTANCE
 +  // ---------------------------------------------------------------------------
 +
@@ -716,10 +741,11 @@ index 3092d52..05264ac 100644
 +    end
 +  end
 +
-   // ---------------------------------------------------------------------------
++  // ---------------------------------------------------------------------------
    // INCREMENT ROUTING
    // ---------------------------------------------------------------------------
-@@ -300,7 +406,7 @@ module l1pf_train_bank
+ 
+@@ -300,7 +436,7 @@
  
    always_comb begin
      for (int k = 0; k < INCREMENTS; k++) begin
@@ -728,20 +754,24 @@ index 3092d52..05264ac 100644
        for (int e = 0; e < ENTRIES; e++) begin
          to_entry[k][e] = inc_valid[k] & ~to_slot[k] & available[e] & (inc_index[k] == buffer_index[e]);
        end
-@@ -406,27 +512,35 @@ module l1pf_train_bank
+@@ -406,27 +542,43 @@
        for (int g = 0; g < ENGINES; g++) begin
          logic [2:0]         add_issued;
          logic [2:0]         add_confirmed;
 +        logic [2:0]         add_inflight;
++        logic [2:0]         add_hit;
          logic [COUNT_W-1:0] base_issued;
          logic [COUNT_W-1:0] base_confirmed;
 +        logic [COUNT_W-1:0] base_inflight;
++        logic [COUNT_W-1:0] base_hit;
          logic [COUNT_W:0]   sum_issued;
          logic [COUNT_W:0]   sum_confirmed;
 +        logic [COUNT_W:0]   sum_inflight;
++        logic [COUNT_W:0]   sum_hit;
          add_issued = '0;
          add_confirmed = '0;
 +        add_inflight = '0;
++        add_hit = '0;
          for (int k = 0; k < INCREMENTS; k++) begin
            if ((to_entry[k][e] || target[k][e]) && (inc_engine[k] == 2'(g))) begin
              if (k < 2) begin
@@ -749,46 +779,56 @@ index 3092d52..05264ac 100644
              end else begin
                add_confirmed = add_confirmed + 3'd1;
 +              add_inflight = add_inflight + 3'(inc_inflight[k]);
++              add_hit = add_hit + 3'(inc_hit[k]);
              end
            end
          end
          base_issued = written[e] ? '0 : buffer_issued[e][g];
          base_confirmed = written[e] ? '0 : buffer_confirmed[e][g];
 +        base_inflight = written[e] ? '0 : buffer_inflight[e][g];
++        base_hit = written[e] ? '0 : buffer_hit[e][g];
          sum_issued = {1'b0, base_issued} + (COUNT_W+1)'(add_issued);
          sum_confirmed = {1'b0, base_confirmed} + (COUNT_W+1)'(add_confirmed);
 +        sum_inflight = {1'b0, base_inflight} + (COUNT_W+1)'(add_inflight);
++        sum_hit = {1'b0, base_hit} + (COUNT_W+1)'(add_hit);
          buffer_issued[e][g] <= sum_issued[COUNT_W] ? '1 : sum_issued[COUNT_W-1:0];
          buffer_confirmed[e][g] <= sum_confirmed[COUNT_W] ? '1 : sum_confirmed[COUNT_W-1:0];
 +        buffer_inflight[e][g] <= sum_inflight[COUNT_W] ? '1 : sum_inflight[COUNT_W-1:0];
++        buffer_hit[e][g] <= sum_hit[COUNT_W] ? '1 : sum_hit[COUNT_W-1:0];
        end
        for (int j = 0; j < ENTRIES; j++) begin
          if (written[e] && written[j]) begin
-@@ -446,32 +560,40 @@ module l1pf_train_bank
+@@ -446,32 +598,48 @@
  
    logic [COUNT_W:0] merge_issued [ENGINES];
    logic [COUNT_W:0] merge_confirmed [ENGINES];
 +  logic [COUNT_W:0] merge_inflight [ENGINES];
++  logic [COUNT_W:0] merge_hit [ENGINES];
  
    always_comb begin
      for (int g = 0; g < ENGINES; g++) begin
        logic [COUNT_W-1:0] entry_issued;
        logic [COUNT_W-1:0] entry_confirmed;
 +      logic [COUNT_W-1:0] entry_inflight;
++      logic [COUNT_W-1:0] entry_hit;
        logic [2:0]         fresh_issued;
        logic [2:0]         fresh_confirmed;
 +      logic [2:0]         fresh_inflight;
++      logic [2:0]         fresh_hit;
        entry_issued = '0;
        entry_confirmed = '0;
 +      entry_inflight = '0;
++      entry_hit = '0;
        for (int e = 0; e < ENTRIES; e++) begin
          entry_issued = entry_issued | (buffer_issued[e][g] & {COUNT_W{claim_s2[e]}});
          entry_confirmed = entry_confirmed | (buffer_confirmed[e][g] & {COUNT_W{claim_s2[e]}});
 +        entry_inflight = entry_inflight | (buffer_inflight[e][g] & {COUNT_W{claim_s2[e]}});
++        entry_hit = entry_hit | (buffer_hit[e][g] & {COUNT_W{claim_s2[e]}});
        end
        fresh_issued = '0;
        fresh_confirmed = '0;
 +      fresh_inflight = '0;
++      fresh_hit = '0;
        for (int k = 0; k < INCREMENTS; k++) begin
          if (to_slot[k] && (inc_engine[k] == 2'(g))) begin
            if (k < 2) begin
@@ -796,16 +836,18 @@ index 3092d52..05264ac 100644
            end else begin
              fresh_confirmed = fresh_confirmed + 3'd1;
 +            fresh_inflight = fresh_inflight + 3'(inc_inflight[k]);
++            fresh_hit = fresh_hit + 3'(inc_hit[k]);
            end
          end
        end
        merge_issued[g] = {1'b0, entry_issued} + (COUNT_W+1)'(fresh_issued);
        merge_confirmed[g] = {1'b0, entry_confirmed} + (COUNT_W+1)'(fresh_confirmed);
 +      merge_inflight[g] = {1'b0, entry_inflight} + (COUNT_W+1)'(fresh_inflight);
++      merge_hit[g] = {1'b0, entry_hit} + (COUNT_W+1)'(fresh_hit);
      end
    end
  
-@@ -480,9 +602,9 @@ module l1pf_train_bank
+@@ -480,9 +648,9 @@
    // ---------------------------------------------------------------------------
  
    logic [63:0] alloc_prev;
@@ -817,7 +859,7 @@ index 3092d52..05264ac 100644
    logic        alloc_from_s3;
    logic [1:0]  age_read;
  
-@@ -501,7 +623,7 @@ module l1pf_train_bank
+@@ -501,7 +669,7 @@
      end else if (acc_near_prev_s2) begin
        acc_read = acc_prev;
      end else begin
@@ -826,7 +868,7 @@ index 3092d52..05264ac 100644
      end
      if (alloc_from_s3 && age_clear_s3) begin
        age_read = age_now_s3;
-@@ -536,63 +658,100 @@ module l1pf_train_bank
+@@ -536,63 +704,110 @@
    // S2 THRESHOLD COMPARES AND COUNTER UPDATE
    // ---------------------------------------------------------------------------
  
@@ -841,7 +883,7 @@ index 3092d52..05264ac 100644
 +  logic [ENGINES-1:0]   block;
 +  logic [ENGINES-1:0]   raise;
 +  logic [ENGINES-1:0]   no_issue;
-+  logic [3*COUNT_W-1:0] counts_next [ENGINES];    // in flight, confirmed and issued
++  logic [3*COUNT_W-1:0] counts_next [ENGINES];    // demand hits, in flight, confirmed and issued
 +  logic [2:0]           distance_read [ENGINES];
 +  logic [2:0]           distance_clamped [ENGINES];
 +  logic [2:0]           distance_lowered [ENGINES];
@@ -878,45 +920,55 @@ index 3092d52..05264ac 100644
 -      next_confirmed = sum_confirmed[8] ? 8'hff : sum_confirmed[7:0];
 +      logic [COUNT_W-1:0] read_issued;
 +      logic [COUNT_W-1:0] read_confirmed;
-+      logic [COUNT_W-1:0] read_inflight;
++      logic [SHARE_W-1:0] read_inflight;
++      logic [SHARE_W-1:0] read_hit;
 +      logic [7:0]         sum_issued;
 +      logic [7:0]         sum_confirmed;
 +      logic [7:0]         sum_inflight;
++      logic [7:0]         sum_hit;
 +      logic [1:0]         shift;
 +      logic [1:0]         merge_shift;
++      logic [2:0]         share;
++      logic [2:0]         merge_share;
 +      read_issued = acc_read[FIELD_W*g +: COUNT_W];
 +      read_confirmed = acc_read[FIELD_W*g+COUNT_W +: COUNT_W];
-+      read_inflight = acc_read[FIELD_W*g+2*COUNT_W +: COUNT_W];
++      read_inflight = acc_read[FIELD_W*g+2*COUNT_W +: SHARE_W];
++      read_hit = acc_read[FIELD_W*g+2*COUNT_W+SHARE_W +: SHARE_W];
 +
 +      promote[g] = scaled_reaches(read_confirmed, read_issued, cfg.promote_threshold, promote_triple, 1'b0);
 +      block[g] = ~scaled_reaches(read_confirmed, read_issued, cfg.block_threshold, block_triple, 1'b0);
-+      raise[g] = scaled_reaches(read_inflight, read_confirmed, cfg.raise_threshold, raise_triple, 1'b1);
++      raise[g] = scaled_reaches(COUNT_W'(read_inflight), COUNT_W'(read_hit), cfg.raise_threshold, raise_triple, 1'b1);
 +      no_issue[g] = read_issued == 6'd0;
 +
-+      // The increments are added first, and all three sums are shifted
-+      // together when any of them passes 63, or passes 127.
++      // The increments are added first. The issued and confirmed sums are
++      // shifted together when either passes 63, or passes 127, and the
++      // in-flight and demand hit sums together down to 7.
 +      sum_issued = 8'(read_issued) + 8'(merge_issued[g]);
 +      sum_confirmed = 8'(read_confirmed) + 8'(merge_confirmed[g]);
 +      sum_inflight = 8'(read_inflight) + 8'(merge_inflight[g]);
-+      if (sum_issued[7] || sum_confirmed[7] || sum_inflight[7]) begin
++      sum_hit = 8'(read_hit) + 8'(merge_hit[g]);
++      if (sum_issued[7] || sum_confirmed[7]) begin
 +        shift = 2'd2;
-+      end else if (sum_issued[6] || sum_confirmed[6] || sum_inflight[6]) begin
++      end else if (sum_issued[6] || sum_confirmed[6]) begin
 +        shift = 2'd1;
 +      end else begin
 +        shift = 2'd0;
 +      end
-+      merge_shift = {1'b0, merge_issued[g][6] | merge_confirmed[g][6] | merge_inflight[g][6]};
++      merge_shift = {1'b0, merge_issued[g][6] | merge_confirmed[g][6]};
++      share = share_shift(sum_inflight[7:3], sum_hit[7:3]);
++      merge_share = share_shift(5'(merge_inflight[g][6:3]), 5'(merge_hit[g][6:3]));
  
        // Cleared counters start the new epoch with this slot's merged increments.
        if (clear_counters) begin
 -        acc_next[16*g +: 8] = 8'(merge_issued[g]);
 -        acc_next[16*g+8 +: 8] = 8'(merge_confirmed[g]);
-+        counts_next[g] = {scale(8'(merge_inflight[g]), merge_shift), scale(8'(merge_confirmed[g]), merge_shift),
-+                          scale(8'(merge_issued[g]), merge_shift)};
++        counts_next[g] = {scale_share(8'(merge_hit[g]), merge_share), scale_share(8'(merge_inflight[g]), merge_share),
++                          scale(8'(merge_confirmed[g]), merge_shift), scale(8'(merge_issued[g]), merge_shift)};
        end else begin
 -        acc_next[16*g +: 8] = next_issued;
 -        acc_next[16*g+8 +: 8] = next_confirmed;
-+        counts_next[g] = {scale(sum_inflight, shift), scale(sum_confirmed, shift), scale(sum_issued, shift)};
++        counts_next[g] = {scale_share(sum_hit, share), scale_share(sum_inflight, share), scale(sum_confirmed, shift),
++                          scale(sum_issued, shift)};
        end
      end
    end
@@ -969,7 +1021,7 @@ index 3092d52..05264ac 100644
  
    l1pf_clock_gate u_s3_gate (
      .clk         (clk),
-@@ -617,19 +776,25 @@ module l1pf_train_bank
+@@ -617,19 +832,25 @@
      index_s3 <= index_s2;
      tag_s3 <= tag_s2;
      acc_index_s3 <= acc_index_s2;
@@ -996,11 +1048,10 @@ index 3092d52..05264ac 100644
      end
    end
  
-@@ -695,6 +860,54 @@ module l1pf_train_bank
- 
+@@ -696,6 +917,54 @@
    assign alloc_wdata_s3 = {7'd0, 1'b1, dead_next[2], state_next[2], dead_next[1], state_next[1], dead_next[0], state_next[0], epoch_write_s3, tag_s3};
  
-+  // ---------------------------------------------------------------------------
+   // ---------------------------------------------------------------------------
 +  // S3 LOOKAHEAD DISTANCE
 +  // ---------------------------------------------------------------------------
 +
@@ -1048,10 +1099,11 @@ index 3092d52..05264ac 100644
 +
 +  assign acc_wdata_s3 = {distance_next[2], counts_s3[2], distance_next[1], counts_s3[1], distance_next[0], counts_s3[0]};
 +
-   // ---------------------------------------------------------------------------
++  // ---------------------------------------------------------------------------
    // S3 ALLOCATION RESULT
    // ---------------------------------------------------------------------------
-@@ -711,9 +924,10 @@ module l1pf_train_bank
+ 
+@@ -711,9 +980,10 @@
  
    logic unused_inputs;
  
