@@ -772,8 +772,9 @@ Findings
        lines and meets the page boundary. The busy time was not given.
      - The specification gives the busy time of a cut window. It first said
        that the generator is busy only while it emits. The case showed that
-       the stream generator, unchanged since the base, stays busy one cycle
-       after its last line in the page, and the specification now says so.
+       the stream generator, unchanged since the base, keeps each side that
+       the boundary cuts busy one cycle after that side's last line in the
+       page, and the specification now says so.
      - A flagged stream window cut at the page boundary, followed by loads
        two and three cycles later (stream run).
      - closed by the stream run of the ECO bench, whose direct check counts

@@ -589,7 +589,7 @@ order.
      - trigger and its whole window dropped, counted once in
        ``BUSY_DROPS``. The next trigger emits far ends only.
    * - stride or stream generator
-     - triggers that arrive while it emits a whole window
+     - triggers that arrive while it is busy with a whole window
      - each dropped and counted in ``BUSY_DROPS``. Their far-end lines are
        not requested later (*Full window after a raise or a promotion* in
        the specification).

@@ -536,11 +536,19 @@ remaining bit mask outward from the trigger line, so it can produce any set of
 marked lines.
 
 The stride and stream generators emit one L1 and one L2 candidate a cycle. The
-spatial generator emits one candidate a cycle in total, its L1 lines first and
-then its L2 lines, so a spatial trigger keeps it busy for up to c + m + 1
-cycles. A generator is busy while it emits a full window or a spatial list, and
-while it holds a candidate that lost its queue write port. A trigger that
-arrives at a busy generator is dropped and counted (``BUSY_DROPS``).
+L1 and L2 sides of a stride or stream generator step on their own. A side that
+loses the write port holds only its own candidate, and the generator is busy
+until both sides are done. Each side takes a cycle for each of its lines and
+one for each cycle in which its candidate lost the port. Each side of a stream
+window (its L1 or its L2 lines) that the page boundary cuts keeps the generator
+busy for one more cycle after that side's last line in the page, or for one
+cycle when none of its lines lies in the page.
+
+The spatial generator emits one candidate a cycle in total, its L1 lines first
+and then its L2 lines, so a spatial trigger keeps it busy for up to c + m + 1
+cycles, and for each cycle in which its candidate lost the port. A trigger
+that arrives at a busy generator is dropped and counted (``BUSY_DROPS``). One
+that arrives in the last cycle of a busy time is taken.
 
 Each candidate queue has three write ports, port 0 for the stream generators,
 port 1 for stride and port 2 for spatial. Two generators that share a port take
@@ -1315,14 +1323,14 @@ lines passed over then stay as in the final revision.
 
 A stride or stream trigger with the flag emits offsets d + 1 to d + c into L1
 and d + c + 1 to d + c + m + 1 into L2, or only the L1 offsets when the engine
-is unidentified, nearest first, one L1 and one L2 candidate a cycle. Its
-generator is busy for max(c, m + 1) cycles, or c when unidentified, and for
-each further cycle in which it holds a candidate that lost the shared write
-port (`Generators`_). It sets ``first`` on the candidates of its first cycle.
-The stream window still stops at the page boundary. A window cut there keeps
-its generator busy for one more cycle after its last line in the page, in
-which it emits nothing, as in the base and the final revision (DR-51). The largest window
-(c = 10, m = 4, d = 7) takes 10 cycles and reaches offset 22.
+is unidentified, nearest first, one L1 and one L2 candidate a cycle. Its L1
+side takes c cycles and its L2 side m + 1, each with one more for each cycle
+in which its candidate lost the shared write port, and the generator is busy
+until both sides are done (`Generators`_). It sets ``first`` on the candidates
+of its first cycle. The stream window still stops at the page boundary, and a
+side that the boundary cuts keeps the generator busy as `Generators`_ gives, as
+in the base and the final revision (DR-51). The largest window (c = 10, m = 4,
+d = 7) takes 10 cycles and reaches offset 22.
 
 The spatial engine is unchanged and takes no flag. Its walk already emits the
 whole list at every trigger, the first c marked lines beyond the skip into L1
@@ -1338,14 +1346,14 @@ The window then meets the final revision's rules:
 - A flagged trigger that finds its generator busy is dropped and counted in
   ``BUSY_DROPS``, like any trigger. The flag is not passed on, so the gaps
   stay as in the final revision.
-- While the window is emitted, triggers that arrive at the generator are
+- While the generator is busy with the window, triggers that arrive at it are
   dropped and counted in ``BUSY_DROPS``, as after a newly identified entry.
   These include the triggers of other PCs that share the generator. No later
   trigger requests a dropped trigger's far-end lines at the level that it
   would have given them, so an engine that triggers every cycle trades the
-  raise gap for max(c, m + 1) - 1 lines at each far end, and more where the
-  window loses write-port turns. Triggers that find the generator free leave
-  no gap.
+  raise gap for max(c, m + 1) - 1 lines at each far end, fewer where the page
+  boundary cuts a stream window and more where the window loses write-port
+  turns. Triggers that find the generator free leave no gap.
 - The window's first-cycle candidates, which carry ``first``, are its nearest
   lines and have mostly been requested already, so the filter often drops
   them. The first request that the window issues then leaves in the cycle of
