@@ -279,9 +279,11 @@ released in either order, and each can be asserted alone at any time.
   stalls its data phase for the whole reset and up to four ``fabric_clk``
   cycles after it.
 - A transfer whose address phase falls in a fabric reset, or that a fabric
-  reset cuts, ends OKAY without a defined effect. Assert ``fabric_rst_n`` with
-  the reset of the bus master where possible, and otherwise have software
-  repeat any access that was in flight across the reset.
+  reset cuts, ends with the two-cycle ERROR response after release, without
+  effect in the core, except that a cut write may or may not take effect.
+  Assert ``fabric_rst_n`` with the reset of the bus master where possible, and
+  otherwise have software repeat any access that was in flight across the
+  reset.
 - A fabric reset alone leaves the core prefetching with its configuration. The
   outcome of a transfer that either reset cuts is given in *Transfers cut by a
   reset* of the interface specification.
@@ -295,6 +297,7 @@ scan inputs of every scan flop and drives the test enable of every clock gate,
 and it must be held at 0 in functional mode. Shift runs at 100 MHz, with both
 clocks driven by the tester.
 
-Both resets must be held inactive during shift, because the reset synchronizer
-flops are not on the chains. After a scan test the parent asserts both resets
+Both resets must be held inactive during shift, because the flops of the reset
+synchronizers and of the clock-domain synchronizers have an asynchronous reset
+and are not on the chains. After a scan test the parent asserts both resets
 before functional use.

@@ -710,10 +710,13 @@ Clocks and resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asserted asynchronously.
 Each passes through its own ``l1pf_reset_sync``, two flops with asynchronous
-assertion and synchronous release. Every other flop takes a synchronous reset
-from the synchronized reset, so every flop but the reset synchronizers can be
-a scan flop (the kit has no scan flop with asynchronous reset). Datapath flops
-that need no reset have none.
+assertion and synchronous release. Both flops of each clock-domain
+synchronizer (``l1pf_sync``) take the synchronized reset as an asynchronous
+reset, and every other flop takes it as a synchronous reset. Both flops of
+each reset synchronizer and of each clock-domain synchronizer therefore have an
+asynchronous reset and are not scan flops (the kit has no scan flop with
+asynchronous reset), and every other flop can be one. Datapath flops that need
+no reset have none.
 
 A core reset alone does this:
 
@@ -756,17 +759,18 @@ Each side must also see the other idle before it acts after its own reset:
   and writes nothing, and after the clearing it answers a request only once it
   has seen the request low.
 
-A read cut by either reset returns its value or ERROR, and a write in flight at
-a fabric reset may or may not take effect. The interface specification gives
-every case in *Transfers cut by a reset*.
+A read cut by a core reset returns its value or ERROR, and one cut by a fabric
+reset ends with ERROR. A write in flight at a fabric reset may or may not take
+effect. The interface specification gives every case in *Transfers cut by a
+reset*.
 
 Scan and clock gating
 =====================
 
-Every flop is a scan flop except both flops of each reset synchronizer, which
-need an asynchronous reset, and the first stage of each clock-domain
-synchronizer. The chains are stitched by location after the first global
-placement and balanced to within one flop. A chain that crosses between the
+Every flop is a scan flop except both flops of each reset synchronizer and of
+each clock-domain synchronizer, which have an asynchronous reset. The chains
+are stitched by location after the first global placement and balanced to
+within one flop. A chain that crosses between the
 clock domains does so through a lockup latch. In shift mode both clocks come
 from the tester. The chain count and shift rate are in *Scan* of the
 integration notes.
@@ -782,7 +786,7 @@ Floorplan
 The outline is a 2:1 rectangle, long side east-west, at 50% utilization, and
 is fixed at base RTL freeze. The first synthesis set it from its own area:
 
-- 9,389 um2 of cells, with every flop a scan flop, and 3,371 um2 of macros,
+- 9,389 um2 of cells after the scan swap, and 3,371 um2 of macros,
   12,760 um2 in all
 - 25,520 um2 of core at 50%, which at 2:1 is 225.9 x 113.0 um
 - the width rounded up to the 0.432 um grid of the placement sites and M5
