@@ -6,17 +6,20 @@ Luzhou-L1PF is a hardened block, one instance in each core and 128 on the die.
 Its outline is 230.256 x 117.45 um, placed with the long side east-west, between the load-store unit on its
 west side and the L1 data miss queue and L2 request port on its east side. The
 parent receives the layout abstract, timing models, netlist, parasitics,
-constraints and GDS of each revision. The final revision keeps the outline and
-every pin of the base.
+constraints and GDS of each revision and of the final revision's first
+functional ECO. The final revision and the ECO keep the outline and every pin
+of the base.
 
 Views
 =====
 
 Each revision is handed over as one set of views in a folder of its own,
-``build/handoff/base`` and ``build/handoff/final``. Both sets are taken from the
-routed database after the timing ECO, which is the layout that sign-off reads,
-and both read the same constraints. Every file is named ``l1pf``, with its
-corner or mode added where it has one.
+``build/handoff/base`` and ``build/handoff/final``, and the ECO, which release
+1.1 delivers, in ``build/handoff/final_eco1``. The base and final sets are
+taken from the routed database after the timing ECO, and the ECO's set from
+the database after its own ECO stage. Each is the layout that sign-off reads,
+and all three read the same constraints. Every file is named ``l1pf``, with
+its corner or mode added where it has one.
 
 .. list-table::
    :header-rows: 1
@@ -33,15 +36,21 @@ corner or mode added where it has one.
      - every view of the final revision
      - the final layout in ``build/final/flow/l1pf``. The target fails while
        that folder has no routed database.
+   * - ``handoff-final_eco1``
+     - every view of the ECO
+     - the ECO's layout in ``build/final_eco1/flow/l1pf``, which ``make
+       flow-eco1`` builds. The target fails while that folder has no routed
+       database.
    * - ``handoff-pins``
      - the pin comparison below
-     - the abstract LEF of both revisions
+     - the abstract LEF of the base, the final revision and the ECO
    * - ``handoff``
-     - all three
+     - all four
      -
 
-``HANDOFF_RESULTS_base`` and ``HANDOFF_RESULTS_final`` point a revision at
-another layout folder, such as a build in another checkout.
+``HANDOFF_RESULTS_base``, ``HANDOFF_RESULTS_final`` and
+``HANDOFF_RESULTS_final_eco1`` point a set at another layout folder, such as a
+build in another checkout.
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +63,9 @@ another layout folder, such as a build in another checkout.
    * - routed database
      - ``l1pf.odb``, ``l1pf.def``
      -
-     - the router's own database after the ECO, and a DEF written from it
-       for other tools
+     - the router's own database after the ECO stage (the timing ECO of the
+       base and final revisions, or the ECO's own stage), and a DEF written
+       from it for other tools
    * - GDS
      - ``l1pf.gds``
      -
@@ -68,7 +78,7 @@ another layout folder, such as a build in another checkout.
    * - netlist
      - ``l1pf.v``
      -
-     - the routed netlist after the ECO, without fill and tap cells
+     - the routed netlist of that database, without fill and tap cells
    * - Liberty
      - ``l1pf_slow.lib``, ``l1pf_typical.lib``, ``l1pf_fast.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, functional mode
@@ -96,8 +106,8 @@ the clock port's driver into every arc and the parent times its own drivers.
 The models are of the functional mode, so ``scan_en`` has no arcs in them.
 They also leave out the bounds on the paths between the two clocks, which all
 lie inside the block, so no port path of the models needs them. The library of
-each model is named after its revision and corner (``l1pf_base_slow``), and the
-cell is ``l1pf`` in both revisions.
+each model is named after its set and corner (``l1pf_base_slow``,
+``l1pf_final_eco1_slow``), and the cell is ``l1pf`` in every set.
 
 Each corner's SPEF is extracted in that corner's session. The kit has one set of
 extraction rules, which sign-off also uses at every corner, so the three files
@@ -110,12 +120,12 @@ is nearest the mean of its tree. That register's clock pin is named as the
 reference pin, so a parent that reads the file on its own netlist must add the
 instance path.
 
-``make handoff`` also compares the abstract LEF of the two revisions, which must
-have the same outline and the same pins, each with the same direction, use,
-layers and shapes. Any difference fails the target, and the pins that differ
-are listed in ``build/handoff/lef_pins.txt``. Each run also moves one pin of a
-copy of the base LEF by 1 um along its edge and fails if the comparison does not
-report it.
+``make handoff`` also compares the abstract LEF of the final revision and of the
+ECO with the base's. Each must have the same outline and the same pins, each
+with the same direction, use, layers and shapes. Any difference fails the
+target, and the pins that differ are listed in ``build/handoff/lef_pins.txt``.
+Each run also moves one pin of a copy of the base LEF by 1 um along its edge
+and fails if the comparison does not report it.
 
 Pins
 ====
@@ -165,7 +175,7 @@ must not route signals over the block above M7.
 
 The ``inflight_hit`` status bit that the final revision needs is already in the
 base pinout, so the pin list, order and positions of the two revisions are the
-same.
+same. The ECO keeps them.
 
 Port budgets by mode
 ====================
