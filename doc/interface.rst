@@ -531,7 +531,9 @@ epoch boundary no slot of a bank can give its read until its PC has trained
 once in the new epoch, so a bank with no idle slot drains only by merges until
 then. With 24 PCs a bank at two loads a cycle, the scale run loses counts in
 about 17 cycles of each bank after every boundary and in none later in the
-epoch, and no evaluation of that run changes. Every such cycle is counted.
+epoch, and no evaluation of that run changes. This is the outcome of the scale
+run's loads. At that rate other loads can lose counts at any point of an
+epoch. Every such cycle is counted.
 After the final revision's first ECO, whole windows at promotions can add
 losses later in the epoch at that load, because they fill the L2 queue. The
 scale run therefore promotes its PCs at one load a cycle before it measures

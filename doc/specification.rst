@@ -199,10 +199,12 @@ write leaves the count at or above the new length, the next observed load ends
 the epoch and the count restarts at 0.
 
 Epochs are evaluated lazily, in the next training slot of each PC, so that no
-sweep competes with training for the read ports. Every allocation entry has a
-2-bit age in flops (2 banks x 128 entries x 2 bits, 512 flops). The age
-advances, saturating at 3, at every epoch boundary where the new epoch number
-is a multiple of 8, and is cleared when the entry is written back.
+sweep competes with training for the read ports. Loads are counted in S1, and
+the slot of the load that ends an epoch sees the new epoch number in S2, so it
+evaluates. Every allocation entry has a 2-bit age in flops (2 banks x 128
+entries x 2 bits, 512 flops). The age advances, saturating at 3, at every
+epoch boundary where the new epoch number is a multiple of 8, and is cleared
+when the entry is written back.
 
 In S2 the slot computes the elapsed epochs:
 
@@ -403,7 +405,9 @@ unchanged. A load more than 4 lines away restarts it at its own offset with
 confidence 0, and the next hit again gives the direction. A page therefore
 never holds two trackers.
 
-Within one cycle the younger load wins a tracker that both loads reach. Two
+Within one cycle the younger load wins a tracker that both loads reach. A load
+reaches the tracker of its page, and the victim when it allocates. The older
+load's update or allocation is then lost. Two
 loads that hit one tracker update it once, with the younger load, and two
 loads that find no tracker in one page allocate a single tracker with the
 younger load. Both rules hold whether the loads are in one bank or in two.
@@ -465,7 +469,7 @@ The engine triggers when the updated confidence is 2 or more, and the trigger
 carries ``full_window`` when the event took the confidence from below 2 to 2
 or more. A pair can take it from 0 to 2 in one event. The
 base is the youngest address of the event, and the line of offset k is
-``(base + k * stride) >> 6``.
+``(base + k * stride) >> 6``. The sum wraps modulo 2^48.
 
 Back-to-back events of one index see the entry written back the cycle before,
 through a bypass from the S3 write-back into the S2 subtract, compare and
@@ -500,7 +504,8 @@ A load whose page matches an accumulator sets the bit of its line. A load with
 no matching accumulator allocates one (round-robin victim). The victim's bitmap,
 if valid and not zero, is queued for the pattern macro of its ``pc_bank`` at its
 ``pc_index``. Each pattern bank has a 2-entry write queue. A pattern that finds
-its queue full is dropped and counted (``PATTERN_DROPS``). A pattern read sees
+its queue full is dropped and counted (``PATTERN_DROPS``). An entry that
+arrives in the cycle in which the head leaves finds room. A pattern read sees
 the patterns that evictions of earlier cycles left in the queue or wrote, and
 not an eviction of its own cycle.
 
@@ -565,14 +570,16 @@ Candidate queues
 
 The L1 and L2 candidate queues have 16 entries each and take up to three writes
 and one read a cycle. Writes of one cycle enter in port order, port 0 first. A
-queue that is full drops its oldest entries to make room, and every dropped
-candidate is counted (``QUEUE_DROPS_L1``, ``QUEUE_DROPS_L2``).
+head granted in a cycle leaves room for that cycle's writes. A queue that is
+full drops its oldest entries to make room, and every dropped candidate is
+counted (``QUEUE_DROPS_L1``, ``QUEUE_DROPS_L2``).
 
 The head is read in S5 and leaves the queue when its filter lookup is granted,
 into the filter's S6 stage, which holds it until the skid register behind the
-output register is free. A duplicate is dropped there. Under a stall the
-channel holds 19 candidates (*Prefetch requests* in the interface
-specification).
+output register is free. A duplicate in S6 is dropped in its lookup cycle, and
+while the output and skid registers are both full no head is granted in that
+cycle. Under a stall the channel holds 19 candidates (*Prefetch requests* in
+the interface specification).
 
 Recent-prefetch filter
 ======================
@@ -637,7 +644,8 @@ makes one lookup that accepts an entry of either level. A matching valid entry
 of an accepted level is cleared, and one confirmed increment goes to its PC and
 engine.
 
-Credit lookups wait in a 2-entry queue per filter bank. A credit that finds its
+Credit lookups wait in a 2-entry queue per filter bank. An entry that arrives
+in the cycle in which the head leaves finds room. A credit that finds its
 queue full is dropped and counted (``CREDIT_DROPS``). A credit enters its queue
 at the end of S1 and is looked up from the queue head one cycle later at the
 earliest. Lookups are served in this order in each bank: the credit queue,
@@ -701,6 +709,8 @@ After the core reset is released, ``l1pf_init`` writes zero to every address of
 all twelve macros in 128 cycles, one address a cycle in every macro at once.
 While it runs, ``STATUS`` shows clearing, observations are ignored and bus
 accesses end with ERROR. Training starts in the cycle after the last write.
+The first load counted is the one sampled at the 130th ``core_clk`` edge after
+``core_rst_n`` rises, or the 131st when the release falls too close to an edge.
 
 Clocks and resets
 =================
