@@ -199,10 +199,12 @@ write leaves the count at or above the new length, the next observed load ends
 the epoch and the count restarts at 0.
 
 Epochs are evaluated lazily, in the next training slot of each PC, so that no
-sweep competes with training for the read ports. Every allocation entry has a
-2-bit age in flops (2 banks x 128 entries x 2 bits, 512 flops). The age
-advances, saturating at 3, at every epoch boundary where the new epoch number
-is a multiple of 8, and is cleared when the entry is written back.
+sweep competes with training for the read ports. Loads are counted in S1, and
+the slot of the load that ends an epoch sees the new epoch number in S2, so it
+evaluates. Every allocation entry has a 2-bit age in flops (2 banks x 128
+entries x 2 bits, 512 flops). The age advances, saturating at 3, at every
+epoch boundary where the new epoch number is a multiple of 8, and is cleared
+when the entry is written back.
 
 In S2 the slot computes the elapsed epochs:
 
@@ -403,7 +405,9 @@ unchanged. A load more than 4 lines away restarts it at its own offset with
 confidence 0, and the next hit again gives the direction. A page therefore
 never holds two trackers.
 
-Within one cycle the younger load wins a tracker that both loads reach. Two
+Within one cycle the younger load wins a tracker that both loads reach. A load
+reaches the tracker of its page, and the victim when it allocates. The older
+load's update or allocation is then lost. Two
 loads that hit one tracker update it once, with the younger load, and two
 loads that find no tracker in one page allocate a single tracker with the
 younger load. Both rules hold whether the loads are in one bank or in two.
@@ -470,7 +474,7 @@ The engine triggers when the updated confidence is 2 or more, and the trigger
 carries ``full_window`` when the event took the confidence from below 2 to 2
 or more. A pair can take it from 0 to 2 in one event. The
 base is the youngest address of the event, and the line of offset k is
-``(base + k * stride) >> 6``.
+``(base + k * stride) >> 6``. The sum wraps modulo 2^48.
 
 Back-to-back events of one index see the entry written back the cycle before,
 through a bypass from the S3 write-back into the S2 subtract, compare and
@@ -505,7 +509,8 @@ A load whose page matches an accumulator sets the bit of its line. A load with
 no matching accumulator allocates one (round-robin victim). The victim's bitmap,
 if valid and not zero, is queued for the pattern macro of its ``pc_bank`` at its
 ``pc_index``. Each pattern bank has a 2-entry write queue. A pattern that finds
-its queue full is dropped and counted (``PATTERN_DROPS``). A pattern read sees
+its queue full is dropped and counted (``PATTERN_DROPS``). An entry that
+arrives in the cycle in which the head leaves finds room. A pattern read sees
 the patterns that evictions of earlier cycles left in the queue or wrote, and
 not an eviction of its own cycle.
 
@@ -542,11 +547,19 @@ remaining bit mask outward from the trigger line, so it can produce any set of
 marked lines.
 
 The stride and stream generators emit one L1 and one L2 candidate a cycle. The
-spatial generator emits one candidate a cycle in total, its L1 lines first and
-then its L2 lines, so a spatial trigger keeps it busy for up to c + m + 1
-cycles. A generator is busy while it emits a full window or a spatial list, and
-while it holds a candidate that lost its queue write port. A trigger that
-arrives at a busy generator is dropped and counted (``BUSY_DROPS``).
+L1 and L2 sides of a stride or stream generator step on their own. A side that
+loses the write port holds only its own candidate, and the generator is busy
+until both sides are done. Each side takes a cycle for each of its lines and
+one for each cycle in which its candidate lost the port. Each side of a stream
+window (its L1 or its L2 lines) that the page boundary cuts keeps the generator
+busy for one more cycle after that side's last line in the page, or for one
+cycle when none of its lines lies in the page.
+
+The spatial generator emits one candidate a cycle in total, its L1 lines first
+and then its L2 lines, so a spatial trigger keeps it busy for up to c + m + 1
+cycles, and for each cycle in which its candidate lost the port. A trigger
+that arrives at a busy generator is dropped and counted (``BUSY_DROPS``). One
+that arrives in the last cycle of a busy time is taken.
 
 Each candidate queue has three write ports, port 0 for the stream generators,
 port 1 for stride and port 2 for spatial. Two generators that share a port take
@@ -563,14 +576,16 @@ Candidate queues
 
 The L1 and L2 candidate queues have 16 entries each and take up to three writes
 and one read a cycle. Writes of one cycle enter in port order, port 0 first. A
-queue that is full drops its oldest entries to make room, and every dropped
-candidate is counted (``QUEUE_DROPS_L1``, ``QUEUE_DROPS_L2``).
+head granted in a cycle leaves room for that cycle's writes. A queue that is
+full drops its oldest entries to make room, and every dropped candidate is
+counted (``QUEUE_DROPS_L1``, ``QUEUE_DROPS_L2``).
 
 The head is read in S5 and leaves the queue when its filter lookup is granted,
 into the filter's S6 stage, which holds it until the skid register behind the
-output register is free. A duplicate is dropped there. Under a stall the
-channel holds 19 candidates (*Prefetch requests* in the interface
-specification).
+output register is free. A duplicate in S6 is dropped in its lookup cycle, and
+while the output and skid registers are both full no head is granted in that
+cycle. Under a stall the channel holds 19 candidates (*Prefetch requests* in
+the interface specification).
 
 Recent-prefetch filter
 ======================
@@ -635,7 +650,8 @@ makes one lookup that accepts an entry of either level. A matching valid entry
 of an accepted level is cleared, and one confirmed increment goes to its PC and
 engine.
 
-Credit lookups wait in a 2-entry queue per filter bank. A credit that finds its
+Credit lookups wait in a 2-entry queue per filter bank. An entry that arrives
+in the cycle in which the head leaves finds room. A credit that finds its
 queue full is dropped and counted (``CREDIT_DROPS``). A credit enters its queue
 at the end of S1 and is looked up from the queue head one cycle later at the
 earliest. Lookups are served in this order in each bank: the credit queue,
@@ -703,6 +719,8 @@ After the core reset is released, ``l1pf_init`` writes zero to every address of
 all twelve macros in 128 cycles, one address a cycle in every macro at once.
 While it runs, ``STATUS`` shows clearing, observations are ignored and bus
 accesses end with ERROR. Training starts in the cycle after the last write.
+The first load counted is the one sampled at the 130th ``core_clk`` edge after
+``core_rst_n`` rises, or the 131st when the release falls too close to an edge.
 
 Clocks and resets
 =================
@@ -712,10 +730,13 @@ Clocks and resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asserted asynchronously.
 Each passes through its own ``l1pf_reset_sync``, two flops with asynchronous
-assertion and synchronous release. Every other flop takes a synchronous reset
-from the synchronized reset, so every flop but the reset synchronizers can be
-a scan flop (the kit has no scan flop with asynchronous reset). Datapath flops
-that need no reset have none.
+assertion and synchronous release. Both flops of each clock-domain
+synchronizer (``l1pf_sync``) take the synchronized reset as an asynchronous
+reset, and every other flop takes it as a synchronous reset. Both flops of
+each reset synchronizer and of each clock-domain synchronizer therefore have an
+asynchronous reset and are not scan flops (the kit has no scan flop with
+asynchronous reset), and every other flop can be one. Datapath flops that need
+no reset have none.
 
 A core reset alone does this:
 
@@ -758,17 +779,18 @@ Each side must also see the other idle before it acts after its own reset:
   and writes nothing, and after the clearing it answers a request only once it
   has seen the request low.
 
-A read cut by either reset returns its value or ERROR, and a write in flight at
-a fabric reset may or may not take effect. The interface specification gives
-every case in *Transfers cut by a reset*.
+A read cut by a core reset returns its value or ERROR, and one cut by a fabric
+reset ends with ERROR. A write in flight at a fabric reset may or may not take
+effect. The interface specification gives every case in *Transfers cut by a
+reset*.
 
 Scan and clock gating
 =====================
 
-Every flop is a scan flop except both flops of each reset synchronizer, which
-need an asynchronous reset, and the first stage of each clock-domain
-synchronizer. The chains are stitched by location after the first global
-placement and balanced to within one flop. A chain that crosses between the
+Every flop is a scan flop except both flops of each reset synchronizer and of
+each clock-domain synchronizer, which have an asynchronous reset. The chains
+are stitched by location after the first global placement and balanced to
+within one flop. A chain that crosses between the
 clock domains does so through a lockup latch. In shift mode both clocks come
 from the tester. The chain count and shift rate are in *Scan* of the
 integration notes.
@@ -784,7 +806,7 @@ Floorplan
 The outline is a 2:1 rectangle, long side east-west, at 50% utilization, and
 is fixed at base RTL freeze. The first synthesis set it from its own area:
 
-- 9,389 um2 of cells, with every flop a scan flop, and 3,371 um2 of macros,
+- 9,389 um2 of cells after the scan swap, and 3,371 um2 of macros,
   12,760 um2 in all
 - 25,520 um2 of core at 50%, which at 2:1 is 225.9 x 113.0 um
 - the width rounded up to the 0.432 um grid of the placement sites and M5
@@ -1328,14 +1350,14 @@ lines passed over then stay as in the final revision.
 
 A stride or stream trigger with the flag emits offsets d + 1 to d + c into L1
 and d + c + 1 to d + c + m + 1 into L2, or only the L1 offsets when the engine
-is unidentified, nearest first, one L1 and one L2 candidate a cycle. Its
-generator is busy for max(c, m + 1) cycles, or c when unidentified, and for
-each further cycle in which it holds a candidate that lost the shared write
-port (`Generators`_). It sets ``first`` on the candidates of its first cycle.
-The stream window still stops at the page boundary. A window cut there keeps
-its generator busy for one more cycle after its last line in the page, in
-which it emits nothing, as in the base and the final revision (DR-51). The largest window
-(c = 10, m = 4, d = 7) takes 10 cycles and reaches offset 22.
+is unidentified, nearest first, one L1 and one L2 candidate a cycle. Its L1
+side takes c cycles and its L2 side m + 1, each with one more for each cycle
+in which its candidate lost the shared write port, and the generator is busy
+until both sides are done (`Generators`_). It sets ``first`` on the candidates
+of its first cycle. The stream window still stops at the page boundary, and a
+side that the boundary cuts keeps the generator busy as `Generators`_ gives, as
+in the base and the final revision (DR-51). The largest window (c = 10, m = 4,
+d = 7) takes 10 cycles and reaches offset 22.
 
 The spatial engine is unchanged and takes no flag. Its walk already emits the
 whole list at every trigger, the first c marked lines beyond the skip into L1
@@ -1351,14 +1373,14 @@ The window then meets the final revision's rules:
 - A flagged trigger that finds its generator busy is dropped and counted in
   ``BUSY_DROPS``, like any trigger. The flag is not passed on, so the gaps
   stay as in the final revision.
-- While the window is emitted, triggers that arrive at the generator are
+- While the generator is busy with the window, triggers that arrive at it are
   dropped and counted in ``BUSY_DROPS``, as after a newly identified entry.
   These include the triggers of other PCs that share the generator. No later
   trigger requests a dropped trigger's far-end lines at the level that it
   would have given them, so an engine that triggers every cycle trades the
-  raise gap for max(c, m + 1) - 1 lines at each far end, and more where the
-  window loses write-port turns. Triggers that find the generator free leave
-  no gap.
+  raise gap for max(c, m + 1) - 1 lines at each far end, fewer where the page
+  boundary cuts a stream window and more where the window loses write-port
+  turns. Triggers that find the generator free leave no gap.
 - The window's first-cycle candidates, which carry ``first``, are its nearest
   lines and have mostly been requested already, so the filter often drops
   them. The first request that the window issues then leaves in the cycle of
