@@ -174,6 +174,9 @@ package l1pf_model_pkg;
     filter_entry_t filter [4][128];
     cand_t         generated [$];
     bit            stream_shadow [2];
+    int            region_target [2];    // entry that each load of the cycle hits or allocates
+    bit            region_dropped [2];
+    int            tracker_target [2];
     bit            loose_window;     // every candidate ahead of the filter
     int            late_window = 10;
     bit            trace;
@@ -588,9 +591,10 @@ package l1pf_model_pkg;
           step.l1.first = i == 0;
           step.l1.optional = l1[i].optional || loose;
         end
+        // The spatial walk sends its L1 lines first, so its L2 lines never carry first.
         if (step.has_l2) begin
           step.l2 = l2[i];
-          step.l2.first = i == 0;
+          step.l2.first = i == 0 && generator != 2 && generator != 3;
           step.l2.optional = l2[i].optional || loose;
         end
         step.last_of_many = steps > 1 && i == steps - 1;
@@ -725,8 +729,8 @@ package l1pf_model_pkg;
         if (found >= 0 && offset == tracker[found].last)
           return 0;
         if (found < 0) begin
-          found = tracker_victim;
-          tracker_victim = (tracker_victim + 1) % trackers;
+          found = tracker_target[channel];
+          tracker_victim = (found + 1) % trackers;
         end
         tracker[found] = '{valid: 1, page: page, last: offset, descending: 0, confidence: 0,
                            pc_bank: bank, pc_index: index};
@@ -778,20 +782,22 @@ package l1pf_model_pkg;
       pattern_writes++;
     endfunction
 
-    function bit train_spatial(int bank, int index, bit [47:0] vaddr, bit may_trigger,
+    function bit train_spatial(int bank, int index, int channel, bit [47:0] vaddr, bit may_trigger,
                                ref cand_t out [$]);
       bit [35:0] page = vaddr[47:12];
       int offset = vaddr[11:6];
       int victim;
       bit [63:0] mask;
       bit [41:0] lines [$];
+      if (region_dropped[channel])
+        return 0;
       for (int r = 0; r < 16; r++)
         if (region[r].valid && region[r].page == page) begin
           region[r].bitmap[offset] = 1;
           return 0;
         end
-      victim = region_victim;
-      region_victim = (region_victim + 1) % 16;
+      victim = region_target[channel];
+      region_victim = (victim + 1) % 16;
       if (region[victim].valid && region[victim].bitmap != 0)
         write_pattern(region[victim].pc_bank, region[victim].pc_index, region[victim].bitmap);
       region[victim] = '{valid: 1, page: page, bitmap: 64'(1) << offset, pc_bank: bank,
@@ -854,13 +860,13 @@ package l1pf_model_pkg;
       // regions lets only the younger one trigger.
       if (engine_enable[EngineSpatial] && alloc[bank][index].state[EngineSpatial].kind != StateBlocked) begin
         if (slot_loads.size() == 2 && slot_loads[0].vaddr[47:12] == slot_loads[1].vaddr[47:12]) begin
-          fired[EngineSpatial] |= train_spatial(bank, index, slot_loads[1].vaddr, 1, found);
-          fired[EngineSpatial] |= train_spatial(bank, index, slot_loads[0].vaddr, 1, found);
+          fired[EngineSpatial] |= train_spatial(bank, index, 1, slot_loads[1].vaddr, 1, found);
+          fired[EngineSpatial] |= train_spatial(bank, index, 0, slot_loads[0].vaddr, 1, found);
         end else if (slot_loads.size() == 2) begin
-          void'(train_spatial(bank, index, slot_loads[0].vaddr, 0, found));
-          fired[EngineSpatial] |= train_spatial(bank, index, slot_loads[1].vaddr, 1, found);
+          void'(train_spatial(bank, index, 0, slot_loads[0].vaddr, 0, found));
+          fired[EngineSpatial] |= train_spatial(bank, index, 1, slot_loads[1].vaddr, 1, found);
         end else begin
-          fired[EngineSpatial] |= train_spatial(bank, index, slot_loads[0].vaddr, 1, found);
+          fired[EngineSpatial] |= train_spatial(bank, index, channels[0], slot_loads[0].vaddr, 1, found);
         end
       end
 
@@ -882,6 +888,53 @@ package l1pf_model_pkg;
 
     endfunction
 
+    // REGION AND TRACKER CLAIMS
+    // Both loads of a cycle find their hits on the state before it. An older load that
+    // allocates takes the entry at the victim pointer and the younger one the next. Where one
+    // load's allocation meets the entry of the other load, only the younger load takes effect.
+    // The pointer moves past each allocation that takes effect, in train_spatial and
+    // train_stream.
+    function void claim_entries(load_t both [2], bit trainable [2], bit [23:0] fold [2]);
+      bit trains [2];
+      bit same_page = both[0].vaddr[47:12] == both[1].vaddr[47:12];
+      bit region_new [2];
+      bit tracker_new [2];
+      bit merge;
+      trains = trainable;
+      if (trainable[0] && trainable[1] && fold[0][0] == fold[1][0] && fold[0] != fold[1])
+        trains[fold[0] == last_winner[fold[0][0]] ? 0 : 1] = 0;
+      for (int c = 0; c < 2; c++) begin
+        region_target[c] = -1;
+        tracker_target[c] = -1;
+        for (int r = 0; r < 16; r++)
+          if (region[r].valid && region[r].page == both[c].vaddr[47:12])
+            region_target[c] = r;
+        for (int t = 0; t < trackers; t++)
+          if (tracker[t].valid && tracker[t].page == both[c].vaddr[47:12])
+            tracker_target[c] = t;
+        region_new[c] = trains[c] && region_target[c] < 0;
+        tracker_new[c] = trains[c] && tracker_target[c] < 0;
+      end
+
+      // regions: two new regions in one page are one allocation
+      merge = region_new[0] && region_new[1] && same_page;
+      if (region_new[0])
+        region_target[0] = region_victim;
+      if (region_new[1])
+        region_target[1] = (region_victim + int'(region_new[0] && !merge)) % 16;
+      region_dropped[0] = trains[0] && trains[1] && !merge && (region_new[0] || region_new[1])
+                          && region_target[0] == region_target[1];
+      region_dropped[1] = 0;
+
+      // trackers: two loads that reach one tracker update it once
+      if (tracker_new[0])
+        tracker_target[0] = tracker_victim;
+      if (tracker_new[1])
+        tracker_target[1] = (tracker_victim + int'(tracker_new[0] && !same_page)) % trackers;
+      stream_shadow[0] = trains[0] && trains[1] && tracker_target[0] == tracker_target[1];
+      stream_shadow[1] = 0;
+    endfunction
+
     // ONE CORE CYCLE OF OBSERVATIONS
     function void cycle(load_t load0, load_t load1, ref cand_t out [$]);
       load_t both [2];
@@ -896,8 +949,6 @@ package l1pf_model_pkg;
       for (int b = 0; b < 2; b++)
         if (pattern_waiting[b] > 0)
           pattern_waiting[b]--;
-      stream_shadow[0] = load0.valid && load1.valid && load0.vaddr[47:12] == load1.vaddr[47:12];
-      stream_shadow[1] = 0;
       both[0] = load0;
       both[1] = load1;
       count_loads(int'(load0.valid) + int'(load1.valid));
@@ -906,6 +957,7 @@ package l1pf_model_pkg;
                        && !both[c].status[StatusReplay];
         fold[c] = pc_fold(both[c].pc);
       end
+      claim_entries(both, trainable, fold);
 
       if (trainable[0] && trainable[1] && fold[0][0] == fold[1][0]) begin
         int bank = fold[0][0];
