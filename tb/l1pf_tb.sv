@@ -3949,6 +3949,460 @@ module l1pf_tb;
     end
   endtask
 
+  // FRESH PAGES AND PCS FOR THE REPAIR CASES
+  bit [47:0] repair_area = 48'h0000_C000_0000;
+  int        repair_pcs = 0;
+
+  function automatic bit [47:0] fresh_page();
+    repair_area += 48'h1000;
+    return repair_area;
+  endfunction
+
+  function automatic bit [35:0] fresh_pc(int bank);
+    repair_pcs++;
+    return make_pc(bank, 24 + repair_pcs, 16'hA000 + repair_pcs);
+  endfunction
+
+  function automatic void push_spaced(bench_load_t lane0, bench_load_t lane1, int cycles);
+    push(lane0, lane1);
+    push_idle(cycles - 1);
+  endfunction
+
+  function automatic bit [63:0] requested_lines(bit [47:0] page, int channel);
+    bit [63:0] lines = '0;
+    for (int line = 0; line < 64; line++)
+      if (channel == 1 ? ever_l1.exists(line_of(page + 48'(line) * 64))
+                       : ever_l2.exists(line_of(page + 48'(line) * 64)))
+        lines[line] = 1;
+    return lines;
+  endfunction
+
+  function automatic string line_list(bit [63:0] lines);
+    string text = "";
+    for (int line = 0; line < 64; line++)
+      if (lines[line])
+        text = {text, $sformatf(" %0d", line)};
+    return text.len() == 0 ? " none" : text;
+  endfunction
+
+  // REGION VICTIM POINTER
+  // PC A opens m new pages while it is blocked for spatial (variant 0) or while the engine is
+  // disabled (variant 1), after X has filled the sixteen regions in order. A allocates nothing,
+  // so X's next new page Q1 evicts P0, the oldest region, with lines 10 and 20, and Q2 then
+  // requests line 20 alone.
+  task automatic fill_regions(bit [35:0] pc, output bit [47:0] pages [16]);
+    for (int k = 0; k < 16; k++) begin
+      pages[k] = fresh_page();
+      push_spaced(make_load(pc, pages[k] + 10 * 64, KindCold), no_load(), 6);
+      push_spaced(make_load(pc, pages[k] + 48'(20 + k) * 64, KindCold), no_load(), 6);
+    end
+  endtask
+
+  // Twenty new pages of four lines from the start of an epoch. The pattern of the first one
+  // triggers on the last three, nothing is confirmed, and the load after the next boundary
+  // blocks the engine.
+  task automatic block_spatial(bit [35:0] pc);
+    int lines [4] = '{3, 7, 11, 30};
+    push_noise(loads_ahead_to_boundary());
+    push_idle(6);
+    for (int p = 0; p < 20; p++) begin
+      bit [47:0] page = fresh_page();
+      foreach (lines[i])
+        push_spaced(make_load(pc, page + 48'(lines[i]) * 64, KindCold), no_load(), 5);
+    end
+    push_noise(loads_ahead_to_boundary());
+    push_idle(6);
+    push_spaced(make_load(pc, fresh_page() + 3 * 64, KindCold), no_load(), 6);
+    drain(20);
+  endtask
+
+  task automatic victim_regions(int variant, int bank);
+    bit [35:0] pc_a = make_pc(bank, 21, 16'hA210 + 2 * variant + bank);
+    string how = variant == 0 ? "blocked" : "disabled";
+    bit [47:0] pages [16];
+    bit [47:0] q1;
+    bit [47:0] q2;
+    bit [63:0] lines;
+
+    drain(20);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b100);
+    set_degree(3);
+    set_epoch(64);
+    if (variant == 0) begin
+      block_spatial(pc_a);
+      close_phase($sformatf("region victim, blocking A in bank %0d", bank));
+    end
+
+    for (int m = 1; m <= 5; m++) begin
+      bit [35:0] pc_x = fresh_pc(0);
+      string name = $sformatf("region victim, A in bank %0d %s, m = %0d", bank, how, m);
+      if (variant == 0 && model.state_kind(pc_a, EngineSpatial) != StateBlocked)
+        fail({name, ": the model does not hold A blocked, so the case is not exercised"});
+      fill_regions(pc_x, pages);
+
+      // m loads of A, none of which may move the pointer
+      if (variant == 1) begin
+        drain(20);
+        set_ctrl(3'b000);
+      end
+      for (int i = 0; i < m; i++)
+        push_spaced(make_load(pc_a, fresh_page() + 3 * 64, KindCold), no_load(), 6);
+      if (variant == 1) begin
+        drain(20);
+        set_ctrl(3'b100);
+      end
+
+      q1 = fresh_page();
+      q2 = fresh_page();
+      push_spaced(make_load(pc_x, q1 + 10 * 64, KindCold), no_load(), 10);
+      push_spaced(make_load(pc_x, q2 + 10 * 64, KindCold), no_load(), 6);
+      close_phase(name);
+      lines = requested_lines(q2, 1) | requested_lines(q2, 2);
+      if (lines != 64'(1) << 20)
+        fail($sformatf("%s: Q2 requested lines%s, expected line 20 of P0, the oldest region",
+                       name, line_list(lines)));
+    end
+  endtask
+
+  // Y's new page in ld0 would evict P0, which X's line 50 in ld1 hits, so only X's load takes
+  // effect and the pointer stays on P0. Q2 then requests lines 20 and 50.
+  task automatic victim_region_pair();
+    bit [35:0] pc_x = fresh_pc(0);
+    bit [35:0] pc_y = fresh_pc(1);
+    bit [47:0] pages [16];
+    bit [47:0] q1;
+    bit [47:0] q2;
+    bit [63:0] lines;
+    string name = "region victim, two loads of one cycle";
+
+    drain(20);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b100);
+    set_degree(3);
+    set_epoch(64);
+    fill_regions(pc_x, pages);
+    push_spaced(make_load(pc_y, fresh_page() + 5 * 64, KindCold),
+                make_load(pc_x, pages[0] + 50 * 64, KindCold), 6);
+    q1 = fresh_page();
+    q2 = fresh_page();
+    push_spaced(make_load(pc_x, q1 + 10 * 64, KindCold), no_load(), 10);
+    push_spaced(make_load(pc_x, q2 + 10 * 64, KindCold), no_load(), 6);
+    close_phase(name);
+    lines = requested_lines(q2, 1) | requested_lines(q2, 2);
+    if (lines != ((64'(1) << 20) | (64'(1) << 50)))
+      fail($sformatf("%s: Q2 requested lines%s, expected lines 20 and 50 of P0", name,
+                     line_list(lines)));
+  endtask
+
+  // TRACKER VICTIM POINTER
+  // X leaves sixteen trackers at confidence 1, and A opens m new pages while it is blocked for
+  // stream or the engine is disabled. X's new page Q must take P0's tracker, so each of P1 to
+  // P15 still triggers its whole window on line 12.
+  task automatic fill_trackers(bit [35:0] pc, output bit [47:0] pages [16]);
+    for (int k = 0; k < 16; k++) begin
+      pages[k] = fresh_page();
+      push_spaced(make_load(pc, pages[k] + 10 * 64, KindCold), no_load(), 6);
+      push_spaced(make_load(pc, pages[k] + 11 * 64, KindCold), no_load(), 6);
+    end
+  endtask
+
+  task automatic block_stream(bit [35:0] pc);
+    push_noise(loads_ahead_to_boundary());
+    push_idle(6);
+    for (int p = 0; p < 30; p++) begin
+      bit [47:0] page = fresh_page();
+      for (int line = 8; line < 12; line++)
+        push_spaced(make_load(pc, page + 48'(line) * 64, KindCold), no_load(), 10);
+    end
+    drain(20);
+  endtask
+
+  function automatic bit [63:0] stream_window(int line);
+    return 64'b111 << (line + 1);
+  endfunction
+
+  task automatic victim_trackers(int variant, int bank);
+    bit [35:0] pc_a = make_pc(bank, 21, 16'hA310 + 2 * variant + bank);
+    string how = variant == 0 ? "blocked" : "disabled";
+    bit [47:0] pages [16];
+    bit [63:0] lines;
+
+    drain(20);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b001);
+    set_degree(3);
+    set_epoch(64);
+    if (variant == 0) begin
+      block_stream(pc_a);
+      close_phase($sformatf("tracker victim, blocking A in bank %0d", bank));
+    end
+
+    for (int m = 1; m <= 5; m++) begin
+      bit [35:0] pc_x = fresh_pc(0);
+      string name = $sformatf("tracker victim, A in bank %0d %s, m = %0d", bank, how, m);
+      if (variant == 0 && model.state_kind(pc_a, EngineStream) != StateBlocked)
+        fail({name, ": the model does not hold A blocked, so the case is not exercised"});
+
+      // X's triggers share one epoch, or its first slot of the next one would block it.
+      push_noise(loads_ahead_to_boundary());
+      push_idle(6);
+      fill_trackers(pc_x, pages);
+      if (variant == 1) begin
+        drain(20);
+        set_ctrl(3'b000);
+      end
+      for (int i = 0; i < m; i++)
+        push_spaced(make_load(pc_a, fresh_page() + 20 * 64, KindCold), no_load(), 6);
+      if (variant == 1) begin
+        drain(20);
+        set_ctrl(3'b001);
+      end
+
+      push_spaced(make_load(pc_x, fresh_page() + 10 * 64, KindCold), no_load(), 12);
+      for (int k = 1; k < 16; k++)
+        push_spaced(make_load(pc_x, pages[k] + 12 * 64, KindCold), no_load(), 12);
+      close_phase(name);
+      for (int k = 1; k < 16; k++) begin
+        lines = requested_lines(pages[k], 1) | requested_lines(pages[k], 2);
+        if (lines != stream_window(12))
+          fail($sformatf("%s: P%0d requested lines%s, expected 13 14 15 from its tracker", name,
+                         k, line_list(lines)));
+      end
+    end
+  endtask
+
+  // Y's new page N in ld0 would take the tracker at the pointer, P0's, which X's line 12 in
+  // ld1 updates. The younger load wins and Y's allocation is dropped, so Y's next load on N
+  // takes P0's tracker and P1 still triggers.
+  task automatic victim_tracker_pair();
+    bit [35:0] pc_x = fresh_pc(0);
+    bit [35:0] pc_y = fresh_pc(1);
+    bit [47:0] pages [16];
+    bit [47:0] page_n = fresh_page();
+    string name = "tracker victim, two loads of one cycle";
+
+    drain(20);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b001);
+    set_degree(3);
+    set_epoch(64);
+    push_noise(loads_ahead_to_boundary());
+    push_idle(6);
+    fill_trackers(pc_x, pages);
+    push_spaced(make_load(pc_y, page_n + 30 * 64, KindCold),
+                make_load(pc_x, pages[0] + 12 * 64, KindCold), 6);
+    push_spaced(make_load(pc_y, page_n + 31 * 64, KindCold), no_load(), 6);
+    push_spaced(make_load(pc_y, page_n + 32 * 64, KindCold), no_load(), 6);
+    push_spaced(make_load(pc_x, pages[1] + 12 * 64, KindCold), no_load(), 6);
+    close_phase(name);
+    for (int k = 0; k < 2; k++)
+      if ((requested_lines(pages[k], 1) | requested_lines(pages[k], 2)) != stream_window(12))
+        fail($sformatf("%s: P%0d requested lines%s, expected 13 14 15 from its tracker", name, k,
+                       line_list(requested_lines(pages[k], 1) | requested_lines(pages[k], 2))));
+    if ((requested_lines(page_n, 1) | requested_lines(page_n, 2)) != 0)
+      fail($sformatf("%s: Y's page requested lines%s", name,
+                     line_list(requested_lines(page_n, 1) | requested_lines(page_n, 2))));
+  endtask
+
+  // SPATIAL FIRST BIT
+  // One PC opens 120 new pages with the same twelve lines, one load every 13 cycles, and the
+  // load-store unit reports a first demand hit on every line requested into L1 and a miss on
+  // every other. The PC is promoted, and each walk sends two L1 lines and then m + 1 L2 lines.
+  // Only the first L1 request of a walk may carry first.
+  bit        first_watch_on = 0;
+  int        spatial_requests [2];
+  int        spatial_firsts [2];
+  int        page_firsts [bit [35:0]];
+  bit [1:0]  page_opening [bit [35:0]];      // channel and first bit of a page's first request
+
+  task automatic watch_first();
+    while (first_watch_on) begin
+      @(posedge core_clk);
+      for (int channel = 0; channel < 2; channel++) begin
+        bit taken = channel == 0 ? pf_l1_valid === 1'b1 && pf_l1_ready === 1'b1
+                                 : pf_l2_valid === 1'b1 && pf_l2_ready === 1'b1;
+        bit [47:0] request = channel == 0 ? pf_l1_req : pf_l2_req;
+        if (taken && request[5:4] == 2'd2) begin
+          spatial_requests[channel]++;
+          spatial_firsts[channel] += int'(request[0]);
+          if (!page_opening.exists(request[47:12])) begin
+            page_opening[request[47:12]] = {channel[0], request[0]};
+            page_firsts[request[47:12]] = 0;
+          end
+          page_firsts[request[47:12]] += int'(request[0]);
+        end
+      end
+    end
+  endtask
+
+  task automatic spatial_first();
+    int marks [12] = '{2, 5, 9, 14, 20, 27, 33, 40, 46, 51, 57, 62};
+    bit [35:0] pc = fresh_pc(1);
+    string name = "spatial first";
+    int walks = 0;
+
+    drain(20);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b100);
+    set_degree(2);
+    set_epoch(64);
+    spatial_requests = '{0, 0};
+    spatial_firsts = '{0, 0};
+    page_firsts.delete();
+    page_opening.delete();
+    first_watch_on = 1;
+    fork
+      watch_first();
+    join_none
+
+    // Each status is set a cycle or two before its load is driven, after the requests so far.
+    for (int p = 0; p < 120; p++) begin
+      bit [47:0] page = fresh_page();
+      foreach (marks[i]) begin
+        bit [47:0] address = page + 48'(marks[i]) * 64;
+        while (drive_queue.size() > 1)
+          @(posedge core_clk);
+        push_spaced(make_load(pc, address, KindRaw,
+                              ever_l1.exists(line_of(address)) ? 6'b000010 : 6'b000001),
+                    no_load(), 13);
+      end
+    end
+    close_phase(name);
+    first_watch_on = 0;
+    @(posedge core_clk);
+
+    $display("%s: %0d walks, %0d and %0d spatial requests on pf_l1 and pf_l2, %0d and %0d with first",
+             name, page_opening.num(), spatial_requests[0], spatial_requests[1], spatial_firsts[0],
+             spatial_firsts[1]);
+    if (model.state_kind(pc, EngineSpatial) != StateAggressive || spatial_requests[1] == 0)
+      fail({name, ": the PC never sent spatial requests into L2, so the case is not exercised"});
+    if (spatial_firsts[1] != 0)
+      fail($sformatf("%s: %0d of %0d spatial pf_l2 requests carry first", name, spatial_firsts[1],
+                     spatial_requests[1]));
+    foreach (page_opening[page]) begin
+      if (page_opening[page] != 2'b01)
+        fail($sformatf("%s: the walk in page %h starts with a pf_l%0d request with first %0d", name,
+                       page, page_opening[page][1] + 1, page_opening[page][0]));
+      if (page_firsts[page] != 1)
+        fail($sformatf("%s: %0d requests of the walk in page %h carry first", name,
+                       page_firsts[page], page));
+    end
+    set_degree(3);
+  endtask
+
+  // CREDITS AND CANDIDATES IN ONE FILTER BANK
+  // A stride PC loads 400 lines 256 bytes apart, one a cycle, each a demand miss, so every load
+  // credits the filter bank that all of its candidates need. From the third load every trigger
+  // adds one L1 candidate. A waiting L1 head takes the bank in the cycle after each credit
+  // lookup, so its first request leaves at most one cycle after the uncontended 7, pf_l1 is never
+  // idle for two cycles in a row while the loads run, and no two lookups of the head follow each
+  // other while a credit waits. The credit queue then takes one credit in two and drops the
+  // arrivals that find it full. A head granted in a cycle is on pf_l1 two cycles later, and a
+  // credit can be looked up two cycles after its load is at the pins.
+  task automatic credit_alternation();
+    bit [35:0] pc = fresh_pc(0);
+    bit [47:0] base = 48'h0000_D000_0000;
+    int loads = 400;
+    string name = "credit alternation";
+    longint trigger;
+    longint last_load;
+    longint granted [longint];
+    int arrivals [longint];
+    int queue = 0;
+    longint predicted = 0;
+    int made [2] = '{0, 0};
+    int running = 0;
+    longint issued;
+    longint queue_drops;
+    longint duplicates;
+
+    drain(20);
+    clear_expectations();
+    set_ctrl(3'b010);
+    set_degree(3);
+    set_epoch(1024);
+    quiet_boundary();
+    drain(2);
+    clear_counters();
+    strict = 0;
+    model.generated.delete();
+    start_port_log();
+    for (int k = 0; k < loads; k++)
+      push(make_load(pc, base + 48'(k) * 256, KindRaw, 6'b000001), no_load());
+    drain(80);
+    stop_port_log();
+
+    trigger = first_load[line_of(base + 2 * 256)];
+    last_load = first_load[line_of(base + 48'(loads - 1) * 256)];
+    foreach (first_load[line])
+      arrivals[first_load[line]] = 1;
+    foreach (l1_edges[i]) begin
+      granted[l1_edges[i] - 2] = 1;
+      if (l1_edges[i] <= last_load + 7)
+        running++;
+      if (i > 0 && l1_edges[i] <= last_load + 7 && l1_edges[i] - l1_edges[i - 1] > 2)
+        fail($sformatf("%s: pf_l1 idle for %0d cycles before edge %0d while the loads ran", name,
+                       l1_edges[i] - l1_edges[i - 1] - 1, l1_edges[i] - trigger));
+    end
+    if (l1_edges.size() == 0 || l1_edges[0] > last_load)
+      fail($sformatf("%s: no pf_l1 request while the %0d loads ran", name, loads));
+    else if (l1_edges[0] - trigger > 8)
+      fail($sformatf("%s: first pf_l1 request %0d cycles after the trigger, at most 8 with one cycle of wait",
+                     name, l1_edges[0] - trigger));
+
+    // credit queue of the bank, with the lookups that the candidates took
+    for (longint at = 1; at <= port_edge; at++) begin
+      if (granted.exists(at) && granted.exists(at - 1) && queue > 0)
+        fail($sformatf("%s: the L1 head took the filter bank in two cycles in a row while a credit waited (edge %0d)",
+                       name, at - trigger));
+      if (!granted.exists(at) && queue > 0)
+        queue--;
+      if (arrivals.exists(at - 1)) begin
+        if (queue == 2)
+          predicted++;
+        else
+          queue++;
+      end
+    end
+
+    foreach (model.generated[c])
+      made[model.generated[c].optional]++;
+    read_counter(RegIssuedL1, issued);
+    read_counter(RegQueueDropsL1, queue_drops);
+    read_counter(RegDuplicates, duplicates);
+    $display("%s: %0d L1 candidates, %0d requests (%0d while the loads ran), QUEUE_DROPS_L1 %0d, DUPLICATES %0d, CREDIT_DROPS predicted %0d",
+             name, made[0] + made[1], issued, running,
+             queue_drops, duplicates, predicted);
+    check_common_counters(name);
+    counter_expect(RegCreditDrops, predicted, {name, " CREDIT_DROPS"});
+    if (predicted == 0)
+      fail({name, ": no credit found its queue full, so the case is not exercised"});
+    if (issued + queue_drops + duplicates < made[0] || issued + queue_drops + duplicates > made[0] + made[1])
+      fail($sformatf("%s: %0d issued, dropped and duplicate candidates of %0d", name,
+                     issued + queue_drops + duplicates, made[0] + made[1]));
+    strict = 1;
+  endtask
+
+  // REPAIRS
+  task automatic run_repairs();
+    for (int variant = 0; variant < 2; variant++)
+      for (int bank = 0; bank < 2; bank++)
+        victim_regions(variant, bank);
+    victim_region_pair();
+    for (int variant = 0; variant < 2; variant++)
+      for (int bank = 0; bank < 2; bank++)
+        victim_trackers(variant, bank);
+    victim_tracker_pair();
+    spatial_first();
+    credit_alternation();
+  endtask
+
   // BUFFER AGE ORDER
   // Owners each issue a two-line window and go idle. In the next epoch a plan of cycles credits
   // one owner line a cycle, and a new PC trains in every cycle that is not idle. A new PC's first
@@ -4185,6 +4639,7 @@ module l1pf_tb;
       "regs":     begin run_regs(); clear_with_transfers(); end
       "stream":   begin run_stream(); narrow_streams(); end
       "accuracy": begin run_accuracy(); buffer_orders(); end
+      "repairs":  run_repairs();
       default:    fail({"unknown test ", test_name});
     endcase
     finish_run();
