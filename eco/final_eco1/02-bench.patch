@@ -1,7 +1,7 @@
 Final revision, first functional ECO: the reference model and testbench for a full window after a distance raise or a promotion (specification, Window with a distance).
 
 diff --git a/tb/l1pf_model.sv b/tb/l1pf_model.sv
-index 5058182..8aa1a1c 100644
+index ce51dce..81a4594 100644
 --- a/tb/l1pf_model.sv
 +++ b/tb/l1pf_model.sv
 @@ -39,6 +39,8 @@ package l1pf_model_pkg;
@@ -35,7 +35,7 @@ index 5058182..8aa1a1c 100644
  
      // TABLES
      alloc_entry_t  alloc [2][128];
-@@ -244,7 +254,12 @@ package l1pf_model_pkg;
+@@ -247,7 +257,12 @@ package l1pf_model_pkg;
          lost[g] = 0;
          last_emit[g] = -10;
          last_multi[g] = 0;
@@ -48,7 +48,7 @@ index 5058182..8aa1a1c 100644
        port_turn = '{0, 0, 0};
        epoch_overrun = 0;
        ambiguous = 0;
-@@ -528,6 +543,12 @@ package l1pf_model_pkg;
+@@ -531,6 +546,12 @@ package l1pf_model_pkg;
      endfunction
  
      // Returns 1 when the candidate is issued.
@@ -61,7 +61,7 @@ index 5058182..8aa1a1c 100644
      function bit filter_candidate(cand_t cand);
        bit [41:0] line = cand.line;
        filter_entry_t entry = filter[line[1:0]][line[8:2]];
-@@ -542,15 +563,63 @@ package l1pf_model_pkg;
+@@ -545,15 +566,63 @@ package l1pf_model_pkg;
        end
        if (cand.channel == 1 && hit && entry.l2_only) begin
          filter[line[1:0]][line[8:2]].l2_only = 0;
@@ -126,7 +126,7 @@ index 5058182..8aa1a1c 100644
      // EPOCH EVALUATION
      function automatic engine_state_t next_state(engine_state_t state, int issued, int hits,
                                                   int elapsed, bit many);
-@@ -575,6 +644,11 @@ package l1pf_model_pkg;
+@@ -578,6 +647,11 @@ package l1pf_model_pkg;
        return a.kind == b.kind && a.level == b.level && a.remaining == b.remaining;
      endfunction
  
@@ -138,7 +138,7 @@ index 5058182..8aa1a1c 100644
      function automatic int recent(ref longint times [$]);
        int count = 0;
        foreach (times[i])
-@@ -667,10 +741,18 @@ package l1pf_model_pkg;
+@@ -670,10 +744,18 @@ package l1pf_model_pkg;
          carried_inflight[bank][index][e] = late_inflight;
          if (unsure[bank][index][e])
            ambiguous++;
@@ -157,7 +157,7 @@ index 5058182..8aa1a1c 100644
          state = options[3];
          if (state.kind != StateAggressive)
            alloc[bank][index].dead[e] = 0;
-@@ -726,7 +808,8 @@ package l1pf_model_pkg;
+@@ -729,7 +811,8 @@ package l1pf_model_pkg;
      // The lines come nearest first, each with its reach: its offset for stream and stride, its
      // distance from the trigger line for spatial. A window at distance d takes the lines that
      // reach beyond d. An open state or distance adds the window that the DUT may use instead,
@@ -167,7 +167,7 @@ index 5058182..8aa1a1c 100644
      function void window(int engine, int bank, int index, bit full, bit [41:0] lines [$],
                           int reach [$], int generator, ref cand_t out [$]);
        cand_t l1 [$];
-@@ -735,7 +818,10 @@ package l1pf_model_pkg;
+@@ -738,7 +821,10 @@ package l1pf_model_pkg;
        int levels [2];
        int distances [2];
        bit used [2];
@@ -178,7 +178,7 @@ index 5058182..8aa1a1c 100644
        levels[0] = level_field(bank, index, engine);
        distances[0] = applied_distance(engine, distance[bank][index][engine]);
        used[0] = 1;
-@@ -743,10 +829,14 @@ package l1pf_model_pkg;
+@@ -746,10 +832,14 @@ package l1pf_model_pkg;
                    ? 1 + alternative[bank][index][engine].level : 0;
        distances[1] = applied_distance(engine, alternative_distance[bank][index][engine]);
        used[1] = unsure[bank][index][engine];
@@ -193,7 +193,7 @@ index 5058182..8aa1a1c 100644
          if (!used[choice])
            continue;
          foreach (lines[i])
-@@ -756,8 +846,10 @@ package l1pf_model_pkg;
+@@ -759,8 +849,10 @@ package l1pf_model_pkg;
            cand_t cand;
            int channel = k <= degree ? 1 : 2;
            bit known = 0;
@@ -205,7 +205,7 @@ index 5058182..8aa1a1c 100644
            foreach (l1[i])
              if (channel == 1 && l1[i].line == picked[k - 1]) begin
                l1[i].choices[choice] = 1;
-@@ -798,25 +890,62 @@ package l1pf_model_pkg;
+@@ -801,25 +893,62 @@ package l1pf_model_pkg;
        end
  
        // Lines of the other windows alone take no generator step, so they leave its busy time
@@ -272,7 +272,7 @@ index 5058182..8aa1a1c 100644
            busy_drops++;
            return 0;
          end
-@@ -824,8 +953,16 @@ package l1pf_model_pkg;
+@@ -827,8 +956,16 @@ package l1pf_model_pkg;
        end else begin
          lost[generator] = 0;
        end
@@ -289,7 +289,7 @@ index 5058182..8aa1a1c 100644
  
        // A spatial trigger that the distance leaves without a line loads nothing.
        if (steps == 0)
-@@ -861,12 +998,17 @@ package l1pf_model_pkg;
+@@ -865,12 +1002,17 @@ package l1pf_model_pkg;
  
      // An optional candidate enters the filter only when the DUT issues it.
      function void offer(cand_t cand, ref cand_t out [$]);
@@ -308,7 +308,7 @@ index 5058182..8aa1a1c 100644
          duplicates_unsure++;
        end else begin
          out.push_back(cand);
-@@ -1087,6 +1229,9 @@ package l1pf_model_pkg;
+@@ -1093,6 +1235,9 @@ package l1pf_model_pkg;
        bit [47:0] addresses [$];
        bit gives;
  
@@ -318,7 +318,7 @@ index 5058182..8aa1a1c 100644
        // With six entries buffered, a slot whose entry was written back in this epoch at
        // distance 0 and whose PC has no entry gives its accuracy access to the oldest entry.
        // A new PC then trains unidentified, which the model gets by replacing the entry anyway.
-@@ -1228,6 +1373,9 @@ package l1pf_model_pkg;
+@@ -1280,6 +1425,9 @@ package l1pf_model_pkg;
          pattern[pattern_written[i].bank][pattern_written[i].index] = pattern_written[i].bitmap;
        pattern_written.delete();
        idle_write_backs();
@@ -329,7 +329,7 @@ index 5058182..8aa1a1c 100644
  
    endclass
 diff --git a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
-index f94a4d2..1d6c52d 100644
+index 82a9a99..7f5e7f6 100644
 --- a/tb/l1pf_tb.sv
 +++ b/tb/l1pf_tb.sv
 @@ -271,8 +271,9 @@ module l1pf_tb;
@@ -995,7 +995,7 @@ index f94a4d2..1d6c52d 100644
    endtask
  
    // PORT LOG
-@@ -5197,8 +5599,7 @@ module l1pf_tb;
+@@ -5651,8 +6053,7 @@ module l1pf_tb;
      distance_ladder("stream distance at degree 10", EngineStream, 10, make_pc(1, 125, 16'hD825),
                      48'h0006_3000_0000, step);
      check_drop_counters("stream distance");
@@ -1005,7 +1005,7 @@ index f94a4d2..1d6c52d 100644
    endtask
  
    task automatic lookahead_spatial();
-@@ -5214,6 +5615,7 @@ module l1pf_tb;
+@@ -5668,6 +6069,7 @@ module l1pf_tb;
      check_drop_counters("spatial distance");
      empty_skip(pc_wide, base_wide, step);
      spatial_share();

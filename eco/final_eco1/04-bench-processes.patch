@@ -1,6 +1,6 @@
 --- a/tb/l1pf_tb.sv
 +++ b/tb/l1pf_tb.sv
-@@ -6341,27 +6341,103 @@
+@@ -6795,28 +6795,110 @@
      set_epoch(256);
    endtask
  
@@ -34,6 +34,7 @@
 -      "regs":     begin run_regs(); clear_with_transfers(); end
 -      "stream":   begin run_stream(); narrow_streams(); end
 -      "accuracy": begin run_accuracy(); buffer_orders(); end
+-      "repairs":  run_repairs();
 -      default:    fail({"unknown test ", test_name});
 -    endcase
 +  endtask
@@ -47,9 +48,9 @@
 +  initial if (selected("latency")) begin
 +    begin_run();
 +    run_latency(); flagged_window_duplicates();
-     finish_run();
-   end
- 
++    finish_run();
++  end
++
 +  initial if (selected("stride")) begin
 +    begin_run();
 +    run_stride();
@@ -95,9 +96,9 @@
 +  initial if (selected("regs")) begin
 +    begin_run();
 +    run_regs(); clear_with_transfers();
-+    finish_run();
-+  end
-+
+     finish_run();
+   end
+ 
 +  initial if (selected("stream")) begin
 +    begin_run();
 +    run_stream(); narrow_streams();
@@ -110,10 +111,17 @@
 +    finish_run();
 +  end
 +
++  initial if (selected("repairs")) begin
++    begin_run();
++    run_repairs();
++    finish_run();
++  end
++
 +  initial
 +    if (!selected("workload") && !selected("latency") && !selected("stride") && !selected("pair")
 +        && !selected("spatial") && !selected("blocked") && !selected("scale") && !selected("credit")
-+        && !selected("reset") && !selected("regs") && !selected("stream") && !selected("accuracy")) begin
++        && !selected("reset") && !selected("regs") && !selected("stream") && !selected("accuracy")
++        && !selected("repairs")) begin
 +      begin_run();
 +      fail({"unknown test ", test_name});
 +      finish_run();
