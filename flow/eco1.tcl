@@ -118,37 +118,65 @@ set removed [lmap name [dict keys $masters_before] {
 puts "eco1: patch adds [llength $added] cells and removes [llength $removed]"
 
 # PLACEMENT OF NEW CELLS
-# Each new cell starts at the mean of the cells it connects to. Cells that connect only to
-# other new cells wait for those, so the loop runs until every one has a place.
+# Each new cell starts at the mean of the drivers of its inputs and of the sink centre of its
+# output, counting placed cells only. The other sinks of an input net are left out, because a
+# new inverter on a start net of high fanout was pulled far from its own path by them. A cell
+# with no placed end waits for the new cells it connects to, so the loop runs until every one
+# has a place.
+proc cell_centre {cell} {
+  set box [$cell getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set unplaced $added
 while {[llength $unplaced] > 0} {
   set waiting {}
   foreach inst $unplaced {
-    set count 0
-    set sum_x 0
-    set sum_y 0
+    set points {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
         continue
       }
+      set ends {}
       foreach other [$net getITerms] {
         set cell [$other getInst]
-        if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE"} {
-          set box [$cell getBBox]
-          incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-          incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-          incr count
+        if {$cell eq $inst} {
+          continue
+        }
+        if {[$iterm isOutputSignal] ? [$other isInputSignal] : [$other isOutputSignal]} {
+          lappend ends $cell
         }
       }
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach cell $ends {
+        if {[$cell getPlacementStatus] eq "NONE"} {
+          continue
+        }
+        lassign [cell_centre $cell] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+      if {$count > 0} {
+        lappend points [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      }
     }
-    if {$count == 0} {
+    if {[llength $points] == 0} {
       lappend waiting $inst
       continue
     }
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
     set master [$inst getMaster]
-    $inst setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
-      [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $inst setLocation [expr {$sum_x / [llength $points] - [$master getWidth] / 2}] \
+      [expr {$sum_y / [llength $points] - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
   }
   if {[llength $waiting] == [llength $unplaced]} {
