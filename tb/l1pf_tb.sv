@@ -3704,7 +3704,8 @@ module l1pf_tb;
   // Passes 0 to 2 check every request against the model. In pass 3 the L2 heads wait behind the
   // credit lookups for longer than the model follows, so it checks that every L1 candidate of the
   // model was requested and only prints DUPLICATES and QUEUE_DROPS_L2. Every pass checks CONFIRMED
-  // against the model and CREDIT_DROPS against the credit queues of the specification.
+  // against the model and CREDIT_DROPS against the credit queues of the specification, with the
+  // cycles in which a waiting candidate head takes its bank instead of a credit.
   task automatic narrow_pairs();
     int base_delay = -1;
     bit [5:0] line_status [bit [41:0]];
@@ -3720,6 +3721,9 @@ module l1pf_tb;
     longint busy;
     longint queue_l2;
     int generated_from;
+    int credit_slots [$];                    // 4 x push cycle + filter bank, one for each credit
+    bit granted [4][longint];                // cycles in which a candidate head took the bank
+    longint start;
     int delay_count [2];
     int delay_low [2];
     int delay_high [2];
@@ -3737,6 +3741,7 @@ module l1pf_tb;
       credits = 0;
       loads = 0;
       predicted_drops = 0;
+      credit_slots.delete();
       delay_count = '{0, 0};
       delay_low = '{1000, 1000};
       delay_high = '{0, 0};
@@ -3786,25 +3791,10 @@ module l1pf_tb;
           status[1] = pass > 0 ? line_status[line_address] : '0;
           push(make_load(pc, address, KindRaw, status[0]), make_load(pc, address + 8, KindRaw, status[1]));
           loads += 2;
-
-          // credit queues: served first, then the cycle's credits enter
-          for (int b = 0; b < 4; b++) begin
-            if (queue[b] > 0) begin
-              queue[b]--;
-              busy_run[b]++;
-              if (busy_run[b] > longest_busy)
-                longest_busy = busy_run[b];
-            end else begin
-              busy_run[b] = 0;
-            end
-          end
           for (int lane = 0; lane < 2; lane++)
             if (status[lane] != 0) begin
               credits++;
-              if (queue[bank] < 2)
-                queue[bank]++;
-              else
-                predicted_drops++;
+              credit_slots.push_back(4 * (4 * line + pair) + bank);
             end
         end
       if (pass < 3) begin
@@ -3817,6 +3807,41 @@ module l1pf_tb;
             fail($sformatf("%s: line %h never appeared on pf_l1", name, model.generated[i].line));
       end
       stop_port_log();
+
+      // Credit queues, one cycle at a time from the cycle in which the first credits can be
+      // looked up: a bank serves its queue unless a candidate head takes it, and then the
+      // cycle's credits enter. A head granted in a cycle is on its channel two cycles later.
+      // The loads are driven back to back.
+      start = first_load[line_of(area)];
+      for (int line = 1; line < 120; line++)
+        if (first_load[line_of(area + 48'(line) * 64)] != start + 4 * line)
+          fail($sformatf("%s: line %0d reached the pins at edge %0d, not back to back", name, line,
+                         first_load[line_of(area + 48'(line) * 64)] - start));
+      foreach (granted[b])
+        granted[b].delete();
+      foreach (l1_accept[target])
+        granted[target[1:0]][l1_accept[target] - 2] = 1;
+      foreach (l2_accept[target])
+        granted[target[1:0]][l2_accept[target] - 2] = 1;
+      for (int slot = 0; slot < 4 * 120 + 4; slot++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (queue[b] > 0 && !granted[b].exists(start + slot + 1)) begin
+            queue[b]--;
+            busy_run[b]++;
+            if (busy_run[b] > longest_busy)
+              longest_busy = busy_run[b];
+          end else begin
+            busy_run[b] = 0;
+          end
+        end
+        while (credit_slots.size() > 0 && credit_slots[0] / 4 == slot) begin
+          int bank = credit_slots.pop_front() % 4;
+          if (queue[bank] < 2)
+            queue[bank]++;
+          else
+            predicted_drops++;
+        end
+      end
 
       check_common_counters(name);
       counter_expect(RegConfirmed, model.confirmed, {name, " CONFIRMED"});
@@ -4298,7 +4323,7 @@ module l1pf_tb;
 
   // CREDITS AND CANDIDATES IN ONE FILTER BANK
   // A stride PC loads 400 lines 256 bytes apart, one a cycle, each a demand miss, so every load
-  // credits the filter bank that all of its candidates need. From the third load every trigger
+  // credits the filter bank that all of its candidates need. From the fourth load every trigger
   // adds one L1 candidate. A waiting L1 head takes the bank in the cycle after each credit
   // lookup, so its first request leaves at most one cycle after the uncontended 7, pf_l1 is never
   // idle for two cycles in a row while the loads run, and no two lookups of the head follow each
@@ -4338,7 +4363,7 @@ module l1pf_tb;
     drain(80);
     stop_port_log();
 
-    trigger = first_load[line_of(base + 2 * 256)];
+    trigger = first_load[line_of(base + 3 * 256)];
     last_load = first_load[line_of(base + 48'(loads - 1) * 256)];
     foreach (first_load[line])
       arrivals[first_load[line]] = 1;
