@@ -16,7 +16,7 @@
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=stride", "+test=pair", "+test=spatial", "+test=blocked", "+test=scale", "+test=credit", "+test=reset", "+test=regs", "+test=stream", "+test=accuracy", "+test=repairs"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=stride", "+test=pair", "+test=spatial", "+test=blocked", "+test=scale", "+test=credit", "+test=reset", "+test=regs", "+test=stream", "+test=accuracy"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/l1pf_model.sv",

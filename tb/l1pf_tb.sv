@@ -4415,17 +4415,19 @@ module l1pf_tb;
   endtask
 
   // REPAIRS
-  task automatic run_repairs();
+  task automatic repairs_spatial();
     for (int variant = 0; variant < 2; variant++)
       for (int bank = 0; bank < 2; bank++)
         victim_regions(variant, bank);
     victim_region_pair();
+    spatial_first();
+  endtask
+
+  task automatic repairs_stream();
     for (int variant = 0; variant < 2; variant++)
       for (int bank = 0; bank < 2; bank++)
         victim_trackers(variant, bank);
     victim_tracker_pair();
-    spatial_first();
-    credit_alternation();
   endtask
 
   // BUFFER AGE ORDER
@@ -4656,15 +4658,14 @@ module l1pf_tb;
       "latency":  run_latency();
       "stride":   run_stride();
       "pair":     begin run_pair(); conflict_three(); end
-      "spatial":  begin run_spatial(); pattern_readback(); end
+      "spatial":  begin run_spatial(); pattern_readback(); repairs_spatial(); end
       "blocked":  run_blocked();
       "scale":    begin run_scale(); scale_sustained(); end
-      "credit":   begin run_credit(); credit_counts(); drop_rates(); narrow_pairs(); end
+      "credit":   begin run_credit(); credit_counts(); drop_rates(); narrow_pairs(); credit_alternation(); end
       "reset":    begin run_reset(); reset_with_acknowledge(); end
       "regs":     begin run_regs(); clear_with_transfers(); end
-      "stream":   begin run_stream(); narrow_streams(); end
+      "stream":   begin run_stream(); narrow_streams(); repairs_stream(); end
       "accuracy": begin run_accuracy(); buffer_orders(); end
-      "repairs":  run_repairs();
       default:    fail({"unknown test ", test_name});
     endcase
     finish_run();
