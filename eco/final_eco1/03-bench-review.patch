@@ -1,9 +1,8 @@
 
-diff --git a/tb/l1pf_model.sv b/tb/l1pf_model.sv
-index 81a4594..3ec5497 100644
+diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
 --- a/tb/l1pf_model.sv
 +++ b/tb/l1pf_model.sv
-@@ -899,6 +899,21 @@ package l1pf_model_pkg;
+@@ -899,6 +899,21 @@
        if (load_generator(generator, l1, l2, either) || l1.size() + l2.size() == 0) begin
          foreach (extra[i])
            offer(extra[i], out);
@@ -25,7 +24,7 @@ index 81a4594..3ec5497 100644
          if (used[1] && steps[0] != steps[1]) begin
            longint earliest = now + (steps[0] < steps[1] ? steps[0] : steps[1]) - 1;
            longint latest = now + (steps[0] > steps[1] ? steps[0] : steps[1]) + 1;
-@@ -930,8 +945,14 @@ package l1pf_model_pkg;
+@@ -930,8 +945,14 @@
        bit loose;
        bit spatial = generator == 2 || generator == 3;
        bit open_span = now >= open_from[generator] && now <= open_until[generator];
@@ -41,11 +40,10 @@ index 81a4594..3ec5497 100644
        loose = (last_emit[generator] == now - 1 && last_multi[generator]) || loose_window
                || open_span;
        if (open_span && now + steps + 1 > open_until[generator])
-diff --git a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
-index 7f5e7f6..774485d 100644
+diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
 --- a/tb/l1pf_tb.sv
 +++ b/tb/l1pf_tb.sv
-@@ -1055,6 +1055,8 @@ module l1pf_tb;
+@@ -1055,6 +1055,8 @@
  
      widen_cases();
      distance_write_in_window();
@@ -54,7 +52,7 @@ index 7f5e7f6..774485d 100644
    endtask
  
    // WIDENED WINDOWS
-@@ -1565,6 +1567,345 @@ module l1pf_tb;
+@@ -1565,6 +1567,345 @@
      set_degree(3);
    endtask
  
@@ -400,7 +398,7 @@ index 7f5e7f6..774485d 100644
    // LATENCY
    task automatic run_latency();
      bit [35:0] pc [2];
-@@ -6054,6 +6395,10 @@ module l1pf_tb;
+@@ -6081,6 +6422,10 @@
                      48'h0006_3000_0000, step);
      check_drop_counters("stream distance");
      stream_raise();
@@ -411,7 +409,7 @@ index 7f5e7f6..774485d 100644
    endtask
  
    task automatic lookahead_spatial();
-@@ -6457,7 +6802,7 @@ module l1pf_tb;
+@@ -6484,7 +6829,7 @@
      strict = 1;
      case (test_name)
        "workload": run_workload();
@@ -419,4 +417,4 @@ index 7f5e7f6..774485d 100644
 +      "latency":  begin run_latency(); flagged_window_duplicates(); end
        "stride":   run_stride();
        "pair":     begin run_pair(); conflict_three(); end
-       "spatial":  begin run_spatial(); pattern_readback(); end
+       "spatial":  begin run_spatial(); pattern_readback(); repairs_spatial(); end

@@ -1,6 +1,6 @@
 --- a/tb/l1pf_tb.sv
 +++ b/tb/l1pf_tb.sv
-@@ -6795,28 +6795,110 @@
+@@ -6822,27 +6822,104 @@
      set_epoch(256);
    endtask
  
@@ -26,15 +26,14 @@
 -      "latency":  begin run_latency(); flagged_window_duplicates(); end
 -      "stride":   run_stride();
 -      "pair":     begin run_pair(); conflict_three(); end
--      "spatial":  begin run_spatial(); pattern_readback(); end
+-      "spatial":  begin run_spatial(); pattern_readback(); repairs_spatial(); end
 -      "blocked":  run_blocked();
 -      "scale":    begin run_scale(); scale_sustained(); end
--      "credit":   begin run_credit(); credit_counts(); drop_rates(); narrow_pairs(); end
+-      "credit":   begin run_credit(); credit_counts(); drop_rates(); narrow_pairs(); credit_alternation(); end
 -      "reset":    begin run_reset(); reset_with_acknowledge(); end
 -      "regs":     begin run_regs(); clear_with_transfers(); end
--      "stream":   begin run_stream(); narrow_streams(); end
+-      "stream":   begin run_stream(); narrow_streams(); repairs_stream(); end
 -      "accuracy": begin run_accuracy(); buffer_orders(); end
--      "repairs":  run_repairs();
 -      default:    fail({"unknown test ", test_name});
 -    endcase
 +  endtask
@@ -48,9 +47,9 @@
 +  initial if (selected("latency")) begin
 +    begin_run();
 +    run_latency(); flagged_window_duplicates();
-+    finish_run();
-+  end
-+
+     finish_run();
+   end
+ 
 +  initial if (selected("stride")) begin
 +    begin_run();
 +    run_stride();
@@ -65,7 +64,7 @@
 +
 +  initial if (selected("spatial")) begin
 +    begin_run();
-+    run_spatial(); pattern_readback();
++    run_spatial(); pattern_readback(); repairs_spatial();
 +    finish_run();
 +  end
 +
@@ -83,7 +82,7 @@
 +
 +  initial if (selected("credit")) begin
 +    begin_run();
-+    run_credit(); credit_counts(); drop_rates(); narrow_pairs();
++    run_credit(); credit_counts(); drop_rates(); narrow_pairs(); credit_alternation();
 +    finish_run();
 +  end
 +
@@ -96,12 +95,12 @@
 +  initial if (selected("regs")) begin
 +    begin_run();
 +    run_regs(); clear_with_transfers();
-     finish_run();
-   end
- 
++    finish_run();
++  end
++
 +  initial if (selected("stream")) begin
 +    begin_run();
-+    run_stream(); narrow_streams();
++    run_stream(); narrow_streams(); repairs_stream();
 +    finish_run();
 +  end
 +
@@ -111,17 +110,11 @@
 +    finish_run();
 +  end
 +
-+  initial if (selected("repairs")) begin
-+    begin_run();
-+    run_repairs();
-+    finish_run();
-+  end
-+
 +  initial
 +    if (!selected("workload") && !selected("latency") && !selected("stride") && !selected("pair")
 +        && !selected("spatial") && !selected("blocked") && !selected("scale") && !selected("credit")
-+        && !selected("reset") && !selected("regs") && !selected("stream") && !selected("accuracy")
-+        && !selected("repairs")) begin
++        && !selected("reset") && !selected("regs") && !selected("stream") && !selected("accuracy"))
++      begin
 +      begin_run();
 +      fail({"unknown test ", test_name});
 +      finish_run();
