@@ -1,8 +1,7 @@
-
 diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
 --- a/tb/l1pf_model.sv
 +++ b/tb/l1pf_model.sv
-@@ -899,6 +899,21 @@
+@@ -934,6 +934,21 @@
        if (load_generator(generator, l1, l2, either) || l1.size() + l2.size() == 0) begin
          foreach (extra[i])
            offer(extra[i], out);
@@ -24,7 +23,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
          if (used[1] && steps[0] != steps[1]) begin
            longint earliest = now + (steps[0] < steps[1] ? steps[0] : steps[1]) - 1;
            longint latest = now + (steps[0] > steps[1] ? steps[0] : steps[1]) + 1;
-@@ -930,8 +945,14 @@
+@@ -965,8 +980,14 @@
        bit loose;
        bit spatial = generator == 2 || generator == 3;
        bit open_span = now >= open_from[generator] && now <= open_until[generator];
@@ -398,7 +397,7 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
    // LATENCY
    task automatic run_latency();
      bit [35:0] pc [2];
-@@ -6081,6 +6422,10 @@
+@@ -6142,6 +6483,10 @@
                      48'h0006_3000_0000, step);
      check_drop_counters("stream distance");
      stream_raise();
@@ -409,7 +408,7 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
    endtask
  
    task automatic lookahead_spatial();
-@@ -6484,7 +6829,7 @@
+@@ -6547,7 +6892,7 @@
      strict = 1;
      case (test_name)
        "workload": run_workload();
@@ -417,4 +416,4 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
 +      "latency":  begin run_latency(); flagged_window_duplicates(); end
        "stride":   run_stride();
        "pair":     begin run_pair(); conflict_three(); end
-       "spatial":  begin run_spatial(); pattern_readback(); repairs_spatial(); end
+       "spatial":  begin run_spatial(); pattern_readback(); repairs_spatial(); distance_share(); end

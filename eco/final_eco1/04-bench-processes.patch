@@ -1,6 +1,7 @@
+diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
 --- a/tb/l1pf_tb.sv
 +++ b/tb/l1pf_tb.sv
-@@ -6822,27 +6822,104 @@
+@@ -6885,27 +6885,103 @@
      set_epoch(256);
    endtask
  
@@ -26,7 +27,7 @@
 -      "latency":  begin run_latency(); flagged_window_duplicates(); end
 -      "stride":   run_stride();
 -      "pair":     begin run_pair(); conflict_three(); end
--      "spatial":  begin run_spatial(); pattern_readback(); repairs_spatial(); end
+-      "spatial":  begin run_spatial(); pattern_readback(); repairs_spatial(); distance_share(); end
 -      "blocked":  run_blocked();
 -      "scale":    begin run_scale(); scale_sustained(); end
 -      "credit":   begin run_credit(); credit_counts(); drop_rates(); narrow_pairs(); credit_alternation(); end
@@ -64,7 +65,7 @@
 +
 +  initial if (selected("spatial")) begin
 +    begin_run();
-+    run_spatial(); pattern_readback(); repairs_spatial();
++    run_spatial(); pattern_readback(); repairs_spatial(); distance_share();
 +    finish_run();
 +  end
 +
@@ -113,8 +114,7 @@
 +  initial
 +    if (!selected("workload") && !selected("latency") && !selected("stride") && !selected("pair")
 +        && !selected("spatial") && !selected("blocked") && !selected("scale") && !selected("credit")
-+        && !selected("reset") && !selected("regs") && !selected("stream") && !selected("accuracy"))
-+      begin
++        && !selected("reset") && !selected("regs") && !selected("stream") && !selected("accuracy")) begin
 +      begin_run();
 +      fail({"unknown test ", test_name});
 +      finish_run();
