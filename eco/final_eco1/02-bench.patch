@@ -1,7 +1,7 @@
 Final revision, first functional ECO: the reference model and testbench for a full window after a distance raise or a promotion (specification, Window with a distance).
 
 diff --git a/tb/l1pf_model.sv b/tb/l1pf_model.sv
-index ce51dce..81a4594 100644
+index 87ed6fc..2be12e1 100644
 --- a/tb/l1pf_model.sv
 +++ b/tb/l1pf_model.sv
 @@ -39,6 +39,8 @@ package l1pf_model_pkg;
@@ -13,7 +13,7 @@ index ce51dce..81a4594 100644
    } cand_t;
  
    typedef struct {
-@@ -105,6 +107,9 @@ package l1pf_model_pkg;
+@@ -106,6 +108,9 @@ package l1pf_model_pkg;
      int        engine;
      int        pc_bank;
      int        pc_index;
@@ -23,10 +23,10 @@ index ce51dce..81a4594 100644
    } filter_entry_t;
  
    typedef struct {
-@@ -175,6 +180,11 @@ package l1pf_model_pkg;
-     int        carried_issued [2][128][3];
+@@ -177,6 +182,11 @@ package l1pf_model_pkg;
      int        carried_hits [2][128][3];
      int        carried_inflight [2][128][3];
+     int        carried_demand [2][128][3];
 +    bit        widened [3];              // this slot raised or promoted the engine
 +    bit        alternative_widened [3];
 +    longint    open_from [6];            // cycles in which the generator may be busy or free
@@ -35,7 +35,7 @@ index ce51dce..81a4594 100644
  
      // TABLES
      alloc_entry_t  alloc [2][128];
-@@ -247,7 +257,12 @@ package l1pf_model_pkg;
+@@ -251,7 +261,12 @@ package l1pf_model_pkg;
          lost[g] = 0;
          last_emit[g] = -10;
          last_multi[g] = 0;
@@ -48,7 +48,7 @@ index ce51dce..81a4594 100644
        port_turn = '{0, 0, 0};
        epoch_overrun = 0;
        ambiguous = 0;
-@@ -531,6 +546,12 @@ package l1pf_model_pkg;
+@@ -552,6 +567,12 @@ package l1pf_model_pkg;
      endfunction
  
      // Returns 1 when the candidate is issued.
@@ -61,7 +61,7 @@ index ce51dce..81a4594 100644
      function bit filter_candidate(cand_t cand);
        bit [41:0] line = cand.line;
        filter_entry_t entry = filter[line[1:0]][line[8:2]];
-@@ -545,15 +566,63 @@ package l1pf_model_pkg;
+@@ -566,15 +587,63 @@ package l1pf_model_pkg;
        end
        if (cand.channel == 1 && hit && entry.l2_only) begin
          filter[line[1:0]][line[8:2]].l2_only = 0;
@@ -126,7 +126,7 @@ index ce51dce..81a4594 100644
      // EPOCH EVALUATION
      function automatic engine_state_t next_state(engine_state_t state, int issued, int hits,
                                                   int elapsed, bit many);
-@@ -578,6 +647,11 @@ package l1pf_model_pkg;
+@@ -599,6 +668,11 @@ package l1pf_model_pkg;
        return a.kind == b.kind && a.level == b.level && a.remaining == b.remaining;
      endfunction
  
@@ -138,8 +138,8 @@ index ce51dce..81a4594 100644
      function automatic int recent(ref longint times [$]);
        int count = 0;
        foreach (times[i])
-@@ -670,10 +744,18 @@ package l1pf_model_pkg;
-         carried_inflight[bank][index][e] = late_inflight;
+@@ -700,11 +774,19 @@ package l1pf_model_pkg;
+         carried_demand[bank][index][e] = late_demand;
          if (unsure[bank][index][e])
            ambiguous++;
 +
@@ -148,16 +148,17 @@ index ce51dce..81a4594 100644
 +        widened[e] = distances[3] > present || promoted(state, options[3]);
 +        alternative_widened[e] = distances[choice] > present || promoted(state, options[choice]);
          if (trace)
-           $display("TRACE model %0d evaluate %0d/%0d engine %0d elapsed %0d many %0d I %0d C %0d F %0d late %0d %0d %0d state %0d.%0d distance %0d",
-                    now, bank, index, e, elapsed, many, issued, hits, inflight, late_issued,
-                    late_hits, late_inflight, options[3].kind, options[3].level, distances[3]);
+           $display("TRACE model %0d evaluate %0d/%0d engine %0d elapsed %0d many %0d I %0d C %0d F %0d H %0d late %0d %0d %0d %0d state %0d.%0d distance %0d",
+                    now, bank, index, e, elapsed, many, issued, hits, inflight, demand, late_issued,
+                    late_hits, late_inflight, late_demand, options[3].kind, options[3].level,
+                    distances[3]);
 +        if (trace && (widened[e] || alternative_widened[e]))
 +          $display("TRACE model %0d widened %0d/%0d engine %0d model %0d alternative %0d", now,
 +                   bank, index, e, widened[e], unsure[bank][index][e] && alternative_widened[e]);
          state = options[3];
          if (state.kind != StateAggressive)
            alloc[bank][index].dead[e] = 0;
-@@ -729,7 +811,8 @@ package l1pf_model_pkg;
+@@ -764,7 +846,8 @@ package l1pf_model_pkg;
      // The lines come nearest first, each with its reach: its offset for stream and stride, its
      // distance from the trigger line for spatial. A window at distance d takes the lines that
      // reach beyond d. An open state or distance adds the window that the DUT may use instead,
@@ -167,7 +168,7 @@ index ce51dce..81a4594 100644
      function void window(int engine, int bank, int index, bit full, bit [41:0] lines [$],
                           int reach [$], int generator, ref cand_t out [$]);
        cand_t l1 [$];
-@@ -738,7 +821,10 @@ package l1pf_model_pkg;
+@@ -773,7 +856,10 @@ package l1pf_model_pkg;
        int levels [2];
        int distances [2];
        bit used [2];
@@ -178,7 +179,7 @@ index ce51dce..81a4594 100644
        levels[0] = level_field(bank, index, engine);
        distances[0] = applied_distance(engine, distance[bank][index][engine]);
        used[0] = 1;
-@@ -746,10 +832,14 @@ package l1pf_model_pkg;
+@@ -781,10 +867,14 @@ package l1pf_model_pkg;
                    ? 1 + alternative[bank][index][engine].level : 0;
        distances[1] = applied_distance(engine, alternative_distance[bank][index][engine]);
        used[1] = unsure[bank][index][engine];
@@ -193,7 +194,7 @@ index ce51dce..81a4594 100644
          if (!used[choice])
            continue;
          foreach (lines[i])
-@@ -759,8 +849,10 @@ package l1pf_model_pkg;
+@@ -794,8 +884,10 @@ package l1pf_model_pkg;
            cand_t cand;
            int channel = k <= degree ? 1 : 2;
            bit known = 0;
@@ -205,7 +206,7 @@ index ce51dce..81a4594 100644
            foreach (l1[i])
              if (channel == 1 && l1[i].line == picked[k - 1]) begin
                l1[i].choices[choice] = 1;
-@@ -801,25 +893,62 @@ package l1pf_model_pkg;
+@@ -836,25 +928,62 @@ package l1pf_model_pkg;
        end
  
        // Lines of the other windows alone take no generator step, so they leave its busy time
@@ -272,7 +273,7 @@ index ce51dce..81a4594 100644
            busy_drops++;
            return 0;
          end
-@@ -827,8 +956,16 @@ package l1pf_model_pkg;
+@@ -862,8 +991,16 @@ package l1pf_model_pkg;
        end else begin
          lost[generator] = 0;
        end
@@ -289,7 +290,7 @@ index ce51dce..81a4594 100644
  
        // A spatial trigger that the distance leaves without a line loads nothing.
        if (steps == 0)
-@@ -865,12 +1002,17 @@ package l1pf_model_pkg;
+@@ -900,12 +1037,17 @@ package l1pf_model_pkg;
  
      // An optional candidate enters the filter only when the DUT issues it.
      function void offer(cand_t cand, ref cand_t out [$]);
@@ -308,7 +309,7 @@ index ce51dce..81a4594 100644
          duplicates_unsure++;
        end else begin
          out.push_back(cand);
-@@ -1093,6 +1235,9 @@ package l1pf_model_pkg;
+@@ -1128,6 +1270,9 @@ package l1pf_model_pkg;
        bit [47:0] addresses [$];
        bit gives;
  
@@ -318,7 +319,7 @@ index ce51dce..81a4594 100644
        // With six entries buffered, a slot whose entry was written back in this epoch at
        // distance 0 and whose PC has no entry gives its accuracy access to the oldest entry.
        // A new PC then trains unidentified, which the model gets by replacing the entry anyway.
-@@ -1280,6 +1425,9 @@ package l1pf_model_pkg;
+@@ -1318,6 +1463,9 @@ package l1pf_model_pkg;
          pattern[pattern_written[i].bank][pattern_written[i].index] = pattern_written[i].bitmap;
        pattern_written.delete();
        idle_write_backs();
@@ -329,7 +330,7 @@ index ce51dce..81a4594 100644
  
    endclass
 diff --git a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
-index 82a9a99..7f5e7f6 100644
+index adaee1b..8d87d38 100644
 --- a/tb/l1pf_tb.sv
 +++ b/tb/l1pf_tb.sv
 @@ -271,8 +271,9 @@ module l1pf_tb;
@@ -995,7 +996,7 @@ index 82a9a99..7f5e7f6 100644
    endtask
  
    // PORT LOG
-@@ -5651,8 +6053,7 @@ module l1pf_tb;
+@@ -5738,8 +6140,7 @@ module l1pf_tb;
      distance_ladder("stream distance at degree 10", EngineStream, 10, make_pc(1, 125, 16'hD825),
                      48'h0006_3000_0000, step);
      check_drop_counters("stream distance");
@@ -1005,7 +1006,7 @@ index 82a9a99..7f5e7f6 100644
    endtask
  
    task automatic lookahead_spatial();
-@@ -5668,6 +6069,7 @@ module l1pf_tb;
+@@ -5755,6 +6156,7 @@ module l1pf_tb;
      check_drop_counters("spatial distance");
      empty_skip(pc_wide, base_wide, step);
      spatial_share();

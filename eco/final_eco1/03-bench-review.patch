@@ -1,9 +1,9 @@
 
 diff --git a/tb/l1pf_model.sv b/tb/l1pf_model.sv
-index 81a4594..3ec5497 100644
+index 2be12e1..55b1586 100644
 --- a/tb/l1pf_model.sv
 +++ b/tb/l1pf_model.sv
-@@ -899,6 +899,21 @@ package l1pf_model_pkg;
+@@ -934,6 +934,21 @@ package l1pf_model_pkg;
        if (load_generator(generator, l1, l2, either) || l1.size() + l2.size() == 0) begin
          foreach (extra[i])
            offer(extra[i], out);
@@ -25,7 +25,7 @@ index 81a4594..3ec5497 100644
          if (used[1] && steps[0] != steps[1]) begin
            longint earliest = now + (steps[0] < steps[1] ? steps[0] : steps[1]) - 1;
            longint latest = now + (steps[0] > steps[1] ? steps[0] : steps[1]) + 1;
-@@ -930,8 +945,14 @@ package l1pf_model_pkg;
+@@ -965,8 +980,14 @@ package l1pf_model_pkg;
        bit loose;
        bit spatial = generator == 2 || generator == 3;
        bit open_span = now >= open_from[generator] && now <= open_until[generator];
@@ -42,7 +42,7 @@ index 81a4594..3ec5497 100644
                || open_span;
        if (open_span && now + steps + 1 > open_until[generator])
 diff --git a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
-index 7f5e7f6..774485d 100644
+index 8d87d38..8e8e359 100644
 --- a/tb/l1pf_tb.sv
 +++ b/tb/l1pf_tb.sv
 @@ -1055,6 +1055,8 @@ module l1pf_tb;
@@ -400,7 +400,7 @@ index 7f5e7f6..774485d 100644
    // LATENCY
    task automatic run_latency();
      bit [35:0] pc [2];
-@@ -6054,6 +6395,10 @@ module l1pf_tb;
+@@ -6141,6 +6482,10 @@ module l1pf_tb;
                      48'h0006_3000_0000, step);
      check_drop_counters("stream distance");
      stream_raise();
@@ -411,7 +411,7 @@ index 7f5e7f6..774485d 100644
    endtask
  
    task automatic lookahead_spatial();
-@@ -6457,7 +6802,7 @@ module l1pf_tb;
+@@ -6546,7 +6891,7 @@ module l1pf_tb;
      strict = 1;
      case (test_name)
        "workload": run_workload();

@@ -1,6 +1,6 @@
 --- a/tb/l1pf_tb.sv
 +++ b/tb/l1pf_tb.sv
-@@ -6795,28 +6795,110 @@
+@@ -6884,28 +6884,110 @@
      set_epoch(256);
    endtask
  
