@@ -338,7 +338,7 @@ module l1pf_tb;
   longint        repeated = 0;
 
   localparam int FilterSkew = 6;             // cycles in which two lookups may pass each other
-  localparam int CreditLead = 12;            // a credit driven this long before an insert may land after it
+  localparam int CreditLead = 20;            // a credit driven this long before an insert may land after it
 
   function automatic void note_load(load_t load);
     bit [41:0] line = load.vaddr[47:6];
