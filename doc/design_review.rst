@@ -343,7 +343,7 @@ Findings
        lost, because each line's first lookup enters an empty queue.
      - Proposed: merge the two credits of one cycle that share a line into
        one lookup that carries both kinds. Not adopted, because the run below
-       loses no confirmation and delays requests by at most two cycles at L1.
+       loses no confirmation and delays requests by at most one cycle.
        The interface specification states that ``CREDIT_DROPS`` counts such
        repeated credits.
      - Directed 8-byte streaming loop. ``CREDIT_DROPS`` stays 0 and the
@@ -351,10 +351,12 @@ Findings
      - closed by the credit run. Four passes of 960 loads, at degree 3 and 4
        and at level 4, are compared with the model. ``CONFIRMED`` equals the
        model (110) in every pass, and ``CREDIT_DROPS`` is 360 for 120 lines,
-       exactly what the credit queues give. L1 requests wait 0 (degree 3) or
-       2 (degree 4) cycles more than with one credit a line, and L2 requests
-       at level 4 wait 2 more on average and up to 11 behind a page's first
-       window, with no queue drop or duplicate. The case fails with a
+       or 362 at level 4, where L2 heads take turns with the credits,
+       exactly what the credit queues give under the lookup order of the
+       specification. L1 requests wait 0 (degree 3) or 1 (degree 4) cycle
+       more than with one credit a line, and L2 requests at level 4 wait 1
+       more, with no queue drop or duplicate. Two triggers at level 4 find
+       their generator busy (``BUSY_DROPS`` 2). The case fails with a
        one-entry credit queue (480 drops).
 
    * - DR-21
@@ -592,7 +594,7 @@ Findings
      - Final revision. The share of in-flight hits counts the L2-entry credits of demand misses among the confirmations. A spatial engine at level 2 with every L1 line in flight and every L2 line used reads 3 in 6 and never raises at RT = 128.
      - Each engine keeps a demand hit count H beside its in-flight count F, both 3 bits and halved together, and the raise compares F x 256 with RT x H. The issued and confirmed counts keep their 6 bits, so the accuracy rules are unchanged.
      - A directed case with every demand hit in flight and the L2 lines of the walk credited by demand misses, whose distance rises at RT = 128.
-     - closed by the repairs run of the final bench.
+     - closed by the spatial run of the final bench.
 
    * - DR-36
      - medium

@@ -1459,6 +1459,9 @@ The final bench adds these cases to every base run:
 - a bank held at six buffered entries with a PC at distance 7, whose every
   L1 request stays d + c lines ahead
 - a spatial trigger whose skip leaves no marked line
+- a spatial PC at level 4 whose every demand hit is in flight while demand
+  misses credit its L2 lines, which raises its distance at RT = 128 in every
+  evaluation up to 7 (spatial run)
 - the reset values, reads and writes of ``LOOKAHEAD`` and ``DISTANCE``, and an
   access to each in the first cycle after each reset ends
 
