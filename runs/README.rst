@@ -355,3 +355,84 @@ location on the machine that ran it.
      - 0
      - 11,239
      - R31 to R33 release 1.1 from a clean checkout
+   * - R34
+     - b95b9cc (base, laid out again from the repaired RTL of 3626a21)
+     - layout to GDS, sign-off ``--record --only`` the layout and timing figures
+     - +40.7 (sign-off, SS)
+     - 0
+     - +10.7 (sign-off, FF)
+     - 2 edges
+     - not run
+     - 10,242
+     - R34 to R41 release 1.2, the three revisions on the repaired RTL
+   * - R35
+     - b95b9cc (final, laid out again from the repaired RTL of 3626a21)
+     - layout to GDS, sign-off ``--record --only`` the layout and timing figures
+     - +29.6 (sign-off, SS)
+     - 0
+     - +13.2 (sign-off, FF)
+     - 6 edges
+     - not run
+     - 11,500
+     - R34 to R41 release 1.2, the three revisions on the repaired RTL
+   * - R36
+     - 6ee6c7e (ECO 1 on the layout of R35)
+     - ECO stage to GDS, sign-off ``--record --only`` the layout and timing figures, frozen and
+       goals
+     - +29.6 (sign-off, SS)
+     - 0
+     - +13.3 (sign-off, FF)
+     - incremental
+     - not run
+     - 11,514
+     - R34 to R41 release 1.2, the three revisions on the repaired RTL
+   * - R37
+     - 8b774c6 (base, the layout of R34)
+     - whole sign-off, ``--release``, stopped after the design check failed
+     -
+     -
+     -
+     - 2 edges
+     - not run
+     - 10,242
+     - R34 to R41 release 1.2, the three revisions on the repaired RTL
+   * - R38
+     - 44dd04b (base, the layout of R34)
+     - whole sign-off, ``--release``, SIGNOFF FAIL (gatesim)
+     - +40.7 (sign-off, SS)
+     - 0
+     - +10.7 (sign-off, FF)
+     - 2 edges
+     - not kept
+     - 10,242
+     - R34 to R41 release 1.2, the three revisions on the repaired RTL
+   * - R39
+     - 35f3de6 (base, the layout of R34)
+     - whole sign-off, ``--release``, SIGNOFF PASS
+     - +40.7 (sign-off, SS)
+     - 0
+     - +10.7 (sign-off, FF)
+     - 2 edges
+     - 0
+     - 10,242
+     - R34 to R41 release 1.2, the three revisions on the repaired RTL
+   * - R40
+     - 35f3de6 (final, the layout of R35)
+     - whole sign-off, ``--release``, SIGNOFF PASS
+     - +29.6 (sign-off, SS)
+     - 0
+     - +13.2 (sign-off, FF)
+     - 6 edges
+     - 0
+     - 11,500
+     - R34 to R41 release 1.2, the three revisions on the repaired RTL
+   * - R41
+     - 35f3de6 (ECO 1, the layout of R36)
+     - whole sign-off, ``--release``, SIGNOFF PASS
+     - +29.6 (sign-off, SS)
+     - 0
+     - +13.3 (sign-off, FF)
+     - incremental
+     - 0
+     - 11,514
+     - R34 to R41 release 1.2, the three revisions on the repaired RTL
