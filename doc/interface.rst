@@ -573,6 +573,11 @@ order.
      - both loads of a cycle on one tracker, or both new in one page, in one
        bank or in two
      - one update or one allocation, with the younger load
+   * - stream tracker or region accumulator
+     - both loads of a cycle, one of which may not train that engine
+       (disabled in ``CTRL`` or by its PC's state)
+     - the other load updates or allocates as if it were alone, and an
+       allocation takes the victim pointer's tracker or region
    * - region accumulator
      - both loads of a cycle in one region
      - both lines set, and a new region is allocated once, with the younger

@@ -411,6 +411,7 @@ load's update or allocation is then lost. Two
 loads that hit one tracker update it once, with the younger load, and two
 loads that find no tracker in one page allocate a single tracker with the
 younger load. Both rules hold whether the loads are in one bank or in two.
+They decide only between two loads that each update or allocate (see below).
 
 Trackers are compared in S1 and written in S3, so each load in S1 is also
 compared with the loads now in S2 and S3, as the tracker state that their
@@ -420,13 +421,15 @@ consecutive cycles therefore allocate one tracker and then update it three
 times.
 
 A tracker is updated or allocated only by a load that trains and whose PC has
-the stream engine enabled in S3. The victim pointer moves only for an
-allocation that takes effect, and then points at the tracker after the one
-allocated. When both loads of a cycle allocate, the older load takes the
-pointer's tracker and the younger the next one. If only the younger load's
-allocation then takes effect, the pointer moves past both. The step is one
-line (64 B) in the tracker's direction, and generated lines stop at the page
-boundary.
+the stream engine enabled in S3, in ``CTRL`` and in its allocation state. A
+load that does not takes no part in the rules of its cycle, and the other
+load's update or allocation takes effect as if it were alone. The victim
+pointer moves only for an allocation that takes effect, and then points at
+the tracker after the one allocated. When both loads of a cycle allocate in
+two pages, the older load takes the pointer's tracker and the younger the
+next one. When only one of them may allocate, it takes the pointer's tracker.
+The step is one line (64 B) in the tracker's direction, and generated lines
+stop at the page boundary.
 
 Stride engine
 =============
@@ -523,14 +526,19 @@ equal distance. The first c go to L1 and the next m + 1 to L2, or only the
 first c to L1 when the state is unidentified.
 
 Accumulators are updated and allocated only by loads that train and whose PC
-has the spatial engine enabled. They are compared with the loads in S2 and S3
+has the spatial engine enabled, in ``CTRL`` and in its allocation state. They are compared with the loads in S2 and S3
 as trackers are, so loads to one new page in consecutive cycles allocate one
 accumulator, and its bitmap collects all their lines. Two loads of one cycle that hit one region both
 set their lines. Two loads that miss in one page allocate one accumulator with
 the younger load, which also sets the older load's line. When one load's
 allocation would evict the region that the other load hits, only the younger
-load takes effect. The victim pointer moves as the stream engine's does: only
-for an allocation that takes effect, to the region after the one allocated.
+load takes effect. These rules decide only between two loads that each
+update or allocate. A load that may not train the spatial engine takes no
+part in them, so the other load's update or allocation takes effect as if it
+were alone. The victim pointer moves as the stream engine's does: only for an
+allocation that takes effect, to the region after the one allocated. Two
+loads that allocate in two pages take the pointer's region and the next one,
+and a load that allocates alone takes the pointer's region.
 
 Each bank sends at most one spatial trigger a cycle, the younger load's first.
 When both loads of a bank open new regions, the older load's trigger is

@@ -52,6 +52,9 @@ module l1pf_spatial
   logic [1:0]         s3_valid;
   logic [1:0]         s3_allocate;
   logic               s3_merge;                 // the younger allocation also takes the older line
+  logic               s3_yield;                 // the older load gives way when the younger writes
+  logic               s3_same;                  // both loads reach one region
+  logic               s3_shift;                 // the younger victim is one past the older's
   logic [ID_W-1:0]    s3_target [2];
   logic [LINE_W-1:0]  s3_line [2];
   logic [1:0]         s3_bank;
@@ -228,6 +231,18 @@ module l1pf_spatial
   assign s3_target_mask = ({REGIONS{s3_valid[0]}} & (REGIONS'(1) << s3_target[0]))
                         | ({REGIONS{s3_valid[1]}} & (REGIONS'(1) << s3_target[1]));
 
+  // Which S3 load writes each S3 target. A younger allocation whose older
+  // load does not write slides back to the older load's victim.
+  logic       slide;
+  logic [1:0] older_to;
+  logic [1:0] younger_to;
+
+  assign slide = s3_shift & ~s3_write[0];
+  assign older_to[0] = s3_write[0];
+  assign older_to[1] = s3_write[0] & s3_same;
+  assign younger_to[0] = s3_write[1] & (slide | s3_same);
+  assign younger_to[1] = s3_write[1] & ~slide;
+
   for (genvar ch = 0; ch < 2; ch++) begin : g_select
     logic [REGIONS-1:0] settled;
     logic [REGIONS-1:0] early;
@@ -268,7 +283,8 @@ module l1pf_spatial
     end
 
     for (genvar j = 0; j < 2; j++) begin : g_late
-      assign late_hit[j] = s3_valid[j] & (s3_write[j] ? s2_follow_s3[ch][j] : settled[s3_target[j]]);
+      assign late_hit[j] = s3_valid[j] & (younger_to[j] ? s2_follow_s3[ch][1]
+                                        : (older_to[j] ? s2_follow_s3[ch][0] : settled[s3_target[j]]));
     end
 
     assign take_early = early_hit & (~late_hit[0] | (early_id < s3_target[0])) & (~late_hit[1] | (early_id < s3_target[1]));
@@ -280,13 +296,14 @@ module l1pf_spatial
   // Two loads of one cycle that miss in one page allocate one region with
   // the younger load, which also sets the older line. When an allocation
   // meets the other load's region, only the younger load takes effect. Two
-  // hits on one region both set their lines.
+  // hits on one region both set their lines. The enables arrive in S3, so
+  // both loads go on and S3 drops the older one only when the younger one
+  // writes.
   logic [1:0]      allocate;
   logic            merge;
   logic            allocate_older;
   logic [ID_W-1:0] victim [2];
   logic [ID_W-1:0] target [2];
-  logic [1:0]      act;
 
   // The pointer follows only the allocations that take effect in S3, and
   // those of the S3 loads are forwarded to this cycle's victims.
@@ -294,7 +311,8 @@ module l1pf_spatial
   logic [ID_W-1:0] next_victim;
 
   assign taken = s3_write & s3_allocate;
-  assign next_victim = taken[1] ? s3_target[1] + 1'b1 : (taken[0] ? s3_target[0] + 1'b1 : pointer);
+  assign next_victim = (taken[1] & ~slide) ? s3_target[1] + 1'b1
+                     : ((taken[0] | taken[1]) ? s3_target[0] + 1'b1 : pointer);
   assign allocate = s2_valid & ~hit;
   assign merge = allocate[0] & allocate[1] & s2_same_page;
   assign allocate_older = allocate[0] & ~merge;
@@ -302,8 +320,6 @@ module l1pf_spatial
   assign victim[1] = next_victim + ID_W'(allocate_older);
   assign target[0] = hit[0] ? hit_id[0] : victim[0];
   assign target[1] = hit[1] ? hit_id[1] : victim[1];
-  assign act[1] = s2_valid[1];
-  assign act[0] = s2_valid[0] & ~merge & ~(s2_valid[1] & (allocate[0] | allocate[1]) & (target[0] == target[1]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -311,7 +327,7 @@ module l1pf_spatial
       s3_valid <= 2'b00;
     end else begin
       pointer <= next_victim;
-      s3_valid <= act;
+      s3_valid <= s2_valid;
     end
   end
 
@@ -333,6 +349,9 @@ module l1pf_spatial
       s3_index[ch] <= s2_index[ch];
     end
     s3_merge <= merge;
+    s3_yield <= &s2_valid & (merge | ((allocate[0] | allocate[1]) & (target[0] == target[1])));
+    s3_same <= &s2_valid & (target[0] == target[1]);
+    s3_shift <= allocate_older & allocate[1];
   end
 
   // UPDATE AND TRIGGER (S3)
@@ -342,6 +361,9 @@ module l1pf_spatial
   logic [1:0]         push;
   pattern_write_t     evicted [2];
   logic [1:0]         evicted_bank;
+  logic [1:0]         occupied;
+  pattern_write_t     held [2];
+  logic [1:0]         held_bank;
   logic [1:0]         fire;
   spatial_trigger_t   trigger [2];
 
@@ -352,13 +374,10 @@ module l1pf_spatial
 
     assign alloc = alloc_s3[s3_bank[ch]];
     assign enabled[ch] = alloc.valid & alloc.enable[ENG_SPATIAL];
-    assign s3_write[ch] = s3_valid[ch] & enabled[ch];
     assign line_bit[ch] = 64'd1 << s3_line[ch][5:0];
-
-    // victim to the pattern table of its own PC
-    assign push[ch] = s3_write[ch] & s3_allocate[ch] & region_valid[s3_target[ch]] & (region_bitmap[s3_target[ch]] != 64'd0);
-    assign evicted[ch] = '{index: region_pc_index[s3_target[ch]], pattern: region_bitmap[s3_target[ch]]};
-    assign evicted_bank[ch] = region_pc_bank[s3_target[ch]];
+    assign occupied[ch] = region_valid[s3_target[ch]] & (region_bitmap[s3_target[ch]] != 64'd0);
+    assign held[ch] = '{index: region_pc_index[s3_target[ch]], pattern: region_bitmap[s3_target[ch]]};
+    assign held_bank[ch] = region_pc_bank[s3_target[ch]];
 
     // The read of the new region's pattern also takes the queued writes that
     // arrived after it.
@@ -381,6 +400,17 @@ module l1pf_spatial
   end
 
   assign allocate_bitmap = line_bit[1] | ({64{s3_merge & enabled[0]}} & line_bit[0]);
+
+  assign s3_write[1] = s3_valid[1] & enabled[1];
+  assign s3_write[0] = s3_valid[0] & enabled[0] & ~(s3_yield & s3_write[1]);
+
+  // victim to the pattern table of its own PC
+  assign push[0] = s3_write[0] & s3_allocate[0] & occupied[0];
+  assign push[1] = s3_write[1] & s3_allocate[1] & (slide ? occupied[0] : occupied[1]);
+  assign evicted[0] = held[0];
+  assign evicted[1] = slide ? held[0] : held[1];
+  assign evicted_bank[0] = held_bank[0];
+  assign evicted_bank[1] = slide ? held_bank[0] : held_bank[1];
 
   // One trigger a bank, the younger load first. An older trigger that loses
   // its bank is counted with the busy drops of that bank.
@@ -479,7 +509,7 @@ module l1pf_spatial
   logic [REGIONS-1:0] write_younger;
 
   assign write_older = {REGIONS{s3_write[0]}} & (REGIONS'(1) << s3_target[0]);
-  assign write_younger = {REGIONS{s3_write[1]}} & (REGIONS'(1) << s3_target[1]);
+  assign write_younger = {REGIONS{s3_write[1]}} & (slide ? (REGIONS'(1) << s3_target[0]) : (REGIONS'(1) << s3_target[1]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -50,6 +50,8 @@ module l1pf_stream
 
   logic [1:0]          s3_valid;
   logic [1:0]          s3_allocate;
+  logic                s3_same;                 // both loads reach one tracker
+  logic                s3_shift;                // the younger victim is one past the older's
   logic [ID_W-1:0]     s3_target [2];
   logic [LINE_W-1:0]   s3_line [2];
   logic [1:0]          s3_bank;
@@ -122,6 +124,18 @@ module l1pf_stream
   assign s3_target_mask = ({TRACKERS{s3_valid[0]}} & (TRACKERS'(1) << s3_target[0]))
                         | ({TRACKERS{s3_valid[1]}} & (TRACKERS'(1) << s3_target[1]));
 
+  // Which S3 load writes each S3 target. A younger allocation whose older
+  // load does not write slides back to the older load's victim.
+  logic       slide;
+  logic [1:0] older_to;
+  logic [1:0] younger_to;
+
+  assign slide = s3_shift & ~s3_write[0];
+  assign older_to[0] = s3_write[0];
+  assign older_to[1] = s3_write[0] & s3_same;
+  assign younger_to[0] = s3_write[1] & (slide | s3_same);
+  assign younger_to[1] = s3_write[1] & ~slide;
+
   for (genvar ch = 0; ch < 2; ch++) begin : g_select
     logic [TRACKERS-1:0] settled;
     logic [TRACKERS-1:0] early;
@@ -170,7 +184,8 @@ module l1pf_stream
     end
 
     for (genvar j = 0; j < 2; j++) begin : g_late
-      assign late_hit[j] = s3_valid[j] & (s3_write[j] ? s2_follow_s3[ch][j] : settled_slot[s3_target[j]]);
+      assign late_hit[j] = s3_valid[j] & (younger_to[j] ? s2_follow_s3[ch][1]
+                                        : (older_to[j] ? s2_follow_s3[ch][0] : settled_slot[s3_target[j]]));
     end
 
     assign take_early = early_hit & (~late_hit[0] | (early_id < s3_target[0])) & (~late_hit[1] | (early_id < s3_target[1]));
@@ -181,12 +196,12 @@ module l1pf_stream
 
   // Two loads of one cycle that miss in one page allocate one tracker, and
   // two loads that meet on one tracker update it once, in both cases with
-  // the younger load.
+  // the younger load. The enables arrive in S3, so both loads go on and S3
+  // drops the older one only when the younger one writes.
   logic [1:0]      allocate;
   logic            allocate_older;
   logic [ID_W-1:0] victim [2];
   logic [ID_W-1:0] target [2];
-  logic [1:0]      act;
 
   // The pointer follows only the allocations that take effect in S3, and
   // those of the S3 loads are forwarded to this cycle's victims.
@@ -194,15 +209,14 @@ module l1pf_stream
   logic [ID_W-1:0] next_victim;
 
   assign taken = s3_write & s3_allocate;
-  assign next_victim = taken[1] ? next_id(s3_target[1]) : (taken[0] ? next_id(s3_target[0]) : pointer);
+  assign next_victim = (taken[1] & ~slide) ? next_id(s3_target[1])
+                     : ((taken[0] | taken[1]) ? next_id(s3_target[0]) : pointer);
   assign allocate = s2_valid & ~hit;
   assign allocate_older = allocate[0] & ~(allocate[1] & s2_same_page);
   assign victim[0] = next_victim;
   assign victim[1] = allocate_older ? next_id(next_victim) : next_victim;
   assign target[0] = hit[0] ? hit_id[0] : victim[0];
   assign target[1] = hit[1] ? hit_id[1] : victim[1];
-  assign act[1] = s2_valid[1];
-  assign act[0] = s2_valid[0] & ~(allocate[0] & allocate[1] & s2_same_page) & ~(s2_valid[1] & (target[0] == target[1]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,7 +224,7 @@ module l1pf_stream
       s3_valid <= 2'b00;
     end else begin
       pointer <= next_victim;
-      s3_valid <= act;
+      s3_valid <= s2_valid;
     end
   end
 
@@ -218,7 +232,7 @@ module l1pf_stream
 
   l1pf_clock_gate u_s3_gate (
     .clk         (clk),
-    .enable      (|act),
+    .enable      (|s2_valid),
     .test_enable (test_enable),
     .gated_clk   (s3_clk)
   );
@@ -231,6 +245,8 @@ module l1pf_stream
       s3_bank[ch] <= s2_bank[ch];
       s3_index[ch] <= s2_index[ch];
     end
+    s3_same <= &s2_valid & (target[0] == target[1]);
+    s3_shift <= allocate_older & allocate[1];
   end
 
   // UPDATE AND TRIGGER (S3)
@@ -251,6 +267,7 @@ module l1pf_stream
     end
   end
 
+  logic [1:0]       enabled;
   logic [1:0]       new_descending;
   logic [1:0]       new_confidence [2];
 
@@ -271,7 +288,7 @@ module l1pf_stream
     assign descending = slot_descending[s3_target[ch]];
     assign confidence = slot_confidence[s3_target[ch]];
 
-    assign s3_write[ch] = s3_valid[ch] & alloc.valid & alloc.enable[ENG_STREAM];
+    assign enabled[ch] = alloc.valid & alloc.enable[ENG_STREAM];
     // A load on the last line rewrites the tracker unchanged, and a load more
     // than four lines away restarts it at its own offset.
     assign same = ~s3_allocate[ch] & (offset == last);
@@ -303,6 +320,9 @@ module l1pf_stream
     assign unused_alloc = ^{alloc.index, alloc.enable[2:1], alloc.level_stride, alloc.level_spatial};
   end
 
+  assign s3_write[1] = s3_valid[1] & enabled[1];
+  assign s3_write[0] = s3_valid[0] & enabled[0] & ~(s3_same & s3_write[1]);
+
   assign fired_bank_s3[0] = (trigger_s3[0].valid & ~s3_bank[0]) | (trigger_s3[1].valid & ~s3_bank[1]);
   assign fired_bank_s3[1] = (trigger_s3[0].valid & s3_bank[0]) | (trigger_s3[1].valid & s3_bank[1]);
 
@@ -311,7 +331,7 @@ module l1pf_stream
   logic [TRACKERS-1:0] write_younger;
 
   assign write_older = {TRACKERS{s3_write[0]}} & (TRACKERS'(1) << s3_target[0]);
-  assign write_younger = {TRACKERS{s3_write[1]}} & (TRACKERS'(1) << s3_target[1]);
+  assign write_younger = {TRACKERS{s3_write[1]}} & (slide ? (TRACKERS'(1) << s3_target[0]) : (TRACKERS'(1) << s3_target[1]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -446,7 +446,7 @@ diff -ru a/rtl/l1pf_pkg.sv b/rtl/l1pf_pkg.sv
 diff -ru a/rtl/l1pf_spatial.sv b/rtl/l1pf_spatial.sv
 --- a/rtl/l1pf_spatial.sv
 +++ b/rtl/l1pf_spatial.sv
-@@ -349,6 +349,10 @@
+@@ -371,6 +371,10 @@
      alloc_t      alloc;
      logic [63:0] pattern;
      logic [63:0] remaining;
@@ -457,7 +457,7 @@ diff -ru a/rtl/l1pf_spatial.sv b/rtl/l1pf_spatial.sv
  
      assign alloc = alloc_s3[s3_bank[ch]];
      assign enabled[ch] = alloc.valid & alloc.enable[ENG_SPATIAL];
-@@ -373,11 +377,20 @@
+@@ -392,11 +396,20 @@
  
      assign remaining = pattern & ~((ch == 1) ? allocate_bitmap : line_bit[ch]);
      assign fire[ch] = s3_write[ch] & s3_allocate[ch] & (remaining != 64'd0);
@@ -483,7 +483,7 @@ diff -ru a/rtl/l1pf_spatial.sv b/rtl/l1pf_spatial.sv
 diff -ru a/rtl/l1pf_stream.sv b/rtl/l1pf_stream.sv
 --- a/rtl/l1pf_stream.sv
 +++ b/rtl/l1pf_stream.sv
-@@ -296,11 +296,12 @@
+@@ -313,11 +313,12 @@
  
      assign fire = s3_write[ch] & ~same & ~restart & new_confidence[ch][1];
      assign trigger_s3[ch] = '{valid: fire, full_window: new_confidence[ch] == 2'd2, line: s3_line[ch],
@@ -497,7 +497,7 @@ diff -ru a/rtl/l1pf_stream.sv b/rtl/l1pf_stream.sv
 +                            alloc.distance_spatial};
    end
  
-   assign fired_bank_s3[0] = (trigger_s3[0].valid & ~s3_bank[0]) | (trigger_s3[1].valid & ~s3_bank[1]);
+   assign s3_write[1] = s3_valid[1] & enabled[1];
 diff -ru a/rtl/l1pf_stride_bank.sv b/rtl/l1pf_stride_bank.sv
 --- a/rtl/l1pf_stride_bank.sv
 +++ b/rtl/l1pf_stride_bank.sv

@@ -1,10 +1,9 @@
 Final revision, first functional ECO: a full window after a distance raise or a promotion (specification, Window with a distance).
 
-diff --git a/rtl/l1pf_pkg.sv b/rtl/l1pf_pkg.sv
-index 8182183..600a918 100644
+diff -ru a/rtl/l1pf_pkg.sv b/rtl/l1pf_pkg.sv
 --- a/rtl/l1pf_pkg.sv
 +++ b/rtl/l1pf_pkg.sv
-@@ -80,6 +80,7 @@ package l1pf_pkg;
+@@ -80,6 +80,7 @@
      logic [2:0]         distance_stream;        // applied lookahead distance
      logic [2:0]         distance_stride;
      logic [2:0]         distance_spatial;
@@ -12,11 +11,10 @@ index 8182183..600a918 100644
    } alloc_t;
  
    // GENERATOR TRIGGERS (S3)
-diff --git a/rtl/l1pf_spatial.sv b/rtl/l1pf_spatial.sv
-index a07069d..ee53399 100644
+diff -ru a/rtl/l1pf_spatial.sv b/rtl/l1pf_spatial.sv
 --- a/rtl/l1pf_spatial.sv
 +++ b/rtl/l1pf_spatial.sv
-@@ -383,7 +383,7 @@ module l1pf_spatial
+@@ -409,7 +409,7 @@
  
      logic unused_alloc;
      assign unused_alloc = ^{alloc.index, alloc.enable[1:0], alloc.level_stream, alloc.level_stride, alloc.distance_stream,
@@ -25,11 +23,10 @@ index a07069d..ee53399 100644
    end
  
    assign allocate_bitmap = line_bit[1] | ({64{s3_merge & enabled[0]}} & line_bit[0]);
-diff --git a/rtl/l1pf_stream.sv b/rtl/l1pf_stream.sv
-index f4593ee..122824d 100644
+diff -ru a/rtl/l1pf_stream.sv b/rtl/l1pf_stream.sv
 --- a/rtl/l1pf_stream.sv
 +++ b/rtl/l1pf_stream.sv
-@@ -292,13 +292,13 @@ module l1pf_stream
+@@ -312,13 +312,13 @@
      end
  
      assign fire = s3_write[ch] & ~same & ~restart & new_confidence[ch][1];
@@ -44,12 +41,11 @@ index f4593ee..122824d 100644
 +                            alloc.distance_spatial, alloc.widened[2:1]};
    end
  
-   assign fired_bank_s3[0] = (trigger_s3[0].valid & ~s3_bank[0]) | (trigger_s3[1].valid & ~s3_bank[1]);
-diff --git a/rtl/l1pf_stride_bank.sv b/rtl/l1pf_stride_bank.sv
-index a8c3b7d..4417253 100644
+   assign s3_write[1] = s3_valid[1] & enabled[1];
+diff -ru a/rtl/l1pf_stride_bank.sv b/rtl/l1pf_stride_bank.sv
 --- a/rtl/l1pf_stride_bank.sv
 +++ b/rtl/l1pf_stride_bank.sv
-@@ -234,11 +234,11 @@ module l1pf_stride_bank
+@@ -234,11 +234,11 @@
      prev_wdata <= wdata_s3;
    end
  
@@ -63,11 +59,10 @@ index a8c3b7d..4417253 100644
 +  assign unused_inputs = ^{event_s1.first_channel, event_s1.status0, event_s1.status1, stored_entry[63:59], event_s1.addr0[VA_W-1:STRIDE_W], event_s1.addr1[VA_W-1:STRIDE_W], alloc_s3.valid, alloc_s3.index, alloc_s3.enable[0], alloc_s3.enable[2], alloc_s3.level_stream, alloc_s3.level_spatial, alloc_s3.distance_stream, alloc_s3.distance_spatial, alloc_s3.widened[0], alloc_s3.widened[2]};
  
  endmodule
-diff --git a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
-index 05264ac..966604b 100644
+diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
 --- a/rtl/l1pf_train_bank.sv
 +++ b/rtl/l1pf_train_bank.sv
-@@ -908,6 +908,22 @@ module l1pf_train_bank
+@@ -964,6 +964,22 @@
  
    assign acc_wdata_s3 = {distance_next[2], counts_s3[2], distance_next[1], counts_s3[1], distance_next[0], counts_s3[0]};
  
@@ -90,7 +85,7 @@ index 05264ac..966604b 100644
    // ---------------------------------------------------------------------------
    // S3 ALLOCATION RESULT
    // ---------------------------------------------------------------------------
-@@ -927,7 +943,8 @@ module l1pf_train_bank
+@@ -983,7 +999,8 @@
    assign unused_inputs = ^{cfg.degree, cfg.epoch_length, event_s1.pair, event_s1.first_channel, event_s1.addr0, event_s1.addr1, event_s1.status0, event_s1.status1, acc_rdata[63], age_read[0]};
  
    assign alloc_s3 = '{valid: slot_valid_s3, index: index_s3, enable: trains, level_stream: level[0], level_stride: level[1], level_spatial: level[2],
