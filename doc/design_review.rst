@@ -563,7 +563,7 @@ Findings
    * - DR-32
      - medium
      - Final revision. The halvings weigh the counts toward the end of the epoch: 61 in-flight and then 31 timely confirmations read F = 30, C = 60 and do not raise at RT = 128, although 66% were in flight.
-     - None. The specification states the weighting and defines the DR-24 raise case with every confirmation in flight and the accuracy at or above PB.
+     - The raise now keeps the in-flight excess E of *Counts*, which weighs every demand hit of the epoch alike while E stays within -32 and 31. This order still saturates E at 31 and reads E = 0 (no raise), and the specification states it.
      - Both orders of the 61 and 31 confirmations.
      - closed by the scale run of the final bench, which takes 61 in-flight
        and 31 timely confirmations in both orders against the model.
@@ -592,7 +592,7 @@ Findings
    * - DR-35
      - medium
      - Final revision. The share of in-flight hits counts the L2-entry credits of demand misses among the confirmations. A spatial engine at level 2 with every L1 line in flight and every L2 line used reads 3 in 6 and never raises at RT = 128.
-     - Each engine keeps a demand hit count H beside its in-flight count F, both 3 bits and halved together, and the raise compares F x 256 with RT x H. The issued and confirmed counts keep their 6 bits, so the accuracy rules are unchanged.
+     - The share is taken over each engine's demand hits alone, through the in-flight excess E of *Counts*, which moves only on demand hits. The issued and confirmed counts keep their 6 bits, so the accuracy rules are unchanged.
      - A directed case with every demand hit in flight and the L2 lines of the walk credited by demand misses, whose distance rises at RT = 128.
      - closed by the spatial run of the final bench.
 

@@ -435,7 +435,8 @@ them unchanged, and an access during core reset or clearing ends with ERROR.
      - ``LOOKAHEAD``
      - RW
      - [7:0] RT, the share of demand hits that were in flight above which an
-       evaluation raises the distance, in units of 1/256
+       evaluation raises the distance, in units of 1/256. The raise takes
+       RT[7:5] in eighths (specification, *Counts*).
      - 128
    * - 0x01C
      - ``DISTANCE``

@@ -1094,10 +1094,12 @@ hits an epoch. One count shared by the engines would let a late engine raise
 the distance of a timely one. The final revision therefore lays out each
 engine's 21 bits as below, 63 bits in all. Issued and confirmed counts are 6
 bits and are halved together when either would pass 63, which keeps the
-accuracy. The in-flight and demand hit counts, the two terms of the raise
-rule's share, are 3 bits and are halved together down to 7, which keeps the
-share. The thresholds keep their 1/256 units, so the evaluation compares are
-those of the base.
+accuracy. Six bits cannot hold two counts that give an epoch's share of
+in-flight hits, so the raise rule keeps one signed 6-bit excess E for each
+engine instead. Each demand hit moves E up when it was in flight and down when
+it was timely, by steps that the raise threshold sets, and the raise takes
+the sign of E. The accuracy thresholds keep their 1/256 units, so the
+promotion and blocking compares are those of the base.
 
 .. list-table:: Accuracy entry in the final revision
    :header-rows: 1
@@ -1109,10 +1111,8 @@ those of the base.
      - issued count of stream, stride and spatial
    * - [11:6], [32:27], [53:48]
      - confirmed count
-   * - [14:12], [35:33], [56:54]
-     - in-flight hit count F
-   * - [17:15], [38:36], [59:57]
-     - demand hit count H
+   * - [17:12], [38:33], [59:54]
+     - in-flight excess E, two's complement, -32 to 31
    * - [20:18], [41:39], [62:60]
      - distance
    * - [63]
@@ -1123,38 +1123,88 @@ Counts
 
 Issued and confirmed increments come from the filter as in the base. A
 confirmed increment also carries two bits of the load that made the credit. A
-demand hit (``pf_hit`` or ``inflight_hit``) adds one to the engine's demand hit
-count H, and an ``inflight_hit`` adds one to its in-flight count F as well. A
-credit of a demand miss, which finds an L2 entry, is confirmed but is no
-demand hit. Credit queue entries, the registered increments and the coalescing
-buffer carry both bits beside the confirmed increments, and every coalescing
-buffer entry holds 6-bit saturating in-flight and demand hit counts for each
-engine. Every in-flight increment comes with a demand hit increment, and
-every demand hit with a confirmed one, so F never exceeds H.
+demand hit (``pf_hit`` or ``inflight_hit``) is a demand hit increment of the
+engine, and an ``inflight_hit`` is an in-flight increment as well. A credit of
+a demand miss, which finds an L2 entry, is confirmed but is no demand hit.
+Credit queue entries, the registered increments and the coalescing buffer
+carry both bits beside the confirmed increments, and every coalescing buffer
+entry holds 6-bit saturating in-flight and demand hit counts f and h for each
+engine. Every in-flight increment comes with a demand hit increment, and every
+demand hit with a confirmed one, so f never exceeds h.
 
-A write-back first adds the increments to the four counts of each engine in 8
-bits. When the issued or the confirmed sum passes 63, both are shifted right
-by one, or by two when either passes 127. The in-flight and demand hit sums
-(at most 7 + 63 + 4) are shifted right together by the least amount, 0 to 4,
-that leaves both at 7 or less. After either shift a sum that was not zero
-stays at least 1. F stays at or below H, and a merged buffer entry weighs the
-same as increments that came one at a time. This replaces the base's halving
-of the issued count, and the confirmed count no longer saturates alone. An
-evaluation clears the four counts and keeps the distance.
+A write-back first adds the increments to the issued and confirmed counts of
+each engine in 8 bits. When the issued or the confirmed sum passes 63, both
+are shifted right by one, or by two when either passes 127. After the shift a
+sum that was not zero stays at least 1. This replaces the base's halving of
+the issued count, and the confirmed count no longer saturates alone.
 
-Each halving halves the weight of what came before it, so the counts that an
-evaluation reads are weighted toward the end of the epoch. The share of
-in-flight hits that they give is exact only for a uniform mix. For example,
-61 in-flight hits and then 31 timely ones in one epoch, each written back on
-its own, read as F = 1 and H = 4, which does not raise at RT = 128, and the
-reverse order reads as F = 3 and H = 4, which does.
+The same write-back adds u x f and subtracts w x (h - f) to E, and the result
+saturates at -32 and 31. The steps u and w come from the three high bits of
+RT at the write-back, r = RT[7:5], reduced to the smallest whole steps of the
+same ratio:
+
+.. list-table:: Excess steps
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - r
+     - u (in flight)
+     - w (timely)
+     - raise when the share of in-flight hits is above
+   * - 0
+     - 1
+     - 0
+     - 0
+   * - 1
+     - 7
+     - 1
+     - 1/8
+   * - 2
+     - 3
+     - 1
+     - 1/4
+   * - 3
+     - 5
+     - 3
+     - 3/8
+   * - 4
+     - 1
+     - 1
+     - 1/2
+   * - 5
+     - 3
+     - 5
+     - 5/8
+   * - 6
+     - 1
+     - 3
+     - 3/4
+   * - 7
+     - 1
+     - 7
+     - 7/8
+
+An evaluation clears the issued and confirmed counts and E, keeps the
+distance, and then adds its own slot's increments as any write-back does.
+
+E equals u x F - w x (H - F) over the epoch's in-flight hits F and demand hits
+H for as long as it stays within -32 and 31, and then the raise compares the
+epoch's whole share with r/8 exactly, every hit with the same weight. At
+r = 4 (RT of 128 to 159) that holds while the in-flight and timely hits since
+the evaluation differ by at most 31, and at r = 1 or 7 while they stay within
+about 4 hits of the threshold's ratio. A share far from the threshold
+saturates E on its own side, which decides the same way. A share that
+changes within the epoch can saturate E first and cross back later, and then
+the hits before the saturation count only up to the bound. For example, at
+RT = 128, 61 in-flight hits and then 31 timely ones in one epoch leave E = 0
+and do not raise, and the reverse order leaves E = 30 and raises.
 
 Distance rule
 -------------
 
 Each slot that evaluates (see `Epochs and lazy evaluation`_) also sets each
-engine's distance d from the counts it read, issued I, confirmed C, in flight
-F and demand hits H, after its own state transition and in this order:
+engine's distance d from the counts it read, issued I, confirmed C and the
+excess E, after its own state transition and in this order:
 
 .. list-table::
    :header-rows: 1
@@ -1166,7 +1216,7 @@ F and demand hits H, after its own state transition and in this order:
      - 0
    * - I = 0, or C x 256 < PB x I
      - max(min(d, DMAX) - 1, 0)
-   * - F x 256 > RT x H
+   * - E > 0
      - min(d + 1, DMAX)
    * - otherwise
      - d
@@ -1179,9 +1229,9 @@ because a late but inaccurate engine should not reach further ahead. An engine
 that issued nothing since the last evaluation also lowers, so a distance
 whose window no longer reaches any line (a short spatial pattern, a blocked
 engine) comes back in. A lower starts from the applied distance, so a lowered
-DMAX takes effect at once. The raise needs F > 0 and so H > 0. At RT = 0 any
-counted in-flight hit raises, and at RT = 255 a raise needs F = H in the
-counts as read, after any halving. A new entry (tag miss) starts with every
+DMAX takes effect at once. The raise needs at least one in-flight hit. At RT
+below 32 any counted in-flight hit raises, and at RT of 224 or more a raise
+needs more than seven in-flight hits for each timely one. A new entry (tag miss) starts with every
 distance at 0, since its accuracy entry is cleared.
 
 The share is taken over the engine's demand hits alone, so the L2-entry
@@ -1458,12 +1508,17 @@ The final bench adds these cases to every base run:
   distance stays (DR-24)
 - 61 in-flight and then 31 timely confirmations in one epoch (no raise), and
   the reverse order (a raise)
+- one PC whose demand hits come in flight, in flight and timely in turn, 64
+  to an epoch at RT = 128, which raises its distance at each of six
+  evaluations, and the same with each hit in flight at random with
+  probability 0.7
+- the excess steps of every r, the saturation of E at 31 and at -32, and a
+  merged buffer entry
 - confirmations below PB and an epoch with no issue, which lower the distance,
   saturation at 7 and at 0, and a lowered DMAX, which lowers from the applied
   distance
 - the halving of the issued and confirmed counts when either would pass 63,
-  and of the in-flight and demand hit counts down to 7, with a merged buffer
-  entry, and a confirmed ceiling with an issued count of 1
+  with a merged buffer entry, and a confirmed ceiling with an issued count of 1
 - a bank held at six buffered entries with a PC at distance 7, whose every
   L1 request stays d + c lines ahead
 - a spatial trigger whose skip leaves no marked line

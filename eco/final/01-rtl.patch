@@ -527,12 +527,12 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
    input  logic [2:0] fired_s3,
    output alloc_t     alloc_s3,
    output logic       buffer_drop
-@@ -26,6 +28,98 @@
+@@ -26,6 +28,99 @@
    localparam int ENTRIES = 8;
    localparam int COUNT_W = 6;
    localparam int DRAIN_LEVEL = 6;
-+  localparam int SHARE_W = 3;
-+  localparam int FIELD_W = 21;                  // issued, confirmed, in flight, demand hits and distance of one engine
++  localparam int EXCESS_W = 6;
++  localparam int FIELD_W = 21;                  // issued, confirmed, in-flight excess and distance of one engine
 +
 +  // Tests count * 256 >= threshold * base, or > when strict, from the sign of
 +  // the difference. The base is recoded in radix 4 against the threshold's
@@ -601,32 +601,33 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
 +    return COUNT_W'(shifted) | COUNT_W'((sum != 8'd0) & (shifted == 8'd0));
 +  endfunction
 +
-+  // The in-flight and demand hit sums are at most 7 + 63 + 4, and the
-+  // least shift that brings both to 7 or less is taken from their OR.
-+  function automatic logic [2:0] share_shift(input logic [7:3] inflight, input logic [7:3] hit);
-+    logic [7:3] either;
-+    either = inflight | hit;
-+    if (either[7] || either[6]) begin
-+      return 3'd4;
-+    end else if (either[5]) begin
-+      return 3'd3;
-+    end else if (either[4]) begin
-+      return 3'd2;
-+    end else if (either[3]) begin
-+      return 3'd1;
-+    end
-+    return 3'd0;
++  // Excess steps for an in-flight and a timely hit, the ratio of the
++  // threshold's eighths in its smallest whole steps.
++  function automatic logic [5:0] excess_steps(input logic [2:0] eighths);
++    case (eighths)
++      3'd0:    return {3'd1, 3'd0};
++      3'd1:    return {3'd7, 3'd1};
++      3'd2:    return {3'd3, 3'd1};
++      3'd3:    return {3'd5, 3'd3};
++      3'd4:    return {3'd1, 3'd1};
++      3'd5:    return {3'd3, 3'd5};
++      3'd6:    return {3'd1, 3'd3};
++      default: return {3'd1, 3'd7};
++    endcase
 +  endfunction
 +
-+  function automatic logic [SHARE_W-1:0] scale_share(input logic [7:0] sum, input logic [2:0] shift);
-+    logic [7:0] shifted;
-+    shifted = sum >> shift;
-+    return SHARE_W'(shifted) | SHARE_W'((sum != 8'd0) & (shifted == 8'd0));
++  function automatic logic [EXCESS_W-1:0] saturate_excess(input logic signed [10:0] sum);
++    if (sum > 11'sd31) begin
++      return 6'sd31;
++    end else if (sum < -11'sd32) begin
++      return -6'sd32;
++    end
++    return sum[EXCESS_W-1:0];
 +  endfunction
  
    // ---------------------------------------------------------------------------
    // INCREMENT INPUT REGISTER
-@@ -34,6 +128,10 @@
+@@ -34,6 +129,10 @@
    logic [INCREMENTS-1:0] inc_valid;
    logic [6:0]            inc_index [INCREMENTS];
    logic [1:0]            inc_engine [INCREMENTS];
@@ -637,7 +638,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
    increment_t            inc_in [INCREMENTS];
  
    always_comb begin
-@@ -59,8 +157,13 @@
+@@ -59,8 +158,13 @@
        inc_index[k] <= inc_in[k].pc_index;
        inc_engine[k] <= inc_in[k].engine;
      end
@@ -651,7 +652,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
    // ---------------------------------------------------------------------------
    // COALESCING BUFFER STATE
    // ---------------------------------------------------------------------------
-@@ -69,9 +172,12 @@
+@@ -69,9 +173,12 @@
    logic [6:0]         buffer_index [ENTRIES];
    logic [COUNT_W-1:0] buffer_issued [ENTRIES][ENGINES];
    logic [COUNT_W-1:0] buffer_confirmed [ENTRIES][ENGINES];
@@ -664,7 +665,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
  
    // ---------------------------------------------------------------------------
    // S1 ACCURACY READ SELECTION
-@@ -119,9 +225,11 @@
+@@ -119,9 +226,11 @@
  
    // A slot whose own PC has a buffered entry merges it instead of serving the oldest one.
    // Only a slot whose entry is already current in this epoch serves the oldest one,
@@ -678,7 +679,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
    assign drain_idle = ~event_s1.valid & ~init_active & (|available);
    assign drain = drain_forced | drain_idle;
  
-@@ -148,6 +256,7 @@
+@@ -148,6 +257,7 @@
    logic       alloc_near_prev_s2;               // index matches the write of the cycle before
    logic       acc_near_s3_s2;
    logic       acc_near_prev_s2;
@@ -686,7 +687,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
  
    // S2 and S3 state referenced before it is assigned
    logic       slot_valid_s3;
-@@ -186,6 +295,9 @@
+@@ -186,6 +296,9 @@
      alloc_near_prev_s2 <= alloc_write_s3 & (event_s1.index == index_s3);
      acc_near_s3_s2 <= acc_valid_s2 & (acc_index_s1 == acc_index_s2);
      acc_near_prev_s2 <= acc_write_s3 & (acc_index_s1 == acc_index_s3);
@@ -696,7 +697,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
    end
  
    // ---------------------------------------------------------------------------
-@@ -195,7 +307,7 @@
+@@ -195,7 +308,7 @@
    logic [63:0] alloc_rdata;
    logic [63:0] alloc_wdata_s3;
    logic [63:0] acc_rdata;
@@ -705,7 +706,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
  
    l1pf_sram_128x64 u_alloc_table (
      .clk   (clk),
-@@ -215,7 +327,7 @@
+@@ -215,7 +328,7 @@
      .rdata (acc_rdata),
      .wen   (init_active | acc_write_s3),
      .waddr (init_active ? init_index : acc_index_s3),
@@ -714,7 +715,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
      .wmask ({64{1'b1}})
    );
  
-@@ -278,6 +390,30 @@
+@@ -278,6 +391,30 @@
    end
  
    // ---------------------------------------------------------------------------
@@ -745,7 +746,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
    // INCREMENT ROUTING
    // ---------------------------------------------------------------------------
  
-@@ -300,7 +436,7 @@
+@@ -300,7 +437,7 @@
  
    always_comb begin
      for (int k = 0; k < INCREMENTS; k++) begin
@@ -754,7 +755,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
        for (int e = 0; e < ENTRIES; e++) begin
          to_entry[k][e] = inc_valid[k] & ~to_slot[k] & available[e] & (inc_index[k] == buffer_index[e]);
        end
-@@ -406,27 +542,43 @@
+@@ -406,27 +543,43 @@
        for (int g = 0; g < ENGINES; g++) begin
          logic [2:0]         add_issued;
          logic [2:0]         add_confirmed;
@@ -798,7 +799,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
        end
        for (int j = 0; j < ENTRIES; j++) begin
          if (written[e] && written[j]) begin
-@@ -446,32 +598,48 @@
+@@ -446,32 +599,48 @@
  
    logic [COUNT_W:0] merge_issued [ENGINES];
    logic [COUNT_W:0] merge_confirmed [ENGINES];
@@ -847,7 +848,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
      end
    end
  
-@@ -480,9 +648,9 @@
+@@ -480,9 +649,9 @@
    // ---------------------------------------------------------------------------
  
    logic [63:0] alloc_prev;
@@ -859,7 +860,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
    logic        alloc_from_s3;
    logic [1:0]  age_read;
  
-@@ -501,7 +669,7 @@
+@@ -501,7 +670,7 @@
      end else if (acc_near_prev_s2) begin
        acc_read = acc_prev;
      end else begin
@@ -868,7 +869,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
      end
      if (alloc_from_s3 && age_clear_s3) begin
        age_read = age_now_s3;
-@@ -536,63 +704,110 @@
+@@ -536,63 +705,111 @@
    // S2 THRESHOLD COMPARES AND COUNTER UPDATE
    // ---------------------------------------------------------------------------
  
@@ -878,12 +879,11 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
 -  logic [47:0]        acc_next;
 +  logic [9:0]           promote_triple;
 +  logic [9:0]           block_triple;
-+  logic [9:0]           raise_triple;
 +  logic [ENGINES-1:0]   promote;
 +  logic [ENGINES-1:0]   block;
 +  logic [ENGINES-1:0]   raise;
 +  logic [ENGINES-1:0]   no_issue;
-+  logic [3*COUNT_W-1:0] counts_next [ENGINES];    // demand hits, in flight, confirmed and issued
++  logic [3*COUNT_W-1:0] counts_next [ENGINES];    // in-flight excess, confirmed and issued
 +  logic [2:0]           distance_read [ENGINES];
 +  logic [2:0]           distance_clamped [ENGINES];
 +  logic [2:0]           distance_lowered [ENGINES];
@@ -891,7 +891,10 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
 +
 +  assign promote_triple = 10'(cfg.promote_threshold) + {1'b0, cfg.promote_threshold, 1'b0};
 +  assign block_triple = 10'(cfg.block_threshold) + {1'b0, cfg.block_threshold, 1'b0};
-+  assign raise_triple = 10'(cfg.raise_threshold) + {1'b0, cfg.raise_threshold, 1'b0};
++
++  logic [5:0]           steps;
++
++  assign steps = excess_steps(cfg.raise_threshold[7:5]);
  
    always_comb begin
      for (int g = 0; g < ENGINES; g++) begin
@@ -920,33 +923,28 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
 -      next_confirmed = sum_confirmed[8] ? 8'hff : sum_confirmed[7:0];
 +      logic [COUNT_W-1:0] read_issued;
 +      logic [COUNT_W-1:0] read_confirmed;
-+      logic [SHARE_W-1:0] read_inflight;
-+      logic [SHARE_W-1:0] read_hit;
++      logic [EXCESS_W-1:0] read_excess;
 +      logic [7:0]         sum_issued;
 +      logic [7:0]         sum_confirmed;
-+      logic [7:0]         sum_inflight;
-+      logic [7:0]         sum_hit;
++      logic [COUNT_W:0]   merge_timely;
++      logic signed [10:0] step_up;
++      logic signed [10:0] step_down;
++      logic signed [10:0] delta;
 +      logic [1:0]         shift;
 +      logic [1:0]         merge_shift;
-+      logic [2:0]         share;
-+      logic [2:0]         merge_share;
 +      read_issued = acc_read[FIELD_W*g +: COUNT_W];
 +      read_confirmed = acc_read[FIELD_W*g+COUNT_W +: COUNT_W];
-+      read_inflight = acc_read[FIELD_W*g+2*COUNT_W +: SHARE_W];
-+      read_hit = acc_read[FIELD_W*g+2*COUNT_W+SHARE_W +: SHARE_W];
++      read_excess = acc_read[FIELD_W*g+2*COUNT_W +: EXCESS_W];
 +
 +      promote[g] = scaled_reaches(read_confirmed, read_issued, cfg.promote_threshold, promote_triple, 1'b0);
 +      block[g] = ~scaled_reaches(read_confirmed, read_issued, cfg.block_threshold, block_triple, 1'b0);
-+      raise[g] = scaled_reaches(COUNT_W'(read_inflight), COUNT_W'(read_hit), cfg.raise_threshold, raise_triple, 1'b1);
++      raise[g] = ~read_excess[EXCESS_W-1] & (read_excess != '0);
 +      no_issue[g] = read_issued == 6'd0;
 +
 +      // The increments are added first. The issued and confirmed sums are
-+      // shifted together when either passes 63, or passes 127, and the
-+      // in-flight and demand hit sums together down to 7.
++      // shifted together when either passes 63, or passes 127.
 +      sum_issued = 8'(read_issued) + 8'(merge_issued[g]);
 +      sum_confirmed = 8'(read_confirmed) + 8'(merge_confirmed[g]);
-+      sum_inflight = 8'(read_inflight) + 8'(merge_inflight[g]);
-+      sum_hit = 8'(read_hit) + 8'(merge_hit[g]);
 +      if (sum_issued[7] || sum_confirmed[7]) begin
 +        shift = 2'd2;
 +      end else if (sum_issued[6] || sum_confirmed[6]) begin
@@ -955,19 +953,23 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
 +        shift = 2'd0;
 +      end
 +      merge_shift = {1'b0, merge_issued[g][6] | merge_confirmed[g][6]};
-+      share = share_shift(sum_inflight[7:3], sum_hit[7:3]);
-+      merge_share = share_shift(5'(merge_inflight[g][6:3]), 5'(merge_hit[g][6:3]));
++
++      // excess of the merged in-flight and timely hits
++      merge_timely = merge_hit[g] - merge_inflight[g];
++      step_up = 11'(merge_inflight[g]) * 11'(steps[5:3]);
++      step_down = 11'(merge_timely) * 11'(steps[2:0]);
++      delta = step_up - step_down;
  
        // Cleared counters start the new epoch with this slot's merged increments.
        if (clear_counters) begin
 -        acc_next[16*g +: 8] = 8'(merge_issued[g]);
 -        acc_next[16*g+8 +: 8] = 8'(merge_confirmed[g]);
-+        counts_next[g] = {scale_share(8'(merge_hit[g]), merge_share), scale_share(8'(merge_inflight[g]), merge_share),
-+                          scale(8'(merge_confirmed[g]), merge_shift), scale(8'(merge_issued[g]), merge_shift)};
++        counts_next[g] = {saturate_excess(delta), scale(8'(merge_confirmed[g]), merge_shift),
++                          scale(8'(merge_issued[g]), merge_shift)};
        end else begin
 -        acc_next[16*g +: 8] = next_issued;
 -        acc_next[16*g+8 +: 8] = next_confirmed;
-+        counts_next[g] = {scale_share(sum_hit, share), scale_share(sum_inflight, share), scale(sum_confirmed, shift),
++        counts_next[g] = {saturate_excess({{5{read_excess[EXCESS_W-1]}}, read_excess} + delta), scale(sum_confirmed, shift),
 +                          scale(sum_issued, shift)};
        end
      end
@@ -1021,7 +1023,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
  
    l1pf_clock_gate u_s3_gate (
      .clk         (clk),
-@@ -617,19 +832,25 @@
+@@ -617,19 +834,25 @@
      index_s3 <= index_s2;
      tag_s3 <= tag_s2;
      acc_index_s3 <= acc_index_s2;
@@ -1048,7 +1050,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
      end
    end
  
-@@ -696,6 +917,54 @@
+@@ -696,6 +919,54 @@
    assign alloc_wdata_s3 = {7'd0, 1'b1, dead_next[2], state_next[2], dead_next[1], state_next[1], dead_next[0], state_next[0], epoch_write_s3, tag_s3};
  
    // ---------------------------------------------------------------------------
@@ -1103,7 +1105,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
    // S3 ALLOCATION RESULT
    // ---------------------------------------------------------------------------
  
-@@ -711,9 +980,10 @@
+@@ -711,9 +982,10 @@
  
    logic unused_inputs;
  

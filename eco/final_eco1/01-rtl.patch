@@ -62,7 +62,7 @@ diff -ru a/rtl/l1pf_stride_bank.sv b/rtl/l1pf_stride_bank.sv
 diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
 --- a/rtl/l1pf_train_bank.sv
 +++ b/rtl/l1pf_train_bank.sv
-@@ -964,6 +964,22 @@
+@@ -966,6 +966,22 @@
  
    assign acc_wdata_s3 = {distance_next[2], counts_s3[2], distance_next[1], counts_s3[1], distance_next[0], counts_s3[0]};
  
@@ -85,7 +85,7 @@ diff -ru a/rtl/l1pf_train_bank.sv b/rtl/l1pf_train_bank.sv
    // ---------------------------------------------------------------------------
    // S3 ALLOCATION RESULT
    // ---------------------------------------------------------------------------
-@@ -983,7 +999,8 @@
+@@ -985,7 +1001,8 @@
    assign unused_inputs = ^{cfg.degree, cfg.epoch_length, event_s1.pair, event_s1.first_channel, event_s1.addr0, event_s1.addr1, event_s1.status0, event_s1.status1, acc_rdata[63], age_read[0]};
  
    assign alloc_s3 = '{valid: slot_valid_s3, index: index_s3, enable: trains, level_stream: level[0], level_stride: level[1], level_spatial: level[2],
