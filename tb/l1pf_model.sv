@@ -821,13 +821,11 @@ package l1pf_model_pkg;
     endfunction
 
     // TRAINING SLOT
-    function void slot(int bank, bit [23:0] fold, load_t slot_loads [$], int channels [$],
-                       ref cand_t out [$]);
+    // A slot opens its entry before either load of the cycle trains, because the pair rules of
+    // the engines read the state that the evaluation leaves.
+    function void open_slot(int bank, bit [23:0] fold);
       int index = fold[7:1];
       bit [15:0] tag = fold[23:8];
-      bit fired [3];
-      bit [47:0] addresses [$];
-      cand_t found [$];
       if (!alloc[bank][index].valid || alloc[bank][index].tag != tag) begin
         alloc[bank][index] = '{valid: 1, tag: tag, epoch: epoch_number, default: 0};
         for (int e = 0; e < 3; e++) begin
@@ -845,6 +843,15 @@ package l1pf_model_pkg;
         evaluate(bank, index);
       end
       age[bank][index] = 0;
+    endfunction
+
+    function void slot(int bank, bit [23:0] fold, load_t slot_loads [$], int channels [$],
+                       ref cand_t out [$]);
+      int index = fold[7:1];
+      bit [15:0] tag = fold[23:8];
+      bit fired [3];
+      bit [47:0] addresses [$];
+      cand_t found [$];
 
       foreach (slot_loads[l])
         addresses.push_back(slot_loads[l].vaddr);
@@ -892,10 +899,17 @@ package l1pf_model_pkg;
     // Both loads of a cycle find their hits on the state before it. An older load that
     // allocates takes the entry at the victim pointer and the younger one the next. Where one
     // load's allocation meets the entry of the other load, only the younger load takes effect.
-    // The pointer moves past each allocation that takes effect, in train_spatial and
-    // train_stream.
+    // These rules hold only between two loads that may train the engine. A load that may not
+    // leaves the other one to update or allocate as if it were alone, at the pointer. The
+    // pointer moves past each allocation that takes effect, in train_spatial and train_stream.
+    function bit may_train(bit [23:0] fold, int engine);
+      return engine_enable[engine] && alloc[fold[0]][fold[7:1]].state[engine].kind != StateBlocked;
+    endfunction
+
     function void claim_entries(load_t both [2], bit trainable [2], bit [23:0] fold [2]);
       bit trains [2];
+      bit stream_trains [2];
+      bit spatial_trains [2];
       bit same_page = both[0].vaddr[47:12] == both[1].vaddr[47:12];
       bit region_new [2];
       bit tracker_new [2];
@@ -904,6 +918,8 @@ package l1pf_model_pkg;
       if (trainable[0] && trainable[1] && fold[0][0] == fold[1][0] && fold[0] != fold[1])
         trains[fold[0] == last_winner[fold[0][0]] ? 0 : 1] = 0;
       for (int c = 0; c < 2; c++) begin
+        stream_trains[c] = trains[c] && may_train(fold[c], EngineStream);
+        spatial_trains[c] = trains[c] && may_train(fold[c], EngineSpatial);
         region_target[c] = -1;
         tracker_target[c] = -1;
         for (int r = 0; r < 16; r++)
@@ -912,8 +928,8 @@ package l1pf_model_pkg;
         for (int t = 0; t < trackers; t++)
           if (tracker[t].valid && tracker[t].page == both[c].vaddr[47:12])
             tracker_target[c] = t;
-        region_new[c] = trains[c] && region_target[c] < 0;
-        tracker_new[c] = trains[c] && tracker_target[c] < 0;
+        region_new[c] = spatial_trains[c] && region_target[c] < 0;
+        tracker_new[c] = stream_trains[c] && tracker_target[c] < 0;
       end
 
       // regions: two new regions in one page are one allocation
@@ -922,8 +938,8 @@ package l1pf_model_pkg;
         region_target[0] = region_victim;
       if (region_new[1])
         region_target[1] = (region_victim + int'(region_new[0] && !merge)) % 16;
-      region_dropped[0] = trains[0] && trains[1] && !merge && (region_new[0] || region_new[1])
-                          && region_target[0] == region_target[1];
+      region_dropped[0] = spatial_trains[0] && spatial_trains[1] && !merge
+                          && (region_new[0] || region_new[1]) && region_target[0] == region_target[1];
       region_dropped[1] = 0;
 
       // trackers: two loads that reach one tracker update it once
@@ -931,7 +947,8 @@ package l1pf_model_pkg;
         tracker_target[0] = tracker_victim;
       if (tracker_new[1])
         tracker_target[1] = (tracker_victim + int'(tracker_new[0] && !same_page)) % trackers;
-      stream_shadow[0] = trains[0] && trains[1] && tracker_target[0] == tracker_target[1];
+      stream_shadow[0] = stream_trains[0] && stream_trains[1]
+                         && tracker_target[0] == tracker_target[1];
       stream_shadow[1] = 0;
     endfunction
 
@@ -939,6 +956,7 @@ package l1pf_model_pkg;
     function void cycle(load_t load0, load_t load1, ref cand_t out [$]);
       load_t both [2];
       bit trainable [2];
+      bit opens [2];
       bit [23:0] fold [2];
       load_t slot_loads [$];
       int channels [$];
@@ -957,6 +975,15 @@ package l1pf_model_pkg;
                        && !both[c].status[StatusReplay];
         fold[c] = pc_fold(both[c].pc);
       end
+
+      opens = trainable;
+      if (trainable[0] && trainable[1] && fold[0] == fold[1])
+        opens[1] = 0;
+      else if (trainable[0] && trainable[1] && fold[0][0] == fold[1][0])
+        opens[fold[0] == last_winner[fold[0][0]] ? 0 : 1] = 0;
+      for (int c = 0; c < 2; c++)
+        if (opens[c])
+          open_slot(fold[c][0], fold[c]);
       claim_entries(both, trainable, fold);
 
       if (trainable[0] && trainable[1] && fold[0][0] == fold[1][0]) begin
