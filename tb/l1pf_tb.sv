@@ -4015,11 +4015,11 @@ module l1pf_tb;
   // disabled (variant 1), after X has filled the sixteen regions in order. A allocates nothing,
   // so X's next new page Q1 evicts P0, the oldest region, with lines 10 and 20, and Q2 then
   // requests line 20 alone.
-  task automatic fill_regions(bit [35:0] pc, output bit [47:0] pages [16]);
+  task automatic fill_regions(bit [35:0] pc, output bit [47:0] pages [16], input int cycles = 6);
     for (int k = 0; k < 16; k++) begin
       pages[k] = fresh_page();
-      push_spaced(make_load(pc, pages[k] + 10 * 64, KindCold), no_load(), 6);
-      push_spaced(make_load(pc, pages[k] + 48'(20 + k) * 64, KindCold), no_load(), 6);
+      push_spaced(make_load(pc, pages[k] + 10 * 64, KindCold), no_load(), cycles);
+      push_spaced(make_load(pc, pages[k] + 48'(20 + k) * 64, KindCold), no_load(), cycles);
     end
   endtask
 
@@ -4126,11 +4126,11 @@ module l1pf_tb;
   // X leaves sixteen trackers at confidence 1, and A opens m new pages while it is blocked for
   // stream or the engine is disabled. X's new page Q must take P0's tracker, so each of P1 to
   // P15 still triggers its whole window on line 12.
-  task automatic fill_trackers(bit [35:0] pc, output bit [47:0] pages [16]);
+  task automatic fill_trackers(bit [35:0] pc, output bit [47:0] pages [16], input int cycles = 6);
     for (int k = 0; k < 16; k++) begin
       pages[k] = fresh_page();
-      push_spaced(make_load(pc, pages[k] + 10 * 64, KindCold), no_load(), 6);
-      push_spaced(make_load(pc, pages[k] + 11 * 64, KindCold), no_load(), 6);
+      push_spaced(make_load(pc, pages[k] + 10 * 64, KindCold), no_load(), cycles);
+      push_spaced(make_load(pc, pages[k] + 11 * 64, KindCold), no_load(), cycles);
     end
   endtask
 
@@ -4414,6 +4414,150 @@ module l1pf_tb;
     strict = 1;
   endtask
 
+  // PAIRS WITH A LOAD THAT MAY NOT TRAIN
+  // A of bank 1 is blocked for the engine and X of bank 0 trains it. When one cycle carries a
+  // load of each, A takes no part in the pair rules, so X updates or allocates as if it were
+  // alone and an allocation takes the entry at the victim pointer. Each part starts on an epoch
+  // boundary with a new X, because X issues without confirmation and its first slot of the next
+  // epoch would block it. A stays blocked for the eight epochs that the parts take at most.
+  task automatic expect_blocked(string name, bit [35:0] pc, int engine);
+    if (model.state_kind(pc, engine) != StateBlocked)
+      fail({name, ": the model does not hold A blocked, so the case is not exercised"});
+  endtask
+
+  task automatic expect_lines(string name, string which, bit [47:0] page, bit [63:0] expected);
+    bit [63:0] lines = requested_lines(page, 1) | requested_lines(page, 2);
+    if (lines != expected)
+      fail($sformatf("%s: %s requested lines%s, expected%s", name, which, line_list(lines),
+                     line_list(expected)));
+  endtask
+
+  task automatic pair_blocked_regions();
+    bit [35:0] pc_a = make_pc(1, 21, 16'hA250);
+    bit [35:0] pc_x;
+    bit [47:0] pages [16];
+    bit [47:0] q1;
+    bit [47:0] q2;
+    string name;
+
+    drain(20);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b100);
+    set_degree(3);
+    set_epoch(64);
+    block_spatial(pc_a);
+    close_phase("spatial pair, blocking A");
+    expect_blocked("spatial pair, blocking A", pc_a, EngineSpatial);
+
+    // Older load blocked. X's new page Q1 takes P0's region, the oldest, whose lines 10 and 20
+    // become X's pattern, so Q2 requests line 20.
+    name = "spatial pair, A older and both new";
+    pc_x = make_pc(0, 40, 16'hA251);
+    push_noise(loads_ahead_to_boundary());
+    push_idle(6);
+    fill_regions(pc_x, pages, 7);
+    q1 = fresh_page();
+    q2 = fresh_page();
+    push_spaced(make_load(pc_a, fresh_page() + 3 * 64, KindCold),
+                make_load(pc_x, q1 + 10 * 64, KindCold), 11);
+    push_spaced(make_load(pc_x, q2 + 10 * 64, KindCold), no_load(), 6);
+    close_phase(name);
+    expect_blocked(name, pc_a, EngineSpatial);
+    expect_lines(name, "Q2", q2, 64'(1) << 20);
+
+    // Younger load blocked, one new page. P16 leaves lines 10 and 20 as X's pattern and the
+    // pointer on P1's region, which X's Q then takes alone.
+    name = "spatial pair, A younger in X's new page";
+    pc_x = make_pc(0, 40, 16'hA252);
+    push_noise(loads_ahead_to_boundary());
+    push_idle(6);
+    fill_regions(pc_x, pages, 7);
+    push_spaced(make_load(pc_x, fresh_page() + 10 * 64, KindCold), no_load(), 20);
+    q1 = fresh_page();
+    push_spaced(make_load(pc_x, q1 + 10 * 64, KindCold), make_load(pc_a, q1 + 30 * 64, KindCold), 6);
+    close_phase(name);
+    expect_blocked(name, pc_a, EngineSpatial);
+    expect_lines(name, "Q", q1, 64'(1) << 20);
+
+    // Younger load blocked in the region that X's allocation evicts.
+    name = "spatial pair, A younger in the victim region";
+    pc_x = make_pc(0, 40, 16'hA253);
+    push_noise(loads_ahead_to_boundary());
+    push_idle(6);
+    fill_regions(pc_x, pages, 7);
+    push_spaced(make_load(pc_x, fresh_page() + 10 * 64, KindCold), no_load(), 20);
+    q1 = fresh_page();
+    push_spaced(make_load(pc_x, q1 + 10 * 64, KindCold), make_load(pc_a, pages[1] + 40 * 64, KindCold), 6);
+    close_phase(name);
+    expect_blocked(name, pc_a, EngineSpatial);
+    expect_lines(name, "Q", q1, 64'(1) << 20);
+  endtask
+
+  task automatic pair_blocked_trackers();
+    bit [35:0] pc_a = make_pc(1, 21, 16'hA350);
+    bit [35:0] pc_x;
+    bit [47:0] pages [16];
+    bit [47:0] page;
+    string name;
+
+    drain(20);
+    clear_expectations();
+    strict = 1;
+    set_ctrl(3'b001);
+    set_degree(3);
+    set_epoch(64);
+    block_stream(pc_a);
+    push_noise(loads_ahead_to_boundary());
+    push_idle(6);
+    push_spaced(make_load(pc_a, fresh_page() + 20 * 64, KindCold), no_load(), 6);
+    close_phase("stream pair, blocking A");
+    expect_blocked("stream pair, blocking A", pc_a, EngineStream);
+
+    // Older load blocked. The unit has 16 trackers (STREAM_TRACKERS), so X's sixteen pages
+    // bring the pointer back to P0's tracker, which X's page N then takes. P1 to P15 keep
+    // theirs and each triggers on line 12.
+    name = "stream pair, A older and both new";
+    pc_x = make_pc(0, 40, 16'hA351);
+    push_noise(loads_ahead_to_boundary());
+    push_idle(6);
+    fill_trackers(pc_x, pages, 7);
+    push_spaced(make_load(pc_a, fresh_page() + 20 * 64, KindCold),
+                make_load(pc_x, fresh_page() + 10 * 64, KindCold), 20);
+    for (int k = 1; k < 16; k++)
+      push_spaced(make_load(pc_x, pages[k] + 12 * 64, KindCold), no_load(), 13);
+    close_phase(name);
+    expect_blocked(name, pc_a, EngineStream);
+    for (int k = 1; k < 16; k++)
+      expect_lines(name, $sformatf("P%0d", k), pages[k], stream_window(12));
+
+    // Younger load blocked, one new page. X allocates it alone and triggers on line 12.
+    name = "stream pair, A younger in X's new page";
+    pc_x = make_pc(0, 40, 16'hA352);
+    push_noise(loads_ahead_to_boundary());
+    push_idle(6);
+    page = fresh_page();
+    push_spaced(make_load(pc_x, page + 10 * 64, KindCold), make_load(pc_a, page + 20 * 64, KindCold), 13);
+    push_spaced(make_load(pc_x, page + 11 * 64, KindCold), no_load(), 13);
+    push_spaced(make_load(pc_x, page + 12 * 64, KindCold), no_load(), 13);
+    close_phase(name);
+    expect_blocked(name, pc_a, EngineStream);
+    expect_lines(name, "Q", page, stream_window(12));
+
+    // Younger load blocked on X's tracker, which X's line 12 takes to confidence 2.
+    name = "stream pair, A younger on X's tracker";
+    pc_x = make_pc(0, 40, 16'hA353);
+    push_noise(loads_ahead_to_boundary());
+    push_idle(6);
+    page = fresh_page();
+    push_spaced(make_load(pc_x, page + 10 * 64, KindCold), no_load(), 13);
+    push_spaced(make_load(pc_x, page + 11 * 64, KindCold), no_load(), 13);
+    push_spaced(make_load(pc_x, page + 12 * 64, KindCold), make_load(pc_a, page + 40 * 64, KindCold), 13);
+    close_phase(name);
+    expect_blocked(name, pc_a, EngineStream);
+    expect_lines(name, "Q", page, stream_window(12));
+  endtask
+
   // REPAIRS
   task automatic repairs_spatial();
     for (int variant = 0; variant < 2; variant++)
@@ -4421,6 +4565,7 @@ module l1pf_tb;
         victim_regions(variant, bank);
     victim_region_pair();
     spatial_first();
+    pair_blocked_regions();
   endtask
 
   task automatic repairs_stream();
@@ -4428,6 +4573,7 @@ module l1pf_tb;
       for (int bank = 0; bank < 2; bank++)
         victim_trackers(variant, bank);
     victim_tracker_pair();
+    pair_blocked_trackers();
   endtask
 
   // BUFFER AGE ORDER
