@@ -22,19 +22,21 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
    } filter_entry_t;
  
    typedef struct {
-@@ -177,6 +182,11 @@
+@@ -177,6 +182,13 @@
      int        carried_hits [2][128][3];
      int        carried_inflight [2][128][3];
      int        carried_demand [2][128][3];
 +    bit        widened [3];              // this slot raised or promoted the engine
 +    bit        alternative_widened [3];
++    bit        bank_widened [2][3];      // each slot's own, from its evaluation to its training
++    bit        bank_alternative_widened [2][3];
 +    longint    open_from [6];            // cycles in which the generator may be busy or free
 +    longint    open_until [6];
 +    cand_t     racing [$];
  
      // TABLES
      alloc_entry_t  alloc [2][128];
-@@ -251,7 +261,12 @@
+@@ -251,7 +263,12 @@
          lost[g] = 0;
          last_emit[g] = -10;
          last_multi[g] = 0;
@@ -47,7 +49,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
        port_turn = '{0, 0, 0};
        epoch_overrun = 0;
        ambiguous = 0;
-@@ -552,6 +567,12 @@
+@@ -552,6 +569,12 @@
      endfunction
  
      // Returns 1 when the candidate is issued.
@@ -60,7 +62,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
      function bit filter_candidate(cand_t cand);
        bit [41:0] line = cand.line;
        filter_entry_t entry = filter[line[1:0]][line[8:2]];
-@@ -566,15 +587,63 @@
+@@ -566,15 +589,63 @@
        end
        if (cand.channel == 1 && hit && entry.l2_only) begin
          filter[line[1:0]][line[8:2]].l2_only = 0;
@@ -125,7 +127,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
      // EPOCH EVALUATION
      function automatic engine_state_t next_state(engine_state_t state, int issued, int hits,
                                                   int elapsed, bit many);
-@@ -599,6 +668,11 @@
+@@ -599,6 +670,11 @@
        return a.kind == b.kind && a.level == b.level && a.remaining == b.remaining;
      endfunction
  
@@ -137,7 +139,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
      function automatic int recent(ref longint times [$]);
        int count = 0;
        foreach (times[i])
-@@ -700,11 +774,19 @@
+@@ -700,11 +776,19 @@
          carried_demand[bank][index][e] = late_demand;
          if (unsure[bank][index][e])
            ambiguous++;
@@ -157,7 +159,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
          state = options[3];
          if (state.kind != StateAggressive)
            alloc[bank][index].dead[e] = 0;
-@@ -764,7 +846,8 @@
+@@ -764,7 +848,8 @@
      // The lines come nearest first, each with its reach: its offset for stream and stride, its
      // distance from the trigger line for spatial. A window at distance d takes the lines that
      // reach beyond d. An open state or distance adds the window that the DUT may use instead,
@@ -167,7 +169,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
      function void window(int engine, int bank, int index, bit full, bit [41:0] lines [$],
                           int reach [$], int generator, ref cand_t out [$]);
        cand_t l1 [$];
-@@ -773,7 +856,10 @@
+@@ -773,7 +858,10 @@
        int levels [2];
        int distances [2];
        bit used [2];
@@ -178,7 +180,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
        levels[0] = level_field(bank, index, engine);
        distances[0] = applied_distance(engine, distance[bank][index][engine]);
        used[0] = 1;
-@@ -781,10 +867,14 @@
+@@ -781,10 +869,14 @@
                    ? 1 + alternative[bank][index][engine].level : 0;
        distances[1] = applied_distance(engine, alternative_distance[bank][index][engine]);
        used[1] = unsure[bank][index][engine];
@@ -193,7 +195,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
          if (!used[choice])
            continue;
          foreach (lines[i])
-@@ -794,8 +884,10 @@
+@@ -794,8 +886,10 @@
            cand_t cand;
            int channel = k <= degree ? 1 : 2;
            bit known = 0;
@@ -205,7 +207,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
            foreach (l1[i])
              if (channel == 1 && l1[i].line == picked[k - 1]) begin
                l1[i].choices[choice] = 1;
-@@ -836,25 +928,62 @@
+@@ -836,25 +930,62 @@
        end
  
        // Lines of the other windows alone take no generator step, so they leave its busy time
@@ -272,7 +274,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
            busy_drops++;
            return 0;
          end
-@@ -862,8 +991,16 @@
+@@ -862,8 +993,16 @@
        end else begin
          lost[generator] = 0;
        end
@@ -289,7 +291,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
  
        // A spatial trigger that the distance leaves without a line loads nothing.
        if (steps == 0)
-@@ -900,12 +1037,17 @@
+@@ -900,12 +1039,17 @@
  
      // An optional candidate enters the filter only when the DUT issues it.
      function void offer(cand_t cand, ref cand_t out [$]);
@@ -308,8 +310,8 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
          duplicates_unsure++;
        end else begin
          out.push_back(cand);
-@@ -1128,6 +1270,9 @@
-       bit [47:0] addresses [$];
+@@ -1127,6 +1271,9 @@
+       bit [15:0] tag = fold[23:8];
        bit gives;
  
 +      widened = '{0, 0, 0};
@@ -318,7 +320,26 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
        // With six entries buffered, a slot whose entry was written back in this epoch at
        // distance 0 and whose PC has no entry gives its accuracy access to the oldest entry.
        // A new PC then trains unidentified, which the model gets by replacing the entry anyway.
-@@ -1318,6 +1463,9 @@
+@@ -1166,6 +1313,8 @@
+       end
+       written[bank][index] = 1;
+       age[bank][index] = 0;
++      bank_widened[bank] = widened;
++      bank_alternative_widened[bank] = alternative_widened;
+     endfunction
+ 
+     function void slot(int bank, bit [23:0] fold, load_t slot_loads [$], int channels [$],
+@@ -1175,6 +1324,9 @@
+       bit fired [3];
+       bit [47:0] addresses [$];
+ 
++      widened = bank_widened[bank];
++      alternative_widened = bank_alternative_widened[bank];
++
+       foreach (slot_loads[l])
+         addresses.push_back(slot_loads[l].vaddr);
+       fired = '{0, 0, 0};
+@@ -1345,6 +1497,9 @@
          pattern[pattern_written[i].bank][pattern_written[i].index] = pattern_written[i].bitmap;
        pattern_written.delete();
        idle_write_backs();
@@ -994,7 +1015,7 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
    endtask
  
    // PORT LOG
-@@ -5739,8 +6141,7 @@
+@@ -5885,8 +6287,7 @@
      distance_ladder("stream distance at degree 10", EngineStream, 10, make_pc(1, 125, 16'hD825),
                      48'h0006_3000_0000, step);
      check_drop_counters("stream distance");
@@ -1004,7 +1025,7 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
    endtask
  
    task automatic lookahead_spatial();
-@@ -5756,6 +6157,7 @@
+@@ -5902,6 +6303,7 @@
      check_drop_counters("spatial distance");
      empty_skip(pc_wide, base_wide, step);
      spatial_share();
