@@ -19,7 +19,8 @@ of the final revision's specification, which worked its cases by hand from
 the requirements and the specification alone. DR-45 came from a directed case
 of the bench. DR-46 to DR-53 came from the review of the specification's text
 on the final revision's first functional ECO, by the same method, before its
-RTL.
+RTL. DR-54 and DR-55 came from directed cases at the ports after release 1.2,
+and each was fixed in the RTL.
 
 An entry is closed when the named test or run exists, passes and checks what
 the entry names. Where a run checks less, the entry stays open and its status
@@ -801,6 +802,36 @@ Findings
      - Reworded.
      - None, a document matter.
      - closed
+   * - DR-54
+     - medium
+     - Both revisions. A PC blocked for the stream or spatial engine still took
+       part in the pair rules of its cycle, which were resolved in S2 before
+       the enables arrive in S3. With the blocked load older and both loads
+       allocating, the younger took the victim after the older's and the
+       pointer moved past both. With it younger, the other load's allocation
+       or update was dropped as if the blocked load had won.
+     - Both loads go on to S3, which drops the older load only when the
+       younger one writes, and a younger allocation whose older load does not
+       write takes the older load's victim (*Stream engine*, *Spatial
+       engine*).
+     - Stream and spatial runs: a blocked older load beside an allocation, a
+       blocked younger load in the other load's new page and on the region or
+       tracker that the other load hits or evicts.
+     - closed by the stream and spatial runs. Each case fails on the RTL
+       before the fix, with the lines that the older rule predicts.
+   * - DR-55
+     - high
+     - Final revision. The 3-bit in-flight and demand hit counts were halved
+       together with truncation. At 64 demand hits an epoch, two in three in
+       flight, the evaluation read F = 2 and H = 4 and never raised at
+       RT = 128, and at a random share of 0.7 it did not raise either.
+     - Each engine keeps a signed 6-bit in-flight excess with steps set by
+       RT[7:5], and the raise takes its sign (*Counts*).
+     - A run of the final bench: six epochs at a share of 2/3 and at a random
+       share of 0.7, each of which raises the distance, and the steps and
+       saturation of the excess.
+     - open until the final bench's cases pass (see the run record of
+       release 1.3).
 
 Checked and found sound
 =======================

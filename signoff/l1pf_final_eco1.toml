@@ -16,19 +16,14 @@ gds = "build/final_eco1/flow/l1pf/final.gds"
 start = "build/final/flow/l1pf/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["_084662_", "_093943_", "_093949_", "_104478_", "_104592_", "rebuffer8242", "rebuffer8293"]
-reason = "the old drivers of seven nets, which the logic patch replaces and which drive nothing after it"
+except = ["_098526_", "_098527_", "_098528_", "_101618_"]
+reason = "the old drivers of four nets, which the logic patch replaces and which drive nothing after it"
 
-# Size of the change on the final revision's layout of the repaired RTL. The logic patch adds
-# 63 cells and reroutes 144 nets. It replaces the repeater chain of a stream window net whose
-# ends now lie 65 um apart, and the ECO stage's timing repair then buffers and remaps that path.
-# The stage counts 163 cells added and 296 nets rerouted in all, and sign-off 163 and 319. The
-# goals of 60 cells and 150 nets, set for the start layout of release 1.1, are restated to that
-# measure.
+# Size of the change, from the derived patch before any layout run of the ECO.
 [[goal]]
 figure = "cells_added"
-max = 170
+max = 60
 
 [[goal]]
 figure = "nets_rerouted"
-max = 330
+max = 150
