@@ -12,7 +12,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
    } cand_t;
  
    typedef struct {
-@@ -106,6 +108,9 @@
+@@ -113,6 +115,9 @@
      int        engine;
      int        pc_bank;
      int        pc_index;
@@ -22,10 +22,10 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
    } filter_entry_t;
  
    typedef struct {
-@@ -177,6 +182,13 @@
+@@ -183,6 +188,13 @@
+     int        alternative_distance [2][128][3];
+     int        carried_issued [2][128][3];
      int        carried_hits [2][128][3];
-     int        carried_inflight [2][128][3];
-     int        carried_demand [2][128][3];
 +    bit        widened [3];              // this slot raised or promoted the engine
 +    bit        alternative_widened [3];
 +    bit        bank_widened [2][3];      // each slot's own, from its evaluation to its training
@@ -36,7 +36,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
  
      // TABLES
      alloc_entry_t  alloc [2][128];
-@@ -251,7 +263,12 @@
+@@ -254,7 +266,12 @@
          lost[g] = 0;
          last_emit[g] = -10;
          last_multi[g] = 0;
@@ -49,7 +49,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
        port_turn = '{0, 0, 0};
        epoch_overrun = 0;
        ambiguous = 0;
-@@ -552,6 +569,12 @@
+@@ -568,6 +585,12 @@
      endfunction
  
      // Returns 1 when the candidate is issued.
@@ -62,7 +62,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
      function bit filter_candidate(cand_t cand);
        bit [41:0] line = cand.line;
        filter_entry_t entry = filter[line[1:0]][line[8:2]];
-@@ -566,15 +589,63 @@
+@@ -582,15 +605,63 @@
        end
        if (cand.channel == 1 && hit && entry.l2_only) begin
          filter[line[1:0]][line[8:2]].l2_only = 0;
@@ -127,7 +127,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
      // EPOCH EVALUATION
      function automatic engine_state_t next_state(engine_state_t state, int issued, int hits,
                                                   int elapsed, bit many);
-@@ -599,6 +670,11 @@
+@@ -615,6 +686,11 @@
        return a.kind == b.kind && a.level == b.level && a.remaining == b.remaining;
      endfunction
  
@@ -139,8 +139,8 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
      function automatic int recent(ref longint times [$]);
        int count = 0;
        foreach (times[i])
-@@ -700,11 +776,19 @@
-         carried_demand[bank][index][e] = late_demand;
+@@ -700,10 +776,18 @@
+         carried_hits[bank][index][e] = late_hits;
          if (unsure[bank][index][e])
            ambiguous++;
 +
@@ -149,17 +149,16 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
 +        widened[e] = distances[3] > present || promoted(state, options[3]);
 +        alternative_widened[e] = distances[choice] > present || promoted(state, options[choice]);
          if (trace)
-           $display("TRACE model %0d evaluate %0d/%0d engine %0d elapsed %0d many %0d I %0d C %0d F %0d H %0d late %0d %0d %0d %0d state %0d.%0d distance %0d",
-                    now, bank, index, e, elapsed, many, issued, hits, inflight, demand, late_issued,
-                    late_hits, late_inflight, late_demand, options[3].kind, options[3].level,
-                    distances[3]);
+           $display("TRACE model %0d evaluate %0d/%0d engine %0d elapsed %0d many %0d I %0d C %0d E %0d late %0d %0d state %0d.%0d distance %0d",
+                    now, bank, index, e, elapsed, many, issued, hits, excess_read, late_issued,
+                    late_hits, options[3].kind, options[3].level, distances[3]);
 +        if (trace && (widened[e] || alternative_widened[e]))
 +          $display("TRACE model %0d widened %0d/%0d engine %0d model %0d alternative %0d", now,
 +                   bank, index, e, widened[e], unsure[bank][index][e] && alternative_widened[e]);
          state = options[3];
          if (state.kind != StateAggressive)
            alloc[bank][index].dead[e] = 0;
-@@ -764,7 +848,8 @@
+@@ -756,7 +840,8 @@
      // The lines come nearest first, each with its reach: its offset for stream and stride, its
      // distance from the trigger line for spatial. A window at distance d takes the lines that
      // reach beyond d. An open state or distance adds the window that the DUT may use instead,
@@ -169,7 +168,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
      function void window(int engine, int bank, int index, bit full, bit [41:0] lines [$],
                           int reach [$], int generator, ref cand_t out [$]);
        cand_t l1 [$];
-@@ -773,7 +858,10 @@
+@@ -765,7 +850,10 @@
        int levels [2];
        int distances [2];
        bit used [2];
@@ -180,7 +179,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
        levels[0] = level_field(bank, index, engine);
        distances[0] = applied_distance(engine, distance[bank][index][engine]);
        used[0] = 1;
-@@ -781,10 +869,14 @@
+@@ -773,10 +861,14 @@
                    ? 1 + alternative[bank][index][engine].level : 0;
        distances[1] = applied_distance(engine, alternative_distance[bank][index][engine]);
        used[1] = unsure[bank][index][engine];
@@ -195,7 +194,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
          if (!used[choice])
            continue;
          foreach (lines[i])
-@@ -794,8 +886,10 @@
+@@ -786,8 +878,10 @@
            cand_t cand;
            int channel = k <= degree ? 1 : 2;
            bit known = 0;
@@ -207,7 +206,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
            foreach (l1[i])
              if (channel == 1 && l1[i].line == picked[k - 1]) begin
                l1[i].choices[choice] = 1;
-@@ -836,25 +930,62 @@
+@@ -828,25 +922,62 @@
        end
  
        // Lines of the other windows alone take no generator step, so they leave its busy time
@@ -274,7 +273,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
            busy_drops++;
            return 0;
          end
-@@ -862,8 +993,16 @@
+@@ -854,8 +985,16 @@
        end else begin
          lost[generator] = 0;
        end
@@ -291,7 +290,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
  
        // A spatial trigger that the distance leaves without a line loads nothing.
        if (steps == 0)
-@@ -900,12 +1039,17 @@
+@@ -892,12 +1031,17 @@
  
      // An optional candidate enters the filter only when the DUT issues it.
      function void offer(cand_t cand, ref cand_t out [$]);
@@ -310,7 +309,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
          duplicates_unsure++;
        end else begin
          out.push_back(cand);
-@@ -1127,6 +1271,9 @@
+@@ -1119,6 +1263,9 @@
        bit [15:0] tag = fold[23:8];
        bit gives;
  
@@ -320,7 +319,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
        // With six entries buffered, a slot whose entry was written back in this epoch at
        // distance 0 and whose PC has no entry gives its accuracy access to the oldest entry.
        // A new PC then trains unidentified, which the model gets by replacing the entry anyway.
-@@ -1166,6 +1313,8 @@
+@@ -1153,6 +1300,8 @@
        end
        written[bank][index] = 1;
        age[bank][index] = 0;
@@ -329,7 +328,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
      endfunction
  
      function void slot(int bank, bit [23:0] fold, load_t slot_loads [$], int channels [$],
-@@ -1175,6 +1324,9 @@
+@@ -1162,6 +1311,9 @@
        bit fired [3];
        bit [47:0] addresses [$];
  
@@ -339,7 +338,7 @@ diff -ru a/tb/l1pf_model.sv b/tb/l1pf_model.sv
        foreach (slot_loads[l])
          addresses.push_back(slot_loads[l].vaddr);
        fired = '{0, 0, 0};
-@@ -1345,6 +1497,9 @@
+@@ -1332,6 +1484,9 @@
          pattern[pattern_written[i].bank][pattern_written[i].index] = pattern_written[i].bitmap;
        pattern_written.delete();
        idle_write_backs();
@@ -904,7 +903,7 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
    endtask
  
    // DISTANCE WRITE IN THE MIDDLE OF A WINDOW
-@@ -1802,8 +2176,12 @@
+@@ -1803,8 +2177,12 @@
      longint duplicates;
  
      // a second PC one step behind: its candidates are duplicates or upgrades
@@ -917,7 +916,7 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
      clear_counters();
      // The follower trails by four cycles, so the filter sees the leader's candidate first.
      // The leader's first loads take no credit, because the credit of its fifth load meets the
-@@ -1817,6 +2195,7 @@
+@@ -1818,6 +2196,7 @@
      if (model.duplicates == 0)
        fail("duplicates: the model saw no duplicate, so the case is not exercised");
      check_drop_counters("duplicates");
@@ -925,7 +924,7 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
  
      // two credits to one filter bank every cycle for 64 cycles
      set_threshold(192, 0);
-@@ -2742,9 +3121,13 @@
+@@ -2745,9 +3124,13 @@
      clear_counters();
      start = model.epochs_total;
  
@@ -940,7 +939,7 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
          scatter = scatter * 32'd1103515245 + 32'd12345;
          push(make_load(pc_spacer, 48'h0000_EF00_0000 + 48'(scatter[27:10]) * 64, KindRaw),
               no_load());
-@@ -3880,6 +4263,9 @@
+@@ -3883,6 +4266,9 @@
      set_threshold(192, 13);
      set_epoch(512);
  
@@ -950,7 +949,7 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
      // Strides found and first windows sent before the measured epochs. Eight loads confirm four
      // of seven lines, which leaves every PC unidentified at the first boundary.
      quiet_boundary();
-@@ -3889,8 +4275,33 @@
+@@ -3892,8 +4278,33 @@
            push(make_load(pcs[b][p], bases[b][p] + 48'(steps[b][p]++) * 256, KindDemand), no_load());
            push_idle(3);
          end
@@ -984,7 +983,7 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
      clear_counters();
      start = model.epochs_total;
  
-@@ -3934,24 +4345,15 @@
+@@ -3937,24 +4348,15 @@
      if (drops - previous > 2 * (24 + 8))
        fail($sformatf("sustained 48 PCs: %0d buffer drop cycles after the last boundary", drops - previous));
  
@@ -1015,7 +1014,7 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
    endtask
  
    // PORT LOG
-@@ -5885,8 +6287,7 @@
+@@ -5888,8 +6290,7 @@
      distance_ladder("stream distance at degree 10", EngineStream, 10, make_pc(1, 125, 16'hD825),
                      48'h0006_3000_0000, step);
      check_drop_counters("stream distance");
@@ -1025,7 +1024,7 @@ diff -ru a/tb/l1pf_tb.sv b/tb/l1pf_tb.sv
    endtask
  
    task automatic lookahead_spatial();
-@@ -5902,6 +6303,7 @@
+@@ -5905,6 +6306,7 @@
      check_drop_counters("spatial distance");
      empty_skip(pc_wide, base_wide, step);
      spatial_share();
