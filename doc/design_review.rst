@@ -830,8 +830,12 @@ Findings
      - A run of the final bench: six epochs at a share of 2/3 and at a random
        share of 0.7, each of which raises the distance, and the steps and
        saturation of the excess.
-     - open until the final bench's cases pass (see the run record of
-       release 1.3).
+     - closed by the credit and scale runs of the final bench, which pass on
+       the mended RTL. On the RTL before the fix the share in turn ends at
+       distance 0 and the random share at distance 2 instead of 6, and six of
+       the sixteen threshold owners of the excess steps differ. Failures of
+       the saturation and merged-entry owners, if any, lay past the bench's
+       30 printed failures and were not seen.
 
 Checked and found sound
 =======================
