@@ -833,9 +833,10 @@ Findings
      - closed by the credit and scale runs of the final bench, which pass on
        the mended RTL. On the RTL before the fix the share in turn ends at
        distance 0 and the random share at distance 2 instead of 6, and six of
-       the sixteen threshold owners of the excess steps differ. Failures of
-       the saturation and merged-entry owners, if any, lay past the bench's
-       30 printed failures and were not seen.
+       the sixteen threshold owners of the excess steps differ. The two
+       merged-entry owners pass on that RTL too, so they do not tell the
+       rules apart, and whether the saturation owners fail there was not
+       seen, being past the bench's 30 printed failures.
 
 Checked and found sound
 =======================
