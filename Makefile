@@ -36,7 +36,6 @@ PICTURE_LEFS := $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220
   $(ASAP7_LEF_DIR)/fakeregfile_128x64.lef
 
 .PHONY: all ci ci-base ci-final ci-function ci-early ci-floorplan ci-equivalence signoff \
-  signoff-level-base signoff-level-final signoff-level-eco1 \
   signoff-run own-checks scan-test clock-report vt-share picture handoff final-sources \
   ir-single-feed clean
 
@@ -259,39 +258,20 @@ ci-equivalence: flow-place
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FLOW_RESULTS)/placed.v
 
 # SIGN-OFF
-# The whole rebuild from a clean checkout: synthesis and layout to GDS of the three levels in
-# turn, then the command with the release bars and our own checks on each level, the levels side
-# by side. The ECO's run starts later, so that its bench build does not meet the final
-# revision's in memory. Each step runs even when an earlier one fails, and the last line counts
-# them.
-SIGNOFF_LAYOUTS := flow flow-final flow-eco1
-SIGNOFF_LOGS := $(addprefix build/signoff-logs/,base.log final.log eco1.log)
-SIGNOFF_LEVEL_THREADS ?= 5
-SIGNOFF_STAGGER_S ?= 1200
+# The whole rebuild from a clean checkout: synthesis, layout to GDS, the command with the
+# release bars and our own checks, for the base, the final revision and the ECO in turn. The
+# levels run one after another, because side by side their simulator builds ran out of memory.
+# Each step runs even when an earlier one fails, and the last line counts them.
+SIGNOFF_STEPS := flow signoff-run own-checks flow-final signoff-run-final own-checks-final \
+  flow-eco1 signoff-run-eco1 own-checks-eco1
 SIGNOFF_FLAGS ?= --release
 
 signoff:
 	@passed=0; failed=0; missed=""; \
-	$(call ci_run,$(SIGNOFF_LAYOUTS),); \
-	rm -rf build/signoff-logs; mkdir -p build/signoff-logs; \
-	$(MAKE) --no-print-directory signoff-level-base > build/signoff-logs/base.log 2>&1 & \
-	$(MAKE) --no-print-directory signoff-level-final > build/signoff-logs/final.log 2>&1 & \
-	(sleep $(SIGNOFF_STAGGER_S); $(MAKE) --no-print-directory signoff-level-eco1 > build/signoff-logs/eco1.log 2>&1) & \
-	wait; \
-	cat $(SIGNOFF_LOGS); \
-	{ echo "$$passed passed, $$failed failed"; \
-	  for log in $(SIGNOFF_LOGS); do tail -n 1 $$log 2>/dev/null || echo "$$log is missing"; done; } | \
-	awk '/^[0-9]+ passed, [0-9]+ failed$$/ { passed += $$1; failed += $$3; next } { failed++ } \
-	  END { printf "%d passed, %d failed\n", passed, failed; exit failed > 0 }'
-
-signoff-level-base signoff-level-final signoff-level-eco1: signoff-level-%:
-	@passed=0; failed=0; missed=""; \
-	$(call ci_run,$(SIGNOFF_LEVEL_$*),SIGNOFF_THREADS=$(SIGNOFF_LEVEL_THREADS)); \
-	$(ci_count)
-
-SIGNOFF_LEVEL_base := signoff-run own-checks
-SIGNOFF_LEVEL_final := signoff-run-final own-checks-final
-SIGNOFF_LEVEL_eco1 := signoff-run-eco1 own-checks-eco1
+	$(call ci_run,$(SIGNOFF_STEPS),); \
+	[ -z "$$missed" ] || echo "failed:$$missed"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 signoff-run: flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
