@@ -436,3 +436,86 @@ location on the machine that ran it.
      - 0
      - 11,514
      - R34 to R41 release 1.2, the three revisions on the repaired RTL
+   * - R42
+     - e9ea717 (base, laid out again from the mended pair rules)
+     - layout to GDS, sign-off ``--record --only`` the layout and timing figures
+     - +30.1 (sign-off, SS)
+     - 0
+     - +11.0 (sign-off, FF)
+     - 1 edge
+     - not run
+     - 10,320
+     - R42 to R49 release 1.3, the pair rules and the in-flight share
+   * - R43
+     - d75c227 (final, laid out again from the in-flight excess)
+     - layout to GDS, sign-off ``--record --only`` the layout and timing figures
+     - +17.0 (sign-off, SS)
+     - 0
+     - +11.9 (sign-off, FF)
+     - 1 edge
+     - not run
+     - 11,752
+     - R42 to R49 release 1.3, the pair rules and the in-flight share
+   * - R44
+     - cd9ca64 (ECO 1 on the layout of R43)
+     - ECO stage to GDS, sign-off ``--record --only`` the layout and timing figures, frozen and
+       goals; goals failed
+     - +17.0 (sign-off, SS)
+     - 0
+     - +12.1 (sign-off, FF)
+     - incremental
+     - not run
+     - 11,759
+     - R42 to R49 release 1.3, the pair rules and the in-flight share
+   * - R45
+     - 744c0da (base, clean clone, ``make signoff``)
+     - whole sign-off, ``--release``, SIGNOFF FAIL (mutants and gate-level: compiler killed
+       when memory ran out)
+     - +30.1 (sign-off, SS)
+     - 0
+     - +11.0 (sign-off, FF)
+     - 1 edge
+     - 0
+     - 10,320
+     - R42 to R49 release 1.3, the pair rules and the in-flight share
+   * - R46
+     - 744c0da (final, clean clone, ``make signoff``)
+     - whole sign-off, ``--release``, stopped when memory ran out
+     -
+     -
+     -
+     - 1 edge
+     - not run
+     - 11,752
+     - R42 to R49 release 1.3, the pair rules and the in-flight share
+   * - R47
+     - 744c0da (ECO 1, clean clone, ``make signoff``)
+     - whole sign-off, ``--release``, SIGNOFF FAIL (goals)
+     - +17.0 (sign-off, SS)
+     - 0
+     - +12.1 (sign-off, FF)
+     - incremental
+     - 0
+     - 11,759
+     - R42 to R49 release 1.3, the pair rules and the in-flight share
+   * - R48
+     - 744c0da (final, clean clone, ``make signoff-run-final`` after R46)
+     - whole sign-off, ``--release``; 19 checks passed and not ended when recorded
+     - +17.0 (R43's layout)
+     - 0
+     - +11.9 (R43's layout)
+     - 1 edge
+     - not reached
+     - 11,752
+     - R42 to R49 release 1.3, the pair rules and the in-flight share
+   * - R49
+     - 744c0da (base, clean clone, ``make signoff-run`` after R45)
+     - whole sign-off, ``--release``; two starts killed when memory ran out, the third not
+       ended when recorded
+     -
+     -
+     -
+     - 1 edge
+     - not reached
+     - 10,320
+     - R42 to R49 release 1.3, the pair rules and the in-flight share
