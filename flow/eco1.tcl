@@ -255,57 +255,156 @@ report_slack global_route
 set patch_slack [report_patch_paths global_route [lmap inst $added {$inst getName}]]
 
 # REPAIR OF THE CHANGED PATHS
-# Start cells are held by dont_touch, so a path that fails through the patch is mended on the
-# new cells alone. Buffers add to the cells that the ECO's goal counts, so sizing, swaps and
-# remapping go first, and buffers only mend what they leave.
-if {[lindex $patch_slack 0] < 0 || [lindex $patch_slack 1] < 0} {
-  set start_cells [lmap inst [$block getInsts] {
+# Buffers add to the cells and nets that the ECO's goals count, so the repair goes in three
+# steps, each only where the one before left a miss. The new cells are sized with every start
+# cell held. Start cells on the failing paths then only change threshold voltage, which keeps
+# their footprint, place and wires. Buffers come last, on the new nets alone.
+proc start_cell_names {} {
+  global block masters_before
+  lmap inst [$block getInsts] {
     if {![dict exists $masters_before [$inst getName]]} {
       continue
     }
     $inst getName
-  }]
-  set_dont_touch [get_cells $start_cells]
-  global_route -start_incremental
-  if {[lindex $patch_slack 0] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -verbose
-    if {[worst_slack -max] < 0} {
-      repair_timing -setup -setup_margin 0 -skip_gate_cloning -verbose
+  }
+}
+
+proc start_net_names {} {
+  global block pins_before
+  lmap net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      continue
+    }
+    set name
+  }
+}
+
+# The repair's own threshold swaps reach thousands of cells, so the start cells of the worst
+# failing path are swapped to SLVT here, one path a round, until setup is met.
+proc swap_failing_paths {rounds} {
+  global block masters_before
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack \
+      -slack_max 0]
+    if {[llength $paths] == 0} {
+      return
+    }
+    set changed 0
+    foreach point [get_property [lindex $paths 0] points] {
+      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $masters_before $name] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> family]} {
+        continue
+      }
+      set faster [get_lib_cells -quiet */${family}_ASAP7_75t_SL]
+      if {[llength $faster] == 0} {
+        continue
+      }
+      replace_cell [get_cells $name] [lindex $faster 0]
+      incr changed
+    }
+    puts [format "eco1 swap round %d: %d cells to SLVT, setup %.2f ps" $round $changed [worst_slack -max]]
+    if {$changed == 0} {
+      return
     }
   }
-  if {[lindex $patch_slack 1] < 0} {
-    repair_timing -hold -hold_margin $::env(L1PF_ECO_HOLD_MARGIN) -verbose
-  }
+}
+
+proc close_session {tag} {
+  global block masters_before rerouted added
   place_new_cells
   set rerouted [redo_wires]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
   set added [lmap inst [$block getInsts] {
     if {[dict exists $masters_before [$inst getName]]} {
       continue
     }
     set inst
   }]
-  puts "eco1: after repair [llength $added] cells added, [dict size $rerouted] nets rerouted"
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  report_slack repair
-  report_patch_paths repair [lmap inst $added {$inst getName}]
-  unset_dont_touch [get_cells $start_cells]
+  puts "eco1: after $tag [llength $added] cells added, [dict size $rerouted] nets rerouted"
+  report_slack $tag
+  report_patch_paths $tag [lmap inst $added {$inst getName}]
 }
 
-# No start cell may have changed its master.
+if {[lindex $patch_slack 0] < 0 || [lindex $patch_slack 1] < 0} {
+  set start_cells [get_cells [start_cell_names]]
+  set_dont_touch $start_cells
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -verbose
+  close_session sizing
+  unset_dont_touch $start_cells
+
+  # A threshold swap keeps the cell's pins, so it is made with no incremental route open,
+  # which would take the wires off every net of a changed cell.
+  if {[worst_slack -max] < 0} {
+    swap_failing_paths 40
+    report_slack threshold_swaps
+  }
+
+  if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+    set start_nets [get_nets [start_net_names]]
+    set_dont_touch $start_cells
+    set_dont_touch $start_nets
+    global_route -start_incremental
+    if {[worst_slack -max] < 0} {
+      repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_pin_swap -verbose
+    }
+    if {[worst_slack -min] < 0} {
+      repair_timing -hold -hold_margin $::env(L1PF_ECO_HOLD_MARGIN) -verbose
+    }
+    unset_dont_touch $start_nets
+    close_session buffers
+    unset_dont_touch $start_cells
+  }
+}
+
+# A start cell may change only its threshold voltage: same size, same place.
+proc vt_family {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
+
 set resized 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $masters_before $name]} {
+    continue
+  }
+  set before [dict get $masters_before $name]
+  set now [[$inst getMaster] getName]
+  if {$before eq $now} {
+    continue
+  }
+  if {[vt_family $before] eq [vt_family $now]} {
+    incr swapped
+    puts "eco1 threshold swap $name $before -> $now"
+  } else {
     incr resized
   }
 }
+puts "eco1: $swapped start cells changed threshold voltage"
 if {$resized > 0} {
   utl::error FLW 773 "eco1: $resized start cells were resized"
 }
 
 # DETAILED ROUTE
+# The router moves sound wires to make way for new ones unless they are dont_touch. Every net
+# that the ECO does not reroute is held, so that only the patch's own nets change.
+set held_nets [lmap net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $rerouted [$net getName]]} {
+    continue
+  }
+  $net getName
+}]
+set_dont_touch [get_nets $held_nets]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco1_drc.rpt -droute_end_iter 64 -verbose 1
+unset_dont_touch [get_nets $held_nets]
 check_antennas
 
 # FILL AND SUPPLY
