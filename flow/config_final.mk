@@ -17,3 +17,14 @@ export FLOORPLAN_DEF       = $(L1PF_ROOT)/build/final/flow/l1pf/base_floorplan.d
 export PRE_FLOORPLAN_TCL   = $(L1PF_FLOW)/final_supply.tcl
 export IO_CONSTRAINTS      =
 export MACRO_PLACEMENT_TCL = $(L1PF_FLOW)/final_macros.tcl
+
+# CLOCK TREE
+# Hold repair is mostly padding on the scan chains' shift paths. With the base's settings the
+# final revision's routed layout held 59.7% of the core, above its floorplan target of 54%
+# +/- 5. The delay cells (HB1xp67 to HB4xp67), which the platform's *xp* pattern bars along
+# with the weak gates, are freed for it, and the hold margin is 10 ps in place of 15: the
+# routed layout then holds 58.6%, with 7.9 ps of hold at the fast corner after the timing ECO.
+override DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* \
+  M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+export DONT_USE_CELLS
+export HOLD_SLACK_MARGIN = 10

@@ -400,7 +400,7 @@ def check_chains(check, design):
                 master = design["components"][inst]["master"]
                 if pin == "SI" or (master.startswith("DLL") and pin == "D"):
                     sinks.append((inst, pin))
-                elif pin == "A" and master.startswith(("BUF", "HB", "INV")):
+                elif pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINV")):
                     # Repair after placement can put buffers or inverter pairs on the scan path.
                     pending.append(net_of[inst].get("Y"))
         return sinks
