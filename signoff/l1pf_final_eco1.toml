@@ -16,8 +16,8 @@ gds = "build/final_eco1/flow/l1pf/final.gds"
 start = "build/final/flow/l1pf/final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-except = ["_098526_", "_098527_", "_098528_", "_101618_"]
-reason = "the old drivers of four nets, which the logic patch replaces and which drive nothing after it"
+except = ["_098527_", "_101618_"]
+reason = "the old drivers of two nets, which the logic patch replaces and which drive nothing after it"
 
 # Size of the change, from the derived patch before any layout run of the ECO.
 [[goal]]
