@@ -28,3 +28,6 @@ override DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I
   M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE_CELLS
 export HOLD_SLACK_MARGIN = 10
+
+# The final revision's tree hook holds the port buffers before the repair of the tree stage.
+export POST_CTS_TCL = $(L1PF_FLOW)/final_post_cts.tcl
