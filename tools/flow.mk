@@ -23,6 +23,7 @@ FLOW_BASE_DEF := build/flow/l1pf/$(FLOW_BASE_STAGE).def
 FLOW_BASE_FLOORPLAN := $(FLOW_RESULTS)/base_floorplan.def
 FLOW_FLOORPLAN_INPUTS := $(FLOW_BASE_FLOORPLAN) flow/final_supply.tcl flow/final_macros.tcl \
   flow/final_grid.tcl
+FLOW_CTS_HOOKS := flow/final_post_cts.tcl
 else
 FLOW_CONFIG := $(CURDIR)/flow/config.mk
 FLOW_SETTINGS := flow/config.mk
@@ -74,7 +75,7 @@ endef
 $(eval $(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_FLOORPLAN_INPUTS) \
   flow/scan_swap.tcl tools/flow.mk))
 $(eval $(call flow_stamp,place,$(FLOW_SETTINGS) flow/scan_stitch.tcl))
-$(eval $(call flow_stamp,cts,$(FLOW_SETTINGS) flow/cts.tcl flow/post_cts.tcl))
+$(eval $(call flow_stamp,cts,$(FLOW_SETTINGS) flow/cts.tcl flow/post_cts.tcl $(FLOW_CTS_HOOKS)))
 $(eval $(call flow_stamp,route,$(FLOW_SETTINGS) flow/global_route.tcl flow/route.tcl))
 $(eval $(call flow_stamp,eco,$(FLOW_SETTINGS) flow/eco.tcl))
 
