@@ -500,7 +500,8 @@ location on the machine that ran it.
      - R42 to R49 release 1.3, the pair rules and the in-flight share
    * - R48
      - 744c0da (final, clean clone, ``make signoff-run-final`` after R46)
-     - whole sign-off, ``--release``; 19 checks passed and not ended when recorded
+     - whole sign-off, ``--release``; stopped with every other run on the machine after 20
+       checks passed, none failed
      - +17.0 (R43's layout)
      - 0
      - +11.9 (R43's layout)
@@ -510,8 +511,8 @@ location on the machine that ran it.
      - R42 to R49 release 1.3, the pair rules and the in-flight share
    * - R49
      - 744c0da (base, clean clone, ``make signoff-run`` after R45)
-     - whole sign-off, ``--release``; two starts killed when memory ran out, the third not
-       ended when recorded
+     - whole sign-off, ``--release``; two starts killed when memory ran out, the third stopped
+       with every other run on the machine after 15 checks passed, none failed
      -
      -
      -
@@ -519,3 +520,107 @@ location on the machine that ran it.
      - not reached
      - 10,320
      - R42 to R49 release 1.3, the pair rules and the in-flight share
+   * - R50
+     - 284465b (final)
+     - sign-off ``--record --only`` the layout and timing figures
+     - +36.8
+     - 0
+     - +8.3
+     - 1 edge
+     - not run
+     - 11,451
+     - R50 to R59 release 1.4, the final revision's hold repair and port buffers, and the ECO's size
+   * - R51
+     - 284465b (ECO)
+     - sign-off ``--record --only`` the layout and timing figures, frozen and goals; goals
+       failed only on the bench figures, which it does not measure
+     - +36.8
+     - 0
+     - +8.2
+     - incremental, none
+     - not run
+     - 11,456
+     - R50 to R59 release 1.4, the final revision's hold repair and port buffers, and the ECO's size
+   * - R52
+     - 9b554cf (base, clean clone, ``make signoff-run own-checks``)
+     - whole sign-off, ``--release``, SIGNOFF PASS; own checks pass
+     - +30.1
+     - 0
+     - +11.0
+     - 1 edge
+     - 0
+     - 10,320
+     - R50 to R59 release 1.4, the final revision's hold repair and port buffers, and the ECO's size
+   * - R53
+     - d7fcfff (final, clean clone, ``make signoff-run-final own-checks-final``)
+     - whole sign-off, ``--release``, SIGNOFF FAIL: electrical (no buffer at fabric_rst_n), and
+       the bench compiler killed when memory ran out beside R54; 26 checks passed
+     - +36.8
+     - 0
+     - +8.3
+     - 1 edge
+     - 0
+     - 11,451
+     - R50 to R59 release 1.4, the final revision's hold repair and port buffers, and the ECO's size
+   * - R54
+     - d7fcfff (ECO, clean clone, ``make signoff-run-eco1 own-checks-eco1``)
+     - whole sign-off, ``--release``, SIGNOFF FAIL: electrical (no buffer at fabric_rst_n); 29
+       checks passed, goals among them
+     - +36.8
+     - 0
+     - +8.2
+     - incremental, none
+     - 0
+     - 11,456
+     - R50 to R59 release 1.4, the final revision's hold repair and port buffers, and the ECO's size
+   * - R55
+     - 6de163f (final, port buffers held)
+     - sign-off ``--record --only`` the layout and timing figures
+     - +27.0
+     - 0
+     - +8.2
+     - 4 edges
+     - not run
+     - 11,436
+     - R50 to R59 release 1.4, the final revision's hold repair and port buffers, and the ECO's size
+   * - R56
+     - 6de163f (ECO)
+     - sign-off ``--record --only`` the layout and timing figures, frozen and goals; goals
+       failed only on the bench figures, which it does not measure
+     - +27.0
+     - 0
+     - +8.2
+     - incremental, none
+     - not run
+     - 11,440
+     - R50 to R59 release 1.4, the final revision's hold repair and port buffers, and the ECO's size
+   * - R57
+     - c423235 (final, clean clone, ``make signoff-run-final own-checks-final``)
+     - whole sign-off, ``--release``, SIGNOFF PASS; own checks pass
+     - +27.0
+     - 0
+     - +8.2
+     - 4 edges
+     - 0
+     - 11,436
+     - R50 to R59 release 1.4, the final revision's hold repair and port buffers, and the ECO's size
+   * - R58
+     - c423235 (ECO, clean clone, ``make signoff-run-eco1``)
+     - whole sign-off, ``--release``, SIGNOFF FAIL: the disk filled, 14 checks passed before
+     - +27.0
+     - 0
+     - +8.2
+     - incremental, none
+     - not reached
+     - 11,440
+     - R50 to R59 release 1.4, the final revision's hold repair and port buffers, and the ECO's size
+   * - R59
+     - c423235 (ECO, clean clone, ``make signoff-run-eco1 own-checks-eco1``)
+     - whole sign-off, ``--release``, SIGNOFF PASS; own checks pass
+     - +27.0
+     - 0
+     - +8.2
+     - incremental, none
+     - 0
+     - 11,440
+     - R50 to R59 release 1.4, the final revision's hold repair and port buffers, and the ECO's size
