@@ -585,9 +585,9 @@ order.
        load
    * - spatial trigger
      - both loads of a bank open new regions in one cycle
-     - the younger load's region triggers. The older load's trigger is
+     - if the younger load's pattern triggers, the older load's trigger is
        dropped, and counted in ``BUSY_DROPS`` only if its pattern would have
-       triggered.
+       triggered. Otherwise the older load's trigger is sent.
    * - any generator
      - trigger while the generator is busy
      - trigger dropped, counted in ``BUSY_DROPS``

@@ -541,9 +541,10 @@ loads that allocate in two pages take the pointer's region and the next one,
 and a load that allocates alone takes the pointer's region.
 
 Each bank sends at most one spatial trigger a cycle, the younger load's first.
-When both loads of a bank open new regions, the older load's trigger is
-dropped, and it is counted in ``BUSY_DROPS`` only if its pattern would have
-triggered.
+When both loads of a bank open new regions and the younger load's pattern
+triggers, the older load's trigger is dropped, and it is counted in
+``BUSY_DROPS`` only if its pattern would have triggered. Otherwise the older
+load's trigger is sent.
 
 Generators
 ==========
