@@ -624,3 +624,34 @@ location on the machine that ran it.
      - 0
      - 11,440
      - R50 to R59 release 1.4, the final revision's hold repair and port buffers, and the ECO's size
+   * - R60
+     - 11e6086 (base, rebuilt by one ``make signoff`` in a clean clone, the layout of R52)
+     - synthesis and layout to GDS, whole sign-off, ``--release``, SIGNOFF PASS; own checks pass
+     - +30.1
+     - 0
+     - +11.0
+     - 1 edge
+     - 0
+     - 10,320
+     - R60 to R62 release 1.4, one make signoff from a clean checkout
+   * - R61
+     - 11e6086 (final, rebuilt in the same run, the layout of R55)
+     - synthesis and layout to GDS, whole sign-off, ``--release``, SIGNOFF PASS; own checks pass
+     - +27.0
+     - 0
+     - +8.2
+     - 4 edges
+     - 0
+     - 11,436
+     - R60 to R62 release 1.4, one make signoff from a clean checkout
+   * - R62
+     - 11e6086 (ECO, rebuilt in the same run, the layout of R56)
+     - synthesis and the ECO stage, whole sign-off, ``--release``, SIGNOFF PASS, goals and frozen
+       among them; own checks pass
+     - +27.0
+     - 0
+     - +8.2
+     - incremental, none
+     - 0
+     - 11,440
+     - R60 to R62 release 1.4, one make signoff from a clean checkout
